@@ -1,0 +1,413 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``gunnison_psb``.
+It is written to be verified from: every rule that a testbench needs is stated
+here once, and the ordering between requests that meet on one station, one
+memory or one register is given with its outcome.
+
+Conventions
+-----------
+
+All ``mac_*`` and ``dma_*`` ports are synchronous to ``clk``. All ``ahb_*``
+ports are synchronous to ``hclk``. A cycle is one ``clk`` period unless stated
+otherwise. An edge named E\ *n* is the *n*-th rising edge of ``clk`` after the
+edge at which a request was accepted (E0). Valid/ready handshakes transfer at a
+rising edge at which both are high.
+
+Parameters
+----------
+
+============================ ======= ==============================================
+name                         value   meaning
+============================ ======= ==============================================
+``STATIONS``                 256     station numbers 0 to 255
+``NODES``                    1,024   descriptor pool nodes 0 to 1,023
+``POOL_CAPACITY``            768     descriptors that can be queued at once
+``ACTIVE_DEPTH``             16      entries of the active service-period table
+``SCAN_CHAINS``              17      chains 0 to 15 on ``clk``, chain 16 on ``hclk``
+============================ ======= ==============================================
+
+Ports
+-----
+
+Clocks, resets and test (south edge)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+================== ===== ====== ========================================================
+port               dir   width  description
+================== ===== ====== ========================================================
+``clk``            in    1      core clock, 800 MHz
+``rst_n``          in    1      core reset, active low, asynchronous assertion
+``hclk``           in    1      AHB fabric clock, 400 MHz, asynchronous to ``clk``
+``hresetn``        in    1      AHB reset, active low, asynchronous assertion
+``scan_en``        in    1      scan shift enable; 0 in functional mode
+``scan_mode``      in    1      scan test mode; 0 in functional mode
+``scan_in``        in    17     scan chain inputs
+``scan_out``       out   17     scan chain outputs; 0 in the RTL, driven by the chains after insertion
+================== ===== ====== ========================================================
+
+Host DMA enqueue (west edge, ``clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+================== ===== ====== ========================================================
+port               dir   width  description
+================== ===== ====== ========================================================
+``dma_valid``      in    1      an enqueue request is presented
+``dma_ready``      out   1      the block takes the request at the next rising edge
+``dma_sta``        in    8      station
+``dma_ac``         in    2      access category (0 BK, 1 BE, 2 VI, 3 VO)
+``dma_desc``       in    128    frame descriptor; bits [127:116] must be zero
+================== ===== ====== ========================================================
+
+MAC release, TSF, station events and SP notifications (east edge, ``clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+======================== ===== ====== ==================================================
+port                     dir   width  description
+======================== ===== ====== ==================================================
+``mac_tsf``              in    64     timing synchronization function, in microseconds
+``mac_rel_req_valid``    in    1      a release request is presented
+``mac_rel_req_ready``    out   1      the block takes the request at the next rising edge
+``mac_rel_req_sta``      in    8      station whose next frame is asked for
+``mac_rel_valid``        out   1      a release response, for one cycle
+``mac_rel_status``       out   2      outcome, see below
+``mac_rel_sta``          out   8      station of the response
+``mac_rel_ac``           out   2      access category of the released frame
+``mac_rel_last``         out   1      the released frame was the station's last queued frame
+``mac_rel_desc``         out   128    released descriptor; bits [127:116] are zero
+``mac_evt_valid``        in    1      a station event is presented
+``mac_evt_ready``        out   1      the block takes the event at the next rising edge
+``mac_evt_sta``          in    8      station of the event
+``mac_evt_kind``         in    1      0 trigger (opens an SP now), 1 doze (ends the station's SP now)
+``mac_sp_valid``         out   1      an SP notification, for one cycle
+``mac_sp_open``          out   1      1 an SP opened, 0 an SP closed
+``mac_sp_sta``           out   8      station of the notification
+======================== ===== ====== ==================================================
+
+When ``mac_rel_valid`` is low, ``mac_rel_status``, ``mac_rel_sta``,
+``mac_rel_ac``, ``mac_rel_last`` and ``mac_rel_desc`` are 0. When
+``mac_sp_valid`` is low, ``mac_sp_open`` and ``mac_sp_sta`` are 0. Every
+output is driven by a register and is never unknown once the synchronized
+reset of its domain has been asserted.
+
+AHB-Lite slave (north edge, ``hclk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=================== ===== ====== =======================================================
+port                dir   width  description
+=================== ===== ====== =======================================================
+``ahb_hsel``        in    1      slave select
+``ahb_haddr``       in    14     byte address
+``ahb_htrans``      in    2      transfer type; NONSEQ and SEQ start a transfer
+``ahb_hwrite``      in    1      1 write, 0 read
+``ahb_hsize``       in    3      transfer size; only 2 (32 bits) is legal
+``ahb_hwdata``      in    32     write data, in the data phase
+``ahb_hready``      in    1      the bus is ready; an address phase counts only with it high
+``ahb_hreadyout``   out   1      this slave ends its data phase
+``ahb_hresp``       out   1      0 OKAY, 1 ERROR
+``ahb_hrdata``      out   32     read data, valid with ``ahb_hreadyout`` high and OKAY
+=================== ===== ====== =======================================================
+
+Descriptor format
+-----------------
+
+A descriptor is 128 bits. The block reads only the fields below and carries
+every other bit from ``dma_desc`` to ``mac_rel_desc`` unchanged.
+
+=========== ============================================================================
+bits        use
+=========== ============================================================================
+[127:118]   link to the next node while the descriptor is queued; 0 at both ports
+[117:116]   access category while queued, taken from ``dma_ac``; 0 at both ports
+[79:64]     MPDU length in bytes (``len``), used for admission and the queued bytes
+other bits  the host's, passed through unchanged
+=========== ============================================================================
+
+The block stores ``dma_ac`` in bits [117:116] and returns it on
+``mac_rel_ac``. A descriptor whose bits [127:116] are not zero at
+``dma_desc`` is still taken, with those bits ignored.
+
+Enqueue and release
+-------------------
+
+Operation slots
+^^^^^^^^^^^^^^^
+
+A phase bit toggles at every ``clk`` edge from the end of the core reset. The
+block takes at most one operation every second cycle, at the *accepting
+edges*, which are every second edge. ``dma_ready``, ``mac_rel_req_ready`` and
+``mac_evt_ready`` are high only in the cycle just before an accepting edge,
+so a port that is always ready is high every second cycle.
+
+An operation is a release, an enqueue, or a flush issued over AHB. Each takes
+one slot of the queue pipeline. Station events do not take a slot.
+
+Release
+^^^^^^^
+
+A release request is accepted at edge E0 and its response is registered at
+E5: ``mac_rel_valid`` and the response fields are high in the cycle from E5 to
+E6, for that cycle only. The latency, from the accepting edge to the edge that
+registers the response, is exactly 5 cycles. A release
+is accepted in every slot in which the MAC presents one, unless the yield rule
+below holds the slot for an enqueue or a flush.
+
+The outcome is one of:
+
+======= ============= =================================================================
+value   name          meaning
+======= ============= =================================================================
+0       GRANTED       the head frame is removed from the list and returned
+1       EMPTY         the station's list holds no frame
+2       NO_SP         the station has no open SP
+3       OVER_BUDGET   the head frame's ``len`` exceeds the entry's slack or TXOP budget
+======= ============= =================================================================
+
+NO_SP takes precedence over EMPTY, which takes precedence over OVER_BUDGET. A
+release that is not granted changes nothing but the yield rule. On GRANTED,
+``mac_rel_desc`` carries the descriptor with bits [127:116] cleared,
+``mac_rel_ac`` its access category, and ``mac_rel_last`` is 1 when the list
+is empty after the release.
+
+The SP state that decides a release is the state of the station's active-table
+entry in the cycle from E3 to E4, after the budget taken by any release
+accepted in the slot before. A release of one station is back to back when
+accepted in consecutive slots (every second cycle). Such releases are granted
+while the list holds frames and the SP admits them, with no gap.
+
+Enqueue
+^^^^^^^
+
+An enqueue is accepted at an accepting edge when ``dma_valid`` and
+``dma_ready`` are high. It is queued at the tail of its station's list,
+whatever the station's SP state. ``dma_ready`` is low while the pool has no
+free node for it, counting enqueues already accepted. Enqueues are never
+refused once accepted, and the descriptors of one station are released in
+the order in which they were accepted.
+
+If an enqueue and a release are accepted at the same edge, the release takes
+that slot and the enqueue takes the next free slot. ``dma_ready`` is then low
+until the enqueue has been given its slot.
+
+Yield rule
+^^^^^^^^^^
+
+Releases have priority over enqueues and flushes, except after a release that
+is not granted. Once such a release has its outcome decided, the next slot
+goes to an enqueue that was accepted and is waiting, or else to a waiting
+flush; ``mac_rel_req_ready`` is low for that slot. Granted releases therefore
+keep their back-to-back rate, and a MAC that keeps asking for an empty list
+cannot hold an enqueue or a flush off for more than a few slots.
+
+Flush
+^^^^^
+
+A flush is issued by writing a station number to ``FLUSH``. It takes one slot
+and empties that station's list, returning every node to the free list; the
+free-node count rises by the number of frames flushed. Flushing an empty list
+changes nothing. The AHB write completes once the flush has taken its slot.
+
+Free list
+^^^^^^^^^
+
+After every core reset the pool holds 768 free nodes and every list is empty.
+``STATUS.FREE`` gives the number of free nodes; it drops by one when an
+enqueue is accepted and rises by one for each frame released or flushed.
+
+Requests that meet on one station
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+================================================ ==========================================
+case                                             outcome
+================================================ ==========================================
+enqueue in slot *k*, release of that station     the release sees the new frame (granted if
+in slot *k* + 1                                  the SP admits it)
+release in slot *k*, enqueue in slot *k* + 1     the release sees the list as it was before
+                                                 the enqueue
+enqueue and release accepted at one edge         the release goes first
+release of the last frame in slot *k*,           the release in *k* + 1 returns EMPTY
+release in slot *k* + 1
+flush in slot *k*, enqueue in slot *k* + 1       the frame lands in the emptied list
+enqueue in slot *k*, flush in slot *k* + 1       the frame is flushed
+release granted and SP closing at one edge       the entry state in the cycle E3 to E4
+                                                 decides; a closed entry gives NO_SP
+================================================ ==========================================
+
+Service periods
+---------------
+
+Active-table entries
+^^^^^^^^^^^^^^^^^^^^
+
+The active table holds up to ``ACTIVE_DEPTH`` entries. An entry belongs to one
+station and holds the SP's start and end as full 64-bit TSF values, a slack in
+bytes, a TXOP budget in bytes, the bytes owed, and the station's rate. A
+station has at most one entry.
+
+An entry is *armed* when it is written and *opens* in the first cycle in
+which the registered TSF is at least its start. It *closes* in the first cycle
+in which the registered TSF is at least its end, on a doze event, or when a
+new SP for the same station replaces it. An entry is announced on
+``mac_sp_*`` when it opens and when an open entry closes. Notifications that
+fall in one cycle are given one per cycle, in entry order, each within
+``ACTIVE_DEPTH`` + 2 cycles of its event.
+
+The block registers ``mac_tsf`` every cycle. The TSF must advance by one each
+microsecond, and the block treats each change of the registered value as one
+microsecond elapsed.
+
+Admission
+^^^^^^^^^
+
+The rate of a station is coded in 8 bits as a mantissa *m* (bits [7:3]) and
+an exponent *e* (bits [2:0]), meaning *m* x 2^\ *e* bytes per microsecond.
+At arming an entry takes:
+
+- slack = wake duration in microseconds x rate;
+- TXOP budget = ``TXOP_LIMIT`` in microseconds x rate;
+- owed = 0.
+
+Each microsecond that the entry is open, the owed bytes drop by the rate
+(not below zero), and the slack drops by the part of the rate that the owed
+bytes did not use (not below zero). A release is admitted when the entry is
+open, the head frame's ``len`` is at most the slack and at most the TXOP
+budget. Its ``len`` is then taken from the slack and the TXOP budget and
+added to the owed bytes. Slack and TXOP budget saturate at 2^28 - 1.
+
+Calendar
+^^^^^^^^
+
+A slot of the 256-slot wheel covers 2^G microseconds of TSF, where G is
+``CTRL.SLOT_SHIFT`` (6 to 20). Each enabled station has a next wake time W,
+a full TSF value. The calendar engine arms the station's SP no earlier than
+``ARM_LEAD`` = 4 microseconds before W, and no later than W. The SP runs from
+W to W + wake duration, where the wake duration field counts units of 256
+microseconds. After arming, the next wake time becomes W + mantissa x
+2^exponent, and if that sum is not after the TSF at arming, the multiple of
+the interval that is first after it.
+
+A station is enabled by writing its first wake time to ``WAKE_LO`` and
+``WAKE_HI`` and then an enable request to ``STA_REQ``. An enable of a station
+that is not linked into a slot chain is carried out within 2 microseconds. A
+disable request stops further SPs at once; an SP already armed or open runs
+on, and the station is unlinked from its chain when the engine next walks
+its slot. To move a station's wake time, software disables it and enables it
+again with the new time. An enable of a station that is still linked is
+held until the unlink is done. Up to four held enables wait in order; a
+further ``STA_REQ`` write waits for a place (``ahb_hreadyout`` stays low).
+``STATUS.REQ_BUSY`` is 1 while any enable is held or any disabled station is
+still linked.
+
+An SP that has already ended when the engine reaches it is skipped, not
+armed and not counted, and the station's next wake time advances by the
+interval.
+
+If an SP is due while every entry is armed or open, it is not armed,
+``SP_DROPPED`` counts it, and the station's next wake time advances as usual.
+
+Trigger and doze events
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A trigger event on ``mac_evt_*`` arms and opens an SP for the station at once,
+ending one wake duration later, with the slack and TXOP budget computed as
+above, for a station enabled or not. A doze event closes the station's entry if
+it has one. Each event replaces any entry of the same station. Events are
+taken once the initialization pass has ended and while the core is not in
+reset; ``mac_evt_ready`` is low otherwise, and low in any slot in which the
+engine cannot take the event.
+
+Registers
+---------
+
+Every register lives in the ``clk`` domain and is reached over a
+request/acknowledge crossing. Only word accesses (``ahb_hsize`` = 2) to
+mapped addresses are legal; any other access, and any access while the core is
+in reset, is answered with a two-cycle ERROR and has no effect. Reserved bits
+read 0 and ignore writes. Reset values hold after every core reset.
+
+Global registers
+^^^^^^^^^^^^^^^^
+
+======== ============== ====== ====================================================================
+address  name           access fields (reset value)
+======== ============== ====== ====================================================================
+0x0000   ``ID``         RO     [31:0] 0x5053_4201
+0x0004   ``CTRL``       RW     [0] ``CAL_EN`` calendar engine walks the wheel (0); [12:8] ``SLOT_SHIFT``
+                               G, 6 to 20 (10); a write with G outside 6 to 20, or that changes G while
+                               ``CAL_EN`` is 1, is answered with ERROR
+0x0008   ``TXOP_LIMIT`` RW     [15:0] TXOP limit in microseconds (0xFFFF)
+0x000C   ``STATUS``     RO     [0] ``INIT_DONE``; [1] ``REQ_BUSY`` station requests pending;
+                               [25:16] ``FREE`` free nodes
+0x0010   ``FLUSH``      WO     [7:0] station to flush; reads 0
+0x0014   ``SP_DROPPED`` RO     [15:0] SPs not armed for want of an entry, saturating; cleared by reset
+0x0018   ``ACTIVE``     RO     [``ACTIVE_DEPTH``-1:0] 1 for each open entry
+0x001C   ``STA_REQ``    WO     [7:0] station; [9:8] 1 enable, 2 disable; 0 and 3 do nothing
+0x0020   ``WAKE_LO``    RW     [31:0] staged wake time, bits [31:0] (0)
+0x0024   ``WAKE_HI``    RW     [31:0] staged wake time, bits [63:32] (0)
+======== ============== ====== ====================================================================
+
+Station registers
+^^^^^^^^^^^^^^^^^
+
+Station *s* has eight words at 0x2000 + 32 x *s*.
+
+====== ============ ====== ======================================================================
+offset name         access fields
+====== ============ ====== ======================================================================
+0x00   ``AGREE``    RW     [15:0] interval mantissa; [20:16] interval exponent; [28:21] wake
+                           duration in units of 256 us
+0x04   ``RATE``     RW     [7:0] rate code
+0x08   ``SCHED``    RO     [7:0] next station in the same slot; [8] last in its slot chain;
+                           [9] linked into a slot chain; [10] enabled; [11] request pending
+0x0C   ``WAKEPOS``  RO     [31:0] the stored position of the next wake time within the wheel,
+                           as the specification's calendar section packs it
+0x10   ``QCOUNT``   RO     [9:0] frames queued
+0x14   ``QBYTES``   RO     [23:0] bytes queued
+0x18   ``QAC01``    RO     [9:0] frames of AC 0; [25:16] frames of AC 1
+0x1C   ``QAC23``    RO     [9:0] frames of AC 2; [25:16] frames of AC 3
+====== ============ ====== ======================================================================
+
+Station fields, agreement and queue, are 0 after every core reset. A write to
+a read-only register is answered with ERROR.
+
+AHB timing
+^^^^^^^^^^
+
+An access holds ``ahb_hreadyout`` low until the core side answers. A register
+access takes at most 40 ``hclk`` cycles when the core is idle; a station
+register or ``FLUSH`` may wait further for its memory or slot. During the
+initialization pass accesses wait until it ends.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. ``rst_n`` must be held low for at least 25 ns
+(20 ``clk`` cycles) and ``hresetn`` for at least 25 ns (10 ``hclk`` cycles);
+both may be asserted at any time, alone or together.
+
+==================== =================================================================================
+event                what is seen
+==================== =================================================================================
+``rst_n`` low        from the asserting edge, ``dma_ready``, ``mac_rel_req_ready`` and
+                     ``mac_evt_ready`` are low; at the next ``clk`` edge every ``mac_*`` output is 0;
+                     queued frames, open SPs, the calendar and all core registers are lost; the
+                     AHB side answers ERROR to any access in flight or started while the core is
+                     in reset
+``rst_n`` released   the initialization pass runs for 256 cycles after the synchronizer; the ports
+                     open in the first accepting slot after it (``STATUS.INIT_DONE`` then reads 1)
+``hresetn`` low      ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0; the core keeps running; a register
+                     write in flight is done either in full or not at all
+``hresetn`` released the slave takes a transfer once its synchronized acknowledge reads 0, and holds
+                     ``ahb_hreadyout`` low for a transfer until then
+==================== =================================================================================
+
+Scan
+----
+
+With ``scan_mode`` at 1 each internal reset follows its reset pin, and every
+clock gate is open while ``scan_en`` is 1. ``scan_en`` selects shift. Chains 0
+to 15 hold ``clk`` flip-flops and chain 16 ``hclk`` flip-flops; the scan
+outputs invert the shifted data where a chain holds an odd number of inverting
+scan cells, and the hand-off notes give each chain's length and polarity.

@@ -1,0 +1,68 @@
+# gunnison_psb sign-off limits, from the specification
+kind = "block"
+kit = "asap7"
+
+# Ceiling on synthesized size: twice the planned 50,000 instances
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Clocks in functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.0375]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.010, 0.075]
+
+# Scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.3]
+
+# MAC release, TSF, station events and SP notifications (east edge)
+[[timing.port]]
+name = "mac_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Host DMA enqueue (west edge)
+[[timing.port]]
+name = "dma_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# AHB-Lite on the fabric clock (north edge)
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+
+# Release latency and sustained rates, from the testbench's workload run
+[[goal]]
+figure = "bench_release_latency_cycles"
+min = 5
+max = 5
+
+[[goal]]
+figure = "bench_release_interval_cycles"
+max = 2.0
+
+[[goal]]
+figure = "bench_op_interval_cycles"
+max = 2.0
