@@ -140,7 +140,8 @@ edges*, which are every second edge. ``dma_ready``, ``mac_rel_req_ready`` and
 ``mac_evt_ready`` are high only in the cycle just before an accepting edge,
 so a port that is always ready is high every second cycle.
 
-An operation is a release, an enqueue, or a flush issued over AHB. Each takes
+An operation is a release, an enqueue, a flush issued over AHB, or an AHB
+read of a station's ``QCOUNT``, ``QBYTES``, ``QAC01`` or ``QAC23``. Each takes
 one slot of the queue pipeline. Station events do not take a slot.
 
 Release
@@ -168,7 +169,8 @@ NO_SP takes precedence over EMPTY, which takes precedence over OVER_BUDGET. A
 release that is not granted changes nothing but the yield rule. On GRANTED,
 ``mac_rel_desc`` carries the descriptor with bits [127:116] cleared,
 ``mac_rel_ac`` its access category, and ``mac_rel_last`` is 1 when the list
-is empty after the release.
+is empty after the release. For any other outcome ``mac_rel_ac``,
+``mac_rel_last`` and ``mac_rel_desc`` are 0.
 
 The SP state that decides a release is the state of the station's active-table
 entry in the cycle from E3 to E4, after the budget taken by any release
@@ -182,7 +184,9 @@ Enqueue
 An enqueue is accepted at an accepting edge when ``dma_valid`` and
 ``dma_ready`` are high. It is queued at the tail of its station's list,
 whatever the station's SP state. ``dma_ready`` is low while the pool has no
-free node for it, counting enqueues already accepted. Enqueues are never
+free node for it, counting enqueues already accepted. It is also low while a
+flush or a station queue-register read waits for a slot, so that enqueues
+cannot hold it off. Enqueues are never
 refused once accepted, and the descriptors of one station are released in
 the order in which they were accepted.
 
@@ -196,7 +200,9 @@ Yield rule
 Releases have priority over enqueues and flushes, except after a release that
 is not granted. Once such a release has its outcome decided, the next slot
 goes to an enqueue that was accepted and is waiting, or else to a waiting
-flush; ``mac_rel_req_ready`` is low for that slot. Granted releases therefore
+flush or station queue-register read; ``mac_rel_req_ready`` is low for that
+slot. For a release accepted at E0 that slot is the one whose accepting edge
+is E6. Granted releases therefore
 keep their back-to-back rate, and a MAC that keeps asking for an empty list
 cannot hold an enqueue or a flush off for more than a few slots.
 
@@ -212,8 +218,9 @@ Free list
 ^^^^^^^^^
 
 After every core reset the pool holds 768 free nodes and every list is empty.
-``STATUS.FREE`` gives the number of free nodes; it drops by one when an
-enqueue is accepted and rises by one for each frame released or flushed.
+``STATUS.FREE`` gives the number of free nodes; it drops by one in the cycle
+after an enqueue is accepted and rises by one at the freeing write of each
+frame released (E4) or flushed.
 
 Requests that meet on one station
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
