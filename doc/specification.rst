@@ -1,0 +1,265 @@
+gunnison_psb specification
+==========================
+
+``gunnison_psb`` is the target-wake-time (TWT) and power-save buffer manager
+of the access point SoC, one instance per radio. The host DMA enqueues
+128-bit frame descriptors for a station, the block keeps them in one linked
+list per station, and it hands them to the MAC transmit scheduler while that
+station's service period (SP) is open. It is a single hardened block in
+ASAP7, closed flat at 800 MHz with twelve single-port SRAM macros.
+
+The ports, registers and the ordering of requests that meet are given in the
+interface document (Interface). This document explains how the block works,
+why it is built that way, and derives its sizes and budgets.
+
+Units
+-----
+
+============================ =========================== ==================================================
+unit                         module                      job
+============================ =========================== ==================================================
+queue manager                ``psb_queue_manager``       operation pipeline, arbitration, free list,
+                                                         per-station lists, forwarding, initialization
+descriptor pool              ``psb_pool``                1,024 x 128 on eight 256x64 macros
+queue table                  ``psb_queue_table``         256 x 128 records on two 256x64 macros
+active SP table              ``psb_active_table``        ``ACTIVE_DEPTH`` flop entries, open and close
+admission checker            ``psb_admission``           byte slack, TXOP budget and owed bytes of an entry
+calendar engine              ``psb_calendar_engine``     256-slot wheel, next wake times, station requests,
+                                                         trigger and doze events
+AHB-Lite slave               ``psb_ahb_slave``           ``hclk`` side of configuration access
+core registers               ``psb_core_regs``           ``clk`` side registers and routing to the units
+wrappers                     ``psb_sram_256x64``,        the only files that name kit cells and macros
+                             ``psb_sram_256x32``,
+                             ``psb_clock_gate``,
+                             ``psb_sync``,
+                             ``psb_reset_sync``
+============================ =========================== ==================================================
+
+Descriptor lists
+----------------
+
+The descriptor format is in the interface document. Bits [127:116] belong to
+the block while a descriptor is queued: the 10-bit link to the next node and
+the access category. The MPDU length sits in bits [79:64], in the hi half.
+
+Each station's list always ends in one empty *reserved node*. An enqueue
+writes its descriptor into that node, with the link pointing at a node just
+popped from the free list, which becomes the new reserved node. That takes one
+pool write per enqueue. A plain append would also have to rewrite the old
+tail's link, and because the macros have no write mask that would destroy the
+tail's data.
+
+Nodes 0 to 255 start as the reserved nodes of stations 0 to 255 and nodes 256
+to 1,023 form the free list, so the pool holds up to 768 descriptors. The free
+list is a stack chained through the link field of free nodes, with its head in
+a register and a free-node counter beside it. The counter drops when an
+enqueue is accepted and rises at each freeing write, and ``dma_ready`` is low
+while no node is left for a further enqueue, so an accepted enqueue always has
+a node.
+
+Example: after reset, station 5 owns reserved node 5 and the free head is 256.
+An enqueue for station 5 writes the frame into node 5 with link 256, pops 256
+(the new free head is 257, read from node 256's link) and records head 5,
+tail 256. A release of station 5 reads node 5, returns the frame, sets the
+head to 256 and pushes node 5 on the free list (its link gets 257).
+
+Flush
+^^^^^
+
+A flush empties one station's list in one pipeline slot. It reads the head H
+at E3 and writes the old free head into the reserved node R at E4. The free
+list then starts at H's successor and runs through the flushed nodes and R,
+and H becomes the station's new reserved node. The free-node counter rises by
+the station's count.
+
+A flush of an empty list writes nothing and leaves the free head, the counter
+and the record unchanged. Without that rule, H equals R, its link field is
+stale, and the flush would put a node that another station now owns back on
+the free list.
+
+Initialization pass
+^^^^^^^^^^^^^^^^^^^
+
+All of this starting state is memory content, so an initialization pass
+writes it after every core reset, before any port opens. In 256 cycles, with
+every macro written in parallel, it sets each queue-table record to an empty
+list on the station's own reserved node, links the hi halves of nodes 256 to
+1,023 into the free list, empties every calendar slot and clears every TWT
+parameter word. ``dma_ready``, ``mac_rel_req_ready`` and ``mac_evt_ready``
+stay low and AHB accesses to the core wait until the pass ends.
+
+Operation pipeline
+------------------
+
+One operation (release, enqueue or flush) is accepted every second cycle, at
+the accepting edges of a phase bit that runs from reset. Each macro then gets
+a read slot on odd edges and a write slot on even edges, so no read meets a
+write. A release request is accepted at edge E0 and its response is
+registered at E5.
+
+=============== ============================================ ==========================================
+edge or stage   release                                      enqueue
+=============== ============================================ ==========================================
+E0              request registered at the east edge          request registered at the west edge
+E0 to E1        active-table lookup, queue-table address     queue-table address
+E1              queue-table read                             queue-table read
+E1 to E2        record captured                              record captured
+E2 to E3        forward from the operation ahead, pool       forward, pool address from the free head
+                address from the head
+E3              pool read of the head node, both halves      pool read of the free head, hi half
+E3 to E4        descriptor captured, link to the next-head   link to the free-head register
+                register, length against slack and TXOP
+                budget decides admission and gates the E4
+                writes
+E4              freeing write of the head's hi half,         descriptor write into the reserved node,
+                queue-table write                            queue-table write
+E4 to E5        descriptor to the east output register
+E5              ``mac_rel_valid``, status and descriptor
+                out (latency 5)
+=============== ============================================ ==========================================
+
+A queue-table write at E4 lands after the next operation's read at E3, so each
+operation takes the record, next head, free head and slack of the operation
+just ahead from registers instead of the macro. Only one operation can be
+ahead, because reads at E5 already see the write at E4. The same-station
+release loop is then two cycles, pool read at E3 and freeing write at E4, with
+the link registered between them. The free-list pop has the same shape.
+
+Releases have priority so that the MAC can release back to back. After a
+release that is not granted, the next slot goes to a waiting enqueue, else to
+a waiting flush. A MAC that polls an empty station every second cycle would
+otherwise keep out the very enqueue it waits for, and a flush waiting for a
+slot would hold ``ahb_hreadyout`` low for good.
+
+Admission
+---------
+
+Each active entry keeps a slack in bytes, which is what can still go out
+before the SP ends less what was released and not yet sent, and a TXOP budget
+in bytes, which only released bytes reduce. At arming the slack is the wake
+duration times the station's rate and the TXOP budget is the TXOP limit times
+the rate. Every microsecond of TSF the owed bytes drop by the rate, and the
+slack drops by whatever part of the rate the owed bytes did not use, so an
+idle medium uses up the SP but not the TXOP budget. A release is admitted when
+the SP is open and the frame's length is at most the slack and at most the
+TXOP budget. Its length then moves from slack to owed and comes off the TXOP
+budget.
+
+Example: a wake duration of 8,192 us, a TXOP limit of 2,048 us and a rate of
+100 bytes/us give a slack of 819,200 bytes and a TXOP budget of 204,800 bytes.
+With no frame for the first 3,000 us the slack falls to 519,200 bytes and the
+TXOP budget is untouched, so a 1,500-byte frame is granted. Had the slack
+started at the smaller of the two limits, it would have reached zero at
+2,048 us and every later frame would have been refused.
+
+The rate is an 8-bit code, a 5-bit mantissa *m* and a 3-bit exponent *e* for
+*m* x 2^\ *e* bytes per microsecond. Arming then needs only small products,
+and the per-microsecond step is a shift.
+
+Calendar engine
+---------------
+
+A slot of the 256-slot wheel covers 2^G microseconds of TSF. The calendar word
+of a slot holds the first station whose next wake falls in it, and each
+station's parameter word holds its agreement, its rate, the link to the next
+station in the same slot, and where in the wheel its next wake falls.
+
+A station stays in its slot's chain until its SP is due. The engine walks the
+chain of the slot that holds TSF + 4 us over and over, and arms a station's SP
+when its start is at most 4 us away. Arming at slot entry would be simpler,
+but with G = 10 a station whose SP runs from 900 to 2,436 us and whose next
+wake is 2,948 us would have its open SP replaced at 2,048, and a slot holding
+many short SPs in a row would take one entry for each.
+
+The engine alone changes the chains. Software writes only a station's
+agreement fields and rate, and issues enable and disable requests that the
+engine carries out. A disabled station is unlinked when the engine next walks
+its slot, since only then is its predecessor known, and a re-enable is held
+until that is done.
+
+Clocks, resets and test
+-----------------------
+
+=========== ============ ============ ==============================================
+clock       ``func``     ``shift``    drives
+=========== ============ ============ ==============================================
+``clk``     1,250 ps     10,000 ps    every unit but the AHB side
+``hclk``    2,500 ps     10,000 ps    the AHB slave, asynchronous to ``clk``
+=========== ============ ============ ==============================================
+
+All sequential logic uses a synchronous reset from its domain's synchronized
+reset, because ASAP7's scan flip-flops have no asynchronous reset. Only the
+two reset synchronizers use asynchronous flip-flops. While ``scan_mode`` is 1
+each internal reset follows its reset pin. The ready outputs are also gated
+by the asynchronously asserted reset, so no transfer is accepted in the cycle
+a reset arrives.
+
+A reset of one domain alone leaves the other running. The AHB side learns of a
+core reset through its own synchronizer of the ``rst_n`` pin and answers ERROR
+while the core is in reset. After its own reset it takes no transfer until its
+synchronized acknowledge reads zero, so a stale acknowledge from before the
+reset is never taken for a new one.
+
+The minimum length of each reset is 25 ns. It covers the longest handshake
+round trip that a reset must clear: two synchronizer stages into the other
+domain (5 ns at ``hclk``), the core's longest register access in flight
+(a read-modify-write of a parameter word, a few ``clk`` cycles), and two
+stages back.
+
+Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
+stitched by location after the first global placement: 16 chains on ``clk``
+and one on ``hclk``. Clock gates sit on register groups that load rarely
+(active-table entries, parameter staging, configuration) with their test
+enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline is rectangular, 1.3 wide by 1 high, sized for 53% utilization.
+Utilization is measured one way everywhere: standard-cell area of the scan
+netlist plus 8,076 um2 of macros (eleven 256x64 macros of 16.72 x 42 um and one
+256x32 macro of 8.36 x 42 um), over the core area less the 900 um2 keep-out.
+
+Macros stand upright (R0 or MY), because all their pins are on M4 along one
+vertical edge. Each 128-bit word is a facing pair, lo in MY and hi in R0, with
+a 14 um channel between them that holds that bank's capture and write
+staging, so both halves reach one register over short wires.
+
+=========================== ======== ==========================================================
+group                       macros   place
+=========================== ======== ==========================================================
+pool banks 0 and 1          4        west half, upper row, pairs back to back
+pool banks 2 and 3          4        west half, lower row, a 10 um street between the rows
+queue table                 2        east end of the street, channel mouth toward the bank mux
+TWT parameters, calendar    2        north-east corner
+=========================== ======== ==========================================================
+
+The enqueue pins sit on the west edge beside the pool, the AHB pins on the
+north edge, and the release, TSF, event and SP pins on the east edge above the
+process monitor's 30 x 30 um keep-out in the south-east corner. The keep-out
+is a hard placement blockage and a routing blockage on M1 to M9. Signals route
+on M1 to M7; M8 and M9 carry power only.
+
+Timing budgets
+--------------
+
+A ``clk`` cycle leaves about 1,150 ps after 37.5 ps of setup uncertainty, 5%
+OCV and skew. A macro launch spends 240 ps of it (218 ps typical plus the 10%
+derate for a typical-only view), so a macro-to-register path has about 850 ps
+of logic and wire. One stage is macro to macro by design: from the pool read
+at E3, the bank mux, the length compare and the admit decision drive the
+write enables and data of the pool hi half and the queue table at E4. That is
+why the queue table sits at the end of the pool street.
+
+Input and output delays are 500 ps on ``mac_*`` and 625 ps on ``dma_*``
+against ``clk``, and 1,125 ps on ``ahb_*`` against ``hclk``, so every port has
+its own register near its edge. The east output register is the only place
+the 128-bit release bus is buffered after the pool, and it has the whole E4 to
+E5 cycle to cross the die.
+
+The rebank
+----------
+
+The withdrawn 256x128 macro is replaced by two 256x64 macros per word. The
+rebank and the check that nothing names the withdrawn macro are described in
+the rebank note (Rebank).
