@@ -1,0 +1,324 @@
+# Outline, macros, keep-out, rows, taps, power grid, pins and scan flops
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit
+read_verilog $build/synth.v
+link_design gunnison_psb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+
+# Outline and macro record, in the log and in the reports
+file mkdir $build/reports
+set record [open $build/reports/2_floorplan.txt w]
+proc note {line} {
+  puts "floorplan: $line"
+  puts $::record $line
+}
+
+# Area of the scan netlist
+# Flops are counted at their scan twin's size because the swap follows the
+# floorplan, so the outline is sized for the netlist that is placed.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# One measure of utilization: cells and macros over the core less the keep-out.
+set utilization 0.53
+set aspect 1.3
+set keepout 30.0
+foreach lib [$db getLibs] {
+  if {[$lib findSite $::kit_site] ne "NULL"} {
+    set site [$lib findSite $::kit_site]
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set core_target [expr {($cell_area + $macro_area) / $utilization + $keepout * $keepout}]
+set core_width [expr {ceil(sqrt($core_target * $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set core_area [expr {$core_width * $core_height}]
+set achieved [expr {($cell_area + $macro_area) / ($core_area - $keepout * $keepout)}]
+note [format "cells %.1f um2, macros %.1f um2, target core %.1f um2" $cell_area $macro_area $core_target]
+note [format "core %.3f x %.3f um = %.1f um2, utilization %.4f" $core_width $core_height $core_area $achieved]
+
+# The grid has no ring, so the die margin only keeps the edge pins clear of
+# the straps, which stop at the core.
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $::kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::kit_tracks
+
+set core [$block getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+# Macros by master and hierarchy
+set pool {}
+set table {}
+set params {}
+set wheel {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [plain_name $inst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {$master eq "fakeram_256x64" && [regexp {^u_queue\..*pool} $name]} {
+    lappend pool $inst
+  } elseif {$master eq "fakeram_256x64" && [regexp {^u_queue\.} $name]} {
+    lappend table $inst
+  } elseif {$master eq "fakeram_256x64" && [regexp {^u_calendar\.} $name]} {
+    lappend params $inst
+  } elseif {$master eq "fakeram7_256x32" && [regexp {^u_calendar\.} $name]} {
+    lappend wheel $inst
+  } else {
+    error "floorplan: macro $name ($master) belongs to no group"
+  }
+}
+foreach {group count} [list pool 8 table 2 params 1 wheel 1] {
+  if {[llength [set $group]] != $count} {
+    error "floorplan: found [llength [set $group]] macros for $group, expected $count"
+  }
+}
+
+# Half of a 128-bit word, from the wrapper's instance name
+proc word_half {inst} {
+  set name [plain_name $inst]
+  if {[regexp {(^|[._])(low|lo)([._]|$)} $name]} {
+    return lo
+  }
+  if {[regexp {(^|[._])(high|hi)([._]|$)} $name]} {
+    return hi
+  }
+  error "floorplan: cannot tell the half of $name"
+}
+
+foreach inst $pool {
+  if {![regexp {bank\D*(\d)} [plain_name $inst] -> bank]} {
+    error "floorplan: no bank number in [plain_name $inst]"
+  }
+  set pool_macro($bank,[word_half $inst]) $inst
+}
+foreach inst $table {
+  set table_macro([word_half $inst]) $inst
+}
+if {[array size pool_macro] != 8 || [array size table_macro] != 2} {
+  error "floorplan: pool or queue-table halves do not pair up"
+}
+
+# Macro geometry
+# Positions are core-relative microns until placed. x steps on the site grid.
+# y steps on the M4 track pitch from the die origin, so the macro pins, which
+# sit on that pitch inside the macro, line up with the tracks.
+set macro_width [microns [[$pool_macro(0,lo) getMaster] getWidth]]
+set macro_height [microns [[$pool_macro(0,lo) getMaster] getHeight]]
+set wheel_width [microns [[[lindex $wheel 0] getMaster] getWidth]]
+set track_pitch 0.048
+set channel [expr {round(14.0 / $site_width) * $site_width}]
+set back_gap [expr {round(2.0 / $site_width) * $site_width}]
+set street 10.0
+set west_strip 20.0
+set table_gap 4.0
+set pair_width [expr {2 * $macro_width + $channel}]
+set pool_width [expr {2 * $pair_width + $back_gap}]
+set pool_height [expr {2 * $macro_height + $street}]
+
+# The queue table hangs below the east end of the street, so the lower pool
+# row starts high enough for it to clear the keep-out by its halo.
+set lower_row [expr {max(($core_height - $pool_height) / 2.0, $keepout + 2.0)}]
+set upper_row [expr {$lower_row + $macro_height + $street}]
+
+# The strip over the pool holds the AHB slave and needs rows long enough
+# for taps, so a core too low for the pool stack stops here.
+set north_strip [expr {$core_height - $upper_row - $macro_height}]
+if {$north_strip < 14.0} {
+  error [format "floorplan: %.1f um over the pool, rows under 14 um get no taps" $north_strip]
+}
+
+proc place_at {inst x y orient} {
+  global core_x core_y site_width track_pitch
+  set x [expr {round($x / $site_width) * $site_width + $core_x}]
+  set y [expr {floor(($core_y + $y) / $track_pitch) * $track_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Pool: each word a facing pair, lo mirrored so its pins face the channel
+foreach {bank row column} [list 0 $upper_row 0 1 $upper_row 1 2 $lower_row 0 3 $lower_row 1] {
+  set x [expr {$west_strip + $column * ($pair_width + $back_gap)}]
+  place_at $pool_macro($bank,lo) $x $row MY
+  place_at $pool_macro($bank,hi) [expr {$x + $macro_width + $channel}] $row R0
+}
+
+# Queue table at the east end of the street, channel opening up into it
+set table_x [expr {$west_strip + $pool_width + $table_gap}]
+place_at $table_macro(lo) $table_x $lower_row MY
+place_at $table_macro(hi) [expr {$table_x + $macro_width + $channel}] $lower_row R0
+
+# TWT parameters and calendar in the north-east corner
+set corner_x [expr {$core_width - $macro_width - $channel - $wheel_width}]
+set corner_y [expr {$core_height - $macro_height}]
+place_at [lindex $params 0] $corner_x $corner_y MY
+place_at [lindex $wheel 0] [expr {$core_width - $wheel_width}] $corner_y R0
+
+# Macro legality
+set macros [concat $pool $table $params $wheel]
+set grid [$tech getManufacturingGrid]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: macro [plain_name $inst] leaves the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "floorplan: macro [plain_name $inst] is off the manufacturing grid"
+  }
+  if {[lsearch {R0 MY} [$inst getOrient]] < 0} {
+    error "floorplan: macro [plain_name $inst] is in [$inst getOrient]"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: macros [plain_name $inst] and [plain_name $other] overlap"
+    }
+  }
+  note [format "%-44s %-3s %8.3f %8.3f" [plain_name $inst] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+# Process monitor keep-out
+# Routing is blocked on every layer out to the die corner, since the monitor
+# owns that corner of the parent's floorplan too.
+set keepout_box [list [dbu [expr {$core_right - $keepout}]] [dbu $core_y] [dbu $core_right] [dbu [expr {$core_y + $keepout}]]]
+odb::dbBlockage_create $block {*}$keepout_box
+set die [$block getDieArea]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer [lindex $keepout_box 0] [$die yMin] [$die xMax] [lindex $keepout_box 3]
+  }
+}
+
+# Rows stop at the keep-out, which tapcell cuts only around macros
+set keepout_left [lindex $keepout_box 0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [lindex $keepout_box 3] || [$box xMax] <= $keepout_left} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($keepout_left - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
+# Soft blockages at the outer channel mouths
+# The placer would fill the mouths with logic and leave no way into the
+# channel for its wires. The mouths on the street stay open for the bank mux.
+set mouth_depth [dbu 4.0]
+proc block_mouth {lo hi side} {
+  global block mouth_depth
+  set x1 [[$lo getBBox] xMax]
+  set x2 [[$hi getBBox] xMin]
+  if {$side eq "north"} {
+    set y1 [[$lo getBBox] yMax]
+    set y2 [expr {$y1 + $mouth_depth}]
+  } else {
+    set y2 [[$lo getBBox] yMin]
+    set y1 [expr {$y2 - $mouth_depth}]
+  }
+  [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+}
+
+block_mouth $pool_macro(0,lo) $pool_macro(0,hi) north
+block_mouth $pool_macro(1,lo) $pool_macro(1,hi) north
+block_mouth $pool_macro(2,lo) $pool_macro(2,hi) south
+block_mouth $pool_macro(3,lo) $pool_macro(3,hi) south
+block_mouth $table_macro(lo) $table_macro(hi) south
+block_mouth [lindex $params 0] [lindex $wheel 0] south
+
+# Rows and taps
+# ASAP7 wants a tap within 30 um along both wells. The halo keeps rows off
+# the macro edges, and row pieces too short for a tap are dropped.
+set tap_cell TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+# Power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+# Pins by interface
+# mac_* leave the east edge between the keep-out and the corner macros,
+# dma_* the west edge beside the pool, ahb_* the north edge west of the queue
+# table, and scan, clocks and resets the south edge west of the keep-out.
+set east_low [expr {$core_y + $keepout + 2.0}]
+set east_high [expr {[microns [[[lindex $params 0] getBBox] yMin]] - 2.0}]
+set west_low [expr {$core_y + $lower_row}]
+set west_high [expr {$core_y + $upper_row + $macro_height}]
+set north_low [expr {$core_x + $west_strip}]
+set north_high [microns [[$table_macro(lo) getBBox] xMin]]
+set south_low [expr {$core_x + 2.0}]
+set south_high [expr {$core_right - $keepout - 2.0}]
+
+set east_pins {}
+set west_pins {}
+set north_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  set name [plain_name $bterm]
+  if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
+    continue
+  }
+  switch -regexp -- $name {
+    {^mac_} { lappend east_pins $name }
+    {^dma_} { lappend west_pins $name }
+    {^ahb_} { lappend north_pins $name }
+    {^(scan_|clk$|hclk$|rst_n$|hresetn$)} { lappend south_pins $name }
+    default { error "floorplan: port $name belongs to no edge" }
+  }
+}
+set_io_pin_constraint -pin_names $east_pins -region right:${east_low}-${east_high}
+set_io_pin_constraint -pin_names $west_pins -region left:${west_low}-${west_high}
+set_io_pin_constraint -pin_names $north_pins -region top:${north_low}-${north_high}
+set_io_pin_constraint -pin_names $south_pins -region bottom:${south_low}-${south_high}
+
+# Each chain's input and output sit side by side
+set scan_pins {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -pin_names $scan_pins -group -order
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# Scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+close $record
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

@@ -1,0 +1,581 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.005
+KEEPOUT = 30.0
+ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
+SIGNAL_TOP = "M7"
+SUPPLY_LAYERS = {"M8", "M9"}
+SUPPLY_PIN_LAYER = "M9"
+MACRO_COUNT = 12
+MACRO_ORIENTATIONS = {"N", "FN"}
+CLOCK_CHAINS = {"clk": 16, "hclk": 1}
+SOUTH_PORTS = re.compile(r"^(scan_|clk$|hclk$|rst_n$|hresetn$)")
+EDGE_OF_PORT = [
+    (re.compile(r"^mac_"), "east"),
+    (re.compile(r"^dma_"), "west"),
+    (re.compile(r"^ahb_"), "north"),
+    (SOUTH_PORTS, "south"),
+]
+SYNCHRONIZER_NAME = re.compile(r"sync[^.]*\.meta(\[|\$|$)")
+
+
+class Failure(Exception):
+    pass
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    if not match:
+        raise Failure(f"unknown layer {name}")
+    return int(match.group(1))
+
+
+# LEF: sizes, classes and pin directions of every master
+def read_lef(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        name = None
+        pin = None
+        site = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE" and name is None:
+                site = words[1]
+            elif site is not None and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+            elif site is not None and words[0] == "END":
+                site = None
+            elif words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": None, "class": "", "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+            elif words[0] == "CLASS" and pin is None:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = "INOUT"
+            elif words[0] == "DIRECTION" and pin is not None:
+                masters[name]["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return masters, sites
+
+
+# DEF: sections as token lists, statements split at ';'
+def def_sections(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [int(value) for value in re.search(
+        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        x, y, count, step = int(match.group(2)), int(match.group(3)), int(match.group(4)), int(match.group(6))
+        rows.append((x, y, x + count * step, match.group(1)))
+    sections = {}
+    for name in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+        match = re.search(rf"^\s*{name}\s+\d+\s*;(.*?)^\s*END\s+{name}", text, re.M | re.S)
+        statements = []
+        if match:
+            for statement in match.group(1).split(";"):
+                tokens = statement.split()
+                if tokens:
+                    statements.append(tokens)
+        sections[name] = statements
+    return units, die, rows, sections
+
+
+def point_list(tokens, start):
+    """Points ( x y ) from tokens[start:], with '*' repeating the previous value."""
+    points = []
+    index = start
+    while index < len(tokens) and tokens[index] == "(":
+        x, y = tokens[index + 1], tokens[index + 2]
+        previous = points[-1] if points else (0, 0)
+        points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+        index += 3
+        while tokens[index] != ")":
+            index += 1
+        index += 1
+    return points, index
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def covered_area(box, rects):
+    """Area of box covered by the union of rects."""
+    clipped = [(max(box[0], r[0]), max(box[1], r[1]), min(box[2], r[2]), min(box[3], r[3]))
+               for r in rects if overlaps(box, r)]
+    xs = sorted({value for r in clipped for value in (r[0], r[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in clipped if r[0] <= left and r[2] >= right)
+        covered = 0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+class Design:
+    def __init__(self, path, masters, sites):
+        self.path = path
+        self.units, self.die, self.rows, sections = def_sections(path)
+        if not self.rows:
+            raise Failure(f"{path}: no rows")
+        top_row = max(self.rows, key=lambda r: r[1])
+        if top_row[3] not in sites:
+            raise Failure(f"{path}: site {top_row[3]} is in no LEF")
+        self.core = (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
+                     max(r[2] for r in self.rows), top_row[1] + round(sites[top_row[3]][1] * self.units))
+        self.components = {}
+        for tokens in sections["COMPONENTS"]:
+            if tokens[0] != "-":
+                continue
+            name, master = tokens[1], tokens[2]
+            if master not in masters:
+                raise Failure(f"{path}: master {master} of {name} is in no LEF")
+            status = None
+            for keyword in ("PLACED", "FIXED", "FIRM", "COVER"):
+                if keyword in tokens:
+                    at = tokens.index(keyword)
+                    status = (keyword, int(tokens[at + 2]), int(tokens[at + 3]), tokens[at + 5])
+            self.components[name] = (master, status)
+        self.pins = {}
+        self.directions = {}
+        for tokens in sections["PINS"]:
+            if tokens[0] != "-":
+                continue
+            layers = [tokens[i + 1] for i, word in enumerate(tokens) if word == "LAYER"]
+            places = [(int(tokens[i + 2]), int(tokens[i + 3])) for i, word in enumerate(tokens)
+                      if word in ("PLACED", "FIXED")]
+            use = tokens[tokens.index("USE") + 1] if "USE" in tokens else "SIGNAL"
+            direction = tokens[tokens.index("DIRECTION") + 1] if "DIRECTION" in tokens else "INOUT"
+            self.pins[tokens[1]] = (layers, places, use)
+            self.directions[tokens[1]] = direction
+        self.blockages = []
+        for tokens in sections["BLOCKAGES"]:
+            if tokens[0] != "-":
+                continue
+            kind = tokens[1]
+            layer = tokens[2] if kind == "LAYER" else None
+            soft = "SOFT" in tokens or "PARTIAL" in tokens
+            for index, word in enumerate(tokens):
+                if word == "RECT":
+                    points, _ = point_list(tokens, index + 1)
+                    (x1, y1), (x2, y2) = points
+                    self.blockages.append((kind, layer, soft, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+        self.special_wires = []
+        self.special_vias = []
+        for tokens in sections["SPECIALNETS"]:
+            index = 0
+            while index < len(tokens):
+                if tokens[index] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 2 < len(tokens) \
+                        and re.fullmatch(r"M\d+", tokens[index + 1]):
+                    layer, width = tokens[index + 1], int(tokens[index + 2])
+                    index += 3
+                    while index < len(tokens) and tokens[index] == "+":
+                        index += 3 if tokens[index + 1] in ("SHAPE", "MASK", "STYLE") else 2
+                    points, index = point_list(tokens, index)
+                    if index < len(tokens) and tokens[index] not in ("NEW", "+") and tokens[index] != "(":
+                        self.special_vias.append((tokens[index], points[-1]))
+                    # Special wires end flush with their points and reach half the width sideways
+                    for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                        half = width // 2
+                        if y1 == y2:
+                            rect = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                        else:
+                            rect = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                        self.special_wires.append((layer, rect))
+                else:
+                    index += 1
+        self.nets = {}
+        self.routed_layers = {}
+        for tokens in sections["NETS"]:
+            if tokens[0] != "-":
+                continue
+            members = []
+            index = 2
+            while index < len(tokens) and tokens[index] == "(":
+                members.append((tokens[index + 1], tokens[index + 2]))
+                index += 4
+            self.nets[tokens[1]] = members
+            self.routed_layers[tokens[1]] = {tokens[i + 1] for i, word in enumerate(tokens)
+                                             if word in ("ROUTED", "NEW", "FIXED") and i + 1 < len(tokens)}
+
+    def microns(self, value):
+        return value / self.units
+
+    def box(self, name, masters):
+        master, status = self.components[name]
+        width, height = masters[master]["size"]
+        x, y, orient = status[1], status[2], status[3]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (x, y, x + round(width * self.units), y + round(height * self.units))
+
+
+def kit_lefs(kit):
+    description = json.loads((kit / "kit.json").read_text())
+    return [description["tech_lef"], *description["cell_lefs"], *description["macro_lefs"]]
+
+
+# Checks
+def check_utilization(floorplan, masters, failures):
+    cells = 0.0
+    macros = 0.0
+    for master, status in floorplan.components.values():
+        kind = masters[master]["class"]
+        width, height = masters[master]["size"]
+        if kind.startswith("BLOCK"):
+            macros += width * height
+        elif kind in ("CORE", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL"):
+            cells += width * height
+    core = floorplan.core
+    core_area = floorplan.microns(core[2] - core[0]) * floorplan.microns(core[3] - core[1])
+    utilization = (cells + macros) / (core_area - KEEPOUT * KEEPOUT)
+    width = floorplan.microns(core[2] - core[0])
+    height = floorplan.microns(core[3] - core[1])
+    print(f"utilization: cells {cells:.1f} um2, macros {macros:.1f} um2, core {width:.3f} x {height:.3f} um, "
+          f"{utilization:.4f}")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        failures.append(f"utilization {utilization:.4f} is not {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    if not 1.25 <= width / height <= 1.35:
+        failures.append(f"core aspect {width / height:.3f} is not 1.3")
+
+
+def keepout_box(design):
+    core = design.core
+    size = round(KEEPOUT * design.units)
+    return (core[2] - size, core[1], core[2], core[1] + size)
+
+
+def check_keepout(design, masters, failures):
+    box = keepout_box(design)
+    area = (box[2] - box[0]) * (box[3] - box[1])
+    for name, (master, status) in design.components.items():
+        if status and overlaps(box, design.box(name, masters)):
+            failures.append(f"keep-out holds cell {name} ({master})")
+    placement = [rect for kind, layer, soft, rect in design.blockages if kind == "PLACEMENT" and not soft]
+    if covered_area(box, placement) != area:
+        failures.append("keep-out is not covered by a hard placement blockage")
+    for layer in ROUTING_LAYERS:
+        rects = [rect for kind, name, soft, rect in design.blockages if kind == "LAYER" and name == layer]
+        if covered_area(box, rects) != area:
+            failures.append(f"keep-out is not covered by a routing blockage on {layer}")
+    for layer, rect in design.special_wires:
+        if overlaps(box, rect):
+            failures.append(f"supply wire on {layer} enters the keep-out at {rect}")
+            break
+    for via, (x, y) in design.special_vias:
+        if box[0] < x < box[2] and box[1] < y < box[3]:
+            failures.append(f"supply via {via} lies in the keep-out at ({x}, {y})")
+            break
+    for name, (layers, places, use) in design.pins.items():
+        for x, y in places:
+            if box[0] <= x <= box[2] and y <= box[3]:
+                failures.append(f"pin {name} lies at the keep-out")
+
+
+def edge_of(design, x, y):
+    die = design.die
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(design, failures):
+    keepout = keepout_box(design)
+    seen = 0
+    for name, (layers, places, use) in design.pins.items():
+        if use in ("POWER", "GROUND"):
+            wrong = [layer for layer in layers if layer != SUPPLY_PIN_LAYER]
+            if wrong or not layers:
+                failures.append(f"supply pin {name} is on {sorted(set(layers))}, not {SUPPLY_PIN_LAYER} alone")
+            continue
+        plain = name.replace("\\", "")
+        wanted = [edge for pattern, edge in EDGE_OF_PORT if pattern.search(plain)]
+        if not wanted:
+            failures.append(f"port {plain} belongs to no interface")
+            continue
+        if len(places) != 1:
+            failures.append(f"port {plain} is not placed once")
+            continue
+        x, y = places[0]
+        edge = edge_of(design, x, y)
+        if edge != wanted[0]:
+            failures.append(f"port {plain} is on the {edge} edge, not the {wanted[0]}")
+        elif edge == "east" and y < keepout[3]:
+            failures.append(f"port {plain} is beside the keep-out, not above it")
+        elif edge == "south" and x > keepout[0]:
+            failures.append(f"port {plain} is below the keep-out, not west of it")
+        for layer in layers:
+            if layer_number(layer) > layer_number(SIGNAL_TOP):
+                failures.append(f"port {plain} is on {layer}, above {SIGNAL_TOP}")
+        seen += 1
+    print(f"pins: {seen} signal ports checked")
+
+
+def check_macros(design, masters, failures):
+    count = 0
+    for name, (master, status) in design.components.items():
+        if not masters[master]["class"].startswith("BLOCK"):
+            continue
+        count += 1
+        if status is None:
+            failures.append(f"macro {name} is not placed")
+        elif status[3] not in MACRO_ORIENTATIONS:
+            failures.append(f"macro {name} is in {status[3]}, not R0 (N) or MY (FN)")
+    print(f"macros: {count} found")
+    if count != MACRO_COUNT:
+        failures.append(f"{count} macros, expected {MACRO_COUNT}")
+
+
+def check_layers(design, flow, failures):
+    settings = []
+    for script in sorted(flow.glob("*.tcl")):
+        for match in re.finditer(r"set_routing_layers\s+(.*)", script.read_text()):
+            settings.append((script.name, match.group(1)))
+    if not settings:
+        failures.append(f"no set_routing_layers in {flow}")
+    for script, arguments in settings:
+        for kind, low, high in re.findall(r"-(signal|clock)\s+(M\d+)-(M\d+)", arguments):
+            if layer_number(high) > layer_number(SIGNAL_TOP) or layer_number(low) < 1:
+                failures.append(f"{script}: {kind} routing on {low}-{high}, beyond M1-{SIGNAL_TOP}")
+    grid = (flow / "pdn.tcl").read_text() if (flow / "pdn.tcl").exists() else ""
+    for layer in sorted(SUPPLY_LAYERS):
+        if not re.search(rf"add_pdn_stripe\b[^\n]*-layer\s+{layer}\b", grid):
+            failures.append(f"the power grid has no straps on {layer}")
+    if not re.search(rf"define_pdn_grid\b[^\n]*-pins\s+{SUPPLY_PIN_LAYER}\b", grid):
+        failures.append(f"the power grid does not make its pins on {SUPPLY_PIN_LAYER}")
+    for layer in sorted(SUPPLY_LAYERS):
+        if not any(wire_layer == layer for wire_layer, rect in design.special_wires):
+            failures.append(f"no supply wires on {layer} in {design.path}")
+    for net, layers in design.routed_layers.items():
+        high = [layer for layer in layers if re.fullmatch(r"M\d+", layer)
+                and layer_number(layer) > layer_number(SIGNAL_TOP)]
+        if high:
+            failures.append(f"signal net {net} is routed on {sorted(high)}")
+
+
+# Netlist tracing for the chains
+class Netlist:
+    def __init__(self, design, masters):
+        self.masters = masters
+        self.design = design
+        self.pin_net = {}
+        self.drivers = {}
+        for net, members in design.nets.items():
+            for component, pin in members:
+                self.pin_net[(component, pin)] = net
+                if component == "PIN":
+                    if design.directions.get(pin) == "INPUT":
+                        self.drivers[net] = ("PIN", pin)
+                elif masters[design.components[component][0]]["pins"].get(pin) == "OUTPUT":
+                    self.drivers[net] = (component, pin)
+
+    def master(self, component):
+        return self.design.components[component][0]
+
+    def clock_of(self, component):
+        pin = "CLK"
+        for _ in range(64):
+            net = self.pin_net.get((component, pin))
+            if net is None or net not in self.drivers:
+                return None
+            driver, driver_pin = self.drivers[net]
+            if driver == "PIN":
+                return driver_pin.replace("\\", "")
+            pins = self.masters[self.master(driver)]["pins"]
+            inputs = [name for name, direction in pins.items() if direction == "INPUT"]
+            if "CLK" in inputs:
+                component, pin = driver, "CLK"
+            elif inputs == ["A"]:
+                component, pin = driver, "A"
+            else:
+                return None
+        return None
+
+    def stage_before(self, net):
+        """Driver of a net behind any buffers and inverters, and the inversions on the way."""
+        inversions = 0
+        for _ in range(256):
+            if net not in self.drivers:
+                return None, None, inversions
+            driver, pin = self.drivers[net]
+            if driver == "PIN":
+                return driver, pin, inversions
+            master = self.master(driver)
+            inputs = [name for name, direction in self.masters[master]["pins"].items() if direction == "INPUT"]
+            if inputs != ["A"] or not master.startswith(("BUF", "HB", "INV")):
+                return driver, pin, inversions
+            inversions += master.startswith("INV")
+            net = self.pin_net.get((driver, "A"))
+        return None, None, inversions
+
+    def source_flop(self, component):
+        """The flop that drives D through buffers and inverters, if any."""
+        pin = "D"
+        for _ in range(64):
+            net = self.pin_net.get((component, pin))
+            if net is None or net not in self.drivers:
+                return None
+            driver, driver_pin = self.drivers[net]
+            if driver == "PIN":
+                return None
+            pins = self.masters[self.master(driver)]["pins"]
+            if "CLK" in pins:
+                return driver
+            inputs = [name for name, direction in pins.items() if direction == "INPUT"]
+            if inputs != ["A"]:
+                return None
+            component, pin = driver, "A"
+        return None
+
+
+def read_chains(path):
+    chains = []
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if words[0] == "chain":
+            chains.append({"number": int(words[1]), "clock": words[2], "length": int(words[3]),
+                           "polarity": words[4], "in": words[5], "out": words[6], "cells": []})
+        elif chains and len(words) == 1 and line.startswith(" "):
+            chains[-1]["cells"].append(words[0])
+        else:
+            raise Failure(f"{path}: cannot read '{line}'")
+    return chains
+
+
+def def_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def check_chains(design, masters, chains, failures):
+    netlist = Netlist(design, masters)
+    scan_flops = {name for name, (master, status) in design.components.items() if master.startswith("SDFH")}
+    counts = {clock: 0 for clock in CLOCK_CHAINS}
+    lengths = {clock: [] for clock in CLOCK_CHAINS}
+    stitched = set()
+    numbers = sorted(chain["number"] for chain in chains)
+    if numbers != list(range(sum(CLOCK_CHAINS.values()))):
+        failures.append(f"chains numbered {numbers}, expected 0 to {sum(CLOCK_CHAINS.values()) - 1}")
+    for chain in chains:
+        number, cells = chain["number"], [def_name(cell) for cell in chain["cells"]]
+        if chain["clock"] not in CLOCK_CHAINS:
+            failures.append(f"chain {number} is on unknown clock {chain['clock']}")
+            continue
+        counts[chain["clock"]] += 1
+        lengths[chain["clock"]].append(len(cells))
+        if len(cells) != chain["length"]:
+            failures.append(f"chain {number} lists {len(cells)} cells, not its length {chain['length']}")
+        expected = "inverting" if len(cells) % 2 else "non-inverting"
+        if chain["polarity"] != expected:
+            failures.append(f"chain {number} is {expected}, listed {chain['polarity']}")
+        if not cells:
+            failures.append(f"chain {number} is empty")
+            continue
+        previous = ("PIN", chain["in"])
+        inversions = 0
+        for cell in cells:
+            if cell not in scan_flops:
+                failures.append(f"chain {number}: {cell} is no scan flop in the layout")
+                previous = None
+                continue
+            if cell in stitched:
+                failures.append(f"chain {number}: {cell} is in two chains")
+            stitched.add(cell)
+            driver, pin, extra = netlist.stage_before(netlist.pin_net.get((cell, "SI")))
+            inversions += extra
+            if previous is None or (driver, pin) != previous:
+                failures.append(f"chain {number}: SI of {cell} is not driven by the previous stage")
+            clock = netlist.clock_of(cell)
+            if clock != chain["clock"]:
+                failures.append(f"chain {number} on {chain['clock']} holds {cell}, clocked from {clock}")
+            previous = (cell, "QN")
+        out_net = netlist.pin_net.get(("PIN", chain["out"]))
+        driver, pin, extra = netlist.stage_before(out_net)
+        inversions += extra
+        if previous is None or (driver, pin) != previous:
+            failures.append(f"chain {number}: {chain['out']} is not driven by the last stage")
+        if inversions % 2:
+            failures.append(f"chain {number}: inverters on the chain's wires change its polarity")
+        last = cells[-1]
+        source = netlist.source_flop(last) if last in scan_flops else None
+        other_domain = source is not None and netlist.clock_of(source) not in (None, netlist.clock_of(last))
+        if SYNCHRONIZER_NAME.search(last.replace("\\", "")) or other_domain:
+            failures.append(f"chain {number} ends on synchronizer stage {last}")
+    for clock, count in CLOCK_CHAINS.items():
+        if counts[clock] != count:
+            failures.append(f"{counts[clock]} chains on {clock}, expected {count}")
+        if lengths[clock] and max(lengths[clock]) - min(lengths[clock]) > 1:
+            failures.append(f"chains on {clock} are unbalanced: {min(lengths[clock])} to {max(lengths[clock])} flops")
+    missing = scan_flops - stitched
+    if missing:
+        failures.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
+    print(f"chains: {len(chains)} read, {len(stitched)} flops stitched, lengths "
+          + ", ".join(f"{clock} {min(values)}-{max(values)}" for clock, values in lengths.items() if values))
+
+
+def main():
+    root = Path(__file__).resolve().parent.parent
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("placed", type=Path, help="placed DEF (3_place.def)")
+    parser.add_argument("--floorplan", type=Path, help="floorplan DEF, default 2_floorplan.def beside the placed one")
+    parser.add_argument("--chains", type=Path, help="chain list, default scan_chains.txt beside the placed DEF")
+    parser.add_argument("--kit", type=Path, default=Path(os.environ.get("PSB_KIT", root / "build" / "kit")))
+    parser.add_argument("--flow", type=Path, default=root / "flow", help="folder of the flow's Tcl stages")
+    args = parser.parse_args()
+    floorplan_path = args.floorplan or args.placed.with_name("2_floorplan.def")
+    chains_path = args.chains or args.placed.with_name("scan_chains.txt")
+
+    failures = []
+    try:
+        masters, sites = read_lef(kit_lefs(args.kit))
+        placed = Design(args.placed, masters, sites)
+        floorplan = Design(floorplan_path, masters, sites)
+        check_utilization(floorplan, masters, failures)
+        if placed.core != floorplan.core or placed.die != floorplan.die:
+            failures.append("the placed outline differs from the floorplan's")
+        check_keepout(placed, masters, failures)
+        check_pins(placed, failures)
+        check_macros(placed, masters, failures)
+        check_layers(placed, args.flow, failures)
+        check_chains(placed, masters, read_chains(chains_path), failures)
+    except (Failure, OSError, KeyError, ValueError, IndexError, AttributeError) as error:
+        failures.append(f"check could not run: {error!r}")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("floorplan check " + ("failed" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
