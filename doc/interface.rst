@@ -307,8 +307,19 @@ further ``STA_REQ`` write waits for a place (``ahb_hreadyout`` stays low).
 still linked.
 
 An SP that has already ended when the engine reaches it is skipped, not
-armed and not counted, and the station's next wake time advances by the
-interval.
+armed and not counted. The station's next wake time then moves on by whole
+intervals to its first SP that has not ended, and that SP is armed at once if
+its start is at most ``ARM_LEAD`` away, even if it has already started.
+
+An enable of a station that is already enabled is a change of wake time: the
+station's further SPs stop at once and the enable is held until the station
+is unlinked. A disable cancels any enable of the same station that is still
+held. Disabled stations are unlinked whether ``CAL_EN`` is 1 or 0. A wake
+interval of zero (mantissa 0) gives a single SP: once it is armed or skipped,
+the station is disabled and unlinked. ``SLOT_SHIFT`` must not change while any
+station is linked. A first wake time must lie within 2^48 microseconds of the
+TSF, and at least 8 microseconds after it for its first SP to be armed on
+time.
 
 If an SP is due while every entry is armed or open, it is not armed,
 ``SP_DROPPED`` counts it, and the station's next wake time advances as usual.
@@ -317,6 +328,7 @@ Trigger and doze events
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 A trigger event on ``mac_evt_*`` arms and opens an SP for the station at once,
+starting at the registered TSF of the edge that takes the event and
 ending one wake duration later, with the slack and TXOP budget computed as
 above, for a station enabled or not. A doze event closes the station's entry if
 it has one. Each event replaces any entry of the same station. Events are

@@ -171,6 +171,32 @@ but with G = 10 a station whose SP runs from 900 to 2,436 us and whose next
 wake is 2,948 us would have its open SP replaced at 2,048, and a slot holding
 many short SPs in a row would take one entry for each.
 
+The wake position of a station is P = {W[48:G+8], W[G-1:0]}, 41 bits, with
+the slot bits left out because the chain gives them. The words are packed as
+follows.
+
+=================== ================================================================
+word                fields
+=================== ================================================================
+parameter word *s*  [15:0] interval mantissa, [20:16] interval exponent, [28:21]
+                    wake duration, [36:29] rate code, [44:37] next station in the
+                    chain, [45] last in the chain, [63:46] P[40:23]
+calendar word *k*   [7:0] first station of slot *k*, [8] slot *k*'s chain is not
+                    empty, [31:9] P[22:0] of station *k*
+=================== ================================================================
+
+``WAKEPOS`` reads P[31:0]. The spare bits of calendar word *k* carry station
+*k*'s low position bits only because 64 bits are not enough for the agreement,
+the rate, the link and a position that must cover intervals up to
+65,535 x 2^31 us without wrapping.
+
+One walk visits a station in 4 cycles, so a round over a 256-station chain
+takes 1,030 cycles (1.29 us), inside the 1,600 cycles of the 4 us window. A
+step that arms a station takes 12 cycles, or 18 if the station moves to
+another slot, so about 31 stations can fall due in one round. More than that
+in the same 2 us are armed late, and with all 256 on one wake time the last is
+armed 3 us late. A G = 6 slot is 51,200 cycles, about 50 rounds.
+
 The engine alone changes the chains. Software writes only a station's
 agreement fields and rate, and issues enable and disable requests that the
 engine carries out. A disabled station is unlinked when the engine next walks
