@@ -255,10 +255,18 @@ station has at most one entry.
 An entry is *armed* when it is written and *opens* in the first cycle in
 which the registered TSF is at least its start. It *closes* in the first cycle
 in which the registered TSF is at least its end, on a doze event, or when a
-new SP for the same station replaces it. An entry is announced on
-``mac_sp_*`` when it opens and when an open entry closes. Notifications that
-fall in one cycle are given one per cycle, in entry order, each within
-``ACTIVE_DEPTH`` + 2 cycles of its event.
+new SP for the same station replaces it. Releases see the open state from
+that first cycle; the ``ACTIVE`` register and the notification follow one
+cycle later. An entry is announced on ``mac_sp_*`` when it opens and when an
+open entry closes. Notifications are given one per cycle, in ascending entry
+order, each within ``ACTIVE_DEPTH`` + 2 cycles of its event, or within
+2 x ``ACTIVE_DEPTH`` + 2 cycles when several SPs of wake duration 0 open at one
+TSF (each of those opens and closes, so there are twice as many notifications
+as entries). An SP takes the lowest free entry, and the close of a replaced SP
+is announced before the open of the SP that replaces it. An armed SP whose end
+is not after its start admits for one cycle and is announced open and then
+closed. A doze on an entry that is armed but not open frees it without a
+notification.
 
 The block registers ``mac_tsf`` every cycle. The TSF must advance by one each
 microsecond, and the block treats each change of the registered value as one
@@ -280,7 +288,10 @@ Each microsecond that the entry is open, the owed bytes drop by the rate
 bytes did not use (not below zero). A release is admitted when the entry is
 open, the head frame's ``len`` is at most the slack and at most the TXOP
 budget. Its ``len`` is then taken from the slack and the TXOP budget and
-added to the owed bytes. Slack and TXOP budget saturate at 2^28 - 1.
+added to the owed bytes. Slack and TXOP budget saturate at 2^28 - 1. When a
+granted release and a TSF tick fall on one edge, the release is deducted
+first and the tick applied to the result. The microsecond in which an SP
+opens is not counted, so an idle SP of D microseconds uses D times the rate.
 
 Calendar
 ^^^^^^^^
