@@ -1,0 +1,134 @@
+include = "signoff/gunnison_psb.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build/gunnison_psb"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets beyond the specification's
+# The specification gives the functional budgets of the mac, dma and ahb ports.
+# The scan pins and the shift mode are held to the budgets that the SDC sets,
+# and so are the drivers (BUFx2, BUFx4 on the clocks) and the 4 fF loads.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# SRAM macros
+# The kit's behavioural model ORs each write into the old word, while the
+# design relies on a write replacing the word. The project's own models
+# behave as a plain synchronous single-port SRAM.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; scan_out is tied low in the RTL"
+
+# Netlist structure
+# Descriptor bits [127:116] are reserved for the block's own link and access
+# category. The host drives them as zero and the MAC receives them as zero.
+[[allow]]
+what = "constant_output"
+names = ["mac_rel_desc[116]", "mac_rel_desc[117]", "mac_rel_desc[118]", "mac_rel_desc[119]", "mac_rel_desc[120]", "mac_rel_desc[121]", "mac_rel_desc[122]", "mac_rel_desc[123]", "mac_rel_desc[124]", "mac_rel_desc[125]", "mac_rel_desc[126]", "mac_rel_desc[127]"]
+reason = "reserved descriptor bits, driven as zero to the MAC"
+
+[[allow]]
+what = "unread_input"
+names = ["dma_desc[116]", "dma_desc[117]", "dma_desc[118]", "dma_desc[119]", "dma_desc[120]", "dma_desc[121]", "dma_desc[122]", "dma_desc[123]", "dma_desc[124]", "dma_desc[125]", "dma_desc[126]", "dma_desc[127]"]
+reason = "reserved descriptor bits, which the host drives as zero and the block replaces with its own link and access category"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] is read"
+
+# Clock-domain crossings
+# In shift mode scan_mode routes each reset pin straight to its domain's
+# registers, so the tester controls reset directly.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "hresetn"]
+reason = "scan_mode bypasses both reset synchronizers during shift; the tester holds the resets steady"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_ahb.u_core_reset_sync.meta*"]
+reason = "the AHB slave sees a core reset through its own two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "hresetn"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.xreq*", "u_regs.xack*"]
+reason = "four-phase request and acknowledge between hclk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.xaddr*", "u_ahb.xwrite*", "u_ahb.xwdata*", "u_regs.xrdata*", "u_regs.xerror*"]
+reason = "held from before the request until after the acknowledge, and taken only once the synchronized request or acknowledge is seen"
+
+# Power analysis
+# Each macro is taken as accessed every cycle at the specification's figures:
+# 1.5 mW for every 256x64 and 1.0 mW for the 256x32.
+# No bump map is given for the block. Each rail is fed on every second M9
+# strap (43.2 um apart) in three rows 42 um apart, clear of the keep-out.
+# The points follow the current outline and move with it.
+[power]
+mode = "func"
+sources.VDD = [["M9", 29.88, 36.0], ["M9", 73.08, 36.0], ["M9", 116.28, 36.0], ["M9", 159.48, 36.0], ["M9", 29.88, 78.0], ["M9", 73.08, 78.0], ["M9", 116.28, 78.0], ["M9", 159.48, 78.0], ["M9", 29.88, 120.0], ["M9", 73.08, 120.0], ["M9", 116.28, 120.0], ["M9", 159.48, 120.0]]
+sources.VSS = [["M9", 26.68, 36.0], ["M9", 69.88, 36.0], ["M9", 113.08, 36.0], ["M9", 156.28, 36.0], ["M9", 26.68, 78.0], ["M9", 69.88, 78.0], ["M9", 113.08, 78.0], ["M9", 156.28, 78.0], ["M9", 26.68, 120.0], ["M9", 69.88, 120.0], ["M9", 113.08, 120.0], ["M9", 156.28, 120.0]]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram7_256x32 = 1.0
