@@ -24,7 +24,7 @@ name                         value   meaning
 ``STATIONS``                 256     station numbers 0 to 255
 ``NODES``                    1,024   descriptor pool nodes 0 to 1,023
 ``POOL_CAPACITY``            768     descriptors that can be queued at once
-``ACTIVE_DEPTH``             16      entries of the active service-period table
+``ACTIVE_DEPTH``             20      entries of the active service-period table
 ``SCAN_CHAINS``              17      chains 0 to 15 on ``clk``, chain 16 on ``hclk``
 ============================ ======= ==============================================
 

@@ -6,7 +6,7 @@
 module gunnison_psb
   import psb_pkg::*;
 #(
-  parameter int ACTIVE_DEPTH = 16
+  parameter int ACTIVE_DEPTH = 20
 ) (
   // clocks, resets and test
   input  logic                   clk,

@@ -20,6 +20,21 @@ module psb_reset_sync (
     end
   end
 
-  assign rst_n = scan_mode ? rst_pin_n : sync;
+  // Bypass built from kit cells: a mapped mux left a term through which the
+  // raw pin reached the registers with scan_mode held at 0.
+  logic func_mode;
+
+  INVx1_ASAP7_75t_R u_func_mode (
+    .A (scan_mode),
+    .Y (func_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_pin_n),
+    .B1 (func_mode),
+    .B2 (sync),
+    .Y  (rst_n)
+  );
 
 endmodule
