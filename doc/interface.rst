@@ -338,11 +338,17 @@ If an SP is due while every entry is armed or open, it is not armed,
 Trigger and doze events
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-A trigger event on ``mac_evt_*`` arms and opens an SP for the station at once,
+A trigger event on ``mac_evt_*`` arms and opens an SP for the station,
 starting at the registered TSF of the edge that takes the event and
 ending one wake duration later, with the slack and TXOP budget computed as
 above, for a station enabled or not. A doze event closes the station's entry if
-it has one. Each event replaces any entry of the same station. Events are
+it has one. Each event replaces any entry of the same station. The calendar engine
+serves an event between the steps of its walk, so the entry changes within
+512 cycles of the edge that takes the event (``EVENT_CYCLES``), and its
+notification follows as for any other entry. A release decided in that window
+may see the entry before or after the change. The bound covers a due step of
+the walk, two serial remainders and three other requests ahead of the event;
+in the usual case the change follows within 30 cycles. Events are
 taken once the initialization pass has ended and while the core is not in
 reset; ``mac_evt_ready`` is low otherwise, and low in any slot in which the
 engine cannot take the event.

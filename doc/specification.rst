@@ -125,11 +125,28 @@ ahead, because reads at E5 already see the write at E4. The same-station
 release loop is then two cycles, pool read at E3 and freeing write at E4, with
 the link registered between them. The free-list pop has the same shape.
 
+Forwarding takes the whole record (head, tail, count, queued bytes and the
+per-category counts) from the same-station operation one slot ahead, whatever
+its outcome. The free head needs no forwarding, because it is a register
+written at E4, before the next operation forms its pool address. A release or
+flush that finds a count of zero gates every E4 write, so the link of a
+reserved node is never read.
+
 Releases have priority so that the MAC can release back to back. After a
-release that is not granted, the next slot goes to a waiting enqueue, else to
-a waiting flush. A MAC that polls an empty station every second cycle would
-otherwise keep out the very enqueue it waits for, and a flush waiting for a
-slot would hold ``ahb_hreadyout`` low for good.
+release that is not granted, the slot whose accepting edge is that release's
+E6 goes to an enqueue that was accepted and is waiting, else to a waiting
+flush or station queue-register read. A MAC that polls an empty station every
+second cycle would otherwise keep out the very enqueue it waits for.
+
+Yielding alone is not enough. The pipeline model (see Protocol models) found
+two ways in which a flush still waited for good: every yield slot went to a
+newly held enqueue, and, with every release granted, each held enqueue took
+the idle slot after the release. So a waiting flush or station read also holds
+``dma_ready`` low. The enqueue already held takes its turn, no other is
+accepted, and the next free or yield slot is the host operation's. A host
+operation can still wait behind a run of granted releases, but only while the
+list lasts, because no enqueue can join it meanwhile: at most about 770 slots,
+about 1.9 us.
 
 Admission
 ---------
@@ -282,6 +299,20 @@ against ``clk``, and 1,125 ps on ``ahb_*`` against ``hclk``, so every port has
 its own register near its edge. The east output register is the only place
 the 128-bit release bus is buffered after the pool, and it has the whole E4 to
 E5 cycle to cross the die.
+
+Protocol models
+---------------
+
+The list protocol and the pipeline were model-checked in Murphi before the
+queue manager's RTL was written (``make model``, outside CI). One model takes
+each operation as an atomic message, at two stations and five nodes. The
+other steps the pipeline edge by edge with both memories single-ported and
+forwarding only from the operation one slot ahead. Both check that every node
+belongs to exactly one list, the free list or one station's reserved node,
+that each station gets its frames back in order and intact, that the free
+counter equals the free list's length, and that no operation can be held off
+for good. What the models leave out is written beside them, with their state
+counts and run times. Their counterexamples are testbench cases.
 
 The rebank
 ----------
