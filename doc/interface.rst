@@ -204,7 +204,8 @@ flush or station queue-register read; ``mac_rel_req_ready`` is low for that
 slot. For a release accepted at E0 that slot is the one whose accepting edge
 is E6. Granted releases therefore
 keep their back-to-back rate, and a MAC that keeps asking for an empty list
-cannot hold an enqueue or a flush off for more than a few slots.
+cannot hold an enqueue off for more than three slots, or a flush or station
+read for more than five, plus one slot for each granted release in between.
 
 Flush
 ^^^^^

@@ -313,6 +313,9 @@ that each station gets its frames back in order and intact, that the free
 counter equals the free list's length, and that no operation can be held off
 for good. What the models leave out is written beside them, with their state
 counts and run times. Their counterexamples are testbench cases.
+At the models' size a held enqueue waited at most 5 slots and a flush at most
+8, and both bounds are tight. The plan's original yield rule fails the flush
+bound there.
 
 The rebank
 ----------
