@@ -414,7 +414,14 @@ AHB timing
 An access holds ``ahb_hreadyout`` low until the core side answers. A register
 access takes at most 40 ``hclk`` cycles when the core is idle; a station
 register or ``FLUSH`` may wait further for its memory or slot. During the
-initialization pass accesses wait until it ends.
+initialization pass accesses wait until it ends. A global register access
+takes 9 to 11 ``hclk`` cycles from its address phase to the end of its data
+phase when the core is idle.
+
+An access ends with ERROR when ``rst_n`` is low at any ``hclk`` edge from two
+cycles before its address phase to three cycles before its data phase would
+end. An access whose answer was taken earlier ends OKAY, and what it wrote is
+cleared by the core reset.
 
 Resets
 ------
@@ -434,10 +441,13 @@ event                what is seen
                      in reset
 ``rst_n`` released   the initialization pass runs for 256 cycles after the synchronizer; the ports
                      open in the first accepting slot after it (``STATUS.INIT_DONE`` then reads 1)
-``hresetn`` low      ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0; the core keeps running; a register
-                     write in flight is done either in full or not at all
+``hresetn`` low      from the next ``hclk`` edge ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0; the core
+                     keeps running; a register write in flight is done either in full or
+                     not at all
 ``hresetn`` released the slave takes a transfer once its synchronized acknowledge reads 0, and holds
-                     ``ahb_hreadyout`` low for a transfer until then
+                     ``ahb_hreadyout`` low for a transfer until then; a transfer whose address
+                     phase comes in the first two ``hclk`` cycles after ``hresetn`` rises is held
+                     with ``ahb_hreadyout`` low and served once the synchronizer has released
 ==================== =================================================================================
 
 Scan

@@ -243,11 +243,16 @@ while the core is in reset. After its own reset it takes no transfer until its
 synchronized acknowledge reads zero, so a stale acknowledge from before the
 reset is never taken for a new one.
 
-The minimum length of each reset is 25 ns. It covers the longest handshake
-round trip that a reset must clear: two synchronizer stages into the other
-domain (5 ns at ``hclk``), the core's longest register access in flight
-(a read-modify-write of a parameter word, a few ``clk`` cycles), and two
-stages back.
+The minimum length of each reset is 25 ns. For ``rst_n`` it covers the
+longest handshake round trip that the core reset must clear: the AHB side
+must see the reset through its two-stage synchronizer (up to 7.5 ns at
+``hclk``) to end an access in flight with ERROR, and the core's own pipeline,
+initialization counter and request synchronizer all clear at the first
+``clk`` edge. For ``hresetn`` it covers the slave's own synchronizer and
+request register. The AHB reset need not cover the core's longest access
+(a flush or station request can take far longer than 25 ns): the core finishes
+an access abandoned by an AHB reset without acknowledging it, so a stale
+acknowledge never reaches the next transfer.
 
 Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
 stitched by location after the first global placement: 16 chains on ``clk``
