@@ -23,7 +23,7 @@ module psb_active_entry
   input  logic [11:0]         load_rate,
   input  logic                close,
 
-  // granted release
+  // release granted at the edge before
   input  logic                deduct,
   input  logic [BUDGET_W-1:0] deduct_slack,
   input  logic [BUDGET_W-1:0] deduct_txop,
@@ -51,7 +51,6 @@ module psb_active_entry
 
   // rarely loaded fields
   logic             gclk;
-  logic [TSF_W-1:0] start_time;
   logic [TSF_W-1:0] end_time;
 
   psb_clock_gate u_gate (
@@ -65,21 +64,40 @@ module psb_active_entry
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       sta <= '0;
-      start_time <= '0;
       end_time <= '0;
       rate <= '0;
     end else begin
       sta <= load_sta;
-      start_time <= load_start;
       end_time <= load_end;
       rate <= load_rate;
     end
   end
 
   // time compare
+  // The threshold holds the start until the entry opens and the end from then
+  // on, so the compare starts from registers and not from a multiplexer on the
+  // open flag. Its own gate also opens at the opening edge.
+  logic             threshold_clk;
   logic [TSF_W-1:0] threshold;
+  logic             opening;
 
-  assign threshold = open ? end_time : start_time;
+  psb_clock_gate u_threshold_gate (
+    .clk     (clk),
+    .enable  (load | opening | !rst_n),
+    .test_en (test_en),
+    .gclk    (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    if (!rst_n) begin
+      threshold <= '0;
+    end else if (load) begin
+      threshold <= load_open ? load_end : load_start;
+    end else begin
+      threshold <= end_time;
+    end
+  end
+
   assign reached = tsf >= threshold;
 
   // notification state
@@ -104,7 +122,6 @@ module psb_active_entry
   assign note_sta = pend_close ? close_sta : sta;
 
   // state changes, arm port first
-  logic opening;
   logic expiring;
   logic closing;
   logic next_open;

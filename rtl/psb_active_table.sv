@@ -2,7 +2,8 @@
 // and each entry opens and closes itself against the registered TSF. For a
 // release the station's entry is looked up from E0 to E1, and a copy of its
 // open flag and budgets is kept exact up to the length compare from E3 to E4,
-// so the compare sees registers only. A granted release is deducted at E4.
+// so the compare sees registers only. A granted release is deducted at E4 into
+// registers of the table, which its entry takes over at E5.
 module psb_active_table
   import psb_pkg::*;
 #(
@@ -177,9 +178,9 @@ module psb_active_table
   logic                length_covers;
   logic [BUDGET_W-1:0] slack_less_length;
   logic [BUDGET_W-1:0] owed_plus_length;
-  logic [BUDGET_W-1:0] deduct_slack;
-  logic [BUDGET_W-1:0] deduct_txop;
-  logic [BUDGET_W-1:0] deduct_owed;
+  logic [BUDGET_W-1:0] granted_slack;
+  logic [BUDGET_W-1:0] granted_txop;
+  logic [BUDGET_W-1:0] granted_owed;
 
   assign length = BUDGET_W'(rel_e3_len);
   assign tick_now = tsf_tick & (|(copy_select & open));
@@ -190,35 +191,85 @@ module psb_active_table
   assign length_covers = rel_e3_len >= LEN_W'(gap);
   assign slack_less_length = copy_slack - length;
   assign owed_plus_length = copy_owed + length;
-  assign deduct_txop = copy_txop - length;
+  assign granted_txop = copy_txop - length;
 
   // owed + slack never grows from its value at arming, so owed cannot overflow
   always_comb begin
-    deduct_slack = slack_less_length;
-    deduct_owed = owed_plus_length;
+    granted_slack = slack_less_length;
+    granted_owed = owed_plus_length;
     if (tick_now) begin
       if (owed_covers) begin
-        deduct_owed = owed_less_rate + length;
+        granted_owed = owed_less_rate + length;
       end else if (length_covers) begin
-        deduct_owed = length - BUDGET_W'(gap);
+        granted_owed = length - BUDGET_W'(gap);
       end else begin
-        deduct_slack = slack_less_gap;
+        granted_slack = slack_less_gap;
+        granted_owed = '0;
+      end
+    end
+  end
+
+  // The result is held here for one cycle instead of going straight into the
+  // entry, because the pool data and the grant would otherwise reach all the
+  // entries' budget registers. For that cycle the entry's own registers are
+  // one deduction behind, so the held values stand in for them wherever they
+  // are read. An arm of the entry at E4 cancels the deduction.
+  logic [ACTIVE_DEPTH-1:0] held;
+  logic [BUDGET_W-1:0]     held_slack;
+  logic [BUDGET_W-1:0]     held_txop;
+  logic [BUDGET_W-1:0]     held_owed;
+  logic [11:0]             held_rate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+      held_slack <= '0;
+      held_txop <= '0;
+      held_owed <= '0;
+      held_rate <= '0;
+    end else begin
+      held <= grant ? (copy_select & ~load) : '0;
+      held_slack <= granted_slack;
+      held_txop <= granted_txop;
+      held_owed <= granted_owed;
+      held_rate <= copy_rate;
+    end
+  end
+
+  // held deduction after the tick of the next edge, as its entry would apply it
+  logic                held_tick;
+  logic [11:0]         held_gap;
+  logic [BUDGET_W-1:0] deduct_slack;
+  logic [BUDGET_W-1:0] deduct_txop;
+  logic [BUDGET_W-1:0] deduct_owed;
+
+  assign held_tick = tsf_tick & (|(held & open));
+  assign held_gap = held_rate - held_owed[11:0];
+  assign deduct_txop = held_txop;
+
+  always_comb begin
+    deduct_slack = held_slack;
+    deduct_owed = held_owed;
+    if (held_tick) begin
+      if (held_owed >= BUDGET_W'(held_rate)) begin
+        deduct_owed = held_owed - BUDGET_W'(held_rate);
+      end else begin
+        deduct_slack = (held_slack > BUDGET_W'(held_gap)) ? held_slack - BUDGET_W'(held_gap) : '0;
         deduct_owed = '0;
       end
     end
   end
 
-  // an arm of the entry at the same edge wins inside the entry
-  logic [ACTIVE_DEPTH-1:0] deduct;
-
-  assign deduct = grant ? copy_select : '0;
-
   // Copy next state. The arm port reaches the copy through the station
-  // compare alone, so the lookup of the armed entry stays off these paths.
+  // compare alone, so the lookup of the armed entry stays off these paths. An
+  // entry with a held deduction gives the held values instead of its own.
+  logic                source_held;
   logic [11:0]         copy_next_rate;
   logic [BUDGET_W-1:0] copy_next_slack;
   logic [BUDGET_W-1:0] copy_next_txop;
   logic [BUDGET_W-1:0] copy_next_owed;
+
+  assign source_held = |(source_select & held);
 
   always_comb begin
     copy_next_rate = '0;
@@ -227,10 +278,13 @@ module psb_active_table
     copy_next_owed = '0;
     for (int i = 0; i < ACTIVE_DEPTH; i++) begin
       copy_next_rate = copy_next_rate | ({12{source_select[i]}} & rate[i]);
-      copy_next_slack = copy_next_slack | ({BUDGET_W{source_select[i]}} & next_slack[i]);
-      copy_next_txop = copy_next_txop | ({BUDGET_W{source_select[i]}} & next_txop[i]);
-      copy_next_owed = copy_next_owed | ({BUDGET_W{source_select[i]}} & next_owed[i]);
+      copy_next_slack = copy_next_slack | ({BUDGET_W{source_select[i] & !held[i]}} & next_slack[i]);
+      copy_next_txop = copy_next_txop | ({BUDGET_W{source_select[i] & !held[i]}} & next_txop[i]);
+      copy_next_owed = copy_next_owed | ({BUDGET_W{source_select[i] & !held[i]}} & next_owed[i]);
     end
+    copy_next_slack = copy_next_slack | ({BUDGET_W{source_held}} & deduct_slack);
+    copy_next_txop = copy_next_txop | ({BUDGET_W{source_held}} & deduct_txop);
+    copy_next_owed = copy_next_owed | ({BUDGET_W{source_held}} & deduct_owed);
     if (source_armed) begin
       copy_next_rate = arm_rate;
       copy_next_slack = arm_slack;
@@ -280,7 +334,7 @@ module psb_active_table
       .load_txop    (arm_txop),
       .load_rate    (arm_rate),
       .close        (close[i]),
-      .deduct       (deduct[i]),
+      .deduct       (held[i]),
       .deduct_slack (deduct_slack),
       .deduct_txop  (deduct_txop),
       .deduct_owed  (deduct_owed),

@@ -1,8 +1,8 @@
 // Byte budget of one active-table entry. At arming the slack and TXOP budget
 // take the calendar engine's values and nothing is owed. Each TSF tick while the
 // entry is open sends up to one rate of owed bytes, and the part of the rate
-// left unused comes off the slack. A granted release arrives as finished values
-// from the table's shared deduction.
+// left unused comes off the slack. A granted release arrives one edge late as
+// finished values from the table, with the tick of that edge already applied.
 module psb_admission
   import psb_pkg::*;
 (
