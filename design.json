@@ -65,7 +65,7 @@
       "+test=ahb_reset",
       "+test=core_reset",
       "+test=order",
-      "+test=long_interval"
+      "+test=murphi"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had
+only the requirements and the plan. Each finding came with a failing case.
+The first review's findings (R1 to R12) were fixed in the plan before any
+RTL. The second review's cases (S1 to S6) were found by reading the plan and
+were taken into the specification, the RTL or the constraints as shown. The
+last column names the testbench run (``+test=NAME``), the check or the run
+record that covers each one.
+
+First review
+------------
+
+===== ======== ================================================ ================================================ ===============================================
+id    severity failing case                                     fix                                              covered by
+===== ======== ================================================ ================================================ ===============================================
+R1    serious  Links, records and calendar words are memory    An initialization pass of 256 cycles writes      ``init``: ports closed during the pass, enqueue
+               content that no reset writes. From an all-ones   every macro after every core reset; ports stay   and release in the first slot after it, frames
+               start two stations share node 1023.              closed until it ends.                            through nodes that held all-ones words;
+                                                                                                                 sign-off gate runs from random and all-ones
+                                                                                                                 starts
+R2    serious  An SP opened at slot entry, up to 2^G - 1 us     Entries carry a start time, are armed, and       ``wake``: wake 200 us into a G = 8 slot, polled
+               before the station wakes; overlapping next       open and are announced only when the TSF         from slot start; overlapping next wake
+               wake gave a station two entries.                 reaches it. One entry per station.
+R3    serious  With one free node left, two enqueues two        A free-node counter, decremented at acceptance,  ``fill``: 768 back-to-back enqueues, the 769th
+               cycles apart both passed.                        drives ``dma_ready``.                            held until a release frees a node
+R4    serious  A budget fixed at SP open let a late MAC send    The slack also drops with idle time, and a       ``budget``: first request 900 us into a
+               about 1,020 us of frames into 124 us.            release is admitted only if it fits.             1,024 us SP, releases stop at the remaining
+                                                                                                                 time
+R5    serious  Frames of an absent station filled the pool;     A flush over AHB returns a station's list to     ``flush``: 300-frame list flushed mid-traffic,
+               a reused station number got old frames.          the free list in one slot.                       free count and later enqueues checked
+R6    serious  Register read-modify-writes of the calendar      The engine alone changes the chains; enable and  ``calendar``: disable and re-enable racing the
+               raced the engine and lost stations from chains.  disable are requests it carries out; unlink at   walk of the same slot, enable into the slot
+                                                                the next walk, re-enable held.                   being walked
+R7    serious  A ready from a synchronously reset flop took a   Readys gated by the asynchronously asserted      ``ahb_reset`` and ``core_reset``: each reset at
+               transfer in the reset cycle; after ``hresetn``   reset; the AHB side waits for its synchronized   25 ns at every offset of a crossing transfer,
+               the first transfer took a stale acknowledge.     acknowledge to read zero.                        alone and together, first access after it
+R8    serious  The kit's SRAM model ORs writes, so reused       The project simulates the macros with its own    ``init`` and ``fill`` fail with the OR-ing model
+               nodes kept old bits.                             model in which a write replaces the word.        in place of the project's (kept as a test case)
+R9    minor    The E3 pool read drives the E4 write enables     Budgeted as macro to macro; queue table at the   placed timing at SS, path reported in the run
+               through the admission compare, about 900 ps.     east end of the pool street.                     records
+R10   minor    The outline formula and the stated outline       One measure of utilization everywhere, outline   the floorplan check in CI
+               disagreed.                                       computed from it.
+R11   minor    One entry is 400 to 500 cells, so the depth      Depth chosen at the first synthesis, before the  first synthesis record: 1,070 cells an entry,
+               moves the count little.                          outline.                                         depth 20, corrected estimate
+R12   minor    The macros' 50 ps hold needs several buffers     Pair channels leave room for them.               routed hold at FF in the run records
+               on every input.
+===== ======== ================================================ ================================================ ===============================================
+
+Second review
+-------------
+
+===== ======== ================================================ ================================================ ===============================================
+id    severity failing case                                     outcome                                          covered by
+===== ======== ================================================ ================================================ ===============================================
+S1    serious  With G = 10 an SP open from 900 to 2,436 us      Fixed. A station stays in its slot's chain       ``wake``: no refusal before 2,436, the next SP
+               was replaced when its next SP (2,948) was armed  until due and is armed at most 4 us before its   opens at 2,948 exactly
+               at slot entry (2,048).                           start.
+S2    serious  Flushing an empty list read a stale link and     Fixed. A flush that finds a count of zero        ``flush`` (the case as given) and ``murphi``;
+               put another station's reserved node on the       writes nothing.                                  the list model fails on the old rule
+               free list.
+S3    serious  Slack started at the smaller of wake duration    Fixed. Slack starts at wake duration times       ``budget``: 8,192 us SP, 2,048 us TXOP limit,
+               and TXOP limit, so idle time used up the TXOP    rate, and a separate TXOP budget is reduced      100 B/us, 1,500 B frame granted at 3,000 us
+               limit.                                           only by released bytes.
+S4    serious  Clock groups cancelled the max-delay bounds on   Fixed. No clock groups; every crossing,          the constraints, and sign-off's constrained and
+               the ``clk``/``hclk`` crossings.                  payload included, has ``set_max_delay``          exceptions checks
+                                                                ``-ignore_clock_latency`` and a hold false path.
+S5    serious  A MAC polling an empty station blocked           Fixed. Yield slot after a refused release, and   ``flush`` (polling MAC) and ``murphi`` (C1, C2);
+               enqueues and flushes for good.                   a waiting host operation holds ``dma_ready``     the pipeline model fails on the plan's rule
+                                                                low.
+S6    serious  The TWT record did not fit 64 bits, so           Fixed. A 41-bit wake position split between      harness of the calendar engine; the testbench's
+               intervals above 2^24 us wrapped.                 the parameter word and the calendar word's       ``long_interval`` run (16.8 million cycles) is
+                                                                spare bits, and an 8-bit rate code.              outside the sign-off bench
+===== ======== ================================================ ================================================ ===============================================
+
+The protocol models found two further cases of the same kind as S5 (a flush
+starved at yield slots by newly held enqueues, and at ordinary slots by a
+run of granted releases with held enqueues). The arbitration as built covers
+both, and the ``murphi`` run replays them.

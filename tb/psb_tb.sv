@@ -1,0 +1,2862 @@
+// Self-checking top-level testbench of gunnison_psb, one run per +test=NAME. Drivers change
+// inputs on falling clock edges and monitors sample on rising ones. The scoreboard keeps each
+// station's frames in slot order and judges every release at its response from the state at E3,
+// with an early and a late view of each TSF step wherever the interface leaves its cycle open.
+// The SP model follows the calendar rules from the wake times that the bench wrote.
+module psb_tb;
+  // Own time unit, so that a cell library's timescale read before the bench cannot coarsen it
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import psb_pkg::*;
+
+  // bench limits
+  // ACTIVE_DEPTH of the interface; the bench cannot read the parameter, so it is repeated here.
+  localparam int ACTIVE_ENTRIES = 20;
+  localparam int NOTICE_CYCLES = ACTIVE_ENTRIES + 2;
+  localparam int EVENT_CYCLES = 512;
+  localparam int ARM_LEAD_US = 4;
+  localparam int HISTORY = 64;
+  localparam int RECORDS = 4096;
+  localparam int AHB_TIMEOUT = 6000;
+  localparam int INIT_CYCLES = 256;
+  localparam longint BUDGET_MAX = (64'd1 << 28) - 1;
+  localparam int unsigned NEVER = 32'hFFFF_FFFF;
+  localparam logic [31:0] ID_VALUE = 32'h5053_4201;
+
+  // register map
+  localparam logic [13:0] REG_ID = 14'h0000;
+  localparam logic [13:0] REG_CTRL = 14'h0004;
+  localparam logic [13:0] REG_TXOP = 14'h0008;
+  localparam logic [13:0] REG_STATUS = 14'h000C;
+  localparam logic [13:0] REG_FLUSH = 14'h0010;
+  localparam logic [13:0] REG_DROPPED = 14'h0014;
+  localparam logic [13:0] REG_ACTIVE = 14'h0018;
+  localparam logic [13:0] REG_STA_REQ = 14'h001C;
+  localparam logic [13:0] REG_WAKE_LO = 14'h0020;
+  localparam logic [13:0] REG_WAKE_HI = 14'h0024;
+  localparam logic [4:0] STA_AGREE = 5'h00;
+  localparam logic [4:0] STA_RATE = 5'h04;
+  localparam logic [4:0] STA_SCHED = 5'h08;
+  localparam logic [4:0] STA_QCOUNT = 5'h10;
+  localparam logic [4:0] STA_QBYTES = 5'h14;
+  localparam logic [4:0] STA_QAC01 = 5'h18;
+  localparam logic [4:0] STA_QAC23 = 5'h1C;
+
+  // AHB results
+  localparam int AHB_OKAY = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_ABORTED = 2;
+  localparam int AHB_TIMED_OUT = 3;
+
+  // record presence at a decision
+  localparam int ABSENT = 0;
+  localparam int MAYBE = 1;
+  localparam int PRESENT = 2;
+
+  // ports
+  logic                   clk = 1'b0;
+  logic                   hclk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic                   hresetn = 1'b0;
+  logic                   scan_en = 1'b0;
+  logic                   scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+  logic                   dma_valid = 1'b0;
+  wire                    dma_ready;
+  logic [STA_W-1:0]       dma_sta = '0;
+  logic [1:0]             dma_ac = '0;
+  logic [DESC_W-1:0]      dma_desc = '0;
+  logic [TSF_W-1:0]       mac_tsf = '0;
+  logic                   mac_rel_req_valid = 1'b0;
+  wire                    mac_rel_req_ready;
+  logic [STA_W-1:0]       mac_rel_req_sta = '0;
+  wire                    mac_rel_valid;
+  wire  [1:0]             mac_rel_status;
+  wire  [STA_W-1:0]       mac_rel_sta;
+  wire  [1:0]             mac_rel_ac;
+  wire                    mac_rel_last;
+  wire  [DESC_W-1:0]      mac_rel_desc;
+  logic                   mac_evt_valid = 1'b0;
+  wire                    mac_evt_ready;
+  logic [STA_W-1:0]       mac_evt_sta = '0;
+  logic                   mac_evt_kind = 1'b0;
+  wire                    mac_sp_valid;
+  wire                    mac_sp_open;
+  wire  [STA_W-1:0]       mac_sp_sta;
+  logic                   ahb_hsel = 1'b0;
+  logic [13:0]            ahb_haddr = '0;
+  logic [1:0]             ahb_htrans = '0;
+  logic                   ahb_hwrite = 1'b0;
+  logic [2:0]             ahb_hsize = 3'd2;
+  logic [31:0]            ahb_hwdata = '0;
+  wire                    ahb_hready;
+  wire                    ahb_hreadyout;
+  wire                    ahb_hresp;
+  wire  [31:0]            ahb_hrdata;
+
+  // A single slave sees its own ready as the bus ready.
+  assign ahb_hready = ahb_hreadyout;
+
+  gunnison_psb dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .dma_valid         (dma_valid),
+    .dma_ready         (dma_ready),
+    .dma_sta           (dma_sta),
+    .dma_ac            (dma_ac),
+    .dma_desc          (dma_desc),
+    .mac_tsf           (mac_tsf),
+    .mac_rel_req_valid (mac_rel_req_valid),
+    .mac_rel_req_ready (mac_rel_req_ready),
+    .mac_rel_req_sta   (mac_rel_req_sta),
+    .mac_rel_valid     (mac_rel_valid),
+    .mac_rel_status    (mac_rel_status),
+    .mac_rel_sta       (mac_rel_sta),
+    .mac_rel_ac        (mac_rel_ac),
+    .mac_rel_last      (mac_rel_last),
+    .mac_rel_desc      (mac_rel_desc),
+    .mac_evt_valid     (mac_evt_valid),
+    .mac_evt_ready     (mac_evt_ready),
+    .mac_evt_sta       (mac_evt_sta),
+    .mac_evt_kind      (mac_evt_kind),
+    .mac_sp_valid      (mac_sp_valid),
+    .mac_sp_open       (mac_sp_open),
+    .mac_sp_sta        (mac_sp_sta),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata)
+  );
+
+  // clocks
+  real clk_period = 1.25;
+  real hclk_period = 2.5;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    hclk_period = 2.0 * clk_period;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        // Start hclk at an odd fraction of the core period so that no edges coincide.
+        #(clk_period * 0.37);
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+      end
+    join_none
+  end
+
+  // errors and trace
+  int  error_count = 0;
+  bit  trace = 1'b0;
+  string test_name = "workload";
+
+  // edge counters and TSF history
+  int unsigned      edge_now = 0;
+  int unsigned      hclk_now = 0;
+  longint unsigned  tsf_at [HISTORY];
+  bit               rel_valid_at [HISTORY];
+  bit               rel_taken_at [HISTORY];
+  bit               rel_refused_at [HISTORY];
+  bit               accepting_at [HISTORY];
+  bit               waiting_at [HISTORY];
+
+  always @(posedge hclk) begin
+    hclk_now++;
+  end
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30) begin
+      $display("ERROR edge %0d: %s", edge_now, message);
+    end
+  endfunction
+
+  // TSF driver state
+  bit               tsf_running = 1'b0;
+  int               cycles_per_us = 8;
+  int               tsf_count = 0;
+  int               tsf_stretch = 0;
+
+  // reset and check state
+  bit               checks_on = 1'b0;
+  bit               core_reset_pending = 1'b0;
+  int unsigned      core_release_edge = 0;
+  int unsigned      zero_outputs_from = NEVER;
+  bit               ahb_checks_on = 1'b0;
+  int unsigned      hreset_from_hclk = NEVER;
+
+  // slot phase
+  bit               phase_known = 1'b0;
+  int unsigned      accept_parity = 0;
+  int unsigned      first_accept_edge = NEVER;
+  int unsigned      ports_open_edge = NEVER;
+
+  // queued frames as the bench expects them
+  typedef struct {
+    logic [DESC_W-1:0] desc;
+    logic [1:0]        ac;
+    int unsigned       slot;
+  } frame_t;
+
+  frame_t           station_frames [STATIONS][$];
+  bit               enqueue_waiting = 1'b0;
+  frame_t           waiting_frame;
+  int               waiting_station = 0;
+  int               free_model = POOL_CAPACITY;
+  int               flush_credit = 0;
+
+  // driver queues
+  typedef struct {
+    int unsigned       not_before;
+    logic [STA_W-1:0]  sta;
+    logic [1:0]        ac;
+    logic [DESC_W-1:0] desc;
+  } dma_item_t;
+
+  typedef struct {
+    int unsigned       not_before;
+    logic [STA_W-1:0]  sta;
+    bit                kind;
+  } mac_item_t;
+
+  dma_item_t        dma_items [$];
+  mac_item_t        rel_items [$];
+  mac_item_t        evt_items [$];
+
+  // releases in flight
+  typedef struct {
+    int unsigned      edge0;
+    logic [STA_W-1:0] sta;
+  } release_t;
+
+  release_t         pending_releases [$];
+
+  // service-period records
+  typedef struct {
+    bit               sched;
+    longint unsigned  start;
+    longint unsigned  start_late;
+    longint unsigned  finish;
+    longint unsigned  finish_late;
+    longint           rate;
+    longint           slack_early;
+    longint           owed_early;
+    longint unsigned  time_early;
+    longint           slack_late;
+    longint           owed_late;
+    longint unsigned  time_late;
+    longint           txop;
+    int unsigned      from_edge;
+    int unsigned      sure_edge;
+    int unsigned      kill_from;
+    int unsigned      kill_by;
+    bit               opened;
+    bit               closed;
+  } record_t;
+
+  record_t          records [RECORDS];
+  int               next_record = 0;
+  int               station_records [STATIONS][$];
+
+  // expected SP notifications
+  typedef struct {
+    bit          open;
+    int unsigned earliest;
+    int unsigned deadline;
+  } notice_t;
+
+  notice_t          expected_notices [STATIONS][$];
+  int               notices_outstanding = 0;
+  bit               sp_open_seen [STATIONS];
+  int               open_notices [STATIONS];
+
+  // calendar model and station configuration as written
+  bit               sched_on [STATIONS];
+  longint unsigned  sched_wake [STATIONS];
+  bit               loose [STATIONS];
+  logic [28:0]      agree_reg [STATIONS];
+  logic [7:0]       rate_reg [STATIONS];
+  bit               tracked [STATIONS];
+  int               tracked_list [$];
+  logic [15:0]      txop_limit_reg = 16'hFFFF;
+  int               dropped_model = 0;
+  logic [31:0]      ctrl_reg = 32'h0000_0A00;
+
+  // figures
+  int unsigned      release_latency_max = 0;
+  int unsigned      releases_checked = 0;
+  int unsigned      grants_seen = 0;
+  int unsigned      ops_in_window = 0;
+  int unsigned      window_first = NEVER;
+  int unsigned      window_last = 0;
+  bit               window_open = 1'b0;
+  int unsigned      dma_accepted = 0;
+  int unsigned      rel_accepted = 0;
+  int unsigned      evt_accepted = 0;
+  int unsigned      notices_seen = 0;
+  int unsigned      last_dma_edge = 0;
+  int unsigned      last_rel_edge = 0;
+  int unsigned      last_grant_e4 = 0;
+  int               status_count [4];
+
+  initial begin
+    for (int s = 0; s < STATIONS; s++) begin
+      sched_on[s] = 1'b0;
+      sched_wake[s] = 0;
+      loose[s] = 1'b0;
+      agree_reg[s] = '0;
+      rate_reg[s] = '0;
+      tracked[s] = 1'b0;
+      sp_open_seen[s] = 1'b0;
+      open_notices[s] = 0;
+    end
+    for (int h = 0; h < HISTORY; h++) begin
+      tsf_at[h] = 0;
+      rel_valid_at[h] = 1'b0;
+      rel_taken_at[h] = 1'b0;
+      rel_refused_at[h] = 1'b0;
+      accepting_at[h] = 1'b0;
+      waiting_at[h] = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      status_count[i] = 0;
+    end
+  end
+
+  // common tasks
+  function automatic longint rate_of(logic [7:0] code);
+    return longint'(code[7:3]) << code[2:0];
+  endfunction
+
+  function automatic longint unsigned duration_of(int s);
+    return longint'(agree_reg[s][28:21]) * 256;
+  endfunction
+
+  function automatic longint unsigned interval_of(int s);
+    return longint'(agree_reg[s][15:0]) << agree_reg[s][20:16];
+  endfunction
+
+  function automatic longint saturate(longint value);
+    return value > BUDGET_MAX ? BUDGET_MAX : value;
+  endfunction
+
+  function automatic longint unsigned following_wake(longint unsigned wake,
+                                                     longint unsigned interval,
+                                                     longint unsigned now);
+    if (wake + interval > now) begin
+      return wake + interval;
+    end
+    return wake + ((now - wake) / interval + 1) * interval;
+  endfunction
+
+  function automatic logic [DESC_W-1:0] make_desc(int length, bit reserved_ones);
+    logic [DESC_W-1:0] desc;
+    desc = {$urandom, $urandom, $urandom, $urandom};
+    desc[79:64] = length[15:0];
+    desc[127:116] = reserved_ones ? 12'hFFF : 12'h000;
+    return desc;
+  endfunction
+
+  function automatic void track(int s);
+    if (!tracked[s]) begin
+      tracked[s] = 1'b1;
+      tracked_list.push_back(s);
+    end
+  endfunction
+
+  function automatic int visible_frames(int s, int unsigned slot);
+    int count = 0;
+    for (int i = 0; i < station_frames[s].size(); i++) begin
+      if (station_frames[s][i].slot < slot) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // SP records
+  function automatic int new_record(int s, bit sched, longint unsigned start,
+                                    longint unsigned start_late,
+                                    int unsigned from_edge, int unsigned sure_edge);
+    int id = next_record;
+    longint rate = rate_of(rate_reg[s]);
+    next_record = (next_record + 1) % RECORDS;
+    records[id].sched = sched;
+    records[id].start = start;
+    records[id].start_late = start_late;
+    records[id].finish = start + duration_of(s);
+    records[id].finish_late = start_late + duration_of(s);
+    records[id].rate = rate;
+    records[id].slack_early = saturate(longint'(duration_of(s)) * rate);
+    records[id].slack_late = records[id].slack_early;
+    records[id].owed_early = 0;
+    records[id].owed_late = 0;
+    records[id].time_early = start;
+    records[id].time_late = start_late;
+    records[id].txop = saturate(longint'(txop_limit_reg) * rate);
+    records[id].from_edge = from_edge;
+    records[id].sure_edge = sure_edge;
+    records[id].kill_from = NEVER;
+    records[id].kill_by = NEVER;
+    records[id].opened = 1'b0;
+    records[id].closed = 1'b0;
+    station_records[s].push_back(id);
+    track(s);
+    if (trace) begin
+      $display("TRACE arm edge=%0d sta=%0d sched=%0d start=%0d start_late=%0d finish=%0d rate=%0d slack=%0d txop=%0d",
+               edge_now, s, sched, start, start_late, records[id].finish, rate,
+               records[id].slack_early, records[id].txop);
+    end
+    return id;
+  endfunction
+
+  function automatic int newest_record(int s);
+    if (station_records[s].size() == 0) begin
+      return -1;
+    end
+    return station_records[s][station_records[s].size() - 1];
+  endfunction
+
+  function automatic void expect_notice(int s, bit open, int unsigned earliest, int unsigned deadline);
+    notice_t notice;
+    if (loose[s]) begin
+      return;
+    end
+    notice.open = open;
+    notice.earliest = earliest;
+    notice.deadline = deadline;
+    expected_notices[s].push_back(notice);
+    notices_outstanding++;
+  endfunction
+
+  function automatic int presence(int id, int unsigned decision_edge, longint unsigned tsf);
+    int state;
+    if (decision_edge >= records[id].kill_by) begin
+      return ABSENT;
+    end
+    if (records[id].sched) begin
+      if (tsf + ARM_LEAD_US < records[id].start) begin
+        return ABSENT;
+      end
+      state = tsf >= records[id].start ? PRESENT : MAYBE;
+    end else begin
+      if (decision_edge < records[id].from_edge) begin
+        return ABSENT;
+      end
+      state = decision_edge >= records[id].sure_edge ? PRESENT : MAYBE;
+    end
+    if (state == PRESENT && decision_edge >= records[id].kill_from) begin
+      state = MAYBE;
+    end
+    return state;
+  endfunction
+
+  // One budget step per microsecond while open, on an early and a late view of the tick.
+  function automatic void advance(int id, longint unsigned tsf_early, longint unsigned tsf_late);
+    longint used;
+    longint unsigned stop;
+    stop = tsf_early < records[id].finish_late ? tsf_early : records[id].finish_late;
+    while (records[id].time_early < stop) begin
+      records[id].time_early++;
+      used = records[id].owed_early < records[id].rate ? records[id].owed_early : records[id].rate;
+      records[id].owed_early -= used;
+      records[id].slack_early -= records[id].rate - used;
+      if (records[id].slack_early < 0) begin
+        records[id].slack_early = 0;
+      end
+    end
+    stop = tsf_late < records[id].finish_late ? tsf_late : records[id].finish_late;
+    while (records[id].time_late < stop) begin
+      records[id].time_late++;
+      used = records[id].owed_late < records[id].rate ? records[id].owed_late : records[id].rate;
+      records[id].owed_late -= used;
+      records[id].slack_late -= records[id].rate - used;
+      if (records[id].slack_late < 0) begin
+        records[id].slack_late = 0;
+      end
+    end
+  endfunction
+
+  function automatic void take_budget(int id, longint length);
+    records[id].slack_early -= length;
+    records[id].slack_late -= length;
+    records[id].txop -= length;
+    records[id].owed_early += length;
+    records[id].owed_late += length;
+    if (records[id].slack_early < 0) records[id].slack_early = 0;
+    if (records[id].slack_late < 0) records[id].slack_late = 0;
+    if (records[id].txop < 0) records[id].txop = 0;
+  endfunction
+
+  // release outcome check
+  function automatic void check_release(release_t rel);
+    int unsigned     decision_edge = rel.edge0 + 3;
+    longint unsigned tsf = tsf_at[decision_edge % HISTORY];
+    longint unsigned tsf_late = tsf_at[(rel.edge0 - 1) % HISTORY];
+    int              s = rel.sta;
+    bit [3:0]        allowed = '0;
+    bit              certain = 1'b0;
+    bit              has_frame;
+    int              grant_ids [$];
+    longint          length = 0;
+    longint          low;
+    longint          high;
+    int              state;
+    int              id;
+    frame_t          head;
+    logic [DESC_W-1:0] expected_desc;
+    bit              expected_last;
+
+    has_frame = station_frames[s].size() > 0 && station_frames[s][0].slot < rel.edge0;
+    if (has_frame) begin
+      length = longint'(station_frames[s][0].desc[79:64]);
+    end
+
+    for (int i = station_records[s].size() - 1; i >= 0 && !certain; i--) begin
+      id = station_records[s][i];
+      state = presence(id, decision_edge, tsf);
+      if (state == ABSENT) begin
+        continue;
+      end
+      if (state == PRESENT) begin
+        certain = 1'b1;
+      end
+      if (tsf < records[id].start || tsf >= records[id].finish_late) begin
+        allowed[REL_NO_SP] = 1'b1;
+        continue;
+      end
+      if (!(tsf >= records[id].start_late && tsf < records[id].finish)) begin
+        allowed[REL_NO_SP] = 1'b1;
+      end
+      if (!has_frame) begin
+        allowed[REL_EMPTY] = 1'b1;
+        continue;
+      end
+      advance(id, tsf, tsf_late < records[id].start_late ? records[id].start_late : tsf_late);
+      low = records[id].slack_early < records[id].slack_late ? records[id].slack_early : records[id].slack_late;
+      high = records[id].slack_early > records[id].slack_late ? records[id].slack_early : records[id].slack_late;
+      if (length <= high && length <= records[id].txop) begin
+        allowed[REL_GRANTED] = 1'b1;
+        grant_ids.push_back(id);
+      end
+      if (length > low || length > records[id].txop) begin
+        allowed[REL_OVER_BUDGET] = 1'b1;
+      end
+    end
+    if (!certain) begin
+      allowed[REL_NO_SP] = 1'b1;
+    end
+    if (loose[s]) begin
+      allowed = has_frame ? 4'b1111 : 4'b0110;
+    end
+
+    if (trace) begin
+      $display("TRACE release edge0=%0d sta=%0d tsf=%0d tsf_late=%0d allowed=%b status=%0d length=%0d desc=%h ac=%0d last=%0d",
+               rel.edge0, s, tsf, tsf_late, allowed, mac_rel_status, length, mac_rel_desc, mac_rel_ac, mac_rel_last);
+    end
+
+    if (mac_rel_sta !== rel.sta) begin
+      fail($sformatf("release accepted at edge %0d for station %0d answered for station %0d",
+                     rel.edge0, rel.sta, mac_rel_sta));
+    end
+    rel_refused_at[rel.edge0 % HISTORY] = mac_rel_status != REL_GRANTED;
+    if (!allowed[mac_rel_status]) begin
+      fail($sformatf("release of station %0d accepted at edge %0d (TSF %0d at E3): status %0d, expected one of %b (frame %0d bytes, %0d queued)",
+                     s, rel.edge0, tsf, mac_rel_status, allowed, length, visible_frames(s, rel.edge0)));
+      return;
+    end
+    status_count[mac_rel_status]++;
+    if (mac_rel_status != REL_GRANTED) begin
+      if (mac_rel_ac !== 2'd0 || mac_rel_last !== 1'b0 || mac_rel_desc !== '0) begin
+        fail($sformatf("refused release of station %0d carries a nonzero access category, last flag or descriptor", s));
+      end
+      return;
+    end
+
+    head = station_frames[s].pop_front();
+    expected_desc = head.desc;
+    expected_desc[127:116] = 12'h000;
+    expected_last = visible_frames(s, rel.edge0) == 0;
+    if (mac_rel_desc !== expected_desc) begin
+      fail($sformatf("station %0d released %h, expected %h", s, mac_rel_desc, expected_desc));
+    end
+    if (mac_rel_ac !== head.ac) begin
+      fail($sformatf("station %0d released access category %0d, expected %0d", s, mac_rel_ac, head.ac));
+    end
+    if (mac_rel_last !== expected_last) begin
+      fail($sformatf("station %0d release last flag %0d, expected %0d", s, mac_rel_last, expected_last));
+    end
+    foreach (grant_ids[i]) begin
+      take_budget(grant_ids[i], length);
+    end
+    free_model++;
+    grants_seen++;
+    last_grant_e4 = rel.edge0 + 4;
+  endfunction
+
+  // stations whose newest record is armed or open
+  function automatic int entries_in_use(int unsigned now, longint unsigned tsf);
+    int count = 0;
+    int id;
+    foreach (tracked_list[k]) begin
+      id = newest_record(tracked_list[k]);
+      if (id >= 0 && tsf < records[id].finish_late && now < records[id].kill_by) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // calendar and SP state on each TSF step
+  function automatic void tsf_changed(int unsigned now, longint unsigned tsf);
+    int id;
+    longint unsigned wake;
+    foreach (tracked_list[k]) begin
+      int s = tracked_list[k];
+      if (sched_on[s] && !loose[s] && tsf + ARM_LEAD_US >= sched_wake[s]) begin
+        wake = sched_wake[s];
+        id = newest_record(s);
+        if (wake + duration_of(s) > tsf &&
+            !((id < 0 || tsf >= records[id].finish_late) && entries_in_use(now, tsf) >= ACTIVE_ENTRIES)) begin
+          if (id >= 0 && records[id].opened && !records[id].closed) begin
+            expect_notice(s, 1'b0, now, now + (ARM_LEAD_US + 2) * cycles_per_us + NOTICE_CYCLES);
+            records[id].closed = 1'b1;
+          end else if (id >= 0 && !records[id].opened) begin
+            records[id].closed = 1'b1;
+          end
+          void'(new_record(s, 1'b1, wake, wake, 0, 0));
+        end else if (wake + duration_of(s) > tsf) begin
+          dropped_model++;
+          if (trace) begin
+            $display("TRACE dropped edge=%0d sta=%0d wake=%0d", now, s, wake);
+          end
+        end
+        sched_wake[s] = following_wake(wake, interval_of(s), tsf);
+      end
+
+      for (int i = 0; i < station_records[s].size(); i++) begin
+        id = station_records[s][i];
+        if (!records[id].opened && !records[id].closed && records[id].sched &&
+            tsf >= records[id].start && tsf < records[id].finish) begin
+          records[id].opened = 1'b1;
+          expect_notice(s, 1'b1, now, now + NOTICE_CYCLES);
+        end
+        if (records[id].opened && !records[id].closed && tsf >= records[id].finish) begin
+          records[id].closed = 1'b1;
+          expect_notice(s, 1'b0, now,
+                        now + int'(records[id].finish_late - records[id].finish) * (cycles_per_us + 1)
+                        + NOTICE_CYCLES);
+        end
+      end
+
+      // Older records are dropped once a newer one is surely in place.
+      while (station_records[s].size() > 1) begin
+        id = station_records[s][1];
+        if ((records[id].sched && tsf > records[id].start) ||
+            (!records[id].sched && now > records[id].sure_edge + 16)) begin
+          void'(station_records[s].pop_front());
+        end else begin
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void station_event(int unsigned now, int s, bit kind);
+    int id = newest_record(s);
+    longint unsigned tsf = tsf_at[now % HISTORY];
+    if (id >= 0 && !records[id].closed) begin
+      if (records[id].opened && tsf < records[id].finish) begin
+        expect_notice(s, 1'b0, now, now + EVENT_CYCLES + NOTICE_CYCLES);
+      end
+      records[id].closed = 1'b1;
+    end
+    if (trace) begin
+      $display("TRACE event edge=%0d sta=%0d kind=%0d tsf=%0d", now, s, kind, tsf);
+    end
+    if (kind) begin
+      if (id >= 0) begin
+        records[id].kill_from = now;
+        records[id].kill_by = now + EVENT_CYCLES;
+      end
+      return;
+    end
+
+    // The start is the registered TSF at the taking edge, read before or after that edge. The
+    // entry may be written up to EVENT_CYCLES later, so the late view counts no step before that.
+    id = new_record(s, 1'b0, tsf_at[(now - 1) % HISTORY], tsf, now, now + EVENT_CYCLES);
+    records[id].time_late = tsf + EVENT_CYCLES / cycles_per_us + 1;
+    records[id].opened = 1'b1;
+    expect_notice(s, 1'b1, now, now + EVENT_CYCLES + NOTICE_CYCLES);
+  endfunction
+
+  // SP notifications
+  function automatic void collect_notice(int unsigned now);
+    int s;
+    int id;
+    int unsigned at = now - 1;
+    bit matched = 1'b0;
+    if (!mac_sp_valid) begin
+      return;
+    end
+    s = mac_sp_sta;
+    if (mac_sp_open) begin
+      open_notices[s]++;
+    end
+    if (trace) begin
+      $display("TRACE notice edge=%0d sta=%0d open=%0d", at, s, mac_sp_open);
+    end
+    if (loose[s]) begin
+      sp_open_seen[s] = mac_sp_open;
+      return;
+    end
+    if (expected_notices[s].size() == 0) begin
+      fail($sformatf("SP %s notification for station %0d with none due",
+                     mac_sp_open ? "open" : "close", s));
+      return;
+    end
+    if (expected_notices[s][0].open != mac_sp_open) begin
+      fail($sformatf("SP %s notification for station %0d, expected %s",
+                     mac_sp_open ? "open" : "close", s, expected_notices[s][0].open ? "open" : "close"));
+    end else if (at < expected_notices[s][0].earliest) begin
+      fail($sformatf("SP %s notification for station %0d at edge %0d, before its event at edge %0d",
+                     mac_sp_open ? "open" : "close", s, at, expected_notices[s][0].earliest));
+    end
+    void'(expected_notices[s].pop_front());
+    notices_outstanding--;
+    notices_seen++;
+    sp_open_seen[s] = mac_sp_open;
+
+    // The notification follows the entry change, so an event's window ends here.
+    id = newest_record(s);
+    if (id >= 0 && !records[id].sched && mac_sp_open && records[id].sure_edge > at) begin
+      records[id].sure_edge = at;
+      if (records[id].time_late > tsf_at[at % HISTORY]) begin
+        records[id].time_late = tsf_at[at % HISTORY] > records[id].start_late ?
+                                tsf_at[at % HISTORY] : records[id].start_late;
+      end
+    end
+    for (int i = 0; i < station_records[s].size(); i++) begin
+      id = station_records[s][i];
+      if (!mac_sp_open && records[id].kill_from <= at && records[id].kill_by > at) begin
+        records[id].kill_by = at;
+      end
+    end
+  endfunction
+
+  function automatic void check_notice_deadlines(int unsigned now);
+    if (notices_outstanding == 0) begin
+      return;
+    end
+    foreach (tracked_list[k]) begin
+      int s = tracked_list[k];
+      if (expected_notices[s].size() > 0 && expected_notices[s][0].deadline < now - 1) begin
+        fail($sformatf("SP %s notification for station %0d missing (event at edge %0d, due by edge %0d)",
+                       expected_notices[s][0].open ? "open" : "close", s,
+                       expected_notices[s][0].earliest, expected_notices[s][0].deadline));
+        void'(expected_notices[s].pop_front());
+        notices_outstanding--;
+      end
+    end
+  endfunction
+
+  // release responses
+  function automatic void collect_response(int unsigned now);
+    release_t rel;
+    if (mac_rel_valid) begin
+      if (pending_releases.size() == 0) begin
+        fail("release response with no release in flight");
+        return;
+      end
+      rel = pending_releases.pop_front();
+      if (now - 1 - rel.edge0 != 5) begin
+        fail($sformatf("release accepted at edge %0d answered at edge %0d (latency %0d)",
+                       rel.edge0, now - 1, now - 1 - rel.edge0));
+      end
+      if (now - 1 - rel.edge0 > release_latency_max) begin
+        release_latency_max = now - 1 - rel.edge0;
+      end
+      releases_checked++;
+      check_release(rel);
+    end else begin
+      if (mac_rel_status !== 2'd0 || mac_rel_sta !== '0 || mac_rel_ac !== 2'd0 ||
+          mac_rel_last !== 1'b0 || mac_rel_desc !== '0) begin
+        fail("release response fields not zero while mac_rel_valid is low");
+      end
+      while (pending_releases.size() > 0 && pending_releases[0].edge0 + 6 <= now) begin
+        fail($sformatf("no response to the release accepted at edge %0d", pending_releases[0].edge0));
+        void'(pending_releases.pop_front());
+      end
+    end
+    if (!mac_sp_valid && (mac_sp_open !== 1'b0 || mac_sp_sta !== '0)) begin
+      fail("SP notification fields not zero while mac_sp_valid is low");
+    end
+  endfunction
+
+  // handshakes and slots
+  function automatic void commit_enqueue(int s, frame_t frame, int unsigned slot);
+    frame.slot = slot;
+    station_frames[s].push_back(frame);
+    if (trace) begin
+      $display("TRACE enqueue slot=%0d sta=%0d ac=%0d desc=%h", slot, s, frame.ac, frame.desc);
+    end
+  endfunction
+
+  function automatic void collect_handshakes(int unsigned now);
+    bit dma_take = dma_valid === 1'b1 && dma_ready === 1'b1;
+    bit rel_take = mac_rel_req_valid === 1'b1 && mac_rel_req_ready === 1'b1;
+    bit evt_take = mac_evt_valid === 1'b1 && mac_evt_ready === 1'b1;
+    bit any_ready = dma_ready === 1'b1 || mac_rel_req_ready === 1'b1 || mac_evt_ready === 1'b1;
+    frame_t frame;
+    release_t rel;
+    bit accepting;
+
+    if (any_ready && !phase_known) begin
+      phase_known = 1'b1;
+      accept_parity = now % 2;
+      ports_open_edge = now;
+    end
+    accepting = phase_known && now % 2 == accept_parity;
+    if (phase_known && !accepting && any_ready) begin
+      fail("a ready is high before an edge that is not an accepting edge");
+    end
+    accepting_at[now % HISTORY] = accepting;
+    waiting_at[now % HISTORY] = enqueue_waiting;
+    rel_valid_at[now % HISTORY] = mac_rel_req_valid === 1'b1;
+    rel_taken_at[now % HISTORY] = rel_take;
+    rel_refused_at[now % HISTORY] = 1'b0;
+
+    if ((dma_take || rel_take || evt_take) && first_accept_edge == NEVER) begin
+      first_accept_edge = now;
+    end
+
+    if (rel_take) begin
+      rel.edge0 = now;
+      rel.sta = mac_rel_req_sta;
+      pending_releases.push_back(rel);
+      if (rel_items.size() > 0) void'(rel_items.pop_front());
+      rel_accepted++;
+      last_rel_edge = now;
+      if (window_open) ops_in_window++;
+    end
+
+    if (accepting && enqueue_waiting) begin
+      if (dma_take) begin
+        fail("dma_ready high while an accepted enqueue still waits for its slot");
+      end
+      if (!rel_take) begin
+        commit_enqueue(waiting_station, waiting_frame, now);
+        enqueue_waiting = 1'b0;
+        if (window_open) ops_in_window++;
+      end
+    end
+
+    if (dma_take) begin
+      if (free_model + flush_credit <= 0) begin
+        fail("enqueue accepted while no free node is left");
+      end
+      free_model--;
+      frame.desc = dma_desc;
+      frame.ac = dma_ac;
+      frame.slot = now;
+      if (dma_items.size() > 0) void'(dma_items.pop_front());
+      dma_accepted++;
+      last_dma_edge = now;
+      if (rel_take) begin
+        enqueue_waiting = 1'b1;
+        waiting_frame = frame;
+        waiting_station = dma_sta;
+      end else begin
+        commit_enqueue(dma_sta, frame, now);
+        if (window_open) ops_in_window++;
+      end
+    end
+
+    if (evt_take) begin
+      if (evt_items.size() > 0) void'(evt_items.pop_front());
+      evt_accepted++;
+      station_event(now, mac_evt_sta, mac_evt_kind);
+    end
+
+    if (window_open && accepting) begin
+      if (window_first == NEVER) window_first = now;
+      window_last = now;
+    end
+  endfunction
+
+  // A release is held off only by the yield rule, whose slot is E6 of a refused release.
+  function automatic void check_yield(int unsigned now);
+    int unsigned slot = now - 6;
+    if (now < 16 || !accepting_at[slot % HISTORY] || slot <= core_release_edge + INIT_CYCLES + 8) begin
+      return;
+    end
+    if (rel_valid_at[slot % HISTORY] && !rel_taken_at[slot % HISTORY] &&
+        !rel_refused_at[(slot - 6) % HISTORY]) begin
+      fail($sformatf("release presented at edge %0d was not taken and no release refused at edge %0d explains it",
+                     slot, slot - 6));
+    end
+    if (rel_refused_at[(slot - 6) % HISTORY] && waiting_at[slot % HISTORY] && rel_taken_at[slot % HISTORY]) begin
+      fail($sformatf("release refused at edge %0d: a release took the yield slot at edge %0d from a waiting enqueue",
+                     slot - 6, slot));
+    end
+  endfunction
+
+  function automatic void clear_model();
+    for (int s = 0; s < STATIONS; s++) begin
+      station_frames[s].delete();
+      station_records[s].delete();
+      expected_notices[s].delete();
+      sched_on[s] = 1'b0;
+      loose[s] = 1'b0;
+      agree_reg[s] = '0;
+      rate_reg[s] = '0;
+      sp_open_seen[s] = 1'b0;
+    end
+    notices_outstanding = 0;
+    pending_releases.delete();
+    enqueue_waiting = 1'b0;
+    free_model = POOL_CAPACITY;
+    flush_credit = 0;
+    txop_limit_reg = 16'hFFFF;
+    ctrl_reg = 32'h0000_0A00;
+    dropped_model = 0;
+    phase_known = 1'b0;
+    first_accept_edge = NEVER;
+    for (int h = 0; h < HISTORY; h++) begin
+      rel_refused_at[h] = 1'b0;
+      rel_taken_at[h] = 1'b0;
+      rel_valid_at[h] = 1'b0;
+      accepting_at[h] = 1'b0;
+    end
+  endfunction
+
+  // monitor
+  always @(posedge clk) begin
+    edge_now++;
+    tsf_at[edge_now % HISTORY] = mac_tsf;
+    if (checks_on) begin
+      if ($isunknown({dma_ready, mac_rel_req_ready, mac_evt_ready, mac_rel_valid, mac_sp_valid})) begin
+        fail($sformatf("a ready or valid output is unknown (dma_ready %b, mac_rel_req_ready %b, mac_evt_ready %b, mac_rel_valid %b, mac_sp_valid %b)",
+                       dma_ready, mac_rel_req_ready, mac_evt_ready, mac_rel_valid, mac_sp_valid));
+      end
+      if (!rst_n && edge_now >= zero_outputs_from) begin
+        if (dma_ready || mac_rel_req_ready || mac_evt_ready) begin
+          fail("a ready is high while rst_n is low");
+        end
+        if (mac_rel_valid || mac_sp_valid || mac_rel_desc != '0 || mac_sp_sta != '0) begin
+          fail("a mac output is not zero after the first edge of a core reset");
+        end
+      end
+      collect_response(edge_now);
+      collect_notice(edge_now);
+      check_notice_deadlines(edge_now);
+      collect_handshakes(edge_now);
+      check_yield(edge_now);
+      if (tsf_at[edge_now % HISTORY] != tsf_at[(edge_now - 1) % HISTORY]) begin
+        tsf_changed(edge_now, tsf_at[edge_now % HISTORY]);
+      end
+    end
+    if (core_reset_pending) begin
+      core_reset_pending = 1'b0;
+      clear_model();
+      if (trace) begin
+        $display("TRACE reset edge=%0d", edge_now);
+      end
+      zero_outputs_from = edge_now + 1;
+    end
+  end
+
+  // AHB monitor
+  bit ahb_trace = 1'b0;
+
+  always @(posedge hclk) begin
+    if (ahb_trace) begin
+      $display("TRACE hclk=%0d hresetn=%0d hsel=%0d htrans=%0d haddr=%h hwrite=%0d hreadyout=%0d hresp=%0d hrdata=%h",
+               hclk_now, hresetn, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hreadyout, ahb_hresp, ahb_hrdata);
+    end
+    if (ahb_checks_on && !hresetn && hclk_now >= hreset_from_hclk + 2) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("AHB slave shows hreadyout %b, hresp %b while hresetn is low", ahb_hreadyout, ahb_hresp));
+      end
+    end
+  end
+
+  // drivers
+  always @(negedge clk) begin
+    if (dma_items.size() > 0 && dma_items[0].not_before <= edge_now + 1) begin
+      dma_valid <= 1'b1;
+      dma_sta <= dma_items[0].sta;
+      dma_ac <= dma_items[0].ac;
+      dma_desc <= dma_items[0].desc;
+    end else begin
+      dma_valid <= 1'b0;
+      dma_sta <= '0;
+      dma_ac <= '0;
+      dma_desc <= '0;
+    end
+
+    if (rel_items.size() > 0 && rel_items[0].not_before <= edge_now + 1) begin
+      mac_rel_req_valid <= 1'b1;
+      mac_rel_req_sta <= rel_items[0].sta;
+    end else begin
+      mac_rel_req_valid <= 1'b0;
+      mac_rel_req_sta <= '0;
+    end
+
+    if (evt_items.size() > 0 && evt_items[0].not_before <= edge_now + 1) begin
+      mac_evt_valid <= 1'b1;
+      mac_evt_sta <= evt_items[0].sta;
+      mac_evt_kind <= evt_items[0].kind;
+    end else begin
+      mac_evt_valid <= 1'b0;
+      mac_evt_sta <= '0;
+      mac_evt_kind <= 1'b0;
+    end
+
+    if (tsf_running) begin
+      tsf_count++;
+      if (tsf_count >= cycles_per_us + tsf_stretch) begin
+        tsf_count = 0;
+        tsf_stretch = 0;
+        mac_tsf <= mac_tsf + 1;
+      end
+    end
+  end
+
+  // stimulus tasks
+  task automatic clocks(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic enqueue(int s, int length, int ac = -1, bit reserved_ones = 1'b0,
+                         int unsigned not_before = 0);
+    dma_item_t item;
+    item.not_before = not_before;
+    item.sta = s[7:0];
+    item.ac = ac < 0 ? 2'($urandom_range(3)) : 2'(ac);
+    item.desc = make_desc(length, reserved_ones);
+    dma_items.push_back(item);
+  endtask
+
+  task automatic enqueue_desc(int s, int ac, logic [DESC_W-1:0] desc, int unsigned not_before = 0);
+    dma_item_t item;
+    item.not_before = not_before;
+    item.sta = s[7:0];
+    item.ac = 2'(ac);
+    item.desc = desc;
+    dma_items.push_back(item);
+  endtask
+
+  task automatic request_release(int s, int unsigned not_before = 0);
+    mac_item_t item;
+    item.not_before = not_before;
+    item.sta = s[7:0];
+    item.kind = 1'b0;
+    rel_items.push_back(item);
+  endtask
+
+  task automatic station_request(int s, bit doze, int unsigned not_before = 0);
+    mac_item_t item;
+    item.not_before = not_before;
+    item.sta = s[7:0];
+    item.kind = doze;
+    evt_items.push_back(item);
+  endtask
+
+  // Trigger an SP and wait for its open notification, as a MAC would before asking.
+  task automatic open_sp(int s);
+    int announced = open_notices[s];
+    int waited = 0;
+    station_request(s, 1'b0);
+    while (open_notices[s] == announced && waited < 2 * EVENT_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (open_notices[s] == announced) begin
+      fail($sformatf("trigger of station %0d never announced", s));
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited = 0;
+    while ((dma_items.size() > 0 || rel_items.size() > 0 || evt_items.size() > 0 ||
+            pending_releases.size() > 0 || enqueue_waiting) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("traffic did not drain in %0d cycles (%0d enqueues, %0d releases, %0d events left)",
+                     limit, dma_items.size(), rel_items.size(), evt_items.size()));
+      dma_items.delete();
+      rel_items.delete();
+      evt_items.delete();
+    end
+    clocks(8);
+  endtask
+
+  task automatic wait_tsf(longint unsigned target);
+    while (tsf_at[edge_now % HISTORY] < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic longint unsigned tsf_now();
+    return tsf_at[edge_now % HISTORY];
+  endfunction
+
+  function automatic int unsigned next_accepting_edge(int unsigned after);
+    int unsigned candidate = after + 1;
+    if (candidate % 2 != accept_parity) begin
+      candidate++;
+    end
+    return candidate;
+  endfunction
+
+  // AHB master
+  bit ahb_busy = 1'b0;
+  int unsigned ahb_ticket_next = 0;
+  int unsigned ahb_ticket_serving = 0;
+  int unsigned ahb_wait_cycles = 0;
+  int unsigned ahb_address_hclk = 0;
+  int unsigned ahb_done_edge = 0;
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+    ahb_hsize = 3'd2;
+  endtask
+
+  task automatic ahb_transfer(bit write, logic [13:0] address, logic [31:0] wdata,
+                              output logic [31:0] rdata, output int result,
+                              input logic [2:0] size = 3'd2);
+    int waited = 0;
+    bit error_cycle = 1'b0;
+    int unsigned ticket = ahb_ticket_next++;
+
+    // Callers take the bus in the order they asked for it.
+    while (ahb_busy || ticket != ahb_ticket_serving) @(negedge hclk);
+    ahb_busy = 1'b1;
+    rdata = '0;
+    result = AHB_ABORTED;
+    @(negedge hclk);
+    if (!hresetn) begin
+      ahb_busy = 1'b0;
+      ahb_ticket_serving++;
+      return;
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+
+    // address phase
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        ahb_idle();
+        ahb_busy = 1'b0;
+        ahb_ticket_serving++;
+        return;
+      end
+      if (ahb_hreadyout === 1'b1) break;
+      if (++waited > AHB_TIMEOUT) begin
+        fail($sformatf("AHB address phase at %h never ended", address));
+        ahb_idle();
+        result = AHB_TIMED_OUT;
+        ahb_busy = 1'b0;
+        ahb_ticket_serving++;
+        return;
+      end
+    end
+    ahb_address_hclk = hclk_now;
+
+    // data phase
+    @(negedge hclk);
+    ahb_idle();
+    ahb_hwdata = wdata;
+    waited = 0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        result = AHB_ABORTED;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hresp === 1'b1) begin
+          if (!error_cycle) begin
+            fail($sformatf("AHB ERROR at %h without its first cycle", address));
+          end
+          result = AHB_ERROR;
+        end else begin
+          result = AHB_OKAY;
+          rdata = ahb_hrdata;
+        end
+        break;
+      end
+      error_cycle = ahb_hresp === 1'b1;
+      if (++waited > AHB_TIMEOUT) begin
+        fail($sformatf("AHB data phase at %h never ended", address));
+        result = AHB_TIMED_OUT;
+        break;
+      end
+    end
+    ahb_wait_cycles = waited;
+    ahb_done_edge = edge_now;
+    ahb_busy = 1'b0;
+    ahb_ticket_serving++;
+    if (trace) begin
+      $display("TRACE ahb edge=%0d write=%0d address=%h wdata=%h rdata=%h result=%0d wait=%0d",
+               edge_now, write, address, wdata, rdata, result, waited);
+    end
+  endtask
+
+  task automatic ahb_write(logic [13:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    int result;
+    ahb_transfer(1'b1, address, data, rdata, result);
+    if (result != AHB_OKAY) begin
+      fail($sformatf("AHB write of %h to %h answered %0d", data, address, result));
+    end
+  endtask
+
+  task automatic ahb_read(logic [13:0] address, output logic [31:0] data);
+    int result;
+    ahb_transfer(1'b0, address, '0, data, result);
+    if (result != AHB_OKAY) begin
+      fail($sformatf("AHB read of %h answered %0d", address, result));
+    end
+  endtask
+
+  task automatic ahb_expect(logic [13:0] address, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic ahb_expect_error(bit write, logic [13:0] address, logic [31:0] wdata,
+                                  logic [2:0] size = 3'd2);
+    logic [31:0] rdata;
+    int result;
+    ahb_transfer(write, address, wdata, rdata, result, size);
+    if (result != AHB_ERROR) begin
+      fail($sformatf("AHB %s at %h size %0d answered %0d, expected ERROR",
+                     write ? "write" : "read", address, size, result));
+    end
+  endtask
+
+  function automatic logic [13:0] station_address(int s, logic [4:0] offset);
+    return 14'h2000 + 14'(s * 32) + 14'(offset);
+  endfunction
+
+  // configuration
+  task automatic set_ctrl(int slot_shift, bit calendar_on);
+    logic [31:0] value = {19'd0, 5'(slot_shift), 7'd0, calendar_on};
+    ahb_write(REG_CTRL, value);
+    ctrl_reg = value;
+  endtask
+
+  task automatic set_txop(int limit);
+    ahb_write(REG_TXOP, 32'(limit));
+    txop_limit_reg = 16'(limit);
+  endtask
+
+  task automatic configure_station(int s, int mantissa, int exponent, int duration_units, logic [7:0] code);
+    logic [28:0] agree = {8'(duration_units), 5'(exponent), 16'(mantissa)};
+    ahb_write(station_address(s, STA_AGREE), {3'd0, agree});
+    ahb_write(station_address(s, STA_RATE), {24'd0, code});
+    agree_reg[s] = agree;
+    rate_reg[s] = code;
+    track(s);
+  endtask
+
+  task automatic stage_wake(longint unsigned wake);
+    ahb_write(REG_WAKE_LO, wake[31:0]);
+    ahb_write(REG_WAKE_HI, wake[63:32]);
+  endtask
+
+  task automatic enable_station(int s, longint unsigned wake);
+    stage_wake(wake);
+    ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'(s)});
+    if (wake < tsf_now() + 12) begin
+      fail($sformatf("bench: wake %0d for station %0d is too close to TSF %0d", wake, s, tsf_now()));
+    end
+    sched_on[s] = 1'b1;
+    sched_wake[s] = wake;
+    track(s);
+  endtask
+
+  task automatic disable_station(int s);
+    ahb_write(REG_STA_REQ, {22'd0, 2'd2, 8'(s)});
+    sched_on[s] = 1'b0;
+  endtask
+
+  task automatic flush_station(int s);
+    int count = station_frames[s].size();
+    flush_credit += count;
+    ahb_write(REG_FLUSH, {24'd0, 8'(s)});
+    flush_credit -= count;
+    free_model += count;
+    station_frames[s].delete();
+    if (trace) begin
+      $display("TRACE flush edge=%0d sta=%0d count=%0d", edge_now, s, count);
+    end
+  endtask
+
+  task automatic expect_free(int low, int high);
+    logic [31:0] data;
+    ahb_read(REG_STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail("STATUS.INIT_DONE reads 0 after the initialization pass");
+    end
+    if (int'(data[25:16]) < low || int'(data[25:16]) > high) begin
+      fail($sformatf("STATUS.FREE reads %0d, expected %0d to %0d", data[25:16], low, high));
+    end
+  endtask
+
+  task automatic expect_queue_registers(int s);
+    int bytes = 0;
+    int per_ac [4] = '{0, 0, 0, 0};
+    for (int i = 0; i < station_frames[s].size(); i++) begin
+      bytes += int'(station_frames[s][i].desc[79:64]);
+      per_ac[station_frames[s][i].ac]++;
+    end
+    ahb_expect(station_address(s, STA_QCOUNT), 32'h0000_03FF, 32'(station_frames[s].size()));
+    ahb_expect(station_address(s, STA_QBYTES), 32'h00FF_FFFF, 32'(bytes));
+    ahb_expect(station_address(s, STA_QAC01), 32'h03FF_03FF, {6'd0, 10'(per_ac[1]), 6'd0, 10'(per_ac[0])});
+    ahb_expect(station_address(s, STA_QAC23), 32'h03FF_03FF, {6'd0, 10'(per_ac[3]), 6'd0, 10'(per_ac[2])});
+  endtask
+
+  // resets
+  task automatic check_readys_closed(string what);
+    // let the asynchronous reset settle
+    #0.05;
+    if (dma_ready !== 1'b0 || mac_rel_req_ready !== 1'b0 || mac_evt_ready !== 1'b0) begin
+      fail($sformatf("a ready is still high just after %s", what));
+    end
+  endtask
+
+  task automatic assert_core_reset(real length_ns);
+    rst_n = 1'b0;
+    core_reset_pending = 1'b1;
+    check_readys_closed("rst_n fell");
+    dma_items.delete();
+    rel_items.delete();
+    evt_items.delete();
+    #(length_ns - 0.05);
+    rst_n = 1'b1;
+    core_release_edge = edge_now;
+  endtask
+
+  task automatic assert_ahb_reset(real length_ns);
+    hresetn = 1'b0;
+    hreset_from_hclk = hclk_now;
+    #(length_ns);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic assert_both_resets(real length_ns);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_reset_pending = 1'b1;
+    hreset_from_hclk = hclk_now;
+    check_readys_closed("both resets fell");
+    dma_items.delete();
+    rel_items.delete();
+    evt_items.delete();
+    #(length_ns - 0.05);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    core_release_edge = edge_now;
+  endtask
+
+  // Minimum reset length: 25 ns for either reset.
+  real reset_ns = 25.0;
+
+  // Ports stay closed for the whole pass and open in the first slot after it.
+  task automatic wait_ports_open();
+    int unsigned release_edge = core_release_edge;
+    first_accept_edge = NEVER;
+    while (!phase_known && edge_now < release_edge + INIT_CYCLES + 64) begin
+      @(negedge clk);
+    end
+    if (!phase_known) begin
+      fail("no port opened after the initialization pass");
+      return;
+    end
+    if (ports_open_edge < release_edge + INIT_CYCLES + 1) begin
+      fail($sformatf("a port opened at edge %0d, %0d edges after rst_n rose, before the initialization pass ended",
+                     ports_open_edge, ports_open_edge - release_edge));
+    end
+    if (ports_open_edge > release_edge + INIT_CYCLES + 8) begin
+      fail($sformatf("ports opened %0d edges after rst_n rose", ports_open_edge - release_edge));
+    end
+  endtask
+
+  task automatic start_bench();
+    int seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    ahb_trace = $test$plusargs("ahb_trace");
+    void'($urandom(seed));
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    hreset_from_hclk = 0;
+    #(reset_ns / 2.0);
+    checks_on = 1'b1;
+    ahb_checks_on = 1'b1;
+    core_reset_pending = 1'b1;
+    #(reset_ns / 2.0);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    core_release_edge = edge_now;
+    tsf_running = 1'b1;
+    wait_ports_open();
+  endtask
+
+  // background traffic on stations with open SPs
+  bit reading = 1'b0;
+  bit background_on = 1'b0;
+  int background_stations [$];
+
+  task automatic background_traffic();
+    int s;
+    while (background_on) begin
+      @(negedge clk);
+      if (!rst_n) continue;
+      s = background_stations[$urandom_range(background_stations.size() - 1)];
+      if (dma_items.size() < 4 && $urandom_range(99) < 30) begin
+        enqueue(s, $urandom_range(1500, 64));
+      end
+      if (rel_items.size() < 2 && $urandom_range(99) < 30) begin
+        request_release(s);
+      end
+    end
+  endtask
+
+  // runs
+  // Workload: mixed traffic on scheduled and triggered SPs, then the two rate measurements
+  task automatic run_workload();
+    int scheduled [8] = '{16, 17, 18, 19, 20, 21, 22, 23};
+    int triggered [4] = '{30, 31, 32, 33};
+    int silent [4] = '{40, 41, 42, 43};
+    int everyone [$];
+    int open_now [$];
+    int burst = 50;
+    int burst_frames = 64;
+    int pairs = 300;
+    longint unsigned base;
+    int unsigned start_count;
+    int unsigned first_edge;
+    int unsigned last_edge;
+    int unsigned granted_before;
+    int unsigned start_edge;
+    real release_interval;
+    real op_interval;
+    int s;
+
+    // configuration
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    ahb_expect(REG_CTRL, 32'h0000_1F01, 32'h0000_0A00);
+    ahb_expect(REG_TXOP, 32'h0000_FFFF, 32'h0000_FFFF);
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+    set_ctrl(6, 1'b0);
+    set_ctrl(6, 1'b1);
+    set_txop(1024);
+    base = ((tsf_now() + 200) / 64 + 1) * 64;
+    foreach (scheduled[i]) begin
+      configure_station(scheduled[i], 1, 9, 1, {5'(4 + 3 * i), 3'(i % 4)});
+      enable_station(scheduled[i], base + 64 * i + 7 * i);
+      everyone.push_back(scheduled[i]);
+    end
+    foreach (triggered[i]) begin
+      configure_station(triggered[i], 0, 0, 2 + i, {5'(20 + i), 3'd3});
+      station_request(triggered[i], 1'b0);
+      everyone.push_back(triggered[i]);
+    end
+    foreach (silent[i]) begin
+      everyone.push_back(silent[i]);
+    end
+    ahb_expect(station_address(16, STA_AGREE), 32'h1FFF_FFFF, {3'd0, agree_reg[16]});
+    ahb_expect(station_address(17, STA_RATE), 32'h0000_00FF, {24'd0, rate_reg[17]});
+
+    // mixed traffic with a MAC that asks stations it has seen open
+    reading = 1'b1;
+    fork
+      while (reading) begin
+        logic [31:0] data;
+        ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+        ahb_read(REG_STATUS, data);
+        if (data[0] !== 1'b1 || int'(data[25:16]) > POOL_CAPACITY) begin
+          fail($sformatf("STATUS reads %h during traffic", data));
+        end
+        ahb_expect(REG_DROPPED, 32'h0000_FFFF, 32'd0);
+        ahb_read(REG_ACTIVE, data);
+        if ($countones(data) > ACTIVE_ENTRIES) begin
+          fail($sformatf("ACTIVE reads %h", data));
+        end
+        ahb_read(station_address(everyone[$urandom_range(everyone.size() - 1)], STA_QCOUNT), data);
+      end
+    join_none
+    for (int cycle = 0; cycle < 12000; cycle++) begin
+      @(negedge clk);
+      if (dma_items.size() < 2 && $urandom_range(99) < 30 && free_model > 40) begin
+        s = everyone[$urandom_range(everyone.size() - 1)];
+        enqueue(s, $urandom_range(1500, 40), -1, $urandom_range(9) == 0);
+      end
+      if (rel_items.size() < 2 && $urandom_range(99) < 45) begin
+        open_now.delete();
+        foreach (everyone[i]) begin
+          if (sp_open_seen[everyone[i]]) open_now.push_back(everyone[i]);
+        end
+        if (open_now.size() > 0 && $urandom_range(9) < 8) begin
+          request_release(open_now[$urandom_range(open_now.size() - 1)]);
+        end else begin
+          request_release(everyone[$urandom_range(everyone.size() - 1)]);
+        end
+      end
+      if (cycle % 1500 == 700) begin
+        s = triggered[$urandom_range(3)];
+        station_request(s, 1'b1);
+        station_request(s, 1'b0, edge_now + 200);
+      end
+    end
+    reading = 1'b0;
+    wait_quiet();
+    foreach (everyone[i]) begin
+      if (station_frames[everyone[i]].size() > 0) flush_station(everyone[i]);
+    end
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+
+    // same-station releases back to back
+    configure_station(burst, 0, 0, 255, 8'hFF);
+    open_sp(burst);
+    for (int i = 0; i < burst_frames; i++) begin
+      enqueue(burst, $urandom_range(1500, 64));
+    end
+    wait_quiet();
+    start_count = rel_accepted;
+    granted_before = status_count[REL_GRANTED];
+    for (int i = 0; i < burst_frames; i++) begin
+      request_release(burst);
+    end
+    wait (rel_accepted > start_count);
+    first_edge = last_rel_edge;
+    wait (rel_accepted >= start_count + burst_frames);
+    last_edge = last_rel_edge;
+    wait_quiet();
+    if (status_count[REL_GRANTED] - granted_before != burst_frames) begin
+      fail($sformatf("%0d of %0d back-to-back releases granted",
+                     status_count[REL_GRANTED] - granted_before, burst_frames));
+    end
+    release_interval = real'(last_edge - first_edge) / real'(burst_frames - 1);
+
+    // enqueue and release sustained together, one release every second slot
+    for (int i = 0; i < 8; i++) begin
+      enqueue(burst, $urandom_range(1500, 64));
+    end
+    wait_quiet();
+    start_edge = next_accepting_edge(edge_now + 20);
+    for (int i = 0; i < pairs; i++) begin
+      request_release(burst, start_edge + 4 * i);
+    end
+    for (int i = 0; i < 2 * pairs; i++) begin
+      enqueue(i % 3 == 0 ? triggered[i % 4] : burst, $urandom_range(1500, 64));
+    end
+    while (edge_now + 1 < start_edge) @(negedge clk);
+    window_open = 1'b1;
+    while (edge_now + 1 < start_edge + 4 * pairs) @(negedge clk);
+    window_open = 1'b0;
+    if (ops_in_window == 0 || window_first == NEVER) begin
+      fail("no operation in the sustained window");
+      op_interval = 0.0;
+    end else begin
+      op_interval = real'(window_last - window_first + 2) / real'(ops_in_window);
+    end
+    wait_quiet();
+
+    // drain and hand every node back
+    foreach (everyone[i]) begin
+      if (station_frames[everyone[i]].size() > 0) flush_station(everyone[i]);
+    end
+    if (station_frames[burst].size() > 0) flush_station(burst);
+    foreach (triggered[i]) begin
+      station_request(triggered[i], 1'b1);
+    end
+    station_request(burst, 1'b1);
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+    ahb_expect(REG_DROPPED, 32'h0000_FFFF, 32'd0);
+
+    $display("FIGURE release_latency_cycles %0d", release_latency_max);
+    $display("FIGURE release_interval_cycles %0.3f", release_interval);
+    $display("FIGURE op_interval_cycles %0.3f", op_interval);
+    if (release_latency_max != 5) fail($sformatf("release latency %0d", release_latency_max));
+    if (release_interval != 2.0) fail($sformatf("release interval %0.3f", release_interval));
+    if (op_interval != 2.0) fail($sformatf("operation interval %0.3f", op_interval));
+  endtask
+
+  // Initialization pass: ports closed, first slot after it, registers and memories clean
+  task automatic run_init();
+    logic [31:0] data;
+    logic [DESC_W-1:0] ones = '1;
+    logic [DESC_W-1:0] desc;
+    int unsigned read_done;
+    int unsigned release_edge;
+    int result;
+
+    // dirty every memory: configured and enabled stations, a full pool of all-ones frames
+    set_ctrl(6, 1'b0);
+    set_ctrl(6, 1'b1);
+    set_txop(16'h1234);
+    for (int s = 100; s < 108; s++) begin
+      configure_station(s, 1, 9, 1, 8'hFF);
+      enable_station(s, tsf_now() + 300 + 10 * (s - 100));
+    end
+    for (int i = 0; i < POOL_CAPACITY; i++) begin
+      enqueue_desc((i * 37) % STATIONS, i % 4, ones);
+    end
+    for (int s = 0; s < 4; s++) begin
+      configure_station(s, 0, 0, 4, 8'hFF);
+      open_sp(s);
+    end
+    wait_quiet(4000);
+    expect_free(0, 0);
+    for (int s = 0; s < 4; s++) begin
+      request_release(s);
+    end
+    clocks(3);
+
+    // core reset alone with requests presented through it and the pass
+    fork
+      assert_core_reset(reset_ns);
+    join_none
+    clocks(2);
+    desc = make_desc(100, 1'b0);
+    enqueue_desc(7, 2, desc);
+    request_release(8);
+    wait (rst_n);
+    release_edge = core_release_edge;
+    fork
+      begin
+        clocks(20);
+        ahb_transfer(1'b0, REG_STATUS, '0, data, result);
+        read_done = ahb_done_edge;
+        if (result != AHB_OKAY || data[0] !== 1'b1 || int'(data[25:16]) < POOL_CAPACITY - 1) begin
+          fail($sformatf("STATUS read during the pass answered %0d with %h", result, data));
+        end
+        if (read_done < release_edge + INIT_CYCLES) begin
+          fail($sformatf("AHB access during the pass finished at edge %0d, before the pass ended", read_done));
+        end
+      end
+    join_none
+    wait_ports_open();
+    wait_quiet();
+    if (first_accept_edge == NEVER || last_dma_edge != first_accept_edge || last_rel_edge != first_accept_edge) begin
+      fail($sformatf("enqueue (edge %0d) and release (edge %0d) not both taken in the first slot (edge %0d)",
+                     last_dma_edge, last_rel_edge, first_accept_edge));
+    end
+
+    // registers back at their reset values
+    ahb_expect(REG_CTRL, 32'h0000_1F01, 32'h0000_0A00);
+    ahb_expect(REG_TXOP, 32'h0000_FFFF, 32'h0000_FFFF);
+    ahb_expect(REG_DROPPED, 32'h0000_FFFF, 32'd0);
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
+    ahb_expect(REG_WAKE_LO, 32'hFFFF_FFFF, 32'd0);
+    for (int s = 100; s < 108; s += 3) begin
+      ahb_expect(station_address(s, STA_AGREE), 32'h1FFF_FFFF, 32'd0);
+      ahb_expect(station_address(s, STA_RATE), 32'h0000_00FF, 32'd0);
+      ahb_expect(station_address(s, STA_SCHED), 32'h0000_0E00, 32'd0);
+    end
+    for (int s = 0; s < 12; s += 1) begin
+      expect_queue_registers(s);
+    end
+    expect_free(POOL_CAPACITY - 1, POOL_CAPACITY - 1);
+
+    // The old wake times pass with no SP, because the calendar was emptied.
+    wait_tsf(tsf_now() + 120);
+
+    // frames come back intact from nodes that held all-ones words
+    configure_station(7, 0, 0, 4, 8'hFF);
+    configure_station(9, 0, 0, 4, 8'hFF);
+    open_sp(7);
+    open_sp(9);
+    enqueue_desc(9, 1, '0);
+    wait_quiet();
+    request_release(7);
+    request_release(9);
+    request_release(9);
+    wait_quiet();
+    for (int s = 10; s < 14; s++) begin
+      configure_station(s, 0, 0, 8, 8'hFF);
+      open_sp(s);
+    end
+    for (int i = 0; i < 600; i++) begin
+      case (i % 3)
+        0: enqueue_desc(10 + i % 4, i % 4, '0);
+        1: enqueue(10 + i % 4, 1500, -1, 1'b1);
+        default: enqueue(10 + i % 4, $urandom_range(1500, 1));
+      endcase
+    end
+    wait_quiet();
+    for (int i = 0; i < 600; i++) begin
+      request_release(10 + i % 4);
+    end
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+  endtask
+
+  // Wake times: a long SP not replaced early, a wake at an offset, an overlapping next wake
+  task automatic run_wake();
+    longint unsigned wake;
+    longint unsigned second;
+    longint unsigned t;
+    longint unsigned last_poll = 0;
+
+    // G = 10, SP 900 to 2,436 us, next wake 2,948 us
+    set_ctrl(10, 1'b0);
+    set_ctrl(10, 1'b1);
+    configure_station(20, 1, 11, 6, 8'hFF);
+    if (tsf_now() > 880) begin
+      fail($sformatf("bench: TSF already %0d before the 900 us wake", tsf_now()));
+    end
+    enable_station(20, 900);
+    for (int i = 0; i < 120; i++) begin
+      enqueue(20, $urandom_range(200, 40));
+    end
+    wait_quiet();
+    while (tsf_now() < 2960) begin
+      @(negedge clk);
+      t = tsf_now();
+      if ((t >= 896 && t < 903) || (t >= 2432 && t < 2440) || (t >= 2944 && t < 2952)) begin
+        if (rel_items.size() < 2) request_release(20);
+      end else if (t % 40 == 0 && t != last_poll) begin
+        last_poll = t;
+        request_release(20);
+      end
+    end
+    wait_quiet();
+    disable_station(20);
+
+    // G = 8 after a core reset; a wake 200 us into its slot
+    assert_core_reset(reset_ns);
+    wait_ports_open();
+    set_ctrl(8, 1'b0);
+    set_ctrl(8, 1'b1);
+    configure_station(21, 1, 10, 1, 8'hFF);
+    configure_station(22, 3, 7, 2, 8'hFF);
+    wake = ((tsf_now() + 300) / 256 + 1) * 256 + 200;
+    second = wake + 40;
+    enable_station(21, wake);
+    enable_station(22, second);
+    for (int i = 0; i < 40; i++) begin
+      enqueue(21, $urandom_range(300, 40));
+      enqueue(22, $urandom_range(300, 40));
+    end
+    wait_quiet();
+    wait_tsf(wake - 200);
+    while (tsf_now() < wake + 6) begin
+      @(negedge clk);
+      if (rel_items.size() < 2) request_release(21);
+    end
+    wait_quiet();
+
+    // The next wake of station 22 falls inside its running SP and replaces it.
+    last_poll = 0;
+    while (tsf_now() < second + 384 + 60) begin
+      @(negedge clk);
+      t = tsf_now();
+      if (t >= second + 376 && t < second + 390) begin
+        if (rel_items.size() < 2) request_release(22);
+      end else if (t % 16 == 0 && t != last_poll) begin
+        last_poll = t;
+        request_release(22);
+      end
+    end
+    wait_quiet();
+    disable_station(21);
+    disable_station(22);
+    wait_tsf(second + 384 + 512 + 20);
+    wait_quiet();
+
+    // A trigger taken while the engine arms a scheduled SP must still open at once.
+    configure_station(23, 1, 9, 1, 8'hFF);
+    configure_station(24, 0, 0, 4, 8'hFF);
+    for (int i = 0; i < 20; i++) begin
+      enqueue(24, 100);
+    end
+    wait_quiet();
+    wake = ((tsf_now() + 100) / 256 + 1) * 256 + 100;
+    enable_station(23, wake);
+    wait_tsf(wake - ARM_LEAD_US);
+    station_request(24, 1'b0);
+    wait (evt_items.size() == 0);
+    for (int i = 0; i < 20; i++) begin
+      request_release(24, edge_now + EVENT_CYCLES + 2 * i);
+    end
+    wait_quiet();
+    disable_station(23);
+    station_request(24, 1'b1);
+    wait_tsf(wake + 300);
+    wait_quiet();
+  endtask
+
+  // Pool capacity: 768 back to back, the 769th held until a release frees a node
+  task automatic run_fill();
+    int stations = 12;
+    int unsigned gap_errors = 0;
+    int unsigned previous_edge = 0;
+    int unsigned count_before;
+    int unsigned grant_e4;
+    logic [31:0] data;
+
+    for (int i = 0; i <= POOL_CAPACITY; i++) begin
+      enqueue(i % stations, $urandom_range(1500, 64));
+    end
+    count_before = dma_accepted;
+    while (dma_accepted < count_before + POOL_CAPACITY) begin
+      @(posedge clk);
+      #0.01;
+      if (dma_accepted > count_before + 1 && last_dma_edge == edge_now && last_dma_edge != previous_edge + 2) begin
+        gap_errors++;
+      end
+      if (last_dma_edge == edge_now) previous_edge = last_dma_edge;
+      if (edge_now > core_release_edge + 8000) break;
+    end
+    if (gap_errors > 0) begin
+      fail($sformatf("%0d gaps between back-to-back enqueues while filling the pool", gap_errors));
+    end
+    clocks(200);
+    if (dma_items.size() != 1) begin
+      fail($sformatf("the enqueue beyond %0d frames was not held (%0d waiting)", POOL_CAPACITY, dma_items.size()));
+    end
+    expect_free(0, 0);
+    configure_station(0, 0, 0, 16, 8'hFF);
+    open_sp(0);
+    clocks(40);
+    request_release(0);
+    wait (dma_items.size() == 0);
+    grant_e4 = last_grant_e4;
+    if (last_dma_edge > grant_e4 + 8) begin
+      fail($sformatf("held enqueue taken at edge %0d, %0d edges after the freeing write",
+                     last_dma_edge, last_dma_edge - grant_e4));
+    end
+    wait_quiet();
+
+    // drain every station
+    for (int s = 1; s < stations; s++) begin
+      configure_station(s, 0, 0, 16, 8'hFF);
+      open_sp(s);
+    end
+    wait_quiet();
+    for (int round = 0; round < 70; round++) begin
+      for (int s = 0; s < stations; s++) begin
+        request_release(s);
+      end
+    end
+    wait_quiet(8000);
+    for (int s = 0; s < stations; s += 5) begin
+      expect_queue_registers(s);
+    end
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+  endtask
+
+  // Admission: late first request, slack against the TXOP budget, owed bytes
+  task automatic run_budget();
+    int unsigned granted_before;
+    longint unsigned start;
+
+    // 1,024 us SP at 100 bytes/us, first request 900 us in
+    configure_station(4, 1, 0, 4, {5'd25, 3'd2});
+    for (int i = 0; i < 136; i++) begin
+      enqueue(4, 1500);
+    end
+    wait_quiet();
+    open_sp(4);
+    wait_quiet();
+    start = tsf_now();
+    wait_tsf(start + 900);
+    granted_before = status_count[REL_GRANTED];
+    for (int i = 0; i < 10; i++) begin
+      request_release(4);
+    end
+    wait_quiet();
+    if (status_count[REL_GRANTED] - granted_before != 8) begin
+      fail($sformatf("late first request: %0d frames granted, expected 8",
+                     status_count[REL_GRANTED] - granted_before));
+    end
+    wait_tsf(start + 1030);
+    request_release(4);
+    wait_quiet();
+    station_request(4, 1'b1);
+    flush_station(4);
+    wait_quiet();
+
+    // 8,192 us wake duration, 2,048 us TXOP limit, 100 bytes/us, no frame for 3,000 us
+    set_txop(2048);
+    configure_station(3, 1, 0, 32, {5'd25, 3'd2});
+    open_sp(3);
+    wait_quiet();
+    start = tsf_now();
+    cycles_per_us = 4;
+    wait_tsf(start + 3000);
+    cycles_per_us = 8;
+    enqueue(3, 1500);
+    wait_quiet();
+    granted_before = status_count[REL_GRANTED];
+    request_release(3);
+    wait_quiet();
+    if (status_count[REL_GRANTED] - granted_before != 1) begin
+      fail("1,500-byte frame refused 3,000 us into an 8,192 us SP");
+    end
+    for (int i = 0; i < 137; i++) begin
+      enqueue(3, 1500);
+    end
+    wait_quiet();
+    granted_before = status_count[REL_GRANTED];
+    for (int i = 0; i < 137; i++) begin
+      request_release(3);
+    end
+    wait_quiet();
+    if (status_count[REL_GRANTED] - granted_before != 135) begin
+      fail($sformatf("TXOP budget: %0d frames granted, expected 135",
+                     status_count[REL_GRANTED] - granted_before));
+    end
+    flush_station(3);
+    station_request(3, 1'b1);
+    set_txop(16'hFFFF);
+
+    // owed bytes keep the slack while the medium is busy
+    configure_station(2, 0, 0, 1, {5'd1, 3'd0});
+    enqueue(2, 100);
+    enqueue(2, 100);
+    enqueue(2, 5);
+    enqueue(2, 60);
+    wait_quiet();
+    open_sp(2);
+    wait_quiet();
+    start = tsf_now();
+    request_release(2);
+    request_release(2);
+    wait_quiet();
+    wait_tsf(start + 150);
+    granted_before = status_count[REL_GRANTED];
+    request_release(2);
+    request_release(2);
+    wait_quiet();
+    if (status_count[REL_GRANTED] - granted_before != 1) begin
+      fail($sformatf("owed bytes: %0d of the two later frames granted, expected only the 5-byte frame",
+                     status_count[REL_GRANTED] - granted_before));
+    end
+    wait_tsf(start + 270);
+    request_release(2);
+    wait_quiet();
+
+    // frames smaller than one microsecond of rate: only the unused part leaves the slack
+    configure_station(1, 0, 0, 1, {5'd25, 3'd2});
+    for (int i = 0; i < 20; i++) begin
+      enqueue(1, 50);
+    end
+    enqueue(1, 5200);
+    wait_quiet();
+    open_sp(1);
+    wait_quiet();
+    start = tsf_now();
+    for (int i = 0; i < 20; i++) begin
+      request_release(1, edge_now + 40 + 8 * i);
+    end
+    wait_quiet();
+    wait_tsf(start + 200);
+    granted_before = status_count[REL_GRANTED];
+    request_release(1);
+    wait_quiet();
+    if (status_count[REL_GRANTED] - granted_before != 1) begin
+      fail("a 5,200-byte frame was refused with about 5,600 bytes of slack left");
+    end
+  endtask
+
+  // Flush: a long list mid-traffic, an empty list, against enqueues, behind a polling MAC
+  task automatic run_flush();
+    logic [31:0] data;
+    int unsigned started;
+    int count;
+    int result;
+    frame_t survivors [$];
+
+    // long list flushed while other stations run
+    for (int s = 20; s < 24; s++) begin
+      configure_station(s, 0, 0, 64, 8'hFF);
+      open_sp(s);
+      background_stations.push_back(s);
+    end
+    configure_station(40, 0, 0, 16, 8'hFF);
+    for (int i = 0; i < 300; i++) begin
+      enqueue(40, $urandom_range(1500, 64));
+    end
+    wait_quiet();
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    clocks(300);
+    flush_station(40);
+    expect_queue_registers(40);
+    ahb_read(REG_STATUS, data);
+    if (int'(data[25:16]) < free_model - 8 || int'(data[25:16]) > free_model + 8) begin
+      fail($sformatf("STATUS.FREE %0d after the flush, model %0d", data[25:16], free_model));
+    end
+    open_sp(40);
+    clocks(20);
+    request_release(40);
+    for (int i = 0; i < 5; i++) begin
+      enqueue(40, $urandom_range(1500, 64));
+    end
+    clocks(300);
+    for (int i = 0; i < 5; i++) begin
+      request_release(40);
+    end
+    clocks(300);
+    background_on = 1'b0;
+    wait_quiet();
+    for (int s = 20; s < 24; s++) begin
+      if (station_frames[s].size() > 0) flush_station(s);
+    end
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+
+    // flushing an empty list must not hand out a live node
+    for (int s = 5; s < 8; s++) begin
+      configure_station(s, 0, 0, 16, 8'hFF);
+      open_sp(s);
+    end
+    enqueue(5, 100);
+    wait_quiet();
+    request_release(5);
+    wait_quiet();
+    enqueue(6, 200);
+    enqueue(6, 300);
+    wait_quiet();
+    flush_station(5);
+    enqueue(6, 400);
+    enqueue(7, 500);
+    wait_quiet();
+    expect_queue_registers(5);
+    expect_queue_registers(6);
+    for (int i = 0; i < 4; i++) begin
+      request_release(6);
+    end
+    request_release(7);
+    request_release(7);
+    request_release(5);
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+
+    // an enqueue followed at once by a flush of the same station is flushed
+    configure_station(12, 0, 0, 16, 8'hFF);
+    open_sp(12);
+    enqueue(12, 700);
+    wait (dma_items.size() == 0);
+    flush_station(12);
+    expect_queue_registers(12);
+    request_release(12);
+    wait_quiet();
+
+    // a flush racing a stream of enqueues: the survivors are the newest frames, in order
+    configure_station(13, 0, 0, 16, 8'hFF);
+    for (int i = 0; i < 5; i++) begin
+      enqueue(13, 100 + i);
+    end
+    wait_quiet();
+    for (int i = 0; i < 20; i++) begin
+      enqueue(13, 200 + i, -1, 1'b0, edge_now + 2 * i);
+    end
+    count = station_frames[13].size() + dma_items.size();
+    flush_credit += count;
+    ahb_write(REG_FLUSH, 32'd13);
+    wait_quiet();
+    flush_credit -= count;
+    ahb_read(station_address(13, STA_QCOUNT), data);
+    if (int'(data[9:0]) > station_frames[13].size()) begin
+      fail($sformatf("QCOUNT %0d after a racing flush of %0d frames", data[9:0], station_frames[13].size()));
+    end else begin
+      if (trace) begin
+        $display("TRACE flush edge=%0d sta=13 count=%0d", edge_now, station_frames[13].size() - int'(data[9:0]));
+      end
+      while (station_frames[13].size() > int'(data[9:0])) begin
+        void'(station_frames[13].pop_front());
+        free_model++;
+      end
+    end
+    expect_queue_registers(13);
+    open_sp(13);
+    wait_quiet();
+    for (int i = 0; i < 21; i++) begin
+      request_release(13);
+    end
+    wait_quiet();
+
+    // a MAC polling an empty station blocks neither enqueues nor a flush
+    configure_station(9, 0, 0, 16, 8'hFF);
+    open_sp(9);
+    for (int i = 0; i < 3; i++) begin
+      enqueue(11, 300);
+    end
+    wait_quiet();
+    for (int i = 0; i < 400; i++) begin
+      request_release(i % 4 == 3 ? 8'd99 : 8'd9);
+    end
+    clocks(10);
+    started = edge_now;
+    for (int i = 0; i < 10; i++) begin
+      enqueue(10, 200);
+    end
+    flush_station(11);
+    if (edge_now - started > 400) begin
+      fail($sformatf("flush behind a polling MAC took %0d cycles", edge_now - started));
+    end
+    while (dma_items.size() > 0 && edge_now - started < 400) @(negedge clk);
+    if (dma_items.size() > 0) begin
+      fail($sformatf("%0d enqueues still held after 400 cycles of polling", dma_items.size()));
+    end
+    wait_quiet();
+    expect_queue_registers(10);
+    expect_queue_registers(11);
+    flush_station(10);
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+  endtask
+
+  // Calendar chains: enable, disable and re-enable racing the walk of the same slot
+  task automatic run_calendar();
+    longint unsigned base;
+    longint unsigned moved_b;
+    longint unsigned moved_c;
+    int a = 60;
+    int b = 61;
+    int c = 62;
+    int d = 63;
+    int e = 64;
+    logic [31:0] data;
+
+    // register access rules
+    ahb_expect_error(1'b1, REG_CTRL, 32'h0000_0501);
+    ahb_expect_error(1'b1, REG_CTRL, 32'h0000_1501);
+    ahb_expect_error(1'b1, REG_ID, 32'h0);
+    ahb_expect_error(1'b0, REG_ID, 32'h0, 3'd1);
+    ahb_expect_error(1'b0, 14'h0100, 32'h0);
+    ahb_expect(REG_CTRL, 32'h0000_1F01, 32'h0000_0A00);
+    set_ctrl(6, 1'b0);
+    set_ctrl(6, 1'b1);
+    ahb_expect_error(1'b1, REG_CTRL, 32'h0000_0701);
+    ahb_expect(REG_CTRL, 32'h0000_1F01, 32'h0000_0601);
+
+    // four stations sharing one slot, every 512 us
+    for (int s = a; s <= e; s++) begin
+      configure_station(s, 1, 9, 1, {5'd2, 3'd1});
+    end
+    base = ((tsf_now() + 200) / 64 + 1) * 64;
+    enable_station(a, base + 8);
+    enable_station(b, base + 20);
+    enable_station(c, base + 32);
+    enable_station(d, base + 44);
+    wait_tsf(base + 512 + 100);
+
+    // disable b while its slot is walked, then enable it again at once with a new time
+    moved_b = base + 1024 + 20 + 1024 + 30;
+    stage_wake(moved_b);
+    wait_tsf(base + 1024 + 20 - 3);
+    loose[b] = 1'b1;
+    expected_notices[b].delete();
+    ahb_write(REG_STA_REQ, {22'd0, 2'd2, 8'(b)});
+    ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'(b)});
+    sched_on[b] = 1'b0;
+
+    // enable e into the slot that a to d are being moved into
+    stage_wake(base + 1536 + 50);
+    wait_tsf(base + 1536 + 8 - 2);
+    ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'(e)});
+    sched_on[e] = 1'b1;
+    sched_wake[e] = base + 1536 + 50;
+
+    // disable and re-enable c mid-interval, before its slot is walked again
+    wait_tsf(base + 1536 + 32 + 100);
+    moved_c = base + 2048 + 32 + 600;
+    stage_wake(moved_c);
+    loose[c] = 1'b1;
+    expected_notices[c].delete();
+    ahb_write(REG_STA_REQ, {22'd0, 2'd2, 8'(c)});
+    ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'(c)});
+    sched_on[c] = 1'b0;
+    ahb_read(REG_STATUS, data);
+    if (data[1] !== 1'b1) begin
+      fail("STATUS.REQ_BUSY is 0 with a re-enable held behind an unlink");
+    end
+
+    // from here b and c must wake at their new times
+    wait_tsf(moved_b - 40);
+    loose[b] = 1'b0;
+    sched_on[b] = 1'b1;
+    sched_wake[b] = moved_b;
+    wait_tsf(moved_c - 40);
+    loose[c] = 1'b0;
+    sched_on[c] = 1'b1;
+    sched_wake[c] = moved_c;
+    wait_tsf(moved_c + 1100);
+    ahb_expect(REG_STATUS, 32'h0000_0002, 32'd0);
+    for (int s = a; s <= e; s++) begin
+      ahb_expect(station_address(s, STA_SCHED), 32'h0000_0E00, 32'h0000_0600);
+    end
+    for (int s = a; s <= e; s++) begin
+      disable_station(s);
+    end
+    wait_tsf(tsf_now() + 600);
+
+    // every entry taken by a triggered SP: a scheduled SP falls due and is dropped
+    for (int s = 100; s < 100 + ACTIVE_ENTRIES; s++) begin
+      configure_station(s, 0, 0, 4, 8'h08);
+      open_sp(s);
+    end
+    configure_station(120, 1, 9, 1, 8'h08);
+    wait_quiet();
+    base = tsf_now();
+    enable_station(120, base + 100);
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'((64'd1 << ACTIVE_ENTRIES) - 1));
+    wait_tsf(base + 200);
+    ahb_expect(REG_DROPPED, 32'h0000_FFFF, 32'd1);
+    if (dropped_model != 1) begin
+      fail($sformatf("bench: %0d SPs expected to drop, not 1", dropped_model));
+    end
+    for (int s = 100; s < 100 + ACTIVE_ENTRIES; s++) begin
+      station_request(s, 1'b1);
+    end
+    wait_quiet();
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
+    wait_tsf(base + 100 + 512 + 20);
+    disable_station(120);
+    ahb_expect(REG_DROPPED, 32'h0000_FFFF, 32'd1);
+    wait_tsf(tsf_now() + 300);
+
+    // an SP takes the lowest free entry
+    for (int s = 100; s < 103; s++) begin
+      open_sp(s);
+    end
+    wait_quiet();
+    clocks(40);
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'h0000_0007);
+    station_request(100, 1'b1);
+    station_request(101, 1'b1);
+    wait_quiet();
+    clocks(40);
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'h0000_0004);
+    open_sp(103);
+    wait_quiet();
+    clocks(40);
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'h0000_0005);
+    station_request(102, 1'b1);
+    station_request(103, 1'b1);
+    wait_quiet();
+    clocks(40);
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
+  endtask
+
+  // AHB reset alone in every cycle of a crossing write and read, then the first access after it
+  task automatic run_ahb_reset();
+    logic [31:0] data;
+    logic [31:0] previous = 32'h0000_FFFF;
+    logic [31:0] written;
+    int result;
+
+    configure_station(70, 0, 0, 255, 8'hFF);
+    configure_station(71, 0, 0, 255, 8'hFF);
+    open_sp(70);
+    open_sp(71);
+    wait_quiet();
+    background_stations.push_back(70);
+    background_stations.push_back(71);
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+
+    for (int offset = 0; offset < 26; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        written = 32'h0000_1000 + 32'(offset * 2 + kind);
+        fork
+          begin
+            if (kind == 0) begin
+              ahb_transfer(1'b1, REG_TXOP, written, data, result);
+            end else begin
+              ahb_transfer(1'b0, REG_ID, '0, data, result);
+            end
+          end
+          begin
+            @(posedge hclk);
+            while (ahb_hsel !== 1'b1) @(posedge hclk);
+            repeat (offset) @(posedge hclk);
+            #(hclk_period * 0.3);
+            assert_ahb_reset(reset_ns);
+          end
+        join
+        if (result == AHB_TIMED_OUT) begin
+          fail($sformatf("transfer hung across an AHB reset at offset %0d", offset));
+        end
+        if (kind == 1 && result == AHB_OKAY && data !== ID_VALUE) begin
+          fail($sformatf("ID read finished before the reset with %h", data));
+        end
+
+        // first access in the first cycle after hresetn rises
+        ahb_transfer(1'b0, REG_TXOP, '0, data, result);
+        if (result != AHB_OKAY) begin
+          fail($sformatf("first read after an AHB reset at offset %0d answered %0d", offset, result));
+        end else if (kind == 0 && data[15:0] !== previous[15:0] && data[15:0] !== written[15:0]) begin
+          fail($sformatf("TXOP_LIMIT reads %h after a write of %h was cut by an AHB reset (before %h)",
+                         data, written, previous));
+        end else if (kind == 1 && data[15:0] !== previous[15:0]) begin
+          fail($sformatf("TXOP_LIMIT reads %h after a reset during an ID read, expected %h", data, previous));
+        end
+        previous = {16'd0, data[15:0]};
+        ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+        txop_limit_reg = previous[15:0];
+      end
+    end
+
+    // a FLUSH write cut by an AHB reset is done in full or not at all
+    configure_station(72, 0, 0, 16, 8'hFF);
+    for (int offset = 0; offset < 14; offset++) begin
+      for (int i = 0; i < 5; i++) begin
+        enqueue(72, 100 + i);
+      end
+      wait (dma_items.size() == 0);
+      clocks(8);
+      fork
+        ahb_transfer(1'b1, REG_FLUSH, 32'd72, data, result);
+        begin
+          @(posedge hclk);
+          while (ahb_hsel !== 1'b1) @(posedge hclk);
+          repeat (offset) @(posedge hclk);
+          #(hclk_period * 0.3);
+          flush_credit += station_frames[72].size();
+          assert_ahb_reset(reset_ns);
+        end
+      join
+      flush_credit -= station_frames[72].size();
+      ahb_read(station_address(72, STA_QCOUNT), data);
+      if (int'(data[9:0]) == 0) begin
+        free_model += station_frames[72].size();
+        station_frames[72].delete();
+      end else if (int'(data[9:0]) != station_frames[72].size()) begin
+        fail($sformatf("QCOUNT %0d after a FLUSH of %0d frames cut by an AHB reset at offset %0d",
+                       data[9:0], station_frames[72].size(), offset));
+      end
+    end
+    flush_station(72);
+
+    // AHB reset alone mid-traffic, with the core running on
+    repeat (4) begin
+      clocks($urandom_range(200, 20));
+      assert_ahb_reset(reset_ns);
+      ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    end
+    background_on = 1'b0;
+    wait_quiet();
+    for (int s = 70; s < 72; s++) begin
+      if (station_frames[s].size() > 0) flush_station(s);
+    end
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+  endtask
+
+  // Core reset alone in every cycle of a crossing transfer, mid-traffic, and both resets together
+  task automatic run_core_reset();
+    logic [31:0] data;
+    int result;
+    int write_result;
+    int tries;
+
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        ahb_transfer(1'b1, REG_TXOP, 32'h0000_2000 + 32'(offset), data, write_result);
+        begin
+          @(posedge hclk);
+          while (ahb_hsel !== 1'b1) @(posedge hclk);
+          repeat (offset) @(posedge hclk);
+          #(hclk_period * 0.45);
+          assert_core_reset(reset_ns);
+        end
+      join
+      if (write_result == AHB_TIMED_OUT || write_result == AHB_ABORTED) begin
+        fail($sformatf("write cut by a core reset at offset %0d ended with %0d", offset, write_result));
+      end
+      // first access in the first cycle after rst_n rises: ERROR while the core is in reset, else held
+      // to the end of the pass
+      ahb_transfer(1'b0, REG_TXOP, '0, data, result);
+      tries = 0;
+      while (result == AHB_ERROR && tries < 10) begin
+        ahb_transfer(1'b0, REG_TXOP, '0, data, result);
+        tries++;
+      end
+      if (result != AHB_OKAY || data[15:0] !== 16'hFFFF) begin
+        fail($sformatf("TXOP_LIMIT after a core reset at offset %0d: answer %0d, %h", offset, result, data));
+      end
+      if (tries > 2) begin
+        fail($sformatf("%0d ERROR answers after a core reset had ended", tries));
+      end
+      wait_ports_open();
+    end
+
+    // an access started while the core is in reset is answered with ERROR
+    fork
+      assert_core_reset(reset_ns);
+      begin
+        #(reset_ns * 0.3);
+        ahb_transfer(1'b0, REG_ID, '0, data, result);
+        if (result != AHB_ERROR) begin
+          fail($sformatf("read during a core reset answered %0d", result));
+        end
+      end
+    join
+    wait_ports_open();
+
+    // core reset alone mid-traffic
+    for (int s = 80; s < 84; s++) begin
+      configure_station(s, 0, 0, 255, 8'hFF);
+      open_sp(s);
+      background_stations.push_back(s);
+    end
+    wait_quiet();
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    clocks(600);
+    assert_core_reset(reset_ns);
+    wait_ports_open();
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_free(POOL_CAPACITY - 8, POOL_CAPACITY);
+    for (int s = 80; s < 84; s++) begin
+      configure_station(s, 0, 0, 255, 8'hFF);
+      open_sp(s);
+    end
+    clocks(600);
+
+    // AHB reset alone mid-traffic
+    assert_ahb_reset(reset_ns);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    clocks(300);
+
+    // both together at minimum length, then the first access
+    assert_both_resets(reset_ns);
+    ahb_transfer(1'b0, REG_ID, '0, data, result);
+    if (result == AHB_OKAY && data !== ID_VALUE) begin
+      fail($sformatf("first read after both resets returned %h", data));
+    end
+    wait_ports_open();
+    for (int s = 80; s < 84; s++) begin
+      configure_station(s, 0, 0, 255, 8'hFF);
+      open_sp(s);
+    end
+    clocks(600);
+    background_on = 1'b0;
+    wait_quiet();
+    for (int s = 80; s < 84; s++) begin
+      if (station_frames[s].size() > 0) flush_station(s);
+    end
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+  endtask
+
+  // Requests that meet on one station, the SP close against a release, and the yield rule
+  task automatic run_order();
+    int unsigned slot;
+    int unsigned granted_before;
+    int unsigned refused_before;
+    longint unsigned finish;
+
+    for (int s = 30; s < 38; s++) begin
+      configure_station(s, 0, 0, 64, 8'hFF);
+      open_sp(s);
+    end
+    wait_quiet();
+
+    // enqueue in slot k, release in slot k + 1
+    slot = next_accepting_edge(edge_now + 4);
+    enqueue(30, 100, 1, 1'b0, slot);
+    request_release(30, slot + 2);
+    wait_quiet();
+    if (status_count[REL_GRANTED] != 1) fail("release in the slot after an enqueue did not see the frame");
+
+    // release in slot k, enqueue in slot k + 1
+    slot = next_accepting_edge(edge_now + 4);
+    request_release(30, slot);
+    enqueue(30, 100, 2, 1'b0, slot + 2);
+    request_release(30, slot + 8);
+    wait_quiet();
+
+    // enqueue and release accepted at one edge: the release goes first
+    slot = next_accepting_edge(edge_now + 4);
+    request_release(30, slot);
+    enqueue(30, 120, 3, 1'b0, slot);
+    request_release(30, slot + 2);
+    request_release(30, slot + 4);
+    request_release(30, slot + 6);
+    wait_quiet();
+
+    // release of the last frame, then a release in the next slot
+    enqueue(31, 90);
+    wait_quiet();
+    slot = next_accepting_edge(edge_now + 4);
+    request_release(31, slot);
+    request_release(31, slot + 2);
+    wait_quiet();
+
+    // flush in slot k and enqueue in slot k + 1 of the same station
+    enqueue(32, 300);
+    enqueue(32, 310);
+    wait_quiet();
+    fork
+      flush_station(32);
+      begin
+        wait (ahb_hsel === 1'b1);
+        @(negedge clk);
+        while (!ahb_busy) @(negedge clk);
+        while (ahb_busy) @(negedge clk);
+      end
+    join
+    enqueue(32, 320);
+    wait_quiet();
+    request_release(32);
+    request_release(32);
+    wait_quiet();
+
+    // release against the SP close, at both alignments of the TSF step to the slots
+    for (int alignment = 0; alignment < 2; alignment++) begin
+      configure_station(33 + alignment, 0, 0, 1, 8'hFF);
+      open_sp(33 + alignment);
+      for (int i = 0; i < 40; i++) begin
+        enqueue(33 + alignment, 64);
+      end
+      wait_quiet();
+      finish = records[newest_record(33 + alignment)].finish;
+      if (alignment == 1) tsf_stretch = 1;
+      wait_tsf(finish - 3);
+      while (tsf_now() < finish + 2) begin
+        @(negedge clk);
+        if (rel_items.size() < 2) request_release(33 + alignment);
+      end
+      wait_quiet();
+    end
+
+    // yield: a MAC polling an empty station lets a stream of enqueues in
+    refused_before = status_count[REL_EMPTY];
+    for (int i = 0; i < 200; i++) begin
+      request_release(35);
+    end
+    for (int i = 0; i < 20; i++) begin
+      enqueue(36, 200);
+    end
+    clocks(240);
+    if (dma_items.size() > 0) begin
+      fail($sformatf("%0d enqueues held behind a MAC polling an empty list", dma_items.size()));
+    end
+    wait_quiet();
+
+    // granted releases keep every slot while enqueues wait
+    for (int i = 0; i < 30; i++) begin
+      enqueue(37, 100);
+    end
+    wait_quiet();
+    granted_before = status_count[REL_GRANTED];
+    for (int i = 0; i < 32; i++) begin
+      request_release(37);
+    end
+    for (int i = 0; i < 10; i++) begin
+      enqueue(36, 100);
+    end
+    wait_quiet();
+    if (status_count[REL_GRANTED] - granted_before < 30) begin
+      fail("granted releases lost their slots to enqueues");
+    end
+    for (int s = 30; s < 38; s++) begin
+      if (station_frames[s].size() > 0) flush_station(s);
+    end
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+  endtask
+
+  // Interval above 2^24 us with G = 10; too long for the regular runs
+  task automatic run_long_interval();
+    longint unsigned wake;
+    longint unsigned interval = longint'(257) << 16;
+    set_ctrl(10, 1'b0);
+    set_ctrl(10, 1'b1);
+    configure_station(90, 257, 16, 1, 8'hFF);
+    wake = tsf_now() + 600;
+    enable_station(90, wake);
+    wait_tsf(wake + 300);
+    cycles_per_us = 1;
+    wait_tsf(wake + interval - 3000);
+    cycles_per_us = 8;
+    for (int i = 0; i < 4; i++) begin
+      enqueue(90, 100);
+    end
+    wait_quiet();
+    wait_tsf(wake + interval - 2);
+    while (tsf_now() < wake + interval + 2) begin
+      @(negedge clk);
+      if (rel_items.size() < 2) request_release(90);
+    end
+    wait_quiet();
+  endtask
+
+  // Counterexamples of the pipeline model, cases C1 to C4
+  task automatic run_murphi();
+    int unsigned slot;
+    int unsigned started;
+    int accepted;
+    logic [31:0] data;
+
+    // C3, shortest form: flush straight after the pass, then the pool still takes 768
+    flush_station(3);
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+
+    // C1: flush behind a MAC that asks an empty station every second slot
+    configure_station(1, 0, 0, 64, 8'hFF);
+    configure_station(0, 0, 0, 64, {5'd25, 3'd2});
+    open_sp(1);
+    for (int i = 0; i < 3; i++) begin
+      enqueue(2, 500);
+    end
+    wait_quiet();
+    slot = next_accepting_edge(edge_now + 40);
+    started = edge_now;
+    fork
+      flush_station(2);
+      begin
+        for (int i = 0; i < 120; i++) begin
+          request_release(1, slot + 4 * i);
+        end
+        for (int i = 0; i < 200; i++) begin
+          enqueue(0, 100, i % 4);
+        end
+      end
+    join
+    if (rel_items.size() == 0) begin
+      fail("C1: the flush finished only after the release stream ended");
+    end
+    if (edge_now - started > 300) begin
+      fail($sformatf("C1: the flush took %0d cycles behind the stream", edge_now - started));
+    end
+    wait_quiet();
+    expect_free(POOL_CAPACITY - station_frames[0].size(), POOL_CAPACITY - station_frames[0].size());
+    open_sp(0);
+    for (int i = 0; i < 201; i++) begin
+      request_release(0);
+    end
+    wait_quiet();
+
+    // C2: flush behind granted releases, each seeing the frame enqueued one slot before
+    configure_station(0, 0, 0, 32, {5'd25, 3'd2});
+    open_sp(0);
+    for (int i = 0; i < 3; i++) begin
+      enqueue(2, 500);
+    end
+    enqueue(0, 100);
+    wait_quiet();
+    slot = next_accepting_edge(edge_now + 40);
+    started = edge_now;
+    fork
+      flush_station(2);
+      begin
+        for (int i = 0; i < 120; i++) begin
+          request_release(0, slot + 4 * i);
+        end
+        for (int i = 0; i < 150; i++) begin
+          enqueue(0, 100);
+        end
+      end
+    join
+    if (rel_items.size() == 0 || edge_now - started > 300) begin
+      fail($sformatf("C2: the flush took %0d cycles behind the stream", edge_now - started));
+    end
+    wait_quiet();
+    for (int i = 0; i < 40; i++) begin
+      request_release(0);
+    end
+    wait_quiet();
+    if (station_frames[0].size() > 0) flush_station(0);
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+
+    // C3: flush of an empty list writes nothing
+    configure_station(5, 0, 0, 16, 8'hFF);
+    configure_station(6, 0, 0, 16, 8'hFF);
+    open_sp(5);
+    enqueue(5, 100);
+    wait_quiet();
+    expect_free(POOL_CAPACITY - 1, POOL_CAPACITY - 1);
+    request_release(5);
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+    enqueue(6, 200);
+    enqueue(6, 300);
+    wait_quiet();
+    expect_free(POOL_CAPACITY - 2, POOL_CAPACITY - 2);
+    flush_station(5);
+    expect_free(POOL_CAPACITY - 2, POOL_CAPACITY - 2);
+    expect_queue_registers(5);
+    enqueue(5, 400);
+    wait_quiet();
+    expect_free(POOL_CAPACITY - 3, POOL_CAPACITY - 3);
+    open_sp(6);
+    wait_quiet();
+    for (int i = 0; i < 3; i++) begin
+      request_release(6);
+    end
+    request_release(5);
+    request_release(5);
+    wait_quiet();
+    accepted = dma_accepted;
+    for (int i = 0; i <= POOL_CAPACITY; i++) begin
+      enqueue(7 + i % 5, 64);
+    end
+    clocks(2 * POOL_CAPACITY + 200);
+    if (dma_accepted - accepted != POOL_CAPACITY) begin
+      fail($sformatf("C3: %0d enqueues accepted after the empty flush, expected %0d",
+                     dma_accepted - accepted, POOL_CAPACITY));
+    end
+    dma_items.delete();
+    for (int s = 7; s < 12; s++) begin
+      flush_station(s);
+    end
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+
+    // C4: forwarding from the slot ahead, alone and with another station between
+    for (int variant = 0; variant < 2; variant++) begin
+      configure_station(0, 0, 0, 16, 8'hFF);
+      open_sp(0);
+      wait_quiet();
+      slot = next_accepting_edge(edge_now + 20);
+      enqueue(0, 111, 1, 1'b0, slot);
+      if (variant == 1) begin
+        enqueue(1, 222, 2, 1'b0, slot + 2);
+        slot += 2;
+      end
+      request_release(0, slot + 2);
+      request_release(0, slot + 4);
+      enqueue(0, 333, 3, 1'b0, slot + 6);
+      wait_quiet();
+      flush_station(0);
+      request_release(0);
+      wait_quiet();
+      if (station_frames[1].size() > 0) flush_station(1);
+      expect_free(POOL_CAPACITY, POOL_CAPACITY);
+    end
+
+    // C5: an enqueue held behind two granted and three refused releases takes the yield slot
+    configure_station(0, 0, 0, 32, 8'hFF);
+    open_sp(0);
+    enqueue(0, 100);
+    enqueue(0, 110);
+    wait_quiet();
+    slot = next_accepting_edge(edge_now + 20);
+    for (int i = 0; i < 8; i++) begin
+      request_release(0, slot);
+    end
+    enqueue(0, 120, 2, 1'b0, slot);
+    wait (dma_items.size() == 0);
+    if (last_dma_edge != slot || last_rel_edge != slot) begin
+      fail($sformatf("C5: enqueue (edge %0d) and release (edge %0d) not taken together at edge %0d",
+                     last_dma_edge, last_rel_edge, slot));
+    end
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+
+    // C6: a flush behind a held enqueue, granted releases and refused ones, at several arrivals
+    configure_station(1, 0, 0, 32, 8'hFF);
+    open_sp(1);
+    wait_quiet();
+    for (int arrival = 0; arrival < 12; arrival++) begin
+      enqueue(0, 100);
+      enqueue(0, 110);
+      wait_quiet();
+      slot = next_accepting_edge(edge_now + 30);
+      request_release(1, slot);
+      for (int i = 0; i < 3; i++) request_release(0, slot);
+      for (int i = 0; i < 30; i++) request_release(i % 5 == 4 ? 0 : 1, slot);
+      enqueue(0, 120, 1, 1'b0, slot);
+      while (edge_now + 2 * arrival + 12 < slot) @(negedge clk);
+      flush_station(2);
+      if (rel_items.size() == 0) begin
+        fail($sformatf("C6: the flush issued %0d cycles before the stream finished only after it",
+                       2 * arrival + 12));
+      end
+      wait_quiet();
+      if (station_frames[0].size() > 0) flush_station(0);
+    end
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+  endtask
+
+  task automatic run_selected();
+    case (test_name)
+      "workload": run_workload();
+      "init": run_init();
+      "wake": run_wake();
+      "fill": run_fill();
+      "budget": run_budget();
+      "flush": run_flush();
+      "calendar": run_calendar();
+      "ahb_reset": run_ahb_reset();
+      "core_reset": run_core_reset();
+      "order": run_order();
+      "murphi": run_murphi();
+      "long_interval": run_long_interval();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+  endtask
+
+  // watchdog and verdict
+  initial begin
+    int unsigned limit;
+    limit = 2_000_000;
+    void'($value$plusargs("watchdog=%d", limit));
+    wait (edge_now >= limit);
+    $display("ERROR watchdog: run %s still going after %0d cycles", test_name, limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    start_bench();
+    run_selected();
+    clocks(40);
+    if (notices_outstanding > 0) begin
+      fail($sformatf("%0d SP notifications still due at the end", notices_outstanding));
+    end
+    $display("RESULT run %s: %0d releases checked (granted %0d, empty %0d, no SP %0d, over budget %0d), %0d enqueues, %0d events, %0d SP notifications, %0d cycles, %0d errors",
+             test_name, releases_checked, status_count[0], status_count[1], status_count[2], status_count[3],
+             dma_accepted, evt_accepted, notices_seen, edge_now, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
