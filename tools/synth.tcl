@@ -25,12 +25,6 @@ set_design_rules -same_polarity -no_loops -no_library_cells {ICGx1_ASAP7_75t_R I
 set_register_policy keep
 set_keep_registers
 
-# The reset synchronizer is kept whole, so that its scan bypass stays one
-# AND-OR cell. Merged into the registers' reset logic, the bypass gains a
-# redundant term through which the raw reset pin reaches every register, and
-# case analysis on scan_mode no longer cuts that path.
-set_keep_hierarchy -ports psb_reset_sync
-
 # sources, package first
 set rtl [expr {[info exists ::env(PSB_RTL)] ? $::env(PSB_RTL) : "rtl"}]
 set sources [concat $rtl/psb_pkg.sv [lsort [lsearch -all -inline -not [glob $rtl/*.sv] $rtl/psb_pkg.sv]]]
@@ -39,6 +33,18 @@ if {[info exists ::env(ACTIVE_DEPTH)] && $::env(ACTIVE_DEPTH) ne ""} {
 } else {
     read_rtl -top gunnison_psb $sources
 }
+
+# reset bypass
+# The bypass cells are held as instantiated, so that the raw reset pins reach
+# only the synchronizers and case analysis on scan_mode cuts the AO22 in
+# layout and sign-off. The synchronizer is not kept as a hierarchy, because
+# the estimate then timed the core reset from rst_n through the bypass to
+# every register and relaxed the whole clock.
+set bypass [get_cells {u_core_reset.u_bypass u_core_reset.u_func_mode u_ahb_reset.u_bypass u_ahb_reset.u_func_mode}]
+if {[llength $bypass] != 4} {
+    error "synth.tcl: found [llength $bypass] of the 4 reset bypass cells"
+}
+set_dont_touch $bypass
 
 # constraints
 read_sdc -read_dir /opt/signoff $::env(PSB_SDC)

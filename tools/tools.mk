@@ -9,6 +9,9 @@ SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_BIN := laypnr
 PNR = $(PNR_BIN) -exit -no_splash -threads $(THREADS)
 
+# laypnr's own options and steps for the layout stages
+export PSB_HOOKS := tools/layout_hooks.tcl
+
 # equivalence
 EQCHECK := eqcheck
 EQCHECK_WALL_S := 1200
@@ -17,6 +20,10 @@ EQUIV_JOB := tools/equivalence/job.yaml.in
 # simulation
 SIM := poppy
 
+# Four-state simulation for the project's own checks: {files} is a file list,
+# {top} the bench. Cells run from the kit's models without timing.
+SIM_CHECK = $(SIM) sim -nospecify -f {files} --top {top}
+
 # Versions go into every stage's content stamp, so a new tool rebuilds.
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR_BIN) --version 2>&1 | head -1; $(EQCHECK) --version 2>&1 | head -1)
 
@@ -24,6 +31,14 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR_BIN) --version
 define synth_run
 	$(SYNTH_CMD) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 	@grep -E '^Note: \[FLOW-04[06]\]|Chip area|^wns|^tns' $(1) || true
+endef
+
+# A bench run in the simulator: $(call bench_run,FILE_LIST,TOP,PLUSARGS,LOG)
+# The run passes only when the bench's last line is BENCH PASS.
+define bench_run
+	$(SIM) sim -f $(1) --top $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	@test "$$(tail -n 1 $(4))" = "BENCH PASS" || { tail -20 $(4); exit 1; }
+	@grep -E '^RESULT' $(4)
 endef
 
 # A place-and-route stage: $(call pnr_run,SCRIPT,LOG)

@@ -1,0 +1,31 @@
+# laypnr's own options and steps for the layout stages in flow/, sourced
+# through PSB_HOOKS. Without this file the stages run on OpenROAD's
+# commands alone.
+
+# Options by command
+proc hook_options {command} {
+  switch -- $command {
+    clock_tree_synthesis {
+      # The tree builder spends skew on timing unless a limit bounds it.
+      return {-max_skew 40}
+    }
+    default {
+      return {}
+    }
+  }
+}
+
+# Routed repair in the ECO stage
+# repair_routed_timing repairs, routes and extracts in rounds and takes back
+# a round that makes timing worse. Port buffers stay, since sign-off wants
+# one at every port.
+proc hook_routed_repair {setup_margin hold_margin} {
+  repair_routed_timing \
+    -rounds 4 \
+    -all_gains \
+    -setup_margin $setup_margin \
+    -hold_margin $hold_margin \
+    -repair_args {-skip_buffer_removal} \
+    -extract_args [list -ext_model_file $::kit_rcx_rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+}
