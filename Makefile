@@ -28,8 +28,9 @@ PLATFORM_FILES := $(sort $(wildcard $(PLATFORM)/lef/*.lef $(PLATFORM)/lib/NLDM/*
     $(PLATFORM)/KLayout/* $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules $(PLATFORM)/openRoad/make_tracks.tcl))
 EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/macros/*.lib))
 
-.PHONY: all kit synth floorplan place cts route final check-withdrawn test-checks vt-share equivalence \
-    early floorplan-check gds picture views handoff signoff signoff-bench model ci clean FORCE
+.PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
+    early floorplan-check gds picture views handoff signoff signoff-function bench-long model ci clean FORCE \
+    scan-check four-state clock-slew test-clock-slew checks
 .DELETE_ON_ERROR:
 
 all: place
@@ -56,13 +57,16 @@ $(STAMPS)/place.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(KIT).sum $(BUILD)/2_floorplan.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk)
 
 $(STAMPS)/cts.sum: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(KIT).sum $(BUILD)/3_place.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk)
+	$(call stamp,$(KIT).sum $(BUILD)/3_place.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk $(PSB_HOOKS))
 
 $(STAMPS)/route.sum: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(KIT).sum $(BUILD)/4_cts.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk)
+	$(call stamp,$(KIT).sum $(BUILD)/4_cts.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk $(PSB_HOOKS))
 
-$(STAMPS)/final.sum: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(KIT).sum $(BUILD)/5_route.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk)
+$(STAMPS)/eco.sum: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(KIT).sum $(BUILD)/5_route.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk $(PSB_HOOKS))
+
+$(STAMPS)/final.sum: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,$(KIT).sum $(BUILD)/5_eco.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk)
 
 $(STAMPS)/equivalence.sum: $(BUILD)/3_place.v FORCE
 	$(call stamp,$(BUILD)/3_place.v $(RTL) $(EQUIV_JOB) tools/equivalence/remove_ports.py tools/tools.mk)
@@ -96,10 +100,11 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(STAMPS)/place.
 	@mkdir -p $(LOGS)
 	$(call pnr_run,flow/place.tcl,$(LOGS)/3_place.log)
 
-# clock tree, routing and the final database
+# clock tree, routing, timing ECO and the final database
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
-final: $(BUILD)/6_final.def
+eco: $(BUILD)/5_eco.odb
+final: $(BUILD)/6_final.gds
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum | flow/cts.tcl
 	$(call pnr_run,flow/cts.tcl,$(LOGS)/4_cts.log)
@@ -107,19 +112,25 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum | flow/cts.tcl
 $(BUILD)/5_route.odb: $(STAMPS)/route.sum | flow/route.tcl
 	$(call pnr_run,flow/route.tcl,$(LOGS)/5_route.log)
 
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sum | flow/eco.tcl
+	$(call pnr_run,flow/eco.tcl,$(LOGS)/5_eco.log)
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final.spef &: $(STAMPS)/final.sum | flow/finish.tcl
 	$(call pnr_run,flow/finish.tcl,$(LOGS)/6_final.log)
 
 # GDS merge and picture
+# The merge needs the klayout module, which python3 and PYTHON_EXE both carry.
+PYTHON_EXE ?= $(PYTHON)
+
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def | $(KIT)/kit.tcl
-	$(PYTHON) scripts/merge_gds.py --kit $(KIT) --def $< --out $@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py | $(KIT)/kit.tcl
+	$(PYTHON_EXE) scripts/merge_gds.py --kit $(KIT) --def $< --out $@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 
-picture: $(BUILD)/layout.png
+picture: $(BUILD)/$(TOP).png
 
-$(BUILD)/layout.png: $(BUILD)/6_final.def | $(KIT)/kit.tcl
-	$(PYTHON) scripts/layout_picture.py --kit $(KIT) --def $< --out $@
+$(BUILD)/$(TOP).png: $(BUILD)/6_final.def scripts/layout_picture.py | $(KIT)/kit.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --kit $(KIT) --def $< --out $@
 
 # hand-off views, one session per corner
 VIEW_CORNERS := slow typical fast
@@ -158,31 +169,84 @@ test-checks:
 	@! $(PYTHON) scripts/vt_share.py tests/cases/slvt_heavy.v
 	@! $(PNR) -log $(BUILD)/test_sdc_guard.log tests/cases/sdc_guard.tcl > /dev/null 2>&1
 	@grep -q "no port matches" $(BUILD)/test_sdc_guard.log
+	@! $(PYTHON) scripts/scan_shift_check.py --netlist tests/cases/scan_bad/gunnison_psb.v \
+	    --chains tests/cases/scan_bad/scan_chains.txt --sim '$(SIM_CHECK)' --out $(BUILD)/test_scan > $(BUILD)/test_scan.log
+	@grep -q "chain 5: .* like a non-inverting chain of 3 cells" $(BUILD)/test_scan.log
+	@! $(PYTHON) scripts/four_state_check.py --rtl tests/cases/four_state_x/gunnison_psb.sv \
+	    --sim '$(SIM_CHECK)' --out $(BUILD)/test_four_state > $(BUILD)/test_four_state.log
+	@grep -q "unknown: mac_rel_last" $(BUILD)/test_four_state.log
 	@echo "test-checks: every check rejected its bad input"
 
+# project checks on the final layout
+CHECKS := $(BUILD)/checks
+SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode).$(corner)))
+
+scan-check: $(BUILD)/6_final.v
+	$(PYTHON) scripts/scan_shift_check.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.txt \
+	    --sim '$(SIM_CHECK)' --out $(CHECKS)/scan
+
+four-state: $(BUILD)/6_final.v
+	$(PYTHON) scripts/four_state_check.py --netlist $(BUILD)/6_final.v --sim '$(SIM_CHECK)' --out $(CHECKS)/four_state
+
+clock-slew: $(foreach run,$(SLEW_RUNS),$(CHECKS)/clock_slew_$(run).txt)
+
+$(CHECKS)/clock_slew_%.txt: $(BUILD)/6_final.def $(BUILD)/6_final.spef scripts/clock_slew_check.tcl constraints/func.sdc constraints/shift.sdc | $(KIT)/kit.tcl
+	@mkdir -p $(CHECKS)
+	PSB_MODE=$(basename $*) PSB_CORNER=$(subst .,,$(suffix $*)) PSB_SDC=constraints/$(basename $*).sdc \
+	    PSB_DEF=$(BUILD)/6_final.def PSB_SPEF=$(BUILD)/6_final.spef PSB_REPORT=$@.new \
+	    $(call pnr_run,scripts/clock_slew_check.tcl,$(CHECKS)/clock_slew_$*.log)
+	@grep '^clock_slew_check: .* pins' $(CHECKS)/clock_slew_$*.log
+	mv $@.new $@
+
+# The slew check's bad input needs a routed layout, so it runs with make
+# signoff and not in CI.
+test-clock-slew: $(BUILD)/6_final.def $(BUILD)/6_final.spef | $(KIT)/kit.tcl
+	@mkdir -p $(CHECKS)
+	@! env PSB_MODE=func PSB_CORNER=typical PSB_SDC=tests/cases/clock_slew_tight.sdc \
+	    PSB_DEF=$(BUILD)/6_final.def PSB_SPEF=$(BUILD)/6_final.spef PSB_REPORT=$(CHECKS)/test_clock_slew.txt \
+	    $(PNR) -log $(CHECKS)/test_clock_slew.log scripts/clock_slew_check.tcl > /dev/null 2>&1
+	@grep -q "clock pins over 40 ps in func at typical" $(CHECKS)/test_clock_slew.log
+
+checks: scan-check four-state clock-slew test-clock-slew
+
 # sign-off
-signoff-bench:
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff-bench
+signoff-function:
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
 
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 
-signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/synth.v
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD)
+# The interval above 2^24 us runs 16.8 million cycles, past the bench's
+# default watchdog and too long for the sign-off bench, so it runs here alone.
+CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v \
+    $(PLATFORM)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_*.v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_AO_RVT_*.v))
+BENCH_FILES := $(RTL) $(sort $(wildcard tb/models/*.sv)) $(CELL_MODELS) tb/psb_tb.sv
+LONG_WATCHDOG ?= 20000000
+
+bench-long:
+	@mkdir -p $(LOGS)
+	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench_long.f
+	$(call bench_run,$(BUILD)/bench_long.f,psb_tb,+test=long_interval +watchdog=$(LONG_WATCHDOG) +period_ns=1.25,$(LOGS)/bench_long.log)
+
+signoff: handoff picture $(BUILD)/synth.v
+	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check checks
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff
 
 # protocol models, outside CI
 model:
 	$(MAKE) -C murphi
 
 # continuous integration
-CI_STEPS := signoff-bench synth place equivalence early floorplan-check check-withdrawn vt-share test-checks
+CI_STEPS := signoff-function synth place equivalence early floorplan-check check-withdrawn vt-share test-checks
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+	    else failed=$$((failed + 1)); verdict=FAILED; fi; \
+	    echo "=== $$step $$verdict, $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
