@@ -65,7 +65,8 @@
       "+test=ahb_reset",
       "+test=core_reset",
       "+test=order",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,7 +44,8 @@ port               dir   width  description
 ``scan_en``        in    1      scan shift enable; 0 in functional mode
 ``scan_mode``      in    1      scan test mode; 0 in functional mode
 ``scan_in``        in    17     scan chain inputs
-``scan_out``       out   17     scan chain outputs; 0 in the RTL, driven by the chains after insertion
+``scan_out``       out   17     scan chain outputs; 0 in the RTL, the last flop of each chain after
+                                   insertion; defined only while shifting
 ================== ===== ====== ========================================================
 
 Host DMA enqueue (west edge, ``clk``)
@@ -88,8 +89,10 @@ port                     dir   width  description
 When ``mac_rel_valid`` is low, ``mac_rel_status``, ``mac_rel_sta``,
 ``mac_rel_ac``, ``mac_rel_last`` and ``mac_rel_desc`` are 0. When
 ``mac_sp_valid`` is low, ``mac_sp_open`` and ``mac_sp_sta`` are 0. Every
-output is driven by a register and is never unknown once the synchronized
-reset of its domain has been asserted.
+output but ``scan_out`` is driven by a register and is never unknown once the
+synchronized reset of its domain has been asserted. ``scan_out`` follows the
+last flop of its chain, which in functional mode may hold SRAM read data that
+is undefined until the first read.
 
 AHB-Lite slave (north edge, ``hclk``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -441,7 +444,7 @@ event                what is seen
                      in reset
 ``rst_n`` released   the initialization pass runs for 256 cycles after the synchronizer; the ports
                      open in the first accepting slot after it (``STATUS.INIT_DONE`` then reads 1)
-``hresetn`` low      from the next ``hclk`` edge ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0; the core
+``hresetn`` low      from the second ``hclk`` edge ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0; the core
                      keeps running; a register write in flight is done either in full or
                      not at all
 ``hresetn`` released the slave takes a transfer once its synchronized acknowledge reads 0, and holds

@@ -38,6 +38,7 @@ module psb_tb;
   localparam logic [4:0] STA_AGREE = 5'h00;
   localparam logic [4:0] STA_RATE = 5'h04;
   localparam logic [4:0] STA_SCHED = 5'h08;
+  localparam logic [4:0] STA_WAKEPOS = 5'h0C;
   localparam logic [4:0] STA_QCOUNT = 5'h10;
   localparam logic [4:0] STA_QBYTES = 5'h14;
   localparam logic [4:0] STA_QAC01 = 5'h18;
@@ -280,6 +281,15 @@ module psb_tb;
   } notice_t;
 
   notice_t          expected_notices [STATIONS][$];
+
+  // notifications of loose stations, for directed checks
+  typedef struct {
+    bit              open;
+    int unsigned     at;
+    longint unsigned tsf;
+  } seen_notice_t;
+
+  seen_notice_t     loose_notices [STATIONS][$];
   int               notices_outstanding = 0;
   bit               sp_open_seen [STATIONS];
   int               open_notices [STATIONS];
@@ -722,6 +732,7 @@ module psb_tb;
     end
     if (loose[s]) begin
       sp_open_seen[s] = mac_sp_open;
+      loose_notices[s].push_back('{open: mac_sp_open, at: at, tsf: tsf_at[at % HISTORY]});
       return;
     end
     if (expected_notices[s].size() == 0) begin
@@ -920,6 +931,7 @@ module psb_tb;
       station_frames[s].delete();
       station_records[s].delete();
       expected_notices[s].delete();
+      loose_notices[s].delete();
       sched_on[s] = 1'b0;
       loose[s] = 1'b0;
       agree_reg[s] = '0;
@@ -1293,10 +1305,11 @@ module psb_tb;
     ahb_write(REG_WAKE_HI, wake[63:32]);
   endtask
 
-  task automatic enable_station(int s, longint unsigned wake);
+  // A wake already past is allowed only where the run means it.
+  task automatic enable_station(int s, longint unsigned wake, bit past = 1'b0);
     stage_wake(wake);
     ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'(s)});
-    if (wake < tsf_now() + 12) begin
+    if (!past && wake < tsf_now() + 12) begin
       fail($sformatf("bench: wake %0d for station %0d is too close to TSF %0d", wake, s, tsf_now()));
     end
     sched_on[s] = 1'b1;
@@ -1332,6 +1345,16 @@ module psb_tb;
     end
   endtask
 
+  // Unlinks wait for the sweep to reach their slot, which takes a few thousand cycles.
+  task automatic wait_calendar_idle(int reads = 400);
+    logic [31:0] data;
+    for (int i = 0; i < reads; i++) begin
+      ahb_read(REG_STATUS, data);
+      if (data[1] === 1'b0) return;
+    end
+    fail($sformatf("STATUS.REQ_BUSY still 1 after %0d reads", reads));
+  endtask
+
   task automatic expect_queue_registers(int s);
     int bytes = 0;
     int per_ac [4] = '{0, 0, 0, 0};
@@ -1354,9 +1377,11 @@ module psb_tb;
     end
   endtask
 
+  // The output checks of a core reset start at its first edge, whatever an earlier reset left.
   task automatic assert_core_reset(real length_ns);
     rst_n = 1'b0;
     core_reset_pending = 1'b1;
+    zero_outputs_from = NEVER;
     check_readys_closed("rst_n fell");
     dma_items.delete();
     rel_items.delete();
@@ -1377,6 +1402,7 @@ module psb_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     core_reset_pending = 1'b1;
+    zero_outputs_from = NEVER;
     hreset_from_hclk = hclk_now;
     check_readys_closed("both resets fell");
     dma_items.delete();
@@ -1386,6 +1412,18 @@ module psb_tb;
     rst_n = 1'b1;
     hresetn = 1'b1;
     core_release_edge = edge_now;
+  endtask
+
+  // From the second hclk edge of an AHB reset to its end the slave must show OKAY and ready.
+  task automatic check_ahb_reset_quiet(string what);
+    @(posedge hclk);
+    @(negedge hclk);
+    while (!hresetn) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("%s: hreadyout %b, hresp %b during the AHB reset", what, ahb_hreadyout, ahb_hresp));
+      end
+      @(negedge hclk);
+    end
   endtask
 
   // Minimum reset length: 25 ns for either reset.
@@ -1415,6 +1453,7 @@ module psb_tb;
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    scan_mode = test_name == "scan";
     trace = $test$plusargs("trace");
     ahb_trace = $test$plusargs("ahb_trace");
     void'($urandom(seed));
@@ -1617,6 +1656,9 @@ module psb_tb;
 
   // Initialization pass: ports closed, first slot after it, registers and memories clean
   task automatic run_init();
+    // Stations 100 to 107 share address bits, so stations from every quarter of the
+    // parameter macro are dirtied and read back too.
+    int swept [$] = '{7, 45, 130, 200, 255};
     logic [31:0] data;
     logic [DESC_W-1:0] ones = '1;
     logic [DESC_W-1:0] desc;
@@ -1631,6 +1673,10 @@ module psb_tb;
     for (int s = 100; s < 108; s++) begin
       configure_station(s, 1, 9, 1, 8'hFF);
       enable_station(s, tsf_now() + 300 + 10 * (s - 100));
+    end
+    foreach (swept[i]) begin
+      configure_station(swept[i], 1, 9, 1, 8'hFF);
+      enable_station(swept[i], tsf_now() + 400 + 10 * i);
     end
     for (int i = 0; i < POOL_CAPACITY; i++) begin
       enqueue_desc((i * 37) % STATIONS, i % 4, ones);
@@ -1683,9 +1729,13 @@ module psb_tb;
     ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
     ahb_expect(REG_WAKE_LO, 32'hFFFF_FFFF, 32'd0);
     for (int s = 100; s < 108; s += 3) begin
-      ahb_expect(station_address(s, STA_AGREE), 32'h1FFF_FFFF, 32'd0);
-      ahb_expect(station_address(s, STA_RATE), 32'h0000_00FF, 32'd0);
-      ahb_expect(station_address(s, STA_SCHED), 32'h0000_0E00, 32'd0);
+      swept.push_back(s);
+    end
+    foreach (swept[i]) begin
+      ahb_expect(station_address(swept[i], STA_AGREE), 32'h1FFF_FFFF, 32'd0);
+      ahb_expect(station_address(swept[i], STA_RATE), 32'h0000_00FF, 32'd0);
+      ahb_expect(station_address(swept[i], STA_SCHED), 32'h0000_0FFF, 32'd0);
+      ahb_expect(station_address(swept[i], STA_WAKEPOS), 32'hFFFF_FFFF, 32'd0);
     end
     for (int s = 0; s < 12; s += 1) begin
       expect_queue_registers(s);
@@ -1736,6 +1786,10 @@ module psb_tb;
     set_ctrl(10, 1'b0);
     set_ctrl(10, 1'b1);
     configure_station(20, 1, 11, 6, 8'hFF);
+
+    // station 19 every 512 us, so its wake at 712 stays in slot 0 with the one at 200
+    configure_station(19, 1, 9, 1, 8'hFF);
+    enable_station(19, 200);
     if (tsf_now() > 880) begin
       fail($sformatf("bench: TSF already %0d before the 900 us wake", tsf_now()));
     end
@@ -1755,6 +1809,7 @@ module psb_tb;
       end
     end
     wait_quiet();
+    disable_station(19);
     disable_station(20);
 
     // G = 8 after a core reset; a wake 200 us into its slot
@@ -1818,6 +1873,59 @@ module psb_tb;
     station_request(24, 1'b1);
     wait_tsf(wake + 300);
     wait_quiet();
+
+    // A first wake 100 us into the slot before the TSF's, whose 256 us SP has ended by the
+    // time the engine sees it: that SP is skipped and the next one, 512 us on, opens on time.
+    // Station 26 has the same past wake and interval 0, so its single SP is skipped too.
+    configure_station(25, 1, 9, 1, 8'hFF);
+    configure_station(26, 0, 0, 1, 8'hFF);
+    for (int i = 0; i < 8; i++) begin
+      enqueue(25, 100);
+    end
+    wait_quiet();
+    t = ((tsf_now() + 20) / 256 + 1) * 256;
+    wait_tsf(t + 180);
+    wake = t - 256 + 100;
+    enable_station(25, wake, 1'b1);
+    ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'd26});
+    ahb_expect(REG_DROPPED, 32'h0000_FFFF, 32'd0);
+    wait_tsf(wake + 512 - 3);
+    while (tsf_now() < wake + 512 + 3) begin
+      @(negedge clk);
+      if (rel_items.size() < 2) request_release(25);
+    end
+    wait_quiet();
+    disable_station(25);
+    wait_tsf(wake + 512 + 256 + 10);
+    wait_quiet();
+    ahb_expect(REG_DROPPED, 32'h0000_FFFF, 32'd0);
+    ahb_expect(station_address(26, STA_SCHED), 32'h0000_0600, 32'd0);
+
+    // Station 27 wakes 150 us late, inside its 256 us SP, with a 128 us interval. The late SP
+    // opens at once and the next wake is the first multiple after the TSF (W + 256), whose arming
+    // replaces it. Both SPs are checked from their notifications alone.
+    configure_station(27, 1, 7, 1, 8'hFF);
+    loose[27] = 1'b1;
+    t = ((tsf_now() + 20) / 256 + 1) * 256;
+    wait_tsf(t + 180);
+    wake = t + 30;
+    stage_wake(wake);
+    ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'd27});
+    wait_tsf(wake + 300);
+    disable_station(27);
+    wait_tsf(wake + 512 + 10);
+    wait_quiet();
+    if (loose_notices[27].size() != 4 || !loose_notices[27][0].open || loose_notices[27][1].open ||
+        !loose_notices[27][2].open || loose_notices[27][3].open) begin
+      fail($sformatf("late SP of station 27: %0d notifications, expected open, close, open, close",
+                     loose_notices[27].size()));
+    end else if (loose_notices[27][1].tsf + ARM_LEAD_US < wake + 256 || loose_notices[27][1].tsf > wake + 256 ||
+                 loose_notices[27][2].tsf < wake + 256 || loose_notices[27][2].tsf > wake + 259 ||
+                 loose_notices[27][3].tsf < wake + 512 || loose_notices[27][3].tsf > wake + 515) begin
+      fail($sformatf("late SP of station 27 (wake %0d): replaced at TSF %0d, next opened at %0d and closed at %0d",
+                     wake, loose_notices[27][1].tsf, loose_notices[27][2].tsf, loose_notices[27][3].tsf));
+    end
+    loose[27] = 1'b0;
   endtask
 
   // Pool capacity: 768 back to back, the 769th held until a release frees a node
@@ -1883,6 +1991,7 @@ module psb_tb;
   // Admission: late first request, slack against the TXOP budget, owed bytes
   task automatic run_budget();
     int unsigned granted_before;
+    int unsigned refused_before;
     longint unsigned start;
 
     // 1,024 us SP at 100 bytes/us, first request 900 us in
@@ -1992,6 +2101,25 @@ module psb_tb;
     if (status_count[REL_GRANTED] - granted_before != 1) begin
       fail("a 5,200-byte frame was refused with about 5,600 bytes of slack left");
     end
+
+    // Rate code 13 x 2^1 sets mantissa bits 0, 2 and 3, so every bit of the rate that the
+    // entry keeps counts in the idle drain: 6,656 bytes at arming, at most 1,456 left after 200 us.
+    configure_station(8, 0, 0, 1, {5'd13, 3'd1});
+    enqueue(8, 2000);
+    wait_quiet();
+    open_sp(8);
+    wait_quiet();
+    start = tsf_now();
+    wait_tsf(start + 200);
+    refused_before = status_count[REL_OVER_BUDGET];
+    request_release(8);
+    wait_quiet();
+    if (status_count[REL_OVER_BUDGET] - refused_before != 1) begin
+      fail("a 2,000-byte frame was not refused 200 us into a 256 us SP at 26 bytes/us");
+    end
+    flush_station(8);
+    station_request(8, 1'b1);
+    wait_quiet();
   endtask
 
   // Flush: a long list mid-traffic, an empty list, against enqueues, behind a polling MAC
@@ -2147,6 +2275,8 @@ module psb_tb;
 
   // Calendar chains: enable, disable and re-enable racing the walk of the same slot
   task automatic run_calendar();
+    int held [4] = '{66, 68, 69, 70};
+    int unsigned due_edge;
     longint unsigned base;
     longint unsigned moved_b;
     longint unsigned moved_c;
@@ -2163,6 +2293,9 @@ module psb_tb;
     ahb_expect_error(1'b1, REG_ID, 32'h0);
     ahb_expect_error(1'b0, REG_ID, 32'h0, 3'd1);
     ahb_expect_error(1'b0, 14'h0100, 32'h0);
+    ahb_expect_error(1'b1, station_address(a, STA_SCHED), 32'h0);
+    ahb_expect_error(1'b1, station_address(a, STA_QCOUNT), 32'h0);
+    ahb_expect(station_address(a, STA_WAKEPOS), 32'hFFFF_FFFF, 32'd0);
     ahb_expect(REG_CTRL, 32'h0000_1F01, 32'h0000_0A00);
     set_ctrl(6, 1'b0);
     set_ctrl(6, 1'b1);
@@ -2276,6 +2409,109 @@ module psb_tb;
     wait_quiet();
     clocks(40);
     ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
+
+    // A disable cancels the enable held behind the unlink of the same station. Four stations
+    // fill the four places of the hold, and the cancels go last place first, so that each place
+    // is cancelled while it still holds its own enable.
+    base = tsf_now();
+    foreach (held[i]) begin
+      configure_station(held[i], 1, 12, 1, 8'h08);
+      enable_station(held[i], base + 3000 + 64 * i);
+    end
+    clocks(40);
+    stage_wake(base + 1500);
+    foreach (held[i]) begin
+      disable_station(held[i]);
+      ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'(held[i])});
+    end
+    for (int i = 3; i >= 0; i--) begin
+      ahb_write(REG_STA_REQ, {22'd0, 2'd2, 8'(held[i])});
+    end
+    wait_calendar_idle();
+    foreach (held[i]) begin
+      ahb_expect(station_address(held[i], STA_SCHED), 32'h0000_0E00, 32'd0);
+    end
+    wait_tsf(base + 1600);
+
+    // An enable of an enabled station moves its wake once the old link is gone. Two such enables
+    // wait in order, so the second finds the station enabled again by the first and the last
+    // wake time wins.
+    configure_station(67, 1, 12, 1, 8'h08);
+    base = tsf_now();
+    enable_station(67, base + 3000);
+    clocks(40);
+    enable_station(67, base + 2500);
+    enable_station(67, base + 1500);
+    wait_calendar_idle();
+    ahb_expect(station_address(67, STA_SCHED), 32'h0000_0E00, 32'h0000_0600);
+    wait_tsf(base + 1600);
+    disable_station(67);
+
+    // Station 76 heads the chain of a slot, 75 follows, and both are disabled, 76 with an enable
+    // held. When the sweep unlinks 76 the held enable links it back at the head of the chain
+    // being walked, and the walk must then take 76 as the predecessor when it unlinks 75.
+    base = ((tsf_now() + 4000) / 64) * 64;
+    configure_station(75, 1, 12, 1, 8'h08);
+    configure_station(76, 1, 12, 1, 8'h08);
+    enable_station(75, base + 10);
+    enable_station(76, base + 20);
+    clocks(40);
+    stage_wake(base + 30);
+    disable_station(76);
+    ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'd76});
+    disable_station(75);
+    wait_calendar_idle();
+    ahb_expect(station_address(75, STA_SCHED), 32'h0000_0F00, 32'h0000_0000);
+    ahb_expect(station_address(76, STA_SCHED), 32'h0000_0F00, 32'h0000_0700);
+    disable_station(76);
+    wait_calendar_idle();
+    ahb_expect(station_address(76, STA_SCHED), 32'h0000_0E00, 32'd0);
+
+    // Twenty SPs of wake duration 0 due at one TSF take every entry. All open at one edge and
+    // close at the next, so all but the first still owe their open notification when they close.
+    for (int s = 140; s < 140 + ACTIVE_ENTRIES; s++) begin
+      configure_station(s, 0, 0, 0, 8'h08);
+      loose[s] = 1'b1;
+    end
+    base = ((tsf_now() + 300) / 64 + 1) * 64 + 40;
+    stage_wake(base);
+    for (int s = 140; s < 140 + ACTIVE_ENTRIES; s++) begin
+      ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'(s)});
+    end
+    // The engine needs about 25 cycles an arming, so the TSF slows down until every entry is armed.
+    wait_tsf(base - 12);
+    cycles_per_us = 200;
+    wait_tsf(base);
+    due_edge = edge_now;
+    clocks(2 * ACTIVE_ENTRIES + 20);
+    cycles_per_us = 8;
+    for (int s = 140; s < 140 + ACTIVE_ENTRIES; s++) begin
+      if (loose_notices[s].size() != 2 || !loose_notices[s][0].open || loose_notices[s][1].open) begin
+        fail($sformatf("station %0d with a zero-length SP got %0d notifications, expected open then close",
+                       s, loose_notices[s].size()));
+      end else if (loose_notices[s][0].at <= due_edge ||
+                   loose_notices[s][1].at > due_edge + 2 * ACTIVE_ENTRIES + 2) begin
+        fail($sformatf("station %0d: zero-length SP announced at edges %0d and %0d, TSF reached its start at edge %0d",
+                       s, loose_notices[s][0].at, loose_notices[s][1].at, due_edge));
+      end
+    end
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
+    ahb_expect(REG_DROPPED, 32'h0000_FFFF, 32'd1);
+    wait_calendar_idle();
+    for (int s = 140; s < 140 + ACTIVE_ENTRIES; s += 7) begin
+      ahb_expect(station_address(s, STA_SCHED), 32'h0000_0E00, 32'd0);
+    end
+    for (int s = 140; s < 140 + ACTIVE_ENTRIES; s++) begin
+      loose[s] = 1'b0;
+    end
+
+    // a disabled station is unlinked with CAL_EN at 0 too
+    enable_station(67, tsf_now() + 2000);
+    clocks(40);
+    disable_station(67);
+    set_ctrl(6, 1'b0);
+    wait_calendar_idle();
+    ahb_expect(station_address(67, STA_SCHED), 32'h0000_0E00, 32'd0);
   endtask
 
   // AHB reset alone in every cycle of a crossing write and read, then the first access after it
@@ -2370,6 +2606,39 @@ module psb_tb;
     end
     flush_station(72);
 
+    // An address phase still presented at the first edge of an AHB reset, as by a master whose
+    // own reset comes one edge later, is dropped: the slave shows hreadyout 1 and OKAY from the
+    // next edge, and a write in it is not done.
+    for (int kind = 0; kind < 2; kind++) begin
+      wait (!ahb_busy);
+      @(negedge hclk);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = kind == 0 ? REG_TXOP : REG_ID;
+      ahb_hwrite = kind == 0;
+      ahb_hwdata = 32'h0000_0777;
+      #(hclk_period * 0.3);
+      fork
+        assert_ahb_reset(reset_ns);
+      join_none
+      fork
+        begin
+          @(negedge hclk);
+          ahb_idle();
+        end
+      join_none
+      check_ahb_reset_quiet("address phase at the first edge of an AHB reset");
+      ahb_expect(REG_TXOP, 32'h0000_FFFF, {16'd0, txop_limit_reg});
+      ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    end
+
+    // an illegal transfer in the first cycle after an AHB reset gets its ERROR once the reset is over
+    assert_ahb_reset(reset_ns);
+    ahb_expect_error(1'b0, 14'h0100, 32'h0);
+    assert_ahb_reset(reset_ns);
+    ahb_expect_error(1'b1, REG_ID, 32'h0);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+
     // AHB reset alone mid-traffic, with the core running on
     repeat (4) begin
       clocks($urandom_range(200, 20));
@@ -2419,6 +2688,23 @@ module psb_tb;
       if (tries > 2) begin
         fail($sformatf("%0d ERROR answers after a core reset had ended", tries));
       end
+      wait_ports_open();
+    end
+
+    // address phases one to two hclk cycles after rst_n falls, before the slave's synchronizer
+    // has seen the reset, are answered with ERROR too
+    for (int lead = 0; lead < 4; lead++) begin
+      @(negedge hclk);
+      #(hclk_period * 0.25 * lead + 0.05);
+      fork
+        assert_core_reset(reset_ns);
+        begin
+          ahb_transfer(1'b0, REG_ID, '0, data, result);
+          if (result != AHB_ERROR) begin
+            fail($sformatf("read with its address phase just after rst_n fell (lead %0d) answered %0d", lead, result));
+          end
+        end
+      join
       wait_ports_open();
     end
 
@@ -2812,6 +3098,118 @@ module psb_tb;
     expect_free(POOL_CAPACITY, POOL_CAPACITY);
   endtask
 
+  // Scan mode with shift off: each internal reset follows its pin, with no synchronizer
+  task automatic run_scan();
+    logic [31:0] data;
+    int result;
+
+    // traffic and registers as in functional mode
+    configure_station(50, 0, 0, 64, 8'hFF);
+    configure_station(51, 0, 0, 64, 8'hFF);
+    open_sp(50);
+    open_sp(51);
+    wait_quiet();
+    background_stations.push_back(50);
+    background_stations.push_back(51);
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    clocks(200);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_queue_registers(52);
+
+    // hresetn in the data phase of a station read, which waits for the core
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        ahb_transfer(1'b0, station_address(50, STA_QCOUNT), '0, data, result);
+        begin
+          @(posedge hclk);
+          while (ahb_hsel !== 1'b1) @(posedge hclk);
+          repeat (offset + 1) @(posedge hclk);
+          #(hclk_period * 0.3);
+          fork
+            assert_ahb_reset(reset_ns + 10.0 * offset);
+          join_none
+          check_ahb_reset_quiet($sformatf("AHB reset %0d hclk cycles into a data phase in scan mode", offset + 1));
+        end
+      join
+      ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+      ahb_expect(REG_TXOP, 32'h0000_FFFF, 32'h0000_FFFF);
+    end
+
+    // rst_n alone mid-traffic: ERROR while it is low, ports closed through the pass
+    fork
+      assert_core_reset(reset_ns * 4.0);
+      begin
+        #(reset_ns);
+        ahb_transfer(1'b0, REG_ID, '0, data, result);
+        if (result != AHB_ERROR) begin
+          fail($sformatf("read during a core reset in scan mode answered %0d", result));
+        end
+      end
+    join
+    wait_ports_open();
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_free(POOL_CAPACITY - 8, POOL_CAPACITY);
+    configure_station(50, 0, 0, 64, 8'hFF);
+    configure_station(51, 0, 0, 64, 8'hFF);
+    open_sp(50);
+    open_sp(51);
+    clocks(400);
+
+    // both resets together
+    assert_both_resets(reset_ns);
+    ahb_transfer(1'b0, REG_ID, '0, data, result);
+    if (result == AHB_OKAY && data !== ID_VALUE) begin
+      fail($sformatf("first read after both resets in scan mode returned %h", data));
+    end
+    wait_ports_open();
+    configure_station(50, 0, 0, 64, 8'hFF);
+    configure_station(51, 0, 0, 64, 8'hFF);
+    open_sp(50);
+    open_sp(51);
+    clocks(400);
+    background_on = 1'b0;
+    wait_quiet();
+    for (int s = 50; s < 52; s++) begin
+      if (station_frames[s].size() > 0) flush_station(s);
+      station_request(s, 1'b1);
+    end
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+
+    // Shift opens every clock gate, and after chain insertion it also moves every flip-flop, so
+    // the port checks rest while scan_en is high. Both resets follow, as on a tester.
+    clocks(100);
+    checks_on = 1'b0;
+    ahb_checks_on = 1'b0;
+    scan_en = 1'b1;
+    clocks(40);
+    scan_en = 1'b0;
+    fork
+      assert_both_resets(reset_ns);
+    join_none
+    #1;
+    checks_on = 1'b1;
+    ahb_checks_on = 1'b1;
+    wait (rst_n && hresetn);
+    wait_ports_open();
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+    configure_station(52, 0, 0, 16, 8'hFF);
+    open_sp(52);
+    for (int i = 0; i < 10; i++) begin
+      enqueue(52, 200 + i);
+    end
+    wait_quiet();
+    for (int i = 0; i < 11; i++) begin
+      request_release(52);
+    end
+    wait_quiet();
+    expect_free(POOL_CAPACITY, POOL_CAPACITY);
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload": run_workload();
@@ -2825,6 +3223,7 @@ module psb_tb;
       "core_reset": run_core_reset();
       "order": run_order();
       "murphi": run_murphi();
+      "scan": run_scan();
       "long_interval": run_long_interval();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
