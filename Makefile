@@ -8,6 +8,8 @@ RTL_DIR ?= rtl
 SDC := constraints/func.sdc
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# --record at a run whose figures are to be kept in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/$(TOP).toml
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -211,7 +213,7 @@ checks: scan-check four-state clock-slew test-clock-slew
 
 # sign-off
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
@@ -230,7 +232,7 @@ bench-long:
 
 signoff: handoff picture $(BUILD)/synth.v
 	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check checks
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 # protocol models, outside CI
 model:

@@ -126,9 +126,17 @@ reason = "held from before the request until after the acknowledge, and taken on
 # No bump map is given for the block. Each rail is fed on every second M9
 # strap (43.2 um apart) in three rows 42 um apart, clear of the keep-out.
 # The points follow the current outline and move with it.
+# The SoC top feeds the block over its M9 supply pins. The static drop of the
+# specification (3% per rail) is shared between the levels: the block takes
+# 1% and leaves 2% to the top's grid and bumps.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
+# Liberty's figure for the SRAMs follows the workload's accesses (about 2.3 mW
+# a macro here). The specification's 1.5 and 1.0 mW per macro, accessed every
+# cycle, are added on top, so the drop covers any access pattern.
 [power]
 mode = "func"
-sources.VDD = [["M9", 29.88, 36.0], ["M9", 73.08, 36.0], ["M9", 116.28, 36.0], ["M9", 159.48, 36.0], ["M9", 29.88, 78.0], ["M9", 73.08, 78.0], ["M9", 116.28, 78.0], ["M9", 159.48, 78.0], ["M9", 29.88, 120.0], ["M9", 73.08, 120.0], ["M9", 116.28, 120.0], ["M9", 159.48, 120.0]]
-sources.VSS = [["M9", 26.68, 36.0], ["M9", 69.88, 36.0], ["M9", 113.08, 36.0], ["M9", 156.28, 36.0], ["M9", 26.68, 78.0], ["M9", 69.88, 78.0], ["M9", 113.08, 78.0], ["M9", 156.28, 78.0], ["M9", 26.68, 120.0], ["M9", 69.88, 120.0], ["M9", 113.08, 120.0], ["M9", 156.28, 120.0]]
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram7_256x32 = 1.0
