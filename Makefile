@@ -232,6 +232,7 @@ bench-long:
 
 signoff: handoff picture $(BUILD)/synth.v
 	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check checks
+	$(PYTHON) scripts/vt_share.py $(BUILD)/6_final.v
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 
 # protocol models, outside CI

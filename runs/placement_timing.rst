@@ -47,3 +47,25 @@ half through the length compare and grant to that macro's ``ce_in``
 
 run10d used a scratch copy of the synthesis script and is a diagnosis, not a
 flow result. The fix of the synthesis script is recorded with the next run.
+
+The synthesis fix
+-----------------
+
+Synthesis does not carry case analysis through cells, so with the
+synchronizer kept whole it saw the scan bypass as a real path from the pin.
+The synthesis script now leaves the synchronizer flat and marks the four
+bypass cells (an INVx1 and an AO22x1 in each reset synchronizer) as not to be
+touched, and stops if it does not find exactly four. The cells survive
+unmerged, the raw resets reach only the bypass and the synchronizers' reset
+pins, and sign-off's crossing and structure checks pass on the placed netlist
+(7 of 7 items each).
+
+============= ========= =========== ============================= ======== ========
+build         cells     area um2    synthesis estimate            WNS ps   TNS ns
+============= ========= =========== ============================= ======== ========
+before (run0) 38,292    13,601      misses 1,250 ps by 163 ps     -118.6   -5.82
+after (run2)  37,329    13,369      met with 17 ps to spare       +20.1    0
+============= ========= =========== ============================= ======== ========
+
+Both are placed at SS with ideal clocks on the same RTL. The SLVT share fell
+from 18.9% to 8.3% of cells.

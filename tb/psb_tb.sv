@@ -1416,7 +1416,7 @@ module psb_tb;
 
   // From the second hclk edge of an AHB reset to its end the slave must show OKAY and ready.
   task automatic check_ahb_reset_quiet(string what);
-    @(posedge hclk);
+    repeat (2) @(posedge hclk);
     @(negedge hclk);
     while (!hresetn) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
@@ -2608,7 +2608,7 @@ module psb_tb;
 
     // An address phase still presented at the first edge of an AHB reset, as by a master whose
     // own reset comes one edge later, is dropped: the slave shows hreadyout 1 and OKAY from the
-    // next edge, and a write in it is not done.
+    // second edge, and a write in it is not done.
     for (int kind = 0; kind < 2; kind++) begin
       wait (!ahb_busy);
       @(negedge hclk);
