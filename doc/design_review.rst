@@ -12,9 +12,9 @@ record that covers each one.
 First review
 ------------
 
-===== ======== ================================================ ================================================ ===============================================
+===== ======== =============================================== ================================================ ===============================================
 id    severity failing case                                     fix                                              covered by
-===== ======== ================================================ ================================================ ===============================================
+===== ======== =============================================== ================================================ ===============================================
 R1    serious  Links, records and calendar words are memory    An initialization pass of 256 cycles writes      ``init``: ports closed during the pass, enqueue
                content that no reset writes. From an all-ones   every macro after every core reset; ports stay   and release in the first slot after it, frames
                start two stations share node 1023.              closed until it ends.                            through nodes that held all-ones words;
@@ -46,14 +46,14 @@ R11   minor    One entry is 400 to 500 cells, so the depth      Depth chosen at 
                moves the count little.                          outline.                                         depth 20, corrected estimate
 R12   minor    The macros' 50 ps hold needs several buffers     Pair channels leave room for them.               routed hold at FF in the run records
                on every input.
-===== ======== ================================================ ================================================ ===============================================
+===== ======== =============================================== ================================================ ===============================================
 
 Second review
 -------------
 
-===== ======== ================================================ ================================================ ===============================================
+===== ======== =============================================== ================================================ ===============================================
 id    severity failing case                                     outcome                                          covered by
-===== ======== ================================================ ================================================ ===============================================
+===== ======== =============================================== ================================================ ===============================================
 S1    serious  With G = 10 an SP open from 900 to 2,436 us      Fixed. A station stays in its slot's chain       ``wake``: no refusal before 2,436, the next SP
                was replaced when its next SP (2,948) was armed  until due and is armed at most 4 us before its   opens at 2,948 exactly
                at slot entry (2,048).                           start.
@@ -65,14 +65,15 @@ S3    serious  Slack started at the smaller of wake duration    Fixed. Slack sta
                limit.                                           only by released bytes.
 S4    serious  Clock groups cancelled the max-delay bounds on   Fixed. No clock groups; every crossing,          the constraints, and sign-off's constrained and
                the ``clk``/``hclk`` crossings.                  payload included, has ``set_max_delay``          exceptions checks
-                                                                ``-ignore_clock_latency`` and a hold false path.
+                                                                ``-ignore_clock_latency``, hold false path.
 S5    serious  A MAC polling an empty station blocked           Fixed. Yield slot after a refused release, and   ``flush`` (polling MAC) and ``murphi`` (C1, C2);
                enqueues and flushes for good.                   a waiting host operation holds ``dma_ready``     the pipeline model fails on the plan's rule
                                                                 low.
-S6    serious  The TWT record did not fit 64 bits, so           Fixed. A 41-bit wake position split between      harness of the calendar engine; the testbench's
-               intervals above 2^24 us wrapped.                 the parameter word and the calendar word's       ``long_interval`` run (16.8 million cycles) is
-                                                                spare bits, and an 8-bit rate code.              outside the sign-off bench
-===== ======== ================================================ ================================================ ===============================================
+S6    serious  The TWT record did not fit 64 bits, so           Fixed. A 41-bit wake position split between      the testbench's ``long_interval`` run (16.8
+               intervals above 2^24 us wrapped.                 the parameter word and the calendar word's       million cycles), run by ``make bench-long``
+                                                                spare bits, and an 8-bit rate code.              within ``make signoff``, outside the sign-off
+                                                                                                                 bench
+===== ======== =============================================== ================================================ ===============================================
 
 The protocol models found two further cases of the same kind as S5 (a flush
 starved at yield slots by newly held enqueues, and at ordinary slots by a
