@@ -54,6 +54,7 @@ hold slack, FF            +9.7 ps              0
 clock skew                42.9 ps
 clock-pin slew, TT        25.7 ps              60 ps
 port skew                 17.5 ps              62.5 ps
+pool SRAM clock spread    17.2 ps at SS        50 ps, one branch
 static drop               0.75 % (5.2 mV)      1 % (block share of 3 %)
 power, workload           54.3 mW              estimate (SRAM views)
 cell area                 7,031 um2
