@@ -41,7 +41,10 @@ configuration) and is fed over its M9 pins, leaving 2% to the top's grid and
 bumps. With a feed point on every M9 strap the drop was 2.91% on VDD, so the
 figure depends mainly on where the top feeds the straps.
 
-The record was written by the rel1 run with ``--record``.
+The record was written by the rel1 run with ``--record``. With the rows
+removed, run rel2 (a clean clone of commit 8e420f1, ``make signoff``, 8
+threads, 21 minutes) gave SIGNOFF PASS with 29 checks passed, and the same
+figures.
 
 Figures of rel1
 ---------------

@@ -20,4 +20,5 @@ place run2      placement            +20.1    0          n/a     n/a        n/a 
 trial run1c     final                +28.8    0          +10.2   1          0     7,341     first full pass (earlier RTL)
 run3            sign-off             +50.4    0          +9.7    2          0     7,031     first full pass
 rel1            sign-off             +50.4    0          +9.7    2          0     7,031     first full pass
+rel2            sign-off, PASS       +50.4    0          +9.7    2          0     7,031     first full pass
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================

@@ -19,13 +19,14 @@ north-east corner, and the process monitor's keep-out in the south-east corner.
 
 ## Targets and results
 
-The block passed every check of the sign-off command in run rel1, a clean
-clone of the committed project built with `make signoff`, except two rows of
-the open-items list under which nothing failed any more; those rows are now
-removed. The figures below are from that run. Figures that rest on the SRAMs'
+The block is signed off: run rel2, a clean clone of commit 8e420f1 built from
+the RTL to GDS with `make signoff`, gave SIGNOFF PASS (29 checks passed, none
+open; frozen, antenna, rebuilt, levels and faults not applicable), and the
+project's own checks in that run passed. The figures below are from rel1 and
+rel2, which gave the same layout. Figures that rest on the SRAMs'
 typical-only Liberty view (clock-to-output, power) are estimates.
 
-| target | specification | measured (rel1) |
+| target | specification | measured (rel2) |
 | --- | --- | --- |
 | core clock, setup at SS with 5% OCV and 3% uncertainty | 1,250 ps | +50.4 ps slack |
 | hold at SS and FF, 10 ps uncertainty | 0 | +33.3 ps (SS), +9.7 ps (FF) |
@@ -66,6 +67,11 @@ cells and 8,076 um2 of macros fill 53.0% of the core less the keep-out.
   constraints set no clock-path slew limit, and sign-off's 60 ps applies at TT.
 - More than about 31 stations due within the same 2 us are armed late, by up
   to 3 us when all 256 share one wake time.
+- The four-state run of the final netlist from a wholly unknown start shows
+  unknown outputs. It was traced to three AHB-side registers that reset over
+  two edges, which the simulator cannot resolve; the check therefore runs the
+  netlist from each of their eight start values, all clean, and reports the
+  unknown start without judging it.
 
 ## Using it
 
