@@ -76,10 +76,14 @@ from outside the block.
 Power
 -----
 
-Supply pins are VDD and VSS straps on M9. M8 and M9 carry power only; signals
-use M1 to M7. The static drop inside the block is judged against 3% of the
-supply, the specification's limit for the whole path, so the top's own grid
-must leave its share.
+Supply pins are VDD and VSS straps on M9, every 21.6 um. M8 and M9 carry
+power only; signals use M1 to M7. The specification allows 3% of static drop
+per rail for the whole path. The block takes 1% of it, judged with the block
+fed over all its M9 pins, and measured 0.75% at 54.3 mW (workload power with
+each SRAM at its Liberty figure plus 1.5 mW, or 1.0 mW for the 256x32). The top
+must keep its grid and bumps to the other 2%, which means feeding every M9
+strap: with twelve feed points per rail of the block's own choosing the drop
+inside the block alone was 5.4%.
 
 Scan
 ----
@@ -89,4 +93,6 @@ and one on ``hclk`` (``scan_in[16]`` to ``scan_out[16]``). ``scan_en`` selects
 shift and opens every clock gate; ``scan_mode`` makes each internal reset
 follow its reset pin. Both must be 0 in functional mode. ASAP7's scan
 flip-flop has only an inverting output, so a chain may invert; the chain list
-written by the flow gives each chain's length and polarity.
+written by the flow gives each chain's length and polarity. In the signed-off
+build the 16 ``clk`` chains hold 524 or 525 flip-flops and the ``hclk`` chain
+94. ``scan_out`` is defined only while shifting.

@@ -268,6 +268,13 @@ Utilization is measured one way everywhere: standard-cell area of the scan
 netlist plus 8,076 um2 of macros (eleven 256x64 macros of 16.72 x 42 um and one
 256x32 macro of 8.36 x 42 um), over the core area less the 900 um2 keep-out.
 
+For the frozen netlist the scan netlist holds 6,076 um2 of cells, so the core
+is (6,076 + 8,076) / 0.53 + 900 = 27,602 um2 before it is snapped to the row
+and track grid: 189.432 x 145.800 um, in a die of 191.592 x 147.960 um with a
+1.08 um margin (the block is fed from above over its M9 straps and has no
+ring). Utilization by this measure is 53.0% at placement; the clock tree, hold
+buffers and repair raise the cell area to about 7,030 um2.
+
 Macros stand upright (R0 or MY), because all their pins are on M4 along one
 vertical edge. Each 128-bit word is a facing pair, lo in MY and hi in R0, with
 a 14 um channel between them that holds that bank's capture and write
@@ -321,6 +328,19 @@ counts and run times. Their counterexamples are testbench cases.
 At the models' size a held enqueue waited at most 5 slots and a flush at most
 8, and both bounds are tight. The plan's original yield rule fails the flush
 bound there.
+
+Size
+----
+
+One active-table entry costs about 1,070 cells (its 64-bit TSF comparator and
+threshold register, the slack, TXOP budget and owed-byte arithmetic, and the
+clock-gated fields with their reset), not the 400 to 500 that were planned. At
+the first synthesis the block had 28,110 cells at a depth of 8 and 41,962 at
+20 on one RTL snapshot, so ``ACTIVE_DEPTH`` is 20, the nearest to the planned
+50,000 within the accepted 8 to 20. The corrected estimate is about 37,300
+synthesized cells (37,317 in the signed-off build) and about 47,600 after
+scan, the clock tree and repair. The table therefore tracks up to 20
+concurrent SPs.
 
 The rebank
 ----------
