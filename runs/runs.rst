@@ -21,4 +21,5 @@ trial run1c     final                +28.8    0          +10.2   1          0   
 run3            sign-off             +50.4    0          +9.7    2          0     7,031     first full pass
 rel1            sign-off             +50.4    0          +9.7    2          0     7,031     first full pass
 rel2            sign-off, PASS       +50.4    0          +9.7    2          0     7,031     first full pass
+exp1, exp2      final                n/a      n/a        n/a     n/a        n/a   n/a       clock-pin slew at SS (not kept)
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
