@@ -32,7 +32,7 @@ EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/m
 
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
     early floorplan-check gds picture views handoff signoff signoff-function bench-long model ci clean FORCE \
-    scan-check four-state clock-slew test-clock-slew checks ir-pins
+    scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -194,6 +194,14 @@ vt-share: $(BUILD)/3_place.v
 floorplan-check: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def
 
+# spare cells of the final layout against the specification
+spare-check: $(BUILD)/6_final.def | $(KIT)/kit.tcl
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_spares.py $(BUILD)/6_final.def --kit $(KIT) > $(CHECKS)/spares.txt \
+	    || { grep -E '^(FAIL|check_spares)' $(CHECKS)/spares.txt; exit 1; }
+	@head -14 $(CHECKS)/spares.txt
+	@sed -n '/^largest distance/,$$p' $(CHECKS)/spares.txt
+
 # Each check must reject its bad input in tests/cases.
 test-checks:
 	@mkdir -p $(BUILD)
@@ -216,6 +224,11 @@ test-checks:
 	@! $(PYTHON) scripts/check_abstract.py tests/cases/abstract_bad/gunnison_psb.lef \
 	    --def tests/cases/abstract_bad/gunnison_psb.def > $(BUILD)/test_abstract.log
 	@grep -q "OBS RECT on M3 .* lies over the keep-out" $(BUILD)/test_abstract.log
+	@! $(PYTHON) scripts/check_spares.py tests/cases/floorplan_bad/3_place.def --kit $(KIT) > $(BUILD)/test_spares_none.log
+	@grep -q "FAIL the layout has no spare cells" $(BUILD)/test_spares_none.log
+	@! $(PYTHON) scripts/check_spares.py tests/cases/spares_bad/gunnison_psb.def --kit $(KIT) > $(BUILD)/test_spares.log
+	@grep -q "FAIL spare_c0r0_nand2_0/A is on the rail VSS, not behind a tie cell" $(BUILD)/test_spares.log
+	@grep -q "FAIL spare_c0r0_inv_0/Y drives 1 pins" $(BUILD)/test_spares.log
 	@printf '%s\n' $(patsubst $(RTL_DIR)/psb_pool.sv,tests/cases/pool_bank3_read/psb_pool.sv,$(BENCH_FILES)) \
 	    > $(BUILD)/test_enables.f
 	@$(subst {top},psb_tb,$(subst {files},$(BUILD)/test_enables.f,$(SIM_CHECK))) +test=fill \
@@ -285,7 +298,7 @@ ir-pins: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	$(SIGNOFF) run signoff/$(TOP)_pins.toml -D build=$(BUILD) --only power,ir --out $(BUILD)/signoff-ir-pins
 
 signoff: handoff picture $(BUILD)/synth.v
-	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check checks ir-pins
+	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check spare-check checks ir-pins
 	$(PYTHON) scripts/vt_share.py $(BUILD)/6_final.v
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 

@@ -395,6 +395,77 @@ grid1-pins  2.0 um every 10.8 um    all M9 pins   0.49%          0.47%
 
 These drops rest on the SRAMs' typical-only power and are estimates.
 
+Spare cells
+-----------
+
+A fix after tape-out may change metal only, so the base layers carry spare
+gates and flip-flops that such a fix can wire in. They stand in 24 islands of
+19 cells, 456 in all, about 1% of the final cell count. The mix follows what
+a fix of this logic would take:
+
+=========== =================== ====== ====== =================================================================
+kind        cell                island total  why
+=========== =================== ====== ====== =================================================================
+flip-flop   ``SDFHx1`` (RVT)    2      48     8,136 of the 8,489 registers map to it; a fix adds a flag or a stage
+enable      ``AO32x1``          2      48     the registers' load enable and synchronous reset are one AO32 ahead
+                                              of D in 1,959 registers (AND2 in 877); one for each spare flip-flop,
+                                              and with inputs left on the tie it serves as AND2 or AND3
+NAND, NOR   ``NAND2x1``,        2, 2   48, 48 a missing or extra term in a condition
+            ``NOR2x1``
+inverter    ``INVx1``           3      72     the scan flip-flop has only QN, so a new bit or a changed polarity
+                                              needs one, and a mux needs one for its select
+XOR, XNOR   ``XOR2x2``,         1, 1   24, 24 compares, parity and a counter bit
+            ``XNOR2x2``
+AOI, OAI    ``AOI22x1``,        1, 1   24, 24 a 2:1 mux with an inverter, or an AND-OR term as the design's
+            ``OAI22x1``                       AO and OA gates have it
+buffer      ``BUFx2``           1      24     drives a new net that runs beyond an island
+tie high    ``TIEHIx1``         1      24     a constant 1 for a fix that needs one
+tie low     ``TIELOx1``         2      48     the islands' tie-offs, also a constant 0 for a fix
+=========== =================== ====== ====== =================================================================
+
+The smallest drives that the flow allows are used (it bars the ``xp`` and
+``x1p`` cells), in RVT like most of the logic. The islands together hold
+about 54 um2 of cells, 0.8% of the cell area.
+
+The islands stand on a grid of 6 columns by 4 rows over the core, one at the
+centre of each 31.6 x 36.5 um grid cell. Where that point falls on a macro,
+its halo, the keep-out or a placement blockage, the island moves to the
+nearest pair of rows with room for it, so every island lies on standard-cell
+rows clear of the keep-out and the halos. An island takes two rows and about
+5.6 um of each. With that grid, no point of any standard-cell row lies more
+than 30 um from the nearest spare flip-flop or from the nearest gate of each
+kind; 30 um of M2 to M5 adds a few ps to a net at this node, well inside one
+cycle's slack for a fix of a few gates.
+
+Every spare input is tied low through a tie cell of its own island, never
+straight to a rail, so a metal change cuts a pin off its tie net and wires
+it to the fix. One ``TIELOx1`` ties the two flip-flops and their AO32 gates
+(16 pins), the other the remaining gates (24 pins). Outputs drive nothing.
+Each spare flip-flop's clock pin is on ``clk``, and the clock tree reaches
+it like any other register: a flip-flop whose clock is tied off has no
+clock for timing, which the constraint check reports as an unclocked
+register, and a fix would need a new clock wire, whose delay the tree has
+not balanced. The cost is 48 clock pins of 0.45 fF, about 22 fF on the
+leaf nets, or about 8 uW of switching at 800 MHz before the flip-flops'
+internal clock power; the run's figures are in the integration notes.
+``SE`` and ``SI`` are tied low, so no spare flip-flop is in a scan chain and
+the chain list is unchanged. A fix that uses one and wants it scanned
+cuts ``SE`` and ``SI`` off the tie, puts ``SE`` on the nearest ``scan_en``
+buffer's net and splices the flip-flop into the nearest chain (``SI`` from
+the stage before, ``QN`` to the stage after). That lengthens the chain by
+one, flips its polarity and changes the chain list that the top's test
+program reads.
+
+The spares are placed and fixed before global placement, and the gates and
+tie cells and their nets may not be touched by repair, so they survive every
+repair, resizing, tree and ECO stage. The flip-flops are only fixed in place,
+since the tree builder stops at a register that may not be touched; nothing
+resizes them, as no timed path ends at them. The spare check reads the final
+layout and fails on any other count of a kind, on an input that is not on a
+spare tie cell's net (a flip-flop's clock aside, which must be on a clock
+buffer's net), on a loaded output, on a spare that is not fixed, and on any
+row point more than 30 um from the nearest spare of a kind.
+
 Timing budgets
 --------------
 

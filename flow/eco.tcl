@@ -45,11 +45,13 @@ read_extraction 5_eco_before
 report_corners
 
 # Margins of the ECO
-# Both stay small: the misses left by now are a few ps, and a larger hold
-# margin pads every end that meets hold narrowly and gives the setup gain
-# away again.
+# The setup margin stays small: the misses left by now are a few ps. The
+# hold aim lies just under zero, since any hold aim at or above zero has
+# the routed repair pad every end that meets hold narrowly (about 1,100
+# buffers here) as soon as a round runs for some other reason, such as one
+# pin at its slew limit.
 set setup_margin 5
-set hold_margin 5
+set hold_margin -0.01
 
 if {[llength [info commands hook_routed_repair]]} {
   # The tool's own rounds of repair, routing and extraction

@@ -11,6 +11,9 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
+# Spare cells, fixed before the logic is placed
+source [file join [file dirname [info script]] spares.tcl]
+
 # First placement
 # The cells fill a third of the free core, so a density above that keeps
 # each unit together instead of spreading it over the whole block.

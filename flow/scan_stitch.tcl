@@ -8,7 +8,7 @@ foreach {clock count} $clock_chains {
   set flops($clock) {}
 }
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_source [$inst findITerm CLK]]

@@ -1,0 +1,270 @@
+#!/usr/bin/env python3
+"""Hold the final layout's spare cells to the specification (Spare cells).
+
+Reads the final DEF and the kit's cell LEFs. Reports the count of each kind,
+every spare's tie-offs and the largest distance from a standard-cell row to
+the nearest spare of each kind, and fails on any departure from the
+specification's figures.
+"""
+
+import argparse
+import json
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+PREFIX = "spare_"
+ISLANDS = 24
+# kind: (master, count)
+MIX = {
+    "sdfh": ("SDFHx1_ASAP7_75t_R", 48),
+    "ao32": ("AO32x1_ASAP7_75t_R", 48),
+    "nand2": ("NAND2x1_ASAP7_75t_R", 48),
+    "nor2": ("NOR2x1_ASAP7_75t_R", 48),
+    "inv": ("INVx1_ASAP7_75t_R", 72),
+    "xor2": ("XOR2x2_ASAP7_75t_R", 24),
+    "xnor2": ("XNOR2x2_ASAP7_75t_R", 24),
+    "aoi22": ("AOI22x1_ASAP7_75t_R", 24),
+    "oai22": ("OAI22x1_ASAP7_75t_R", 24),
+    "buf": ("BUFx2_ASAP7_75t_R", 24),
+    "tiehi": ("TIEHIx1_ASAP7_75t_R", 24),
+    "tielo": ("TIELOx1_ASAP7_75t_R", 48),
+}
+# Largest distance in um from any point of a standard-cell row to the
+# centre of the nearest spare of a kind
+MAX_DISTANCE = 30.0
+ROW_STEP = 1.0
+TIE_MASTERS = {"TIELOx1_ASAP7_75t_R"}
+CLOCK_PIN = "CLK"
+
+
+class Failure(Exception):
+    pass
+
+
+def read_lef(paths, wanted):
+    """Size and pin directions of the wanted masters."""
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                pin = None
+                name = words[1] if words[1] in wanted else None
+                if name:
+                    masters[name] = {"size": None, "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE" and pin is None:
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None and words[1] != "INOUT":
+                masters[name]["pins"][pin] = words[1]
+            elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+                masters[name]["pins"].pop(pin, None)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    missing = sorted(set(wanted) - set(masters))
+    if missing:
+        raise Failure(f"no LEF for {', '.join(missing)}")
+    return masters
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    units = None
+    rows = []
+    components = {}
+    nets = {}
+    special = set()
+    section = None
+    text = Path(path).read_text()
+    statements = text.split(";")
+    for statement in statements:
+        words = statement.split()
+        # a section's END shares the statement that follows it
+        while len(words) >= 2 and words[0] == "END" and words[1] != "DESIGN":
+            if words[1] == section:
+                section = None
+            words = words[2:]
+        if not words:
+            continue
+        head = words[0]
+        if head == "UNITS" and section is None:
+            units = int(words[3])
+        elif head == "ROW" and section is None:
+            x, y = int(words[3]), int(words[4])
+            count, step = int(words[7]), int(words[11])
+            rows.append((x, y, x + count * step))
+        elif head in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS") and section is None:
+            section = head
+        elif section == "COMPONENTS" and head == "-":
+            name, master = unescape(words[1]), words[2]
+            status = None
+            location = None
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                    status = word
+                    location = (int(words[index + 2]), int(words[index + 3]))
+            components[name] = (master, status, location)
+        elif section in ("NETS", "SPECIALNETS") and head == "-":
+            name = unescape(words[1])
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+            nets[name] = [(unescape(inst), pin) for inst, pin in pins if inst != "*"]
+            if section == "SPECIALNETS" or re.search(r"\+\s*USE\s+(POWER|GROUND)", statement):
+                special.add(name)
+    if units is None or not rows or not components:
+        raise Failure(f"{path}: no UNITS, ROW or COMPONENTS")
+    return units, rows, components, nets, special
+
+
+def kind_of(name):
+    match = re.fullmatch(rf"{PREFIX}(c\d+r\d+)_([a-z0-9]+)_\w+", name)
+    if not match:
+        return None, None
+    return match.group(1), match.group(2)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_path", type=Path)
+    parser.add_argument("--kit", type=Path, required=True, help="generated kit folder (kit.json)")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        kit = json.loads((args.kit / "kit.json").read_text())
+        units, rows, components, nets, special = read_def(args.def_path)
+        masters = read_lef(kit["cell_lefs"], {master for master, _ in MIX.values()})
+    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"check_spares: FAIL {error}")
+        return 1
+
+    # pin -> net, and each net's pins
+    pin_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+
+    spares = {name: entry for name, entry in components.items() if name.startswith(PREFIX)}
+    by_kind = defaultdict(list)
+    islands = set()
+    for name, (master, status, location) in sorted(spares.items()):
+        island, kind = kind_of(name)
+        if kind not in MIX:
+            failures.append(f"{name}: not a spare of the specification's mix")
+            continue
+        if master != MIX[kind][0]:
+            failures.append(f"{name}: {master}, where the mix has {MIX[kind][0]}")
+            continue
+        if status != "FIXED":
+            failures.append(f"{name}: {status or 'unplaced'}, not fixed")
+        islands.add(island)
+        by_kind[kind].append(name)
+
+    print(f"check_spares: {len(spares)} spare cells in {len(islands)} islands (specification {sum(c for _, c in MIX.values())} in {ISLANDS})")
+    if len(islands) != ISLANDS:
+        failures.append(f"{len(islands)} islands, the specification has {ISLANDS}")
+    print("kind     master                  count  specified")
+    for kind, (master, count) in MIX.items():
+        found = len(by_kind[kind])
+        print(f"{kind:8} {master:23} {found:5}  {count:9}")
+        if found != count:
+            failures.append(f"{found} spare {kind} cells, the specification has {count}")
+
+    # Tie-offs: every input on a net that a spare TIELO drives, or a flop's
+    # clock on the tree; every output unloaded
+    tie_nets = {}
+    for name in by_kind["tielo"]:
+        net = pin_net.get((name, "L"))
+        if net is None:
+            failures.append(f"{name}: output L on no net")
+        else:
+            tie_nets[net] = name
+    print("\nspare    tie-offs (pin -> tie cell), outputs")
+    for kind, (master, _) in MIX.items():
+        for name in by_kind[kind]:
+            ties = []
+            outputs = []
+            for pin, direction in sorted(masters[master]["pins"].items()):
+                net = pin_net.get((name, pin))
+                loads = [entry for entry in nets.get(net, []) if entry != (name, pin)]
+                if direction == "OUTPUT":
+                    if kind in ("tielo",):
+                        outputs.append(f"{pin} ties {len(loads)} pins")
+                        continue
+                    if loads:
+                        failures.append(f"{name}/{pin} drives {len(loads)} pins, a spare's output must be unloaded")
+                    outputs.append(f"{pin} open" if not loads else f"{pin} LOADED")
+                    continue
+                if net is None:
+                    failures.append(f"{name}/{pin} is on no net")
+                    ties.append(f"{pin} open")
+                elif net in special:
+                    failures.append(f"{name}/{pin} is on the rail {net}, not behind a tie cell")
+                    ties.append(f"{pin} -> rail {net}")
+                elif kind == "sdfh" and pin == CLOCK_PIN:
+                    driver = [inst for inst, p in nets[net] if inst != name and components.get(inst, ("",))[0].startswith("BUF")]
+                    if not driver:
+                        failures.append(f"{name}/{pin} is on {net}, which no clock buffer drives")
+                    ties.append(f"{pin} -> clock {net}")
+                elif net in tie_nets:
+                    ties.append(f"{pin} -> {tie_nets[net]}")
+                else:
+                    failures.append(f"{name}/{pin} is on {net}, which no spare TIELO drives")
+                    ties.append(f"{pin} -> {net}")
+            print(f"{name:28} {', '.join(ties) or '-'}; {', '.join(outputs)}")
+
+    # Distance from the rows to the nearest spare of each kind
+    if spares:
+        centres = defaultdict(list)
+        for kind in MIX:
+            for name in by_kind[kind]:
+                master, _, location = spares[name]
+                width, height = masters[master]["size"]
+                if location is not None:
+                    centres[kind].append((location[0] / units + width / 2, location[1] / units + height / 2))
+        row_height = min(masters[m]["size"][1] for m, _ in MIX.values())
+        points = []
+        for x0, y, x1 in rows:
+            x = x0 / units
+            while x <= x1 / units:
+                points.append((x, y / units + row_height / 2))
+                x += ROW_STEP
+        print(f"\nlargest distance from a row point to the nearest spare ({len(points)} points every {ROW_STEP} um)")
+        for kind in MIX:
+            if not centres[kind]:
+                failures.append(f"no placed spare {kind}")
+                continue
+            worst = 0.0
+            worst_point = None
+            for px, py in points:
+                nearest = min(math.hypot(px - cx, py - cy) for cx, cy in centres[kind])
+                if nearest > worst:
+                    worst, worst_point = nearest, (px, py)
+            print(f"{kind:8} {worst:6.1f} um at ({worst_point[0]:.1f}, {worst_point[1]:.1f})")
+            if worst > MAX_DISTANCE:
+                failures.append(f"a row point lies {worst:.1f} um from the nearest spare {kind}, over {MAX_DISTANCE} um")
+    else:
+        failures.append("the layout has no spare cells")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"check_spares: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
