@@ -21,9 +21,11 @@ COLOURS = {
     "u_ahb": 0xb07aa1,
     "u_regs": 0xd4b21f,
     "clock tree": 0x7b4b2a,
+    "spare island": 0xe7298a,
     "other": 0xb8b0ab,
 }
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|psb_cts_)")
+SPARE = re.compile(r"^spare_(c\d+r\d+)_")
 NOT_DRAWN = re.compile(r"^(FILLER|TAPCELL)")
 # Pins that tie registers together across units, so they give no hint of a cell's unit
 UNRELATED_PINS = {"CLK", "SI", "SE"}
@@ -127,6 +129,8 @@ def cell_units(components, masters, nets):
             unit[name] = first
         elif CLOCK_TREE.match(name):
             unit[name] = "clock tree"
+        elif SPARE.match(name):
+            unit[name] = "spare island"
         elif "." in name or "$" in name:
             unit[name] = "other"
         else:
@@ -262,6 +266,7 @@ def main():
     die_layer = drawing.layer(0xffffff, pattern=1, frame=0x202020, width=1)
     cell_layers = {name: drawing.layer(colour) for name, colour in COLOURS.items()}
     macro_layer = drawing.layer(0xe8e8e8, frame=0x202020, width=2)
+    island_layer = drawing.layer(COLOURS["spare island"], pattern=1, frame=COLOURS["spare island"], width=3)
     keepout_layer = drawing.layer(0xd62728, pattern=9, width=2)
     pin_layer = drawing.layer(0x000000)
     text_layer = drawing.layer(0x000000)
@@ -269,6 +274,7 @@ def main():
     # Die and cells
     drawing.box(die_layer, *die)
     counts = Counter()
+    islands = {}
     for name, (master, x, y, orient) in components.items():
         width, height = masters[master]["size"]
         if orient in ("E", "W", "FE", "FW"):
@@ -283,6 +289,15 @@ def main():
         elif name in unit:
             drawing.box(cell_layers[unit[name]], x, y, x + width, y + height)
             counts[unit[name]] += 1
+        island = SPARE.match(name)
+        if island:
+            box = islands.get(island.group(1), (x, y, x + width, y + height))
+            islands[island.group(1)] = (min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height))
+
+    # Spare islands, framed so that they show at the picture's scale
+    frame = 1.5
+    for x1, y1, x2, y2 in islands.values():
+        drawing.box(island_layer, x1 - frame, y1 - frame, x2 + frame, y2 + frame)
 
     # Keep-out and pins
     drawing.box(keepout_layer, *keepout)
@@ -315,7 +330,7 @@ def main():
     if not args.out.is_file():
         fail("the drawing failed")
     add_note(args.out, f"Drawn by scripts/layout_picture.py from {args.def_path}")
-    print(f"layout_picture: {args.out}: {counts['macro']} macros, "
+    print(f"layout_picture: {args.out}: {counts['macro']} macros, {len(islands)} spare islands, "
           + ", ".join(f"{name} {counts[name]}" for name in COLOURS) + " cells")
 
 
