@@ -29,3 +29,8 @@ proc hook_routed_repair {setup_margin hold_margin} {
     -extract_args [list -ext_model_file $::kit_rcx_rules] \
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
+
+# Opens, dead ends and rings by metal alone, after a metal-only change
+proc hook_wiring_check {} {
+  return [check_wiring -verbose]
+}
