@@ -23,7 +23,9 @@ export PSB_SDC = $(SDC)
 export PSB_RTL = $(RTL_DIR)
 
 RTL := $(RTL_DIR)/psb_pkg.sv $(filter-out $(RTL_DIR)/psb_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
-FLOW_SCRIPTS := $(filter-out flow/views.tcl,$(sort $(wildcard flow/*.tcl)))
+# Views and the metal-only change read the final database, so they are no
+# input of the stages that build it.
+FLOW_SCRIPTS := $(filter-out flow/views.tcl flow/metal_eco.tcl,$(sort $(wildcard flow/*.tcl)))
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PLATFORM_FILES := $(sort $(wildcard $(PLATFORM)/lef/*.lef $(PLATFORM)/lib/NLDM/* $(PLATFORM)/gds/*.gds \
@@ -32,7 +34,7 @@ EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/m
 
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
     early floorplan-check gds picture views handoff signoff signoff-function bench-long model ci clean FORCE \
-    scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check
+    scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check metal-eco test-metal-eco
 .DELETE_ON_ERROR:
 
 all: place
@@ -133,6 +135,28 @@ picture: $(BUILD)/$(TOP).png
 
 $(BUILD)/$(TOP).png: $(BUILD)/6_final.def scripts/layout_picture.py | $(KIT)/kit.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --kit $(KIT) --def $< --out $@
+
+# metal-only change on the final database
+# make metal-eco ECO=tests/eco/trial_change.txt ECO_OUT=build/gunnison_psb/metal_eco
+ECO ?=
+ECO_OUT ?= $(BUILD)/metal_eco
+
+metal-eco: $(ECO_OUT)/6_final.gds
+
+$(ECO_OUT)/stamps/metal_eco.sum: $(BUILD)/6_final.odb FORCE
+	@test -n "$(ECO)" || { echo "metal-eco: name the change description with ECO=FILE"; exit 1; }
+	@test "$(abspath $(ECO_OUT))" != "$(abspath $(BUILD))" || { echo "metal-eco: ECO_OUT must not be the release's folder"; exit 1; }
+	$(call stamp,$(KIT).sum $(BUILD)/6_final.odb $(ECO) flow/metal_eco.tcl flow/common.tcl $(SDC) tools/tools.mk $(PSB_HOOKS))
+
+$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v $(ECO_OUT)/6_final.sdc $(ECO_OUT)/6_final.spef &: $(ECO_OUT)/stamps/metal_eco.sum
+	@mkdir -p $(ECO_OUT)/logs
+	PSB_ECO=$(ECO) PSB_ECO_OUT=$(ECO_OUT) PSB_ECO_START=$(BUILD)/6_final.odb \
+	    $(call pnr_run,flow/metal_eco.tcl,$(ECO_OUT)/logs/metal_eco.log)
+	@grep -E '^metal_eco: ' $(ECO_OUT)/logs/metal_eco.log
+
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.def scripts/merge_gds.py | $(KIT)/kit.tcl
+	$(PYTHON_EXE) scripts/merge_gds.py --kit $(KIT) --def $< --out $@ > $(ECO_OUT)/logs/gds.log 2>&1 \
+	    || { tail -20 $(ECO_OUT)/logs/gds.log; exit 1; }
 
 # hand-off views, one session per corner and one per mode
 VIEW_CORNERS := slow typical fast
@@ -271,7 +295,27 @@ test-clock-slew: $(BUILD)/6_final.def $(BUILD)/6_final.spef | $(KIT)/kit.tcl
 	    $(PNR) -log $(CHECKS)/test_clock_slew_unset.log scripts/clock_slew_check.tcl > /dev/null 2>&1
 	@grep -q "sets no clock-path slew limit" $(CHECKS)/test_clock_slew_unset.log
 
-checks: scan-check four-state clock-slew test-clock-slew
+# The metal-only change stage must refuse each bad line of its case. It
+# reads the final database, so it too runs with make signoff.
+test-metal-eco: $(BUILD)/6_final.odb | $(KIT)/kit.tcl
+	@rm -rf $(CHECKS)/test_metal_eco && mkdir -p $(CHECKS)/test_metal_eco
+	@! env PSB_ECO=tests/cases/metal_eco_bad.txt PSB_ECO_OUT=$(CHECKS)/test_metal_eco PSB_ECO_START=$(BUILD)/6_final.odb \
+	    $(PNR) -log $(CHECKS)/test_metal_eco.log flow/metal_eco.tcl > /dev/null 2>&1
+	@grep -qF 'refused, line 5: u_ahb.hreadyout$$_DFFE_PP_ is not a spare cell' $(CHECKS)/test_metal_eco.log
+	@grep -qF 'refused, line 6: no net no_such_net' $(CHECKS)/test_metal_eco.log
+	@grep -qF "refused, line 8: 'add' is not taken" $(CHECKS)/test_metal_eco.log
+	@grep -qF "refused, line 9: 'move' is not taken" $(CHECKS)/test_metal_eco.log
+	@grep -qF 'refused, line 10: spare_c2r1_sdfh_1/CLK is not tied off' $(CHECKS)/test_metal_eco.log
+	@grep -qF 'refused, line 12: spare_c2r1_nand2_0/A is named twice' $(CHECKS)/test_metal_eco.log
+	@grep -qF 'refused, line 13: spare_c2r1_tielo_gates/L already drives spare_c2r1_lo_gates' $(CHECKS)/test_metal_eco.log
+	@grep -qF 'refused, line 14: new net dma_valid exists already' $(CHECKS)/test_metal_eco.log
+	@grep -qF 'refused, line 15: clk is a clock, supply or tie-off net' $(CHECKS)/test_metal_eco.log
+	@grep -qF 'refused, net mac_evt_valid would have 2 drivers' $(CHECKS)/test_metal_eco.log
+	@grep -qF 'refused, net eco_net_2 would have no load' $(CHECKS)/test_metal_eco.log
+	@grep -qF '11 refusals in tests/cases/metal_eco_bad.txt, nothing changed' $(CHECKS)/test_metal_eco.log
+	@test ! -e $(CHECKS)/test_metal_eco/6_final.odb
+
+checks: scan-check four-state clock-slew test-clock-slew test-metal-eco
 
 # sign-off
 signoff-function:

@@ -133,6 +133,7 @@ of it at placement.
 | `make signoff` | rebuilds everything from the RTL to GDS and the hand-off views, runs the long calendar run, the project's own checks on the final layout (scan shift, four-state, clock slew at every corner and mode) and the static drop with the block fed over all its M9 pins, then the whole sign-off |
 | `make handoff` | GDS, the LEF abstract (checked to leave the keep-out free), Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chain list and the clock insertion per corner, in `build/gunnison_psb/views` |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make metal-eco ECO=FILE` | a metal-only change on the final database: connects spare cells as the change description says, routes the touched nets and writes the changed layout to `build/gunnison_psb/metal_eco` (or `ECO_OUT`); the format is described at the top of `flow/metal_eco.tcl` |
 
 The project needs the installed `signoff` command, which is its sign-off, the
 ASAP7 platform of the installed flow scripts, OpenROAD, KLayout, Verilator and
@@ -155,3 +156,4 @@ made afresh by every run and is never committed.
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | the project's own bad inputs, each failing its check |
+| `tests/eco/` | change descriptions for the metal-only change stage (a throwaway trial so far) |
