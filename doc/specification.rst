@@ -432,7 +432,7 @@ centre of each 31.6 x 36.5 um grid cell. Where that point falls on a macro,
 its halo, the keep-out or a placement blockage, the island moves to the
 nearest pair of rows with room for it, so every island lies on standard-cell
 rows clear of the keep-out and the halos. An island takes two rows and about
-5.6 um of each. With that grid, no point of any standard-cell row lies more
+4.2 um of each, a little more where a tap cell stands in it. With that grid, no point of any standard-cell row lies more
 than 30 um from the nearest spare flip-flop or from the nearest gate of each
 kind; 30 um of M2 to M5 adds a few ps to a net at this node, well inside one
 cycle's slack for a fix of a few gates.

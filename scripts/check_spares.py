@@ -227,6 +227,20 @@ def main():
                     ties.append(f"{pin} -> {net}")
             print(f"{name:28} {', '.join(ties) or '-'}; {', '.join(outputs)}")
 
+    # Islands' extents
+    extents = {}
+    for name, (master, status, location) in spares.items():
+        island, kind = kind_of(name)
+        if kind not in MIX or location is None:
+            continue
+        width, height = masters[master]["size"]
+        x0, y0 = location[0] / units, location[1] / units
+        box = extents.get(island, (x0, y0, x0 + width, y0 + height))
+        extents[island] = (min(box[0], x0), min(box[1], y0), max(box[2], x0 + width), max(box[3], y0 + height))
+    print("\nisland   lower left (um)      upper right (um)")
+    for island, (x0, y0, x1, y1) in sorted(extents.items(), key=lambda item: (item[1][1], item[1][0])):
+        print(f"{island:8} ({x0:7.3f}, {y0:7.3f})  ({x1:7.3f}, {y1:7.3f})")
+
     # Distance from the rows to the nearest spare of each kind
     if spares:
         centres = defaultdict(list)
