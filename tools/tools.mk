@@ -12,6 +12,10 @@ PNR = $(PNR_BIN) -exit -no_splash -threads $(THREADS)
 # laypnr's own options and steps for the layout stages
 export PSB_HOOKS := tools/layout_hooks.tcl
 
+# laypnr opens every view that it writes with a line naming itself and its
+# version. The hand-off views carry the project's own line in its place.
+PNR_BANNER := generated-by: $(PNR_BIN)
+
 # equivalence
 EQCHECK := eqcheck
 EQCHECK_WALL_S := 1200
