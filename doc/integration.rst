@@ -10,8 +10,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/gunnison_psb/views`` and then checks the abstract against the
-keep-out (``abstract_check.txt``).
+``build/gunnison_psb/views`` and then checks the abstract and the GDS against
+the keep-out (``abstract_check.txt``, ``gds_keepout_check.txt``). The text
+views are also committed in ``views/``, and the GDS, SPEF and netlist by their
+SHA-256 in ``views/MANIFEST.sha256``. How they are kept up to date and
+checked is in the note in that folder (Committed hand-off views).
 
 ================================= =======================================================
 view                              content
@@ -34,6 +37,7 @@ view                              content
 ``clock_insertion.txt``           clock insertion delay of each clock pin at each corner,
                                   read from the timing models
 ``abstract_check.txt``            the keep-out check of the abstract
+``gds_keepout_check.txt``         the keep-out check of the GDS, every layer and cell
 ================================= =======================================================
 
 Figures that rest on the SRAMs' typical-only Liberty view (with the 10%
@@ -149,6 +153,12 @@ Because the abstract's SIZE is still the whole rectangle, ``place_macro``
 needs ``-allow_overlap`` for the monitor, and the router's placement check
 reports the overlap with the block, which is expected. Standard cells
 cannot be legalized into the corner.
+
+The GDS has no shape in the same corner on any layer, in the top cell or in
+any cell placed under it. Its die outline (``DIEAREA``, 235/0) is the
+rectangle less that corner, like the abstract's obstructions. The router's
+placement and routing blockages are not streamed, since the kit defines no
+layer for them.
 
 Power
 -----

@@ -8,6 +8,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+from check_abstract import GRID, Failure, corner_box, read_outline
+
 # The SRAM macros ship no layout. Their cells keep the LEF abstract (pins
 # and outline), and sign-off reads them as black boxes.
 NO_LAYOUT = ("fakeram_256x64", "fakeram7_256x32")
@@ -22,9 +24,34 @@ def read_def(def_path, kit):
     # beside the DEF and stream the design without its vias.
     config.lef_files = [kit["tech_lef"], *kit["cell_lefs"], *kit["macro_lefs"]]
     config.read_lef_with_def = False
+    # The DEF's placement and routing blockages are markers for the router.
+    # Streamed, they land on layers that the kit does not define, one of them
+    # right over the process monitor's corner, so none are written.
+    config.produce_placement_blockages = False
+    config.produce_blockages = False
     layout = db.Layout()
     layout.read(str(def_path), options)
-    return layout
+    outline_layer = config.cell_outline_layer if config.produce_cell_outlines else None
+    return layout, outline_layer
+
+
+def cut_corner(layout, top, def_path, outline_layer):
+    """Take the process monitor's corner out of the die outline, as the abstract does."""
+    die, rows = read_outline(def_path)
+    corner = corner_box(die, rows)
+    scale = 1 / (GRID * layout.dbu)
+    box = db.Box(*(round((value + die[index % 2]) * scale) for index, value in enumerate(corner)))
+    cut = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if outline_layer not in (info.name, info.to_s()):
+            continue
+        shapes = top.shapes(index)
+        outline = db.Region(shapes)
+        shapes.clear()
+        shapes.insert(outline - db.Region(box))
+        cut += 1
+    return cut
 
 
 def merge_cells(layout, gds_files):
@@ -50,8 +77,15 @@ def main():
     args = parser.parse_args()
 
     kit = json.loads((args.kit / "kit.json").read_text())
-    layout = read_def(args.def_path, kit)
+    layout, outline_layer = read_def(args.def_path, kit)
     top = layout.top_cell()
+    if outline_layer:
+        try:
+            cut = cut_corner(layout, top, args.def_path, outline_layer)
+        except (Failure, OSError) as error:
+            sys.exit(f"merge_gds: {error}")
+        if not cut:
+            sys.exit(f"merge_gds: no die outline on {outline_layer} to take the corner out of")
 
     merged = merge_cells(layout, kit["gds"])
     # Via cells come from the LEF and DEF themselves
@@ -61,7 +95,10 @@ def main():
     if missing:
         sys.exit(f"merge_gds: no layout for {', '.join(missing)}")
 
-    layout.write(str(args.out))
+    # No dates in the file, so that a rebuild gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(str(args.out), save)
     print(f"merge_gds: {len(merged)} cell layouts, {len(used & set(NO_LAYOUT))} macros as abstracts, {args.out}")
 
 

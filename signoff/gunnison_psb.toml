@@ -9,6 +9,41 @@ synth = "$build/synth.v"
 def = "$build/6_final.def"
 gds = "$build/6_final.gds"
 
+# Committed hand-off views
+# make views-update copies them from the build. The GDS, the parasitics and
+# the netlist are held to views/MANIFEST.sha256 by make signoff instead.
+[[rebuilt]]
+committed = "views/gunnison_psb.lef"
+built = "$build/views/gunnison_psb.lef"
+
+[[rebuilt]]
+committed = "views/gunnison_psb_slow.lib"
+built = "$build/views/gunnison_psb_slow.lib"
+
+[[rebuilt]]
+committed = "views/gunnison_psb_typical.lib"
+built = "$build/views/gunnison_psb_typical.lib"
+
+[[rebuilt]]
+committed = "views/gunnison_psb_fast.lib"
+built = "$build/views/gunnison_psb_fast.lib"
+
+[[rebuilt]]
+committed = "views/gunnison_psb.func.sdc"
+built = "$build/views/gunnison_psb.func.sdc"
+
+[[rebuilt]]
+committed = "views/gunnison_psb.shift.sdc"
+built = "$build/views/gunnison_psb.shift.sdc"
+
+[[rebuilt]]
+committed = "views/gunnison_psb.scan_chains.txt"
+built = "$build/views/gunnison_psb.scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/clock_insertion.txt"
+built = "$build/views/clock_insertion.txt"
+
 # Modes
 [[mode]]
 name = "func"

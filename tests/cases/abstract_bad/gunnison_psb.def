@@ -1,5 +1,6 @@
-# Outline for tests/cases/abstract_bad/gunnison_psb.lef: the die, one row in
-# the keep-out's band and one full row above it.
+# Outline for the keep-out checks' bad inputs, this folder's LEF and the GDS
+# of tests/cases/keepout_gds_bad.py: the die, one row in the keep-out's band
+# and one full row above it.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,1 @@
+A small view that the manifest below does not describe.
