@@ -28,6 +28,7 @@ EDGE_OF_PORT = [
     (re.compile(r"^ahb_"), "north"),
     (SOUTH_PORTS, "south"),
 ]
+SPARE_PREFIX = "spare_"
 SYNCHRONIZER_NAME = re.compile(r"sync[^.]*\.meta(\[|\$|$)")
 
 
@@ -484,13 +485,28 @@ def read_chains(path):
     return chains
 
 
+def report_spares(floorplan, placed, masters):
+    """Utilization by the same measure with the spare cells, which join at placement."""
+    spare = sum(masters[master]["size"][0] * masters[master]["size"][1]
+                for name, (master, status) in placed.components.items() if name.startswith(SPARE_PREFIX))
+    cells = sum(masters[master]["size"][0] * masters[master]["size"][1]
+                for master, status in floorplan.components.values()
+                if masters[master]["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL")
+                or masters[master]["class"].startswith("BLOCK"))
+    core = floorplan.core
+    core_area = floorplan.microns(core[2] - core[0]) * floorplan.microns(core[3] - core[1])
+    print(f"utilization with the spare cells: {spare:.1f} um2 of spares, {(cells + spare) / (core_area - KEEPOUT * KEEPOUT):.4f}")
+
+
 def def_name(name):
     return re.sub(r"([\[\]])", r"\\\1", name)
 
 
 def check_chains(design, masters, chains, failures):
     netlist = Netlist(design, masters)
-    scan_flops = {name for name, (master, status) in design.components.items() if master.startswith("SDFH")}
+    # Spare flip-flops stand in no chain (the specification, Spare cells)
+    scan_flops = {name for name, (master, status) in design.components.items()
+                  if master.startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
     counts = {clock: 0 for clock in CLOCK_CHAINS}
     lengths = {clock: [] for clock in CLOCK_CHAINS}
     stitched = set()
@@ -572,6 +588,7 @@ def main():
         placed = Design(args.placed, masters, sites)
         floorplan = Design(floorplan_path, masters, sites)
         check_utilization(floorplan, masters, failures)
+        report_spares(floorplan, placed, masters)
         if placed.core != floorplan.core or placed.die != floorplan.die:
             failures.append("the placed outline differs from the floorplan's")
         check_keepout(placed, masters, failures)
