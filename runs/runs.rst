@@ -9,10 +9,10 @@ macros (placed cells at the stages before routing include the scan flops).
 Figures that rest on the SRAMs' typical-only Liberty view are estimates.
 Runs marked "slack only" or "power and ir" ran only those sign-off checks on
 their layout. From tree1 on the layouts are built at 8 threads, except ahb1,
-grid0, grid1, eco1, views-a and views-b at 4; rel3 is a clean clone of commit 8766dbb, and int2 built
-the same layout in the working tree. eco1 is a throwaway change on a layout
-with spare cells, judged by sign-off's frozen and routing checks alone; its
-slacks are the stage's own and its area includes the 456 spare cells.
+grid0, grid1, views-a and views-b at 4; rel3 is a clean clone of commit 8766dbb, and int2 built
+the same layout in the working tree. eco1 is a throwaway change on int1's
+layout, judged by sign-off's frozen and routing checks alone; its slacks are
+the stage's own.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -35,6 +35,6 @@ grid1           final, power and ir  +37.6    0          +11.5   2          0   
 int2            sign-off, FAIL       +42.1    0          +12.1   4          0     7,074     AHB slave reset from an unknown start
 rel3            sign-off, PASS       +42.1    0          +12.1   4          0     7,074     worst paths and exceptions
 rel3-release    release, PASS        +42.1    0          +12.1   4          0     7,074     release 1.0
-eco1            metal-only trial     +44.3    0          +14.2   n/a        0     7,200     trial of the metal-only change stage
+eco1            metal-only trial     +40.3    0          +13.8   n/a        0     n/a       trial of the metal-only change stage
 views-a, -b     views, decks only    n/a      n/a        n/a     4          0     n/a       keep-out in the GDS, repeatable views
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
