@@ -35,6 +35,7 @@ grid1           final, power and ir  +37.6    0          +11.5   2          0   
 int2            sign-off, FAIL       +42.1    0          +12.1   4          0     7,074     AHB slave reset from an unknown start
 rel3            sign-off, PASS       +42.1    0          +12.1   4          0     7,074     worst paths and exceptions
 rel3-release    release, PASS        +42.1    0          +12.1   4          0     7,074     release 1.0
+int1            sign-off, FAIL       +54.3    0          +12.3   1          0     7,110     spare cells in the layout (record only)
 eco1            metal-only trial     +40.3    0          +13.8   n/a        0     n/a       trial of the metal-only change stage
 views-a, -b     views, decks only    n/a      n/a        n/a     4          0     n/a       keep-out in the GDS, repeatable views
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
