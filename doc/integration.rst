@@ -28,7 +28,7 @@ view                              content
                                   monitor's corner
 ``gunnison_psb_slow.lib``,        timing models at SS, TT and FF in functional mode, each
 ``_typical.lib``, ``_fast.lib``   written in a session with that corner alone
-``gunnison_psb.v``                final netlist with scan stitched
+``gunnison_psb.v``                final netlist with scan stitched and the spare cells
 ``gunnison_psb.spef``             parasitics extracted from the final layout
 ``gunnison_psb.func.sdc``         functional-mode constraints as signed off
 ``gunnison_psb.shift.sdc``        scan-shift constraints as signed off
@@ -56,19 +56,19 @@ pin          period      edge         note
 ============ =========== ============ ===========================================
 
 The top's clock tree must allow for the block's own insertion delay, from the
-clock pin to the registers. The timing models of run rel3 give it as the
+clock pin to the registers. The timing models of run rel4 give it as the
 minimum and maximum clock tree path for a rising edge with no input slew.
 
 ======== ================= ================= =================
 clock    SS                TT                FF
 ======== ================= ================= =================
-``clk``  304 to 376 ps     218 to 263 ps     167 to 200 ps
-``hclk`` 134 to 143 ps     97 to 103 ps      76 to 81 ps
+``clk``  300 to 369 ps     211 to 256 ps     160 to 194 ps
+``hclk`` 152 to 163 ps     110 to 119 ps     86 to 93 ps
 ======== ================= ================= =================
 
 Sign-off of the same run measured the mean arrival at the port registers,
-which the port budgets count from, at 345 ps (``clk``) and
-154 ps (``hclk``) at SS.
+which the port budgets count from, at 341 ps (``clk``) and
+183 ps (``hclk``) at SS.
 
 =========== ============================ ==========================================
 reset       minimum length               what it must clear
@@ -176,11 +176,11 @@ y = 3.78 + 43.2 j um and VDD at y = 9.18 + 43.2 j um (j = 0 to 3), each 2.0
 to 3.4 um wide. Each Pad strap needs a V9 array onto every M9 strap of its own
 net that it crosses. The rows lie over the block's M8 straps of the same net,
 so the current goes straight down a via stack. The lowest pair stops at
-x = 159 um, short of the keep-out, where the block has no M9 strap. At 54.3 mW each
+x = 159 um, short of the keep-out, where the block has no M9 strap. At 54.5 mW (run rel4) each
 pair carries about 19 mA per rail and each crossing about 1.2 mA.
 
-Fed this way the block drops 0.62% on VDD and 0.68% on VSS in run rel3, and
-fed over all its M9 pins 0.53% and 0.55% (the same run, with the second
+Fed this way the block drops 0.63% on VDD and 0.69% on VSS in run rel4, and
+fed over all its M9 pins 0.54% and 0.56% (the same run, with the second
 sign-off configuration). A feed at the block's edges alone, or with rows more
 than 49 um apart, goes past the block's 1% by the estimate in the
 specification (Power grid). These drops rest on the SRAMs' typical-only
@@ -195,7 +195,7 @@ shift and opens every clock gate; ``scan_mode`` makes each internal reset
 follow its reset pin. Both must be 0 in functional mode. ASAP7's scan
 flip-flop has only an inverting output, so a chain with an odd number of
 cells inverts. ``scan_out`` is defined only while shifting. The chains as
-built in run rel3, from ``gunnison_psb.scan_chains.txt``:
+built in run rel4, from ``gunnison_psb.scan_chains.txt``:
 
 ======== ========== ======= ================ =====================================
 chain    clock      length  polarity         ports
@@ -219,3 +219,83 @@ chain    clock      length  polarity         ports
 16       ``hclk``   94      non-inverting    ``scan_in[16]`` to ``scan_out[16]``
 ======== ========== ======= ================ =====================================
 
+
+Spare cells
+-----------
+
+The block carries 456 spare cells for a metal-only fix after tape-out, in 24
+islands of 19 cells on a 6 by 4 grid over its standard-cell rows (the
+specification, Spare cells). Every island holds the same mix:
+
+============ ======================== ========= =======
+kind         cell                     island    block
+============ ======================== ========= =======
+flip-flop    ``SDFHx1_ASAP7_75t_R``   2         48
+AND-OR       ``AO32x1_ASAP7_75t_R``   2         48
+NAND         ``NAND2x1_ASAP7_75t_R``  2         48
+NOR          ``NOR2x1_ASAP7_75t_R``   2         48
+inverter     ``INVx1_ASAP7_75t_R``    3         72
+XOR          ``XOR2x2_ASAP7_75t_R``   1         24
+XNOR         ``XNOR2x2_ASAP7_75t_R``  1         24
+AOI          ``AOI22x1_ASAP7_75t_R``  1         24
+OAI          ``OAI22x1_ASAP7_75t_R``  1         24
+buffer       ``BUFx2_ASAP7_75t_R``    1         24
+tie high     ``TIEHIx1_ASAP7_75t_R``  1         24
+tie low      ``TIELOx1_ASAP7_75t_R``  2         48
+============ ======================== ========= =======
+
+Their instances are named ``spare_c<column>r<row>_<kind>_<n>``, with column
+0 to 5 from west to east and row 0 to 3 from south to north, and the tie
+cells ``spare_c<column>r<row>_tielo_flops`` and ``_tielo_gates``. Every input
+is on the net of one of its island's two TIELO cells, outputs are open, and
+each flip-flop's clock is on a leaf of the ``clk`` tree. ``SE`` and ``SI`` are
+tied low, so no spare is in a scan chain and the chain list above is
+unchanged. The spares add 54.2 um2 of cells, and in rel4 the block's clock
+power was 0.035 mW above 1.0's (rel3). The islands, from the spare check of
+run rel4, in block coordinates:
+
+========= ======================= =======================
+island    lower left (um)         upper right (um)
+========= ======================= =======================
+c0r0      (14.256, 18.900)        (18.468, 19.440)
+c1r0      (45.846, 18.900)        (50.058, 19.440)
+c2r0      (77.382, 18.900)        (81.594, 19.440)
+c3r0      (108.972, 18.900)       (113.184, 19.440)
+c4r0      (140.562, 18.900)       (144.774, 19.440)
+c5r0      (172.098, 34.290)       (176.310, 34.830)
+c0r1      (14.256, 55.350)        (18.468, 55.890)
+c1r1      (45.468, 55.350)        (49.680, 55.890)
+c2r1      (88.452, 55.350)        (92.664, 55.890)
+c3r1      (94.878, 55.350)        (99.090, 55.890)
+c4r1      (140.562, 55.350)       (144.774, 55.890)
+c5r1      (172.098, 55.350)       (176.310, 55.890)
+c0r2      (14.256, 91.800)        (18.468, 92.340)
+c1r2      (45.468, 91.800)        (49.680, 92.340)
+c2r2      (77.382, 83.430)        (81.594, 83.970)
+c3r2      (108.972, 83.430)       (113.184, 83.970)
+c4r2      (140.562, 91.800)       (145.368, 92.340)
+c5r2      (172.098, 91.800)       (176.310, 92.340)
+c0r3      (14.256, 128.250)       (18.468, 128.790)
+c1r3      (45.468, 126.360)       (49.680, 126.900)
+c2r3      (77.382, 128.250)       (81.594, 128.790)
+c3r3      (108.972, 128.250)      (113.184, 128.790)
+c4r3      (140.562, 128.250)      (144.774, 128.790)
+c5r3      (172.098, 128.250)      (176.310, 128.790)
+========= ======================= =======================
+
+No point of any standard-cell row lies more than 30 um from the nearest
+spare of each kind (27.4 um at worst in rel4). The spares are fixed in place, and the top must not
+move, resize or remove them.
+
+A fix is made by ``make metal-eco ECO=FILE``, which reads the released final
+database and a change description, one spare pin a line, such as
+``connect spare_c2r1_nand2_0/A net _07859_`` or
+``connect spare_c2r1_sdfh_0/D new eco_net_1``. It cuts each named pin off
+its tie net, wires it to the named net, routes only the nets it touched and
+writes the changed layout beside the release's. The stage refuses anything
+but a spare's pin, an existing signal net or a new one, and any change that
+would add, move or remove a cell. Its trial (run eco1, run record: Trial of the metal-only change stage) passed
+sign-off's frozen check with the base layers, pins and outline kept, and its
+routing check. The stage repairs no timing: the paths through the changed
+pins are written to its reports and must be judged before the fix is
+released.

@@ -337,7 +337,8 @@ The grid stops short of the keep-out, so the three M9 straps of each net over
 it start at y = 32 um.
 
 The block's share of the static drop is 1% of 0.7 V, 7 mV per rail, which
-leaves 2% to the top. The sign-off workload draws 54.3 mW, with each SRAM at
+leaves 2% to the top. The sign-off workload drew 54.3 mW when the grid was
+sized (54.5 mW in release 1.1, run rel4), with each SRAM at
 its Liberty figure plus 1.5 mW (1.0 mW for the 256x32), so each rail carries
 77.5 mA, on average J = 2.9 uA/um2 over the 26,720 um2 of core outside the
 keep-out. With the old grid fed over the whole of every M8 strap (a probe on
@@ -510,7 +511,8 @@ the first synthesis the block had 28,110 cells at a depth of 8 and 41,962 at
 20 on one RTL snapshot, so ``ACTIVE_DEPTH`` is 20, the nearest to the planned
 50,000 within the accepted 8 to 20. The corrected estimate is about 37,300
 synthesized cells (37,317 at the RTL freeze, 36,705 after the AHB slave's
-reset change) and about 47,900 after scan, the clock tree and repair. The
+reset change) and about 47,900 after scan, the clock tree and repair
+(47,931 with the 456 spare cells in release 1.1). The
 sign-off limits hold the synthesized netlist to 75,000 cells, twice that
 estimate. The table therefore tracks up to 20 concurrent SPs.
 

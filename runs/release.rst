@@ -43,3 +43,60 @@ the register tree drives, where tree1 read 52.8 ps at a pool pair buffer's
 output on the earlier netlist. The sign-off record file (``runs/signoff.csv``)
 was not renewed, because every main figure of rel3 lay within its 2% and the
 record check passed.
+
+Release 1.1 (runs rel4 and rel4-release)
+========================================
+
+Run rel4 cloned commit 8ae23b7 into a fresh folder with an empty build and
+ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: the flow from the RTL
+to GDS and the hand-off views, the long calendar run, the project's own
+checks, the drop fed over all M9 pins, the manifest of the views, and the
+whole sign-off with its figures written to ``runs/signoff.csv``. It took 70
+minutes, 22 of them for the second drop measurement, beside a CI run on the
+same machine. The record was committed in the clone as commit ea7b2a3, and
+run rel4-release then ran the sign-off command with ``--release`` on the
+same build and that commit, in 36 minutes.
+
+.. code-block:: text
+
+   rel4          SIGNOFF PASS gunnison_psb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+                 (record: 16 figures were written to runs/signoff.csv, not compared)
+   rel4-release  SIGNOFF PASS gunnison_psb: 30 passed; not applicable: frozen, antenna, levels, faults
+                 (report: verdict PASS, release true, nothing not run; record 18 of 18 items passed)
+
+   figures: bench_release_latency_cycles=5 bench_release_interval_cycles=2 bench_op_interval_cycles=2
+            synth_cells=36705 die_area_um2=28348 core_area_um2=27619 cell_area_um2=7109.5
+            wire_length_um=4.0832e+05 power_mw=54.546 period_ns=1.25 setup_slack_ns=0.054345
+            hold_slack_ns=0.012275 timed_endpoints=36144 exceptions=20 excepted_endpoints=17438
+
+   rebuilt: views/gunnison_psb.lef equals build/gunnison_psb/views/gunnison_psb.lef
+            views/gunnison_psb_slow.lib: 0 entries differ (and typical, fast)
+            both SDCs, the scan chains and the clock insertion equal the build's
+
+The project's checks in rel4:
+
+.. code-block:: text
+
+   utilization: cells 6040.5 um2, macros 8075.8 um2, core 189.432 x 145.800 um, 0.5283
+   utilization with the spare cells: 54.2 um2 of spares, 0.5304
+   outline: die 191.592 x 147.960 um, frozen 191.592 x 147.960 um
+   check_spares: 456 spare cells in 24 islands (specification 456 in 24)
+   check_spares: PASS
+   scan_shift_check: PASS 17 chains, 8489 cells
+   four_state_check: build/gunnison_psb/6_final.v    1.0 s  clean
+   clock_slew_check: func slow pins 10965 worst 53.1 ps at psb_cts_pool_pair3/Y limit 60 ps over 0
+   clock_slew_check: shift slow pins 10965 worst 53.1 ps at psb_cts_pool_pair3/Y limit 60 ps over 0
+   vt_share: SLVT      340   0.71%
+   check_abstract: PASS gunnison_psb: 572 shapes of 507 pins and the obstructions on 16 layers,
+                   none over the keep-out
+   check_keepout_gds: PASS gunnison_psb: no shape on any of 42 layers in the keep-out
+   metal_eco: 11 refusals in tests/cases/metal_eco_bad.txt, nothing changed
+   check_manifest: PASS 3 views in build/gunnison_psb/views match views/MANIFEST.sha256
+   ir (all M9 pins): 0.54157 % VDD, 0.56157 % VSS
+
+rel4 gave the same final DEF as the working-tree builds int1 and i2, byte
+for byte, and the same figures as int1's sign-off; its views equal the
+committed ones, which i2 wrote. The record renewed six of rel2's rows: the
+wire length (408,321 um, 2.2% under rel2's, on which int1's record check
+had failed), the cell area, the power, both slacks and the synthesized
+cells (36,705 since the AHB slave's reset change).

@@ -10,7 +10,8 @@ Figures that rest on the SRAMs' typical-only Liberty view are estimates.
 Runs marked "slack only" or "power and ir" ran only those sign-off checks on
 their layout. From tree1 on the layouts are built at 8 threads, except ahb1,
 grid0, grid1, views-a and views-b at 4; rel3 is a clean clone of commit 8766dbb, and int2 built
-the same layout in the working tree. eco1 is a throwaway change on int1's
+the same layout in the working tree; rel4 is a clean clone of commit 8ae23b7,
+and int1 and i2 built the same layout in the working tree. eco1 is a throwaway change on int1's
 layout, judged by sign-off's frozen and routing checks alone; its slacks are
 the stage's own.
 
@@ -37,5 +38,7 @@ rel3            sign-off, PASS       +42.1    0          +12.1   4          0   
 rel3-release    release, PASS        +42.1    0          +12.1   4          0     7,074     release 1.0
 int1            sign-off, FAIL       +54.3    0          +12.3   1          0     7,110     spare cells in the layout (record only)
 eco1            metal-only trial     +40.3    0          +13.8   n/a        0     n/a       trial of the metal-only change stage
+rel4            sign-off, PASS       +54.3    0          +12.3   1          0     7,110     release 1.1, spare cells in the layout
+rel4-release    release, PASS        +54.3    0          +12.3   1          0     7,110     release 1.1
 views-a, -b     views, decks only    n/a      n/a        n/a     4          0     n/a       keep-out in the GDS, repeatable views
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================

@@ -12,65 +12,77 @@ single-port SRAMs, rebanked from the withdrawn 256x128 macro onto 256x64 pairs.
 
 ![floorplan of the final layout](doc/layout.png)
 
-The picture is drawn by `make picture` from the final layout of run rel3. The
+The picture is drawn by `make picture` from the final layout of run rel4. The
 pool's four banks stand as facing pairs in two rows on the west side, the
 queue table at the east end of the lower row beside the street, and the TWT
 parameter and calendar macros in the north-east corner. Cells are shaded by unit; synthesis keeps
 hierarchical names only on registers, so every other cell takes the unit of
-the cells it connects to. The process monitor's keep-out is the hatched
-south-east corner, and each edge is labelled with its interface.
+the cells it connects to. The 24 framed islands hold the spare cells for
+metal-only fixes. The process monitor's keep-out is the hatched south-east
+corner, and each edge is labelled with its interface.
 
 ## Targets and results
 
-Release 1.0 is run rel3: a clean clone of commit 8766dbb built from the RTL
-to GDS and the hand-off views with `make signoff` at 8 threads, which gave
-SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable) with every project check passing, followed by the sign-off
-command's release run on that build (rel3-release), which gave SIGNOFF PASS
-with nothing open. The release note is in `doc/release_1.0.rst`. Later commits
-touch only the README, `doc/` and `runs/`. Figures that rest on the
-SRAMs' typical-only Liberty view (clock-to-output, power and drop) are
+Release 1.1 is run rel4: a clean clone of commit 8ae23b7 built from the RTL
+to GDS and the hand-off views with `make signoff THREADS=8` (the sign-off
+command with `--record`), which gave SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable, the record being written) with every
+project check passing. Its record (`runs/signoff.csv`) is commit ea7b2a3, on
+which the sign-off command's release run (rel4-release) gave SIGNOFF PASS
+with nothing open. The release note is in `doc/release_1.1.rst`, and 1.0's
+in `doc/release_1.0.rst`. Later commits touch only documentation: the
+README, `doc/`, `runs/` and `tools/README.rst`. Figures that rest on the SRAMs' typical-only Liberty view (clock-to-output, power and drop) are
 estimates.
 
-| target | specification | measured (rel3) |
+| target | specification | measured (rel4) |
 | --- | --- | --- |
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1,250 ps | +42.1 ps slack |
-| hold at SS and FF, 10 ps uncertainty | 0 | +39.7 ps (SS), +12.1 ps (FF) |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 1,250 ps | +54.3 ps slack |
+| hold at SS and FF, 10 ps uncertainty | 0 | +42.2 ps (SS), +12.3 ps (FF) |
 | AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.17 ns |
-| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 17.9 ps |
+| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 22.7 ps |
 | release latency | 5 cycles | 5 (`bench_release_latency_cycles`) |
 | same-station release interval | 2 cycles | 2.0 (`bench_release_interval_cycles`) |
 | mixed enqueue and release interval | 2 cycles | 2.0 (`bench_op_interval_cycles`) |
-| SLVT share | at most 25% | 0.85% of 47,881 final cells |
-| outline | 1.3:1, 53%, fixed at the RTL freeze | 191.592 x 147.960 um (28,348 um2, the limits' goal); 52.8% at placement of this netlist |
-| keep-out 30 x 30 um south-east | no cells or routing | none, by the floorplan check, the routing stage and the abstract check |
+| SLVT share | at most 25% | 0.71% of 47,931 final cells |
+| outline | 1.3:1, 53%, fixed at the RTL freeze | 191.592 x 147.960 um (28,348 um2, the limits' goal); 52.8% at placement of this netlist, 53.0% with the spare cells |
+| keep-out 30 x 30 um south-east | no cells or routing | none, by the floorplan check, the routing stage, and the keep-out checks of the abstract and of the GDS on every layer |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7 used, M8 and M9 supply only |
-| static IR drop per rail | 3%, of which the block takes 1% | 0.62% (VDD) and 0.68% (VSS) fed as the integration notes state, 0.53% and 0.55% fed over all M9 pins |
-| clock slew | 60 ps on every tree pin, every corner and mode | 56.0 ps at SS, 38.4 ps at TT, 32.7 ps at FF, in both modes |
+| static IR drop per rail | 3%, of which the block takes 1% | 0.63% (VDD) and 0.69% (VSS) fed as the integration notes state, 0.54% and 0.56% fed over all M9 pins |
+| clock slew | 60 ps on every tree pin, every corner and mode | 53.1 ps at SS, 37.7 ps at TT, 29.9 ps at FF, in both modes |
+| spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 (0.95%) in 24 islands; 27.4 um at worst |
 | withdrawn 256x128 macro | absent from kit and netlists | absent (project check) |
-| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,705 synthesized, 47,881 after scan, tree and repair |
+| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,705 synthesized, 47,931 after scan, spares, tree and repair |
 | DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.8% branches; 100% and 100%, no survivor |
 
 ## What is closed and what is open
 
-Closed in rel3, each with its record in `runs/`:
+Closed in release 1.1, each with its record in `runs/`:
 
-- The outline is fixed at the frozen die and core in the floorplan stage, and
-  sign-off's goal on the die area passes (28,348 um2).
-- Both modes' constraints hold every clock-tree pin to 60 ps at every corner.
-  The SRAM pool branch is split by macro row with BUFx24 pair buffers, and
-  the project's slew check, which fails `make signoff` on any pin over the
-  limit, reads 56.0 ps at worst at SS (78.6 ps before).
-- The M8 and M9 straps are sized for the block's 1% share of the drop, under
-  a feed that the integration notes state for the top (0.68% at worst).
-- The AHB slave settles from an unknown start, and the four-state check
-  judges the final netlist from a wholly unknown start.
-- No mutant survives, and the worst paths and what each timing exception
-  covers are on record.
-- The hand-off carries the constraints of both modes, an abstract that
-  leaves the keep-out free (with its own check), the chain list and the
-  clock insertion per corner.
+- The base layers carry 456 spare cells in 24 islands (flip-flops of the
+  registers' kind with their enable gate, NAND, NOR, inverters, XOR, XNOR,
+  AOI, OAI, buffers and tie cells), placed and fixed before global placement
+  and kept through every later stage. Their inputs are tied through tie
+  cells and their flip-flops clocked from `clk`. The spare check fails
+  `make signoff` on any other count, tie-off or distance (record: spare
+  cells in the layout). They cost 54 um2 and 0.035 mW of clock power.
+- A scripted metal-only change stage (`make metal-eco`) wires spares into
+  named nets and routes only those nets; its trial (eco1) passed sign-off's
+  frozen check with base layers, pins and outline kept, and its routing
+  check, with 5 nets rerouted and no cell moved.
+- The GDS has no shape in the keep-out on any layer: the merge writes no
+  blockage markers and takes the corner out of the die outline, and a check
+  of the GDS runs in `make handoff`.
+- The hand-off views are committed in `views/`. Sign-off's rebuilt check
+  compares each with the build, and `make signoff` checks the GDS, SPEF and
+  netlist against their SHA-256 in `views/MANIFEST.sha256`. Two builds at
+  the same thread count give the same bytes.
+- `runs/signoff.csv` is recorded from rel4.
+
+Open:
+
+- The final netlist is not committed in `views/`: the requirements rule out
+  committed netlists, GDS and SPEF, so its hash stands in the manifest with
+  theirs.
 
 Nothing is open in `signoff/pending`. What is weak is listed below.
 
@@ -122,16 +134,34 @@ of it at placement.
 - One branch of the active table (the held deduction that drains the slack
   to zero) is reached only by the timing of the `wake` run, not by a case of
   its own.
-- `make signoff` takes about an hour at 8 threads, 20 minutes of it for the
-  second drop measurement, whose workload run repeats the main sign-off's.
+- `make signoff` takes about 70 minutes at 8 threads (rel4, with a CI run
+  beside it), 22 of them for the second drop measurement, whose workload run
+  repeats the main sign-off's.
+- The spare flip-flops are clocked from `clk` only. A fix that needs a
+  register on `hclk` must move a spare's clock pin onto an `hclk` leaf in
+  metal, where the tree has not balanced it.
+- The metal-only change stage repairs no timing; it reports every path
+  through a changed pin, which must be judged before a fix is released. Its
+  checks after routing (rule markers, wiring, moved cells) have been seen
+  only to pass, and its trial was judged by sign-off's frozen and routing
+  checks alone.
+- Two grid points of the lower macro row fall on pool bank 3, so islands
+  c2r1 and c3r1 stand 2 um apart in the channel between its halves. The
+  largest distance from a row to a spare stays under 30 um.
+- The committed views and the manifest equal a build at the thread count
+  that the manifest names (8). Builds at other thread counts were not
+  compared.
+- The spare check finds the spares by their instance names and measures to
+  the cells' centres from points 1 um apart along the rows.
 
 ## Using it
 
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the project's own floorplan, withdrawn-macro, SLVT and bad-input checks; it ends with a line `N passed, N failed` |
-| `make signoff` | rebuilds everything from the RTL to GDS and the hand-off views, runs the long calendar run, the project's own checks on the final layout (scan shift, four-state, clock slew at every corner and mode) and the static drop with the block fed over all its M9 pins, then the whole sign-off |
-| `make handoff` | GDS, the LEF abstract (checked to leave the keep-out free), Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chain list and the clock insertion per corner, in `build/gunnison_psb/views` |
+| `make signoff` | rebuilds everything from the RTL to GDS and the hand-off views, runs the long calendar run, the project's own checks on the final layout (scan shift, four-state, clock slew at every corner and mode, spare cells, the metal-only stage's refusals, the manifest of the views) and the static drop with the block fed over all its M9 pins, then the whole sign-off |
+| `make handoff` | GDS, the LEF abstract (the abstract and the GDS checked to leave the keep-out free), Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chain list and the clock insertion per corner, in `build/gunnison_psb/views` |
+| `make views-update` | builds the hand-off views and copies the text views into `views/` with the manifest of the GDS, SPEF and netlist; run after any change that reaches the layout, and commit `views/` with it |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make metal-eco ECO=FILE` | a metal-only change on the final database: connects spare cells as the change description says, routes the touched nets and writes the changed layout to `build/gunnison_psb/metal_eco` (or `ECO_OUT`); the format is described at the top of `flow/metal_eco.tcl` |
 
@@ -157,3 +187,4 @@ made afresh by every run and is never committed.
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | the project's own bad inputs, each failing its check |
 | `tests/eco/` | change descriptions for the metal-only change stage (a throwaway trial so far) |
+| `views/` | the committed hand-off views and the manifest of those that are not committed |
