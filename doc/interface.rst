@@ -341,6 +341,43 @@ time.
 If an SP is due while every entry is armed or open, it is not armed,
 ``SP_DROPPED`` counts it, and the station's next wake time advances as usual.
 
+Late arming
+^^^^^^^^^^^
+
+An SP is armed late when its start is earlier than the TSF that the calendar
+engine sampled for the visit that arms it. The engine samples the registered
+TSF once a visit, in the cycle after it reads the station's parameter and
+calendar words, and judges the SP's start against that value alone. Late
+arming happens when more than about 31 stations are due within the same
+2 microseconds, since the engine visits one station at a time, and to the SP
+that the skip rule arms after it has started. From release 1.2 on,
+``STATUS.LATE_ARM`` records it:
+
+- The *arming edge* of a scheduled SP is the ``clk`` edge at which the active
+  table takes the engine's arm request. The entry is written, or the SP is
+  dropped and counted in ``SP_DROPPED``, at that edge.
+- ``LATE_ARM`` is set at the edge after the arming edge of every scheduled SP
+  that is armed late. An SP that is armed late and then dropped for want of
+  an entry sets it too, and ``SP_DROPPED`` counts it.
+- An SP whose start equals the sampled TSF is not late. Neither is an SP whose
+  start passes while its arm request waits for the active table, because the
+  rule reads only the visit's sample.
+- Trigger and doze events never set ``LATE_ARM``.
+- A write to ``STATUS`` with bit 2 set clears ``LATE_ARM`` at the edge that
+  ends the core's handling of the write. A write with bit 2 clear leaves it.
+  When a set and a clear fall on one edge, the flag is set after it.
+- A ``STATUS`` read returns the flag as it was before the edge at which the
+  core registers the read's answer. A read answered at the setting edge
+  returns the old value, and a read answered at the next edge or later
+  returns 1. Over AHB, a read whose address phase starts after the setting
+  edge returns 1 unless a write has cleared the flag since. A read whose
+  data phase has ended before the arming edge returns the old value, and a
+  read that overlaps those edges may return either.
+
+Only the flag is kept, so software reads ``STATUS``, handles a 1, and then
+writes 1 to bit 2. A late arm between that read and that write is cleared
+with the earlier one.
+
 Trigger and doze events
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -379,8 +416,11 @@ address  name           access fields (reset value)
                                G, 6 to 20 (10); a write with G outside 6 to 20, or that changes G while
                                ``CAL_EN`` is 1, is answered with ERROR
 0x0008   ``TXOP_LIMIT`` RW     [15:0] TXOP limit in microseconds (0xFFFF)
-0x000C   ``STATUS``     RO     [0] ``INIT_DONE``; [1] ``REQ_BUSY`` station requests pending;
-                               [25:16] ``FREE`` free nodes
+0x000C   ``STATUS``     RW1C   [0] ``INIT_DONE``; [1] ``REQ_BUSY`` station requests pending;
+                               [2] ``LATE_ARM`` a scheduled SP was armed late, write 1 to clear
+                               (0, from release 1.2); [25:16] ``FREE`` free nodes; a write is
+                               answered OKAY and changes only ``LATE_ARM`` (release 1.1 read 0 in
+                               bit 2 and answered a write with ERROR)
 0x0010   ``FLUSH``      WO     [7:0] station to flush; reads 0
 0x0014   ``SP_DROPPED`` RO     [15:0] SPs not armed for want of an entry, saturating; cleared by reset
 0x0018   ``ACTIVE``     RO     [``ACTIVE_DEPTH``-1:0] 1 for each open entry
@@ -411,7 +451,8 @@ offset name         access fields
 ====== ============ ====== ======================================================================
 
 Station fields, agreement and queue, are 0 after every core reset. A write to
-a read-only register is answered with ERROR.
+a read-only register is answered with ERROR. ``STATUS`` has been writable
+since release 1.2, for ``LATE_ARM`` alone.
 
 AHB timing
 ^^^^^^^^^^
@@ -441,7 +482,8 @@ event                what is seen
 ==================== =================================================================================
 ``rst_n`` low        from the asserting edge, ``dma_ready``, ``mac_rel_req_ready`` and
                      ``mac_evt_ready`` are low; at the next ``clk`` edge every ``mac_*`` output is 0;
-                     queued frames, open SPs, the calendar and all core registers are lost; the
+                     queued frames, open SPs, the calendar and all core registers are lost, and
+                     ``STATUS.LATE_ARM`` reads 0 once the core is out of reset; the
                      AHB side answers ERROR to any access in flight or started while the core is
                      in reset
 ``rst_n`` released   the initialization pass runs for 256 cycles after the synchronizer; the ports
@@ -451,7 +493,9 @@ event                what is seen
                      where the slave's state is arbitrary (at power-up, or after a scan shift)
                      and where ``hresetn`` falls again before the edge after an address phase
                      that the slave kept across its last release; the core keeps running; a
-                     register write in flight is done either in full or not at all
+                     register write in flight is done either in full or not at all, so a
+                     ``STATUS`` write with bit 2 set clears ``LATE_ARM`` or leaves it; a read in
+                     flight and the reset itself leave ``LATE_ARM`` as it is
 ``hresetn`` released the slave takes a transfer once its synchronized acknowledge reads 0, and holds
                      ``ahb_hreadyout`` low for a transfer until then; a transfer whose address
                      phase comes in the first two ``hclk`` cycles after ``hresetn`` rises is held
