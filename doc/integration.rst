@@ -288,13 +288,22 @@ spare of each kind (27.4 um at worst in rel4). The spares are fixed in place, an
 move, resize or remove them.
 
 A fix is made by ``make metal-eco ECO=FILE``, which reads the released final
-database and a change description, one spare pin a line, such as
+database and a change description, one pin a line, such as
 ``connect spare_c2r1_nand2_0/A net _07859_`` or
-``connect spare_c2r1_sdfh_0/D new eco_net_1``. It cuts each named pin off
-its tie net, wires it to the named net, routes only the nets it touched and
-writes the changed layout beside the release's. The stage refuses anything
-but a spare's pin, an existing signal net or a new one, and any change that
-would add, move or remove a cell. Its trial (run eco1, run record: Trial of the metal-only change stage) passed
+``connect spare_c2r1_sdfh_0/D new eco_net_1``. A ``connect`` line cuts a
+spare's pin off its tie net and wires it to the named net. A ``reconnect``
+line moves an input of another cell onto a net, which is how a new term
+enters a register's data input (``reconnect u_regs.xrdata[2]/D new
+eco_net_2``). Since synthesis names gates and nets differently in every
+run, a line can also find its net from a register (``reg u_regs.addr[3]``
+gives the register's QN, its complement), from a pin (``pin
+u_regs.xerror/D``) or from the leaf of a buffer tree nearest to the pin
+being wired (``tree u_core_reset.u_bypass/Y``). The stage routes only the
+nets it touched and writes the changed layout beside the release's. It
+refuses anything but a spare's pin or an input of another cell that is
+neither a clock nor a scan pin, any clock, supply or tie-off net as a target, and any change that would add,
+move or remove a cell, and it fails when the router changes a clock net.
+Its trial (run eco1, run record: Trial of the metal-only change stage) passed
 sign-off's frozen check with the base layers, pins and outline kept, and its
 routing check. The stage repairs no timing: the paths through the changed
 pins are written to its reports and must be judged before the fix is

@@ -159,11 +159,11 @@ of it at placement.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the project's own floorplan, withdrawn-macro, SLVT and bad-input checks; it ends with a line `N passed, N failed` |
-| `make signoff` | rebuilds everything from the RTL to GDS and the hand-off views, runs the long calendar run, the project's own checks on the final layout (scan shift, four-state, clock slew at every corner and mode, spare cells, the metal-only stage's refusals, the manifest of the views) and the static drop with the block fed over all its M9 pins, then the whole sign-off |
+| `make signoff` | rebuilds everything from the RTL to GDS and the hand-off views, runs the long calendar run, the project's own checks on the final layout (scan shift, four-state, clock slew at every corner and mode, spare cells, the metal-only stage's refusals and planted faults, the manifest of the views) and the static drop with the block fed over all its M9 pins, then the whole sign-off |
 | `make handoff` | GDS, the LEF abstract (the abstract and the GDS checked to leave the keep-out free), Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chain list and the clock insertion per corner, in `build/gunnison_psb/views` |
 | `make views-update` | builds the hand-off views and copies the text views into `views/` with the manifest of the GDS, SPEF and netlist; run after any change that reaches the layout, and commit `views/` with it |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make metal-eco ECO=FILE` | a metal-only change on the final database: connects spare cells as the change description says, routes the touched nets and writes the changed layout to `build/gunnison_psb/metal_eco` (or `ECO_OUT`); the format is described at the top of `flow/metal_eco.tcl` |
+| `make metal-eco ECO=FILE` | a metal-only change on the final database: connects spare cells and moves inputs of other cells as the change description says, routes the touched nets and writes the changed layout to `build/gunnison_psb/metal_eco` (or `ECO_OUT`); the format is described at the top of `flow/metal_eco.tcl` |
 
 The project needs the installed `signoff` command, which is its sign-off, the
 ASAP7 platform of the installed flow scripts, OpenROAD, KLayout, Verilator and
