@@ -35,7 +35,7 @@ EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/m
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
     early floorplan-check gds picture views handoff views-update manifest-check signoff signoff-function \
     bench-long model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check \
-    metal-eco test-metal-eco
+    metal-eco test-metal-eco test-spare-eco
 .DELETE_ON_ERROR:
 
 all: place
@@ -253,11 +253,16 @@ floorplan-check: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def
 
 # spare cells of the final layout against the specification
-spare-check: $(BUILD)/6_final.def | $(KIT)/kit.tcl
+# After a metal-only change, point SPARE_DEF at the changed layout and list
+# its change descriptions in SPARE_ECO, whose spares then count as used.
+SPARE_DEF ?= $(BUILD)/6_final.def
+SPARE_ECO ?=
+spare-check: $(SPARE_DEF) $(SPARE_ECO) | $(KIT)/kit.tcl
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/check_spares.py $(BUILD)/6_final.def --kit $(KIT) > $(CHECKS)/spares.txt \
+	$(PYTHON) scripts/check_spares.py $(SPARE_DEF) --kit $(KIT) $(addprefix --eco ,$(SPARE_ECO)) > $(CHECKS)/spares.txt \
 	    || { grep -E '^(FAIL|check_spares)' $(CHECKS)/spares.txt; exit 1; }
 	@head -14 $(CHECKS)/spares.txt
+	@sed -n '/^used spares by island/,/^$$/p' $(CHECKS)/spares.txt
 	@sed -n '/^largest distance/,$$p' $(CHECKS)/spares.txt
 
 # Each check must reject its bad input in tests/cases.
@@ -287,6 +292,17 @@ test-checks:
 	@! $(PYTHON) scripts/check_spares.py tests/cases/spares_bad/gunnison_psb.def --kit $(KIT) > $(BUILD)/test_spares.log
 	@grep -q "FAIL spare_c0r0_nand2_0/A is on the rail VSS, not behind a tie cell" $(BUILD)/test_spares.log
 	@grep -q "FAIL spare_c0r0_inv_0/Y drives 1 pins" $(BUILD)/test_spares.log
+	@! $(PYTHON) scripts/check_spares.py tests/cases/spares_eco_bad/gunnison_psb.def --kit $(KIT) \
+	    --eco tests/cases/spares_eco_bad/change.eco > $(BUILD)/test_spares_eco.log
+	@grep -qF "FAIL spare_c0r0_nand2_0/B is still on the tie-off spare_c0r0_lo_gates, where tests/cases/spares_eco_bad/change.eco line 3" \
+	    $(BUILD)/test_spares_eco.log
+	@grep -qF "FAIL spare_c0r0_tiehi_0/H drives no pin, where tests/cases/spares_eco_bad/change.eco line 6" $(BUILD)/test_spares_eco.log
+	@grep -qF "FAIL spare_c0r0_sdfh_0/CLK is on spare_c0r0_lo_flops, which no clock buffer drives" $(BUILD)/test_spares_eco.log
+	@grep -qF "FAIL u_load/A is on logic_a, where tests/cases/spares_eco_bad/change.eco line 7" $(BUILD)/test_spares_eco.log
+	@grep -qF "FAIL spare_c0r0_inv_0 is wired, but no change description names it" $(BUILD)/test_spares_eco.log
+	@grep -qF "FAIL 1 unused spare inv cells, the specification's 72 less 0 used leaves 72" $(BUILD)/test_spares_eco.log
+	@grep -qF "line 10: 'move' is neither connect nor reconnect" $(BUILD)/test_spares_eco.log
+	@! grep -qE "FAIL spare_c0r0_(nand2_0/[AY]|sdfh_0/D)" $(BUILD)/test_spares_eco.log
 	@$(PYTHON_EXE) tests/cases/keepout_gds_bad.py $(BUILD)/test_keepout.gds
 	@! $(PYTHON_EXE) scripts/check_keepout_gds.py $(BUILD)/test_keepout.gds \
 	    --def tests/cases/abstract_bad/gunnison_psb.def > $(BUILD)/test_keepout_gds.log
@@ -337,27 +353,99 @@ test-clock-slew: $(BUILD)/6_final.def $(BUILD)/6_final.spef | $(KIT)/kit.tcl
 	    $(PNR) -log $(CHECKS)/test_clock_slew_unset.log scripts/clock_slew_check.tcl > /dev/null 2>&1
 	@grep -q "sets no clock-path slew limit" $(CHECKS)/test_clock_slew_unset.log
 
-# The metal-only change stage must refuse each bad line of its case. It
-# reads the final database, so it too runs with make signoff.
-test-metal-eco: $(BUILD)/6_final.odb | $(KIT)/kit.tcl
-	@rm -rf $(CHECKS)/test_metal_eco && mkdir -p $(CHECKS)/test_metal_eco
-	@! env PSB_ECO=tests/cases/metal_eco_bad.txt PSB_ECO_OUT=$(CHECKS)/test_metal_eco PSB_ECO_START=$(BUILD)/6_final.odb \
-	    $(PNR) -log $(CHECKS)/test_metal_eco.log flow/metal_eco.tcl > /dev/null 2>&1
-	@grep -qF 'refused, line 5: u_ahb.hreadyout$$_DFFE_PP_ is not a spare cell' $(CHECKS)/test_metal_eco.log
-	@grep -qF 'refused, line 6: no net no_such_net' $(CHECKS)/test_metal_eco.log
-	@grep -qF "refused, line 8: 'add' is not taken" $(CHECKS)/test_metal_eco.log
-	@grep -qF "refused, line 9: 'move' is not taken" $(CHECKS)/test_metal_eco.log
-	@grep -qF 'refused, line 10: spare_c2r1_sdfh_1/CLK is not tied off' $(CHECKS)/test_metal_eco.log
-	@grep -qF 'refused, line 12: spare_c2r1_nand2_0/A is named twice' $(CHECKS)/test_metal_eco.log
-	@grep -qF 'refused, line 13: spare_c2r1_tielo_gates/L already drives spare_c2r1_lo_gates' $(CHECKS)/test_metal_eco.log
-	@grep -qF 'refused, line 14: new net dma_valid exists already' $(CHECKS)/test_metal_eco.log
-	@grep -qF 'refused, line 15: clk is a clock, supply or tie-off net' $(CHECKS)/test_metal_eco.log
-	@grep -qF 'refused, net mac_evt_valid would have 2 drivers' $(CHECKS)/test_metal_eco.log
-	@grep -qF 'refused, net eco_net_2 would have no load' $(CHECKS)/test_metal_eco.log
-	@grep -qF '11 refusals in tests/cases/metal_eco_bad.txt, nothing changed' $(CHECKS)/test_metal_eco.log
-	@test ! -e $(CHECKS)/test_metal_eco/6_final.odb
+# The metal-only change stage must refuse each bad line of its case, pass a
+# sound change, and fail every check after routing when faults are planted
+# into that change. It reads the final database, so it too runs with make
+# signoff.
+ECO_TEST := $(CHECKS)/test_metal_eco
+ECO_PLANTS := marker open moved clock keepout added removed
 
-checks: scan-check four-state clock-slew test-clock-slew test-metal-eco
+test-metal-eco: $(BUILD)/6_final.odb | $(KIT)/kit.tcl
+	@rm -rf $(ECO_TEST) $(ECO_TEST)_sound $(ECO_TEST)_planted && mkdir -p $(ECO_TEST) $(ECO_TEST)_sound $(ECO_TEST)_planted
+	@! env PSB_ECO=tests/cases/metal_eco_bad.txt PSB_ECO_OUT=$(ECO_TEST) PSB_ECO_START=$(BUILD)/6_final.odb \
+	    $(PNR) -log $(ECO_TEST).log flow/metal_eco.tcl > /dev/null 2>&1
+	@grep -qF 'refused, line 5: u_ahb.hreadyout$$_DFFE_PP_ is not a spare cell' $(ECO_TEST).log
+	@grep -qF 'refused, line 6: no net no_such_net' $(ECO_TEST).log
+	@grep -qF "refused, line 8: 'add' is not taken" $(ECO_TEST).log
+	@grep -qF "refused, line 9: 'move' is not taken" $(ECO_TEST).log
+	@grep -qF 'refused, line 10: spare_c2r1_sdfh_1/CLK is not tied off' $(ECO_TEST).log
+	@grep -qF 'refused, line 12: spare_c2r1_nand2_0/A is named twice' $(ECO_TEST).log
+	@grep -qF 'refused, line 13: spare_c2r1_tielo_gates/L already drives spare_c2r1_lo_gates' $(ECO_TEST).log
+	@grep -qF 'refused, line 14: new net dma_valid exists already' $(ECO_TEST).log
+	@grep -qF 'refused, line 15: clk is a clock, supply or tie-off net' $(ECO_TEST).log
+	@grep -qF 'refused, line 16: no register u_regs.no_such_reg' $(ECO_TEST).log
+	@grep -qF 'refused, line 17: 2 cells match register u_core_reset.meta: ' $(ECO_TEST).log
+	@grep -qF 'refused, line 18: u_core_reset.u_bypass is not a sequential cell' $(ECO_TEST).log
+	@grep -qF 'refused, line 19: no cell u_regs.no_such_reg' $(ECO_TEST).log
+	@grep -qF 'refused, line 20: u_regs.xerror$$_SDFF_PP0_ has no pin Q' $(ECO_TEST).log
+	@grep -qF "refused, line 21: the tree from u_active.g_entry[0].u_entry.u_gate.u_icg/GCLK has no signal net of that pin's polarity" $(ECO_TEST).log
+	@grep -qF 'refused, line 22: u_regs.xerror/D is not an output pin' $(ECO_TEST).log
+	@grep -qF 'refused, line 23: spare_c2r1_aoi22_0 is a spare cell, use connect' $(ECO_TEST).log
+	@grep -qF 'refused, line 24: u_regs.xerror/CLK is a clock pin' $(ECO_TEST).log
+	@grep -qF 'refused, line 25: u_regs.xerror/QN is not an input signal pin' $(ECO_TEST).log
+	@grep -qF 'refused, line 26: u_regs.xerror/SE is a scan or test pin' $(ECO_TEST).log
+	@grep -qF 'refused, line 27: no cell u_regs.no_such_reg' $(ECO_TEST).log
+	@grep -qF 'refused, line 28: clk is a clock, supply or tie-off net' $(ECO_TEST).log
+	@grep -qF 'refused, line 29: u_regs.xerror$$_SDFF_PP0_/D is named twice' $(ECO_TEST).log
+	@grep -qF 'refused, line 30: u_regs.xrdata[2]/D is on ' $(ECO_TEST).log
+	@grep -qF 'refused, line 32: spare_c2r1_lo_gates is a clock, supply or tie-off net' $(ECO_TEST).log
+	@grep -qF 'would have no load once u_regs.xrdata[3]/D leaves it' $(ECO_TEST).log
+	@grep -qF 'refused, net mac_evt_valid would have 2 drivers' $(ECO_TEST).log
+	@grep -qF 'refused, net eco_net_2 would have no load' $(ECO_TEST).log
+	@grep -qF '28 refusals in tests/cases/metal_eco_bad.txt, nothing changed' $(ECO_TEST).log
+	@test ! -e $(ECO_TEST)/6_final.odb
+	@env PSB_ECO=tests/cases/metal_eco_planted.txt PSB_ECO_OUT=$(ECO_TEST)_sound PSB_ECO_START=$(BUILD)/6_final.odb \
+	    $(PNR) -log $(ECO_TEST)_sound.log flow/metal_eco.tcl > /dev/null 2>&1 || { tail -30 $(ECO_TEST)_sound.log; exit 1; }
+	@grep -qF '(reg u_regs.addr[13]: QN of u_regs.addr[13]$$_SDFF_PP0_)' $(ECO_TEST)_sound.log
+	@grep -qF '(pin u_regs.xerror/D: on u_regs.xerror$$_SDFF_PP0_/D)' $(ECO_TEST)_sound.log
+	@grep -qF '(tree u_core_reset.u_bypass/Y: driven by ' $(ECO_TEST)_sound.log
+	@grep -qF 'metal_eco: 0 untouched nets routed again, 0 clock nets' $(ECO_TEST)_sound.log
+	@! grep -q 'metal_eco: planted' $(ECO_TEST)_sound.log
+	@test -e $(ECO_TEST)_sound/6_final.odb
+	@! env PSB_ECO=tests/cases/metal_eco_planted.txt PSB_ECO_OUT=$(ECO_TEST)_planted PSB_ECO_START=$(BUILD)/6_final.odb \
+	    PSB_ECO_PLANT="$(ECO_PLANTS)" $(PNR) -log $(ECO_TEST)_planted.log flow/metal_eco.tcl > /dev/null 2>&1
+	@for plant in $(ECO_PLANTS); do grep -q "^metal_eco: planted $$plant, " $(ECO_TEST)_planted.log || exit 1; done
+	@grep -qE 'failed, [0-9]+ design-rule markers' $(ECO_TEST)_planted.log
+	@grep -q 'violation type: Short' $(ECO_TEST)_planted/reports/metal_eco_drc.rpt
+	@grep -qE 'failed, [0-9]+ wiring faults' $(ECO_TEST)_planted.log
+	@net=$$(sed -n 's/^metal_eco: planted open, the wire of \(.*\) destroyed$$/\1/p' $(ECO_TEST)_planted.log); \
+	    grep -qF "failed, touched nets not routed: $$net" $(ECO_TEST)_planted.log
+	@cell=$$(sed -n 's/^metal_eco: planted moved, \(.*\) one site east$$/\1/p' $(ECO_TEST)_planted.log); \
+	    grep -qF "failed, 1 cells moved or resized: $$cell" $(ECO_TEST)_planted.log
+	@net=$$(sed -n 's/^metal_eco: planted clock, \([^ ]*\) .*/\1/p' $(ECO_TEST)_planted.log); \
+	    grep -qF "failed, clock nets routed again: $$net" $(ECO_TEST)_planted.log
+	@grep -qE 'failed, [0-9]+ wire shapes in the keep-out' $(ECO_TEST)_planted.log
+	@grep -qF 'failed, 1 cells added: planted_buffer' $(ECO_TEST)_planted.log
+	@grep -qF 'failed, 1 cells removed' $(ECO_TEST)_planted.log
+	@grep -qF '8 checks failed with faults planted' $(ECO_TEST)_planted.log
+	@test ! -e $(ECO_TEST)_planted/6_final.odb
+	@echo "test-metal-eco: every bad line refused, the sound change passed, every planted fault failed its check"
+
+# The spare check with a change description must fail on the unchanged
+# layout, pass on the layout that the change stage makes from it, and fail
+# there again when a used island's lines are left out of the description.
+SPARE_ECO_CASE := tests/cases/spares_three_islands.eco
+test-spare-eco: $(BUILD)/6_final.odb $(BUILD)/6_final.def | $(KIT)/kit.tcl
+	@rm -rf $(CHECKS)/test_spare_eco && mkdir -p $(CHECKS)/test_spare_eco
+	@! $(PYTHON) scripts/check_spares.py $(BUILD)/6_final.def --kit $(KIT) --eco $(SPARE_ECO_CASE) \
+	    > $(CHECKS)/test_spare_eco/unchanged.txt
+	@grep -qF 'FAIL spare_c3r3_nand2_0/A is still on the tie-off spare_c3r3_lo_gates' $(CHECKS)/test_spare_eco/unchanged.txt
+	@grep -qF 'FAIL spare_c3r3_tiehi_0/H is on no net' $(CHECKS)/test_spare_eco/unchanged.txt
+	PSB_ECO=$(SPARE_ECO_CASE) PSB_ECO_OUT=$(CHECKS)/test_spare_eco PSB_ECO_START=$(BUILD)/6_final.odb \
+	    $(call pnr_run,flow/metal_eco.tcl,$(CHECKS)/test_spare_eco/metal_eco.log)
+	$(PYTHON) scripts/check_spares.py $(CHECKS)/test_spare_eco/6_final.def --kit $(KIT) --eco $(SPARE_ECO_CASE) \
+	    > $(CHECKS)/test_spare_eco/changed.txt || { grep -E '^(FAIL|check_spares)' $(CHECKS)/test_spare_eco/changed.txt; exit 1; }
+	@! $(PYTHON) scripts/check_spares.py $(CHECKS)/test_spare_eco/6_final.def --kit $(KIT) \
+	    > $(CHECKS)/test_spare_eco/changed_plain.txt
+	@grep -qF 'FAIL spare_c3r3_nand2_0/A is on ahb_hwdata[0], which no spare TIELO drives' $(CHECKS)/test_spare_eco/changed_plain.txt
+	@grep -v 'spare_c2r3_' $(SPARE_ECO_CASE) > $(CHECKS)/test_spare_eco/partial.eco
+	@! $(PYTHON) scripts/check_spares.py $(CHECKS)/test_spare_eco/6_final.def --kit $(KIT) \
+	    --eco $(CHECKS)/test_spare_eco/partial.eco > $(CHECKS)/test_spare_eco/partial.txt
+	@grep -qF 'FAIL spare_c2r3_buf_0 is wired, but no change description names it' $(CHECKS)/test_spare_eco/partial.txt
+	@grep -qF "FAIL 23 unused spare buf cells, the specification's 24 less 0 used leaves 24" $(CHECKS)/test_spare_eco/partial.txt
+	@echo "test-spare-eco: the spare check failed on the unchanged layout and the partial description, passed on the changed layout"
+
+checks: scan-check four-state clock-slew test-clock-slew test-metal-eco test-spare-eco
 
 # sign-off
 signoff-function:
