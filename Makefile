@@ -1,17 +1,46 @@
 # gunnison_psb build: kit, synthesis, floorplan and placement, checks and sign-off
+#
+# Release 1.2 is a metal-only change of release 1.1. The unchanged tree
+# builds 1.1's layout (the base), eco/ changes a copy of it, and the
+# hand-off views, the project checks and sign-off read the changed layout.
 
 TOP := gunnison_psb
 BUILD ?= build/$(TOP)
 KIT ?= build/kit
-THREADS ?= 4
+
+# The base repeats bit for bit only at the thread count that its GDS hash
+# was made at, so every stage runs at that count.
+BASE_FILE := eco/base.txt
+BASE_THREADS := $(shell sed -n 's/^threads = //p' $(BASE_FILE))
+BASE_GDS_SHA256 := $(shell sed -n 's/^gds_sha256 = //p' $(BASE_FILE))
+ifeq ($(BASE_THREADS),)
+$(error $(BASE_FILE) gives no thread count)
+endif
+ifneq ($(origin THREADS),undefined)
+ifneq ($(THREADS),$(BASE_THREADS))
+$(info THREADS=$(THREADS) is not used: the layout runs at $(BASE_THREADS) threads, the count in $(BASE_FILE))
+endif
+endif
+override THREADS := $(BASE_THREADS)
 RTL_DIR ?= rtl
 SDC := constraints/func.sdc
 PYTHON ?= python3
 SIGNOFF ?= signoff
 # --record at a run whose figures are to be kept in runs/signoff.csv
 SIGNOFF_FLAGS ?=
-CONFIG := signoff/$(TOP).toml
+# Release 1.2's configuration, and 1.1's, which is kept but not run
+CONFIG := signoff/$(TOP)_late_arm.toml
+BASE_CONFIG := signoff/$(TOP).toml
 STAMPS := $(BUILD)/stamps
+
+# Release 1.2: the change description and patches, the patched copy of the
+# sources, its synthesis, and the changed layout that everything after the
+# base reads
+ECO_CHANGE := eco/late_arm.eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SRC := $(BUILD)/eco_src
+ECO_SYNTH := $(BUILD)/eco_synth
+FINAL := $(BUILD)/patched
 LOGS := $(BUILD)/logs
 
 include tools/tools.mk
@@ -33,6 +62,7 @@ PLATFORM_FILES := $(sort $(wildcard $(PLATFORM)/lef/*.lef $(PLATFORM)/lib/NLDM/*
 EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/macros/*.lib))
 
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
+    base-check eco-src eco-synth patched \
     early floorplan-check gds picture views handoff views-update manifest-check signoff signoff-function \
     bench-long model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check \
     metal-eco test-metal-eco test-spare-eco
@@ -132,21 +162,21 @@ gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py scripts/check_abstract.py | $(KIT)/kit.tcl
 	$(PYTHON_EXE) scripts/merge_gds.py --kit $(KIT) --def $< --out $@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 
-picture: $(BUILD)/$(TOP).png
+picture: $(FINAL)/$(TOP).png
 
-$(BUILD)/$(TOP).png: $(BUILD)/6_final.def scripts/layout_picture.py | $(KIT)/kit.tcl
+$(FINAL)/$(TOP).png: $(FINAL)/6_final.def scripts/layout_picture.py | $(KIT)/kit.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --kit $(KIT) --def $< --out $@
 
 # metal-only change on the final database
+# By default release 1.2's change goes into $(BUILD)/patched. A trial:
 # make metal-eco ECO=tests/eco/trial_change.txt ECO_OUT=build/gunnison_psb/metal_eco
-ECO ?=
-ECO_OUT ?= $(BUILD)/metal_eco
+ECO ?= $(ECO_CHANGE)
+ECO_OUT ?= $(FINAL)
 
 metal-eco: $(ECO_OUT)/6_final.gds
 
-$(ECO_OUT)/stamps/metal_eco.sum: $(BUILD)/6_final.odb FORCE
-	@test -n "$(ECO)" || { echo "metal-eco: name the change description with ECO=FILE"; exit 1; }
-	@test "$(abspath $(ECO_OUT))" != "$(abspath $(BUILD))" || { echo "metal-eco: ECO_OUT must not be the release's folder"; exit 1; }
+$(ECO_OUT)/stamps/metal_eco.sum: $(BUILD)/6_final.odb $(BUILD)/base_check.txt FORCE
+	@test "$(abspath $(ECO_OUT))" != "$(abspath $(BUILD))" || { echo "metal-eco: ECO_OUT must not be the base's folder"; exit 1; }
 	$(call stamp,$(KIT).sum $(BUILD)/6_final.odb $(ECO) flow/metal_eco.tcl flow/common.tcl $(SDC) tools/tools.mk $(PSB_HOOKS))
 
 $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v $(ECO_OUT)/6_final.sdc $(ECO_OUT)/6_final.spef &: $(ECO_OUT)/stamps/metal_eco.sum
@@ -159,63 +189,94 @@ $(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.def scripts/merge_gds.py | $(KIT)/kit
 	$(PYTHON_EXE) scripts/merge_gds.py --kit $(KIT) --def $< --out $@ > $(ECO_OUT)/logs/gds.log 2>&1 \
 	    || { tail -20 $(ECO_OUT)/logs/gds.log; exit 1; }
 
+# release 1.2
+# The base must be 1.1's layout exactly, or the change would not be metal only.
+base-check: $(BUILD)/base_check.txt
+
+$(BUILD)/base_check.txt: $(BUILD)/6_final.gds $(BASE_FILE)
+	@sha=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$sha" != "$(BASE_GDS_SHA256)" ]; then \
+	    echo "base-check: FAIL the base GDS has SHA-256 $$sha, not release 1.1's $(BASE_GDS_SHA256) ($(BASE_FILE));"; \
+	    echo "base-check: the base must be rebuilt by the unchanged flow at $(BASE_THREADS) threads"; exit 1; fi
+	echo "base-check: PASS the base GDS is release 1.1's ($(BASE_GDS_SHA256), $(BASE_THREADS) threads)" > $@
+	@cat $@
+
+# RTL, bench and model of 1.2: the patches in eco/ on a copy
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC).sum: FORCE
+	$(call stamp,$(ECO_PATCHES) $(RTL) $(sort $(wildcard tb/*.sv tb/models/*)) $(sort $(wildcard model/*.py)) design.json)
+
+$(ECO_SRC)/design.json: $(ECO_SRC).sum scripts/eco_sources.py
+	$(PYTHON) scripts/eco_sources.py $(ECO_SRC) $(ECO_PATCHES)
+
+# the resynthesized RTL of 1.2, which sign-off's equivalence holds the
+# changed layout to
+eco-synth: $(ECO_SRC)/design.json | $(KIT)/kit.tcl
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_SYNTH) RTL_DIR=$(ECO_SRC)/rtl
+
+# the change on the base, in its own folder (metal-eco with its defaults)
+patched: $(FINAL)/6_final.gds
+
 # hand-off views, one session per corner and one per mode
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 MARK = $(PYTHON) scripts/mark_generated.py --drop '$(PNR_BANNER)'
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner).done) \
-    $(foreach mode,$(VIEW_MODES),$(BUILD)/views/$(TOP).$(mode).sdc)
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/views/$(corner).done) \
+    $(foreach mode,$(VIEW_MODES),$(FINAL)/views/$(TOP).$(mode).sdc)
 
-$(BUILD)/views/%.done: export PSB_CORNER = $*
-$(BUILD)/views/%.done: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl scripts/mark_generated.py
+$(FINAL)/views/%.done: export PSB_CORNER = $*
+$(FINAL)/views/%.done: export PSB_BUILD = $(FINAL)
+$(FINAL)/views/%.done: $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/views.tcl scripts/mark_generated.py
 	@mkdir -p $(dir $@)
 	$(call pnr_run,flow/views.tcl,$(LOGS)/7_views_$*.log)
-	$(MARK) $(BUILD)/views/$(TOP)_$*.lib $(if $(filter typical,$*),$(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v)
+	$(MARK) $(FINAL)/views/$(TOP)_$*.lib $(if $(filter typical,$*),$(FINAL)/views/$(TOP).lef $(FINAL)/views/$(TOP).v)
 	touch $@
 
-$(BUILD)/views/$(TOP).%.sdc: export PSB_MODE = $*
-$(BUILD)/views/$(TOP).%.sdc: export PSB_SDC = constraints/$*.sdc
-$(BUILD)/views/$(TOP).%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/%.sdc \
+$(FINAL)/views/$(TOP).%.sdc: export PSB_MODE = $*
+$(FINAL)/views/$(TOP).%.sdc: export PSB_BUILD = $(FINAL)
+$(FINAL)/views/$(TOP).%.sdc: export PSB_SDC = constraints/$*.sdc
+$(FINAL)/views/$(TOP).%.sdc: $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/views.tcl constraints/%.sdc \
     scripts/mark_generated.py
 	@mkdir -p $(dir $@)
 	$(call pnr_run,flow/views.tcl,$(LOGS)/7_views_$*_sdc.log)
 	$(MARK) $@
 
 # The abstract must leave the process monitor's corner free on every layer.
-$(BUILD)/views/abstract_check.txt: $(BUILD)/views/typical.done $(BUILD)/6_final.def scripts/check_abstract.py
-	$(PYTHON) scripts/check_abstract.py $(BUILD)/views/$(TOP).lef --def $(BUILD)/6_final.def > $@.new \
+$(FINAL)/views/abstract_check.txt: $(FINAL)/views/typical.done $(FINAL)/6_final.def scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py $(FINAL)/views/$(TOP).lef --def $(FINAL)/6_final.def > $@.new \
 	    || { cat $@.new; exit 1; }
 	@cat $@.new
 	mv $@.new $@
 
-$(BUILD)/views/$(TOP).gds: $(BUILD)/6_final.gds
+$(FINAL)/views/$(TOP).gds: $(FINAL)/6_final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # The GDS must leave the same corner free on every layer, in every cell.
-$(BUILD)/views/gds_keepout_check.txt: $(BUILD)/views/$(TOP).gds $(BUILD)/6_final.def scripts/check_keepout_gds.py \
+$(FINAL)/views/gds_keepout_check.txt: $(FINAL)/views/$(TOP).gds $(FINAL)/6_final.def scripts/check_keepout_gds.py \
     scripts/check_abstract.py
-	$(PYTHON_EXE) scripts/check_keepout_gds.py $< --def $(BUILD)/6_final.def > $@.new || { cat $@.new; exit 1; }
+	$(PYTHON_EXE) scripts/check_keepout_gds.py $< --def $(FINAL)/6_final.def > $@.new || { cat $@.new; exit 1; }
 	@cat $@.new
 	mv $@.new $@
 
-$(BUILD)/views/$(TOP).scan_chains.txt: $(BUILD)/6_final.v scripts/mark_generated.py
+$(FINAL)/views/$(TOP).scan_chains.txt: $(FINAL)/6_final.v scripts/mark_generated.py
 	@mkdir -p $(dir $@)
 	cp $(BUILD)/scan_chains.txt $@
 	$(MARK) $@
 
 # clock insertion delay that the timing models give the top
-$(BUILD)/views/clock_insertion.txt: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner).done) scripts/clock_insertion.py \
+$(FINAL)/views/clock_insertion.txt: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/views/$(corner).done) scripts/clock_insertion.py \
     scripts/mark_generated.py
-	$(PYTHON) scripts/clock_insertion.py $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) > $@.new \
+	$(PYTHON) scripts/clock_insertion.py $(foreach corner,$(VIEW_CORNERS),$(FINAL)/views/$(TOP)_$(corner).lib) > $@.new \
 	    || { cat $@.new; exit 1; }
 	@cat $@.new
 	mv $@.new $@
 	$(MARK) $@
 
-handoff: views $(BUILD)/views/$(TOP).gds $(BUILD)/views/$(TOP).scan_chains.txt $(BUILD)/views/abstract_check.txt \
-    $(BUILD)/views/gds_keepout_check.txt $(BUILD)/views/clock_insertion.txt
+handoff: views $(FINAL)/views/$(TOP).gds $(FINAL)/views/$(TOP).scan_chains.txt $(FINAL)/views/abstract_check.txt \
+    $(FINAL)/views/gds_keepout_check.txt $(FINAL)/views/clock_insertion.txt
 
 # committed views
 # The small views are committed in views/, and sign-off compares each with
@@ -227,13 +288,13 @@ COMMITTED_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).
 MANIFEST_VIEWS := $(TOP).gds $(TOP).spef $(TOP).v
 
 views-update: handoff
-	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/
+	cp $(addprefix $(FINAL)/views/,$(COMMITTED_VIEWS)) views/
 	{ echo '# Generated by make views-update THREADS=$(THREADS) from the final layout; do not edit.'; \
-	    cd $(BUILD)/views && sha256sum $(MANIFEST_VIEWS); } > views/MANIFEST.sha256.new
+	    cd $(FINAL)/views && sha256sum $(MANIFEST_VIEWS); } > views/MANIFEST.sha256.new
 	mv views/MANIFEST.sha256.new views/MANIFEST.sha256
 
 manifest-check: handoff
-	$(PYTHON) scripts/check_manifest.py views/MANIFEST.sha256 --views $(BUILD)/views
+	$(PYTHON) scripts/check_manifest.py views/MANIFEST.sha256 --views $(FINAL)/views
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
@@ -244,7 +305,8 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 
 # project checks
 check-withdrawn: $(KIT)/kit.tcl $(BUILD)/synth.v
-	$(PYTHON) scripts/check_withdrawn.py $(KIT) $(BUILD)/synth.v $(wildcard $(BUILD)/3_place.v $(BUILD)/6_final.v)
+	$(PYTHON) scripts/check_withdrawn.py $(KIT) $(BUILD)/synth.v $(wildcard $(BUILD)/3_place.v $(BUILD)/6_final.v \
+	    $(ECO_SYNTH)/synth.v $(FINAL)/6_final.v)
 
 vt-share: $(BUILD)/3_place.v
 	$(PYTHON) scripts/vt_share.py $(BUILD)/3_place.v
@@ -252,11 +314,11 @@ vt-share: $(BUILD)/3_place.v
 floorplan-check: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def
 
-# spare cells of the final layout against the specification
-# After a metal-only change, point SPARE_DEF at the changed layout and list
-# its change descriptions in SPARE_ECO, whose spares then count as used.
-SPARE_DEF ?= $(BUILD)/6_final.def
-SPARE_ECO ?=
+# spare cells of the final layout against the specification, less those
+# that the change descriptions in SPARE_ECO use
+SPARE_DEF ?= $(FINAL)/6_final.def
+# The stage writes the description with every reference resolved to its net.
+SPARE_ECO ?= $(FINAL)/resolved.eco
 spare-check: $(SPARE_DEF) $(SPARE_ECO) | $(KIT)/kit.tcl
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_spares.py $(SPARE_DEF) --kit $(KIT) $(addprefix --eco ,$(SPARE_ECO)) > $(CHECKS)/spares.txt \
@@ -320,43 +382,43 @@ test-checks:
 	@echo "test-checks: every check rejected its bad input"
 
 # project checks on the final layout
-CHECKS := $(BUILD)/checks
+CHECKS := $(FINAL)/checks
 SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode).$(corner)))
 
-scan-check: $(BUILD)/6_final.v
-	$(PYTHON) scripts/scan_shift_check.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.txt \
+scan-check: $(FINAL)/6_final.v
+	$(PYTHON) scripts/scan_shift_check.py --netlist $(FINAL)/6_final.v --chains $(BUILD)/scan_chains.txt \
 	    --sim '$(SIM_CHECK)' --out $(CHECKS)/scan
 
-four-state: $(BUILD)/6_final.v
-	$(PYTHON) scripts/four_state_check.py --netlist $(BUILD)/6_final.v --sim '$(SIM_CHECK)' --out $(CHECKS)/four_state
+four-state: $(FINAL)/6_final.v
+	$(PYTHON) scripts/four_state_check.py --netlist $(FINAL)/6_final.v --sim '$(SIM_CHECK)' --out $(CHECKS)/four_state
 
 clock-slew: $(foreach run,$(SLEW_RUNS),$(CHECKS)/clock_slew_$(run).txt)
 
-$(CHECKS)/clock_slew_%.txt: $(BUILD)/6_final.def $(BUILD)/6_final.spef scripts/clock_slew_check.tcl constraints/func.sdc constraints/shift.sdc | $(KIT)/kit.tcl
+$(CHECKS)/clock_slew_%.txt: $(FINAL)/6_final.def $(FINAL)/6_final.spef scripts/clock_slew_check.tcl constraints/func.sdc constraints/shift.sdc | $(KIT)/kit.tcl
 	@mkdir -p $(CHECKS)
 	PSB_MODE=$(basename $*) PSB_CORNER=$(subst .,,$(suffix $*)) PSB_SDC=constraints/$(basename $*).sdc \
-	    PSB_DEF=$(BUILD)/6_final.def PSB_SPEF=$(BUILD)/6_final.spef PSB_REPORT=$@.new \
+	    PSB_DEF=$(FINAL)/6_final.def PSB_SPEF=$(FINAL)/6_final.spef PSB_REPORT=$@.new \
 	    $(call pnr_run,scripts/clock_slew_check.tcl,$(CHECKS)/clock_slew_$*.log)
 	@grep '^clock_slew_check: .* pins' $(CHECKS)/clock_slew_$*.log
 	mv $@.new $@
 
 # The slew check's bad input needs a routed layout, so it runs with make
 # signoff and not in CI.
-test-clock-slew: $(BUILD)/6_final.def $(BUILD)/6_final.spef | $(KIT)/kit.tcl
+test-clock-slew: $(FINAL)/6_final.def $(FINAL)/6_final.spef | $(KIT)/kit.tcl
 	@mkdir -p $(CHECKS)
 	@! env PSB_MODE=func PSB_CORNER=typical PSB_SDC=tests/cases/clock_slew_tight.sdc \
-	    PSB_DEF=$(BUILD)/6_final.def PSB_SPEF=$(BUILD)/6_final.spef PSB_REPORT=$(CHECKS)/test_clock_slew.txt \
+	    PSB_DEF=$(FINAL)/6_final.def PSB_SPEF=$(FINAL)/6_final.spef PSB_REPORT=$(CHECKS)/test_clock_slew.txt \
 	    $(PNR) -log $(CHECKS)/test_clock_slew.log scripts/clock_slew_check.tcl > /dev/null 2>&1
 	@grep -q "clock pins over 30 ps in func at typical" $(CHECKS)/test_clock_slew.log
 	@! env PSB_MODE=func PSB_CORNER=slow PSB_SDC=tests/cases/clock_slew_unset.sdc \
-	    PSB_DEF=$(BUILD)/6_final.def PSB_SPEF=$(BUILD)/6_final.spef PSB_REPORT=$(CHECKS)/test_clock_slew_unset.txt \
+	    PSB_DEF=$(FINAL)/6_final.def PSB_SPEF=$(FINAL)/6_final.spef PSB_REPORT=$(CHECKS)/test_clock_slew_unset.txt \
 	    $(PNR) -log $(CHECKS)/test_clock_slew_unset.log scripts/clock_slew_check.tcl > /dev/null 2>&1
 	@grep -q "sets no clock-path slew limit" $(CHECKS)/test_clock_slew_unset.log
 
 # The metal-only change stage must refuse each bad line of its case, pass a
 # sound change, and fail every check after routing when faults are planted
-# into that change. It reads the final database, so it too runs with make
-# signoff.
+# into that change. It reads the base's final database, so it too runs
+# with make signoff.
 ECO_TEST := $(CHECKS)/test_metal_eco
 ECO_PLANTS := marker open moved clock keepout added removed
 
@@ -448,11 +510,13 @@ test-spare-eco: $(BUILD)/6_final.odb $(BUILD)/6_final.def | $(KIT)/kit.tcl
 checks: scan-check four-state clock-slew test-clock-slew test-metal-eco test-spare-eco
 
 # sign-off
-signoff-function:
+signoff-function: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
+# The placed database is the base's, so the early check reads it against
+# 1.1's configuration.
 early: $(BUILD)/3_place.def
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
+	$(SIGNOFF) run $(BASE_CONFIG) -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 
 # The interval above 2^24 us runs 16.8 million cycles, past the bench's
 # default watchdog and too long for the sign-off bench, so it runs here alone.
@@ -468,13 +532,16 @@ bench-long:
 
 # Static drop with the block fed over all its M9 pins, beside the feed from
 # the top that the main configuration judges
-ir-pins: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef
-	$(SIGNOFF) run signoff/$(TOP)_pins.toml -D build=$(BUILD) --only power,ir --out $(BUILD)/signoff-ir-pins
+ir-pins: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef $(ECO_SRC)/design.json
+	$(SIGNOFF) run signoff/$(TOP)_late_arm_pins.toml -D build=$(BUILD) --only power,ir --out $(FINAL)/signoff-ir-pins
 
-signoff: handoff picture $(BUILD)/synth.v
+# Release 1.2 from a clean checkout: the base, its hash, the change, the
+# views and checks on the changed layout, and sign-off. 1.1's own sign-off
+# is not run again, because the base is held to 1.1's GDS bit for bit.
+signoff: base-check eco-synth handoff picture
 	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check spare-check checks ir-pins manifest-check
-	$(PYTHON) scripts/vt_share.py $(BUILD)/6_final.v
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+	$(PYTHON) scripts/vt_share.py $(FINAL)/6_final.v
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(FINAL)/signoff
 
 # protocol models, outside CI
 model:

@@ -467,6 +467,67 @@ spare tie cell's net (a flip-flop's clock aside, which must be on a clock
 buffer's net), on a loaded output, on a spare that is not fixed, and on any
 row point more than 30 um from the nearest spare of a kind.
 
+Late-arm flag (release 1.2)
+---------------------------
+
+Under load the calendar engine arms some SPs after their start: with more
+than about 31 stations due in the same 2 microseconds the walk reaches the
+last ones late, and the skip rule arms a station's next SP at once even when
+it has already started. Release 1.1 gave software no sign of it. The block had
+been taped out by the time this was asked for, so release 1.2 adds a flag,
+``STATUS.LATE_ARM``, as a metal-only change on 1.1's base layers, built from
+spare cells. The interface's "Late arming" section gives its rule, the edge
+at which it is set and how it is cleared.
+
+The rule is built from registers that 1.1 already has. A walk that arms an
+SP goes from the arm wait to ``S_PLACE`` at the edge at which the active
+table takes the arm, and only such a walk is in ``S_PLACE`` with ``arming``
+set. ``diff`` still holds the SP's start less the TSF sampled at the visit,
+so its sign bit says whether the start was earlier. The set term is
+
+    state == ``S_PLACE`` (5'b10000) and ``arming`` and ``diff[48]``
+
+and the flag takes it at the edge after the arming edge. The flag is a
+flip-flop on ``clk`` in the register block's clock domain, in the spare
+island beside the register block (c3r3). A ``STATUS`` access is decoded from
+the register block's captured address and state (``EXEC``, word 3 of the
+global space), and the same term clears the flag on a write with bit 2 set,
+adds the flag to bit 2 of the read answer and takes the write out of the
+ERROR decode. A set and a clear on one edge leave the flag set. The core
+reset clears it, like every core register.
+
+============== ================================== ==========================================
+release        ``STATUS`` bit 2                   write to ``STATUS``
+============== ================================== ==========================================
+1.0, 1.1       reads 0                            answered ERROR, no effect
+1.2            ``LATE_ARM``, write 1 to clear     answered OKAY, clears ``LATE_ARM`` if bit 2
+============== ================================== ==========================================
+
+The change is written twice. ``eco/late_arm_rtl.patch`` changes a copy of
+the RTL (the calendar engine's ``arm_late`` output, the register block's
+flag, read bit and error decode), and ``eco/late_arm.eco`` describes the
+same logic in spare cells. The build synthesizes the patched copy, and
+sign-off's equivalence holds the changed layout to that netlist, register
+by register. The description takes 28 spares from the three islands of the
+top row nearest the registers it reads (c2r3, c3r3, c4r3): 6 NAND2, 6 NOR2,
+5 AO32, 3 INV, 2 AOI22, 2 OAI22, 3 TIEHI and one flip-flop. Where an island
+has run out of NAND2 or NOR2, an AOI22 or OAI22 stands in, with its spare
+inputs left on the tie or put on the island's TIEHI. Each register output is
+taken from its flip-flop's ``QN`` pin, and the core reset from the nearest
+buffer of its tree. Two register inputs, ``xrdata[2]`` and ``xerror`` of the
+register block, move from their old nets to the new terms. No cell is added,
+removed, moved or resized, so the masks of 1.2 differ from 1.1's in metal and
+via layers alone.
+
+The flag's flip-flop is not in a scan chain. Joining one would move the
+``SI`` pin of a chain's next stage and flip that chain's polarity and the
+top's test program with it. Production test therefore cannot load or read
+the flag directly: stuck-at faults on the flag's flip-flop, its hold and
+reset gate and the set term reach no scan flip-flop and stay untested by the
+scan patterns. The decode, read and error terms feed the scan flip-flops
+``xrdata[2]`` and ``xerror`` and are tested from the address and state
+registers, except for the flag's own input to the read term.
+
 Timing budgets
 --------------
 

@@ -583,15 +583,20 @@ set_global_routing_layer_adjustment M2-M7 0.2
 global_route -start_incremental
 
 set touched {}
+set resolved {}
 foreach change $changes {
   lassign $change number iterm key note
   set inst [$iterm getInst]
   set old_net [$iterm getNet]
   set net [$block findNet $key]
+  set kind net
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $key]
     $net setSigType SIGNAL
+    set kind new
   }
+  set verb [expr {[regexp {^spare_c\d+r\d+_} [plain_name $inst]] ? "connect" : "reconnect"}]
+  dict set resolved $number "$verb [plain_name $inst]/[[$iterm getMTerm] getName] $kind $key"
   set inst_kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   if {$old_net ne "NULL"} {
@@ -607,6 +612,19 @@ foreach change $changes {
   puts "metal_eco: line $number, [plain_name $inst]/[[$iterm getMTerm] getName]\
     from [expr {$old_net eq "NULL" ? "no net" : [$old_net getName]}] to $key[expr {$note eq "" ? "" : " ($note)"}]"
 }
+
+# The description with every net and cell as the layout names them, line
+# for line, for the spare check
+set stream [open $change_file]
+set lines [split [string trimright [read $stream] "\n"] "\n"]
+close $stream
+set stream [open $out/resolved.eco w]
+set number 0
+foreach line $lines {
+  incr number
+  puts $stream [expr {[dict exists $resolved $number] ? [dict get $resolved $number] : $line}]
+}
+close $stream
 
 # Route the touched nets
 dict for {name net} $touched {
