@@ -525,9 +525,13 @@ CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_FILES := $(RTL) $(sort $(wildcard tb/models/*.sv)) $(CELL_MODELS) tb/psb_tb.sv
 LONG_WATCHDOG ?= 20000000
 
-bench-long:
+# The long run simulates release 1.2, the patched copy of the RTL and bench.
+ECO_RTL = $(ECO_SRC)/rtl/psb_pkg.sv $(filter-out %/psb_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+ECO_BENCH_FILES = $(ECO_RTL) $(sort $(wildcard $(ECO_SRC)/tb/models/*.sv)) $(CELL_MODELS) $(ECO_SRC)/tb/psb_tb.sv
+
+bench-long: $(ECO_SRC)/design.json
 	@mkdir -p $(LOGS)
-	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench_long.f
+	@printf '%s\n' $(ECO_BENCH_FILES) > $(BUILD)/bench_long.f
 	$(call bench_run,$(BUILD)/bench_long.f,psb_tb,+test=long_interval +watchdog=$(LONG_WATCHDOG) +period_ns=1.25,$(LOGS)/bench_long.log)
 
 # Static drop with the block fed over all its M9 pins, beside the feed from

@@ -502,6 +502,18 @@ event                what is seen
                      with ``ahb_hreadyout`` low and served once the synchronizer has released
 ==================== =================================================================================
 
+One window breaks the rule that a write in flight at ``hresetn`` is done in
+full or not at all. The AHB side clears the request and its address and data
+at the first ``hclk`` edge of the reset, while the core may still see the
+request through its synchronizer. If that edge comes within the core's
+capture of a request raised at most one ``hclk`` cycle earlier, the core can
+take a mix of the old and the cleared address and data bits, and carry out a
+write to a word whose address bits are a subset of the old address, with a
+subset of its data bits (a ``STA_REQ`` write of 0x104 can become a
+``STATUS`` write that clears ``LATE_ARM``). Every release so far has this
+window. It needs a change of the base layers, in which the AHB side resets
+only the request and holds address and data until the handshake is idle.
+
 Scan
 ----
 

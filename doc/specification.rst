@@ -510,9 +510,12 @@ same logic in spare cells. The build synthesizes the patched copy, and
 sign-off's equivalence holds the changed layout to that netlist, register
 by register. The description takes 28 spares from the three islands of the
 top row nearest the registers it reads (c2r3, c3r3, c4r3): 6 NAND2, 6 NOR2,
-5 AO32, 3 INV, 2 AOI22, 2 OAI22, 3 TIEHI and one flip-flop. Where an island
-has run out of NAND2 or NOR2, an AOI22 or OAI22 stands in, with its spare
-inputs left on the tie or put on the island's TIEHI. Each register output is
+5 AO32, 6 INV, 2 AOI22, 2 OAI22 and one flip-flop. Where an island has run
+out of NAND2 or NOR2, an AOI22 or OAI22 stands in, with its spare inputs left
+on the tie or held high. The constant 1 comes from a spare inverter whose
+input stays on the tie, because the islands' TIEHI cells have no connection
+in 1.1's layout and sign-off's frozen check counts a cell that gains its
+first connection as added. Each register output is
 taken from its flip-flop's ``QN`` pin, and the core reset from the nearest
 buffer of its tree. Two register inputs, ``xrdata[2]`` and ``xerror`` of the
 register block, move from their old nets to the new terms. No cell is added,
@@ -521,12 +524,27 @@ via layers alone.
 
 The flag's flip-flop is not in a scan chain. Joining one would move the
 ``SI`` pin of a chain's next stage and flip that chain's polarity and the
-top's test program with it. Production test therefore cannot load or read
-the flag directly: stuck-at faults on the flag's flip-flop, its hold and
-reset gate and the set term reach no scan flip-flop and stay untested by the
-scan patterns. The decode, read and error terms feed the scan flip-flops
-``xrdata[2]`` and ``xerror`` and are tested from the address and state
-registers, except for the flag's own input to the read term.
+top's test program with it. Production test therefore cannot load the flag:
+its value is observed through ``xrdata[2]``, a scan flip-flop, but no scan
+pattern can set it, so stuck-at faults on the flag's flip-flop, its hold and
+reset gate and the set term stay untested by the scan patterns. The decode,
+read and error terms feed the scan flip-flops ``xrdata[2]`` and ``xerror``
+and are tested from the address and state registers, except for the flag's
+own input to the read term.
+
+After a metal-only change the spare check reads the layout together with the
+change description, as the stage resolved it, and calls a spare *used* when
+the description names any of its pins. It then holds the unused count of each
+kind to the count above less the used ones, and skips two rules on the pins
+that the description names, and on those alone: an input on the island's
+TIELO net and an unloaded output. A named pin must instead be on the net that
+its line gives, and a named output must drive a pin. The 30 um distance is
+held on the spares as placed. The distance to the nearest *unused* spare of a
+kind is reported beside it, because it grows once a change has taken an
+island's only cell of a kind. After release 1.2 (run eco2) it reads 63.0 um
+for NAND2 and NOR2, 51.1 um for AOI22, 51.0 um for OAI22, 50.3 um for AO32
+and 36.3 um for INV, all at the top edge above the three islands used; the
+other kinds stay within 27.4 um.
 
 Timing budgets
 --------------
