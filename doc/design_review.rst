@@ -80,6 +80,60 @@ starved at yield slots by newly held enqueues, and at ordinary slots by a
 run of granted releases with held enqueues). The arbitration as built covers
 both, and the ``murphi`` run replays them.
 
+Release 1.2
+-----------
+
+The late-arm flag of release 1.2 changes the architecture after tape-out,
+so its plan (the interface's "Late arming" section, the specification's
+"Late-arm flag" section, the RTL patch, the spare-cell description and the
+build) had the same kind of review, by a reviewer who had only the
+requirements and that plan. The reviewer also compared the spare-cell logic
+with the RTL patch in every input combination of the flag, ``xrdata[2]`` and
+``xerror`` (rst_n low included) and found no difference. The findings that
+came with the change request itself are C1 to C5.
+
+===== ======== =============================================== ================================================ ===============================================
+id    severity failing case                                     outcome                                          covered by
+===== ======== =============================================== ================================================ ===============================================
+L1    serious  No bench case read ``STATUS[2]``: with the flag  Fixed. A bench and model patch in ``eco/``       the ``late_arm`` run (after ``order`` in one
+               forced to 0 in a copy of the RTL, the bench      checks the flag from the interface's text.       simulation), and sign-off's mutants on the
+               still passed 16 of 16.                                                                            patched copy
+L2    minor    Every stage runs at the base's 8 threads,        Kept. The base is the flow's own output, and     ``base-check`` in ``make signoff``
+               ``THREADS=4`` included.                          only at that count does it repeat bit for bit;
+                                                                the views' manifest is made at the same count.
+                                                                A different ``THREADS`` is reported and not
+                                                                used.
+L3    minor    ``make bench-long`` simulated 1.1's RTL.         Fixed. It runs the patched copy.                 ``make signoff``
+L4    minor    The specification's "about 31 stations in 2 us"  Fixed. Recounted with 3,200 cycles and the      the ``late_arm`` run's overload case
+               took 4 us as 1,600 cycles; 40 stations on one    measured step lengths.
+               wake time are all armed on time.
+L5    minor    An ``hresetn`` that clears the AHB side's        Listed. It needs a change of the base layers;    not covered; the interface's resets section
+               request, address and data on one edge, while     the interface states the window, and the README  and the README list it
+               the core may still capture the request, can      lists it.
+               turn a ``STA_REQ`` write into a ``STATUS``
+               write that clears ``LATE_ARM``.
+L6    minor    ``views/`` and its manifest still held 1.1's     Fixed. ``make views-update`` on the changed      sign-off's rebuilt check and ``make
+               views, so the manifest check would fail.         layout, committed with it.                       manifest-check``
+L7    minor    The specification said the flag's faults reach   Fixed. The flag is observed through              the specification's "Late-arm flag" section
+               no scan flip-flop; they reach ``xrdata[2]``.     ``xrdata[2]`` but cannot be loaded by scan.
+C1    serious  A first wake time a little after the TSF is      Fixed. The cases start from a wake time 2 us     the ``late_arm`` run: past start, skip rule
+               armed on time at light load, so it cannot test   before the TSF with the SP still open, and from
+               the flag.                                        the skip rule.
+C2    serious  With a table depth of 20, an overload of 32      Fixed. The overload case gives the first 20      the ``late_arm`` run's overload case, with
+               stations gives drops, not late arms.             stations in walk order a wake duration of 0, so  ``SP_DROPPED``; the interface's "Late arming"
+                                                                their entries free up; the interface says that   section
+                                                                a late SP that is dropped sets the flag.
+C3    serious  Rebuilding the base from git history breaks in   Fixed. The unchanged tree builds the base, and   ``make signoff`` from a clean clone (run rel5)
+               a shallow clone, and editing ``rtl/`` in place   ``make eco-src`` applies the patches to a copy
+               rebuilds every layer.                            in the build folder.
+C4    serious  1.1's manifest was made at 8 threads and         Fixed. ``eco/base.txt`` carries 1.1's GDS hash   ``base-check``, first in ``make signoff``
+               ``views-update`` overwrites it.                  and the thread count; the base is built at that
+                                                                count and checked before the change.
+C5    serious  The views and project checks read               Fixed. They read ``build/gunnison_psb/patched``;  ``make signoff`` (run rel5) and the release
+               ``$(BUILD)/6_final.*``, which is the base.       the release runs the steps in the order of the   record
+                                                                release record.
+===== ======== =============================================== ================================================ ===============================================
+
 Mutants
 -------
 

@@ -13,28 +13,33 @@
 # reset comes from the nearest buffer of its tree of the same polarity as
 # u_core_reset.u_bypass/Y (rst_n high out of reset).
 #
-# Islands: c3r3 lies between the register block's address, state and answer
-# registers and the calendar engine's state, so it takes the flag, the answer
-# and error terms and half of the address decode. c2r3 takes the rest of the
-# decode and the write term, c4r3 the set term beside diff[48]. Each AOI22
-# and OAI22 stands in for a NAND2 or NOR2 where an island has run out, with
-# its spare inputs tied low or to the island's TIEHI.
+# Islands: c3r3 lies beside the calendar engine's state registers and near
+# the register block's address, state and answer registers. It takes the
+# gates that load the calendar's state nets, which time the engine's adder
+# paths, so those nets gain only a few um of wire, and the flag with its
+# answer and error terms. c4r3 takes the rest of the set term beside
+# diff[48] and the upper address decode, c2r3 the lower decode and the write
+# term. Each AOI22 and OAI22 stands in for a NAND2 or NOR2 where an island
+# has run out, with its spare inputs tied low or high. A constant 1 is the output of a spare
+# inverter whose input stays on the island's tie-off. A TIEHI would serve as
+# well, but it has no connection in 1.1's layout, and sign-off's frozen check
+# counts a cell that gains its first connection as added.
 
-# c4r3: set term
-connect spare_c4r3_nand2_0/A reg u_calendar.state[3]
-connect spare_c4r3_nand2_0/B reg u_calendar.state[2]
-connect spare_c4r3_nand2_0/Y new late_arm_state_32
-connect spare_c4r3_nand2_1/A reg u_calendar.state[1]
-connect spare_c4r3_nand2_1/B reg u_calendar.state[0]
-connect spare_c4r3_nand2_1/Y new late_arm_state_10
+# set term: c3r3 on the calendar's state nets, c4r3 the rest
+connect spare_c3r3_nand2_0/A reg u_calendar.state[3]
+connect spare_c3r3_nand2_0/B reg u_calendar.state[2]
+connect spare_c3r3_nand2_0/Y new late_arm_state_32
+connect spare_c3r3_nand2_1/A reg u_calendar.state[1]
+connect spare_c3r3_nand2_1/B reg u_calendar.state[0]
+connect spare_c3r3_nand2_1/Y new late_arm_state_10
 # state[3:0] == 0
 connect spare_c4r3_nor2_0/A new late_arm_state_32
 connect spare_c4r3_nor2_0/B new late_arm_state_10
 connect spare_c4r3_nor2_0/Y new late_arm_state_low
 # state[4] & arming
-connect spare_c4r3_nor2_1/A reg u_calendar.state[4]
-connect spare_c4r3_nor2_1/B reg u_calendar.arming
-connect spare_c4r3_nor2_1/Y new late_arm_place
+connect spare_c3r3_nor2_1/A reg u_calendar.state[4]
+connect spare_c3r3_nor2_1/B reg u_calendar.arming
+connect spare_c3r3_nor2_1/Y new late_arm_place
 connect spare_c4r3_inv_0/A reg u_calendar.diff[48]
 connect spare_c4r3_inv_0/Y new late_arm_behind
 # AND3, B1 and B2 stay tied low
@@ -43,24 +48,24 @@ connect spare_c4r3_ao32_0/A2 new late_arm_place
 connect spare_c4r3_ao32_0/A3 new late_arm_behind
 connect spare_c4r3_ao32_0/Y new late_arm_set
 
-# c3r3: address decode, upper bits
-connect spare_c3r3_nand2_0/A reg u_regs.addr[13]
-connect spare_c3r3_nand2_0/B reg u_regs.addr[12]
-connect spare_c3r3_nand2_0/Y new late_arm_addr_13_12
-connect spare_c3r3_nand2_1/A reg u_regs.addr[11]
-connect spare_c3r3_nand2_1/B reg u_regs.addr[10]
-connect spare_c3r3_nand2_1/Y new late_arm_addr_11_10
+# c4r3 and c3r3: address decode, upper bits
+connect spare_c4r3_nand2_0/A reg u_regs.addr[13]
+connect spare_c4r3_nand2_0/B reg u_regs.addr[12]
+connect spare_c4r3_nand2_0/Y new late_arm_addr_13_12
+connect spare_c4r3_nand2_1/A reg u_regs.addr[11]
+connect spare_c4r3_nand2_1/B reg u_regs.addr[10]
+connect spare_c4r3_nand2_1/Y new late_arm_addr_11_10
 # NAND2 of addr[7] and addr[6] complements, A2 and B2 stay tied low
 connect spare_c3r3_oai22_0/A1 reg u_regs.addr[7]
 connect spare_c3r3_oai22_0/B1 reg u_regs.addr[6]
 connect spare_c3r3_oai22_0/Y new late_arm_addr_7_6
 # addr[13:10] == 0
-connect spare_c3r3_nor2_1/A new late_arm_addr_13_12
-connect spare_c3r3_nor2_1/B new late_arm_addr_11_10
-connect spare_c3r3_nor2_1/Y new late_arm_addr_high
+connect spare_c4r3_nor2_1/A new late_arm_addr_13_12
+connect spare_c4r3_nor2_1/B new late_arm_addr_11_10
+connect spare_c4r3_nor2_1/Y new late_arm_addr_high
 
 # c2r3: address decode, lower bits, and the write term
-connect spare_c2r3_tiehi_0/H new late_arm_high_c2r3
+connect spare_c2r3_inv_0/Y new late_arm_high_c2r3
 connect spare_c2r3_nand2_0/A reg u_regs.addr[9]
 connect spare_c2r3_nand2_0/B reg u_regs.addr[8]
 connect spare_c2r3_nand2_0/Y new late_arm_addr_9_8
@@ -99,7 +104,7 @@ connect spare_c3r3_ao32_1/A3 reg u_regs.state[1]
 connect spare_c3r3_ao32_1/Y new late_arm_access
 
 # c3r3: the flag
-connect spare_c3r3_tiehi_0/H new late_arm_high_c3r3
+connect spare_c3r3_inv_2/Y new late_arm_high_c3r3
 # flag & ~clear
 connect spare_c3r3_aoi22_0/A1 new late_arm_access
 connect spare_c3r3_aoi22_0/A2 new late_arm_write_one
@@ -126,7 +131,7 @@ connect spare_c3r3_nor2_0/Y new late_arm_error
 reconnect u_regs.xerror/D new late_arm_error
 
 # c4r3: the flag into the read answer
-connect spare_c4r3_tiehi_0/H new late_arm_high_c4r3
+connect spare_c4r3_inv_1/Y new late_arm_high_c4r3
 connect spare_c4r3_ao32_1/A1 new late_arm_access
 connect spare_c4r3_ao32_1/A2 new late_arm_flag
 connect spare_c4r3_ao32_1/A3 tree u_core_reset.u_bypass/Y
