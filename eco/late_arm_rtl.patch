@@ -82,21 +82,24 @@
          end
          ADDR_FLUSH: begin
            use_hop = write;
-@@ -332,6 +334,24 @@
+@@ -332,6 +334,27 @@
      end
    end
  
 +  // late arm flag, write one to clear
-+  // A set and a clear on one edge leave the flag set.
 +  logic status_access;
 +  logic late_arm_clear;
 +
 +  assign status_access = (state == EXEC) & ~station_space & (word == ADDR_STATUS);
 +  assign late_arm_clear = status_access & write & wdata[2];
 +
++  // A set and a clear on one edge leave the flag set. That case has a branch
++  // of its own so that coverage shows the bench reaching it.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      late_arm <= 1'b0;
++    end else if (arm_late && late_arm_clear) begin
++      late_arm <= 1'b1;
 +    end else if (arm_late) begin
 +      late_arm <= 1'b1;
 +    end else if (late_arm_clear) begin
