@@ -348,9 +348,9 @@ An SP is armed late when its start is earlier than the TSF that the calendar
 engine sampled for the visit that arms it. The engine samples the registered
 TSF once a visit, in the cycle after it reads the station's parameter and
 calendar words, and judges the SP's start against that value alone. Late
-arming happens when more than about 31 stations are due within the same
-2 microseconds, since the engine visits one station at a time, and to the SP
-that the skip rule arms after it has started. From release 1.2 on,
+arming happens when many stations are due at one time, since the engine
+visits one station at a time, and to the SP that the skip rule arms after it
+has started. From release 1.2 on,
 ``STATUS.LATE_ARM`` records it:
 
 - The *arming edge* of a scheduled SP is the ``clk`` edge at which the active
