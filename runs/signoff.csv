@@ -15,3 +15,19 @@ gunnison_psb,setup_slack_ns,0.054345
 gunnison_psb,synth_cells,36705
 gunnison_psb,timed_endpoints,36144
 gunnison_psb,wire_length_um,408321
+gunnison_psb_late_arm,bench_op_interval_cycles,2
+gunnison_psb_late_arm,bench_release_interval_cycles,2
+gunnison_psb_late_arm,bench_release_latency_cycles,5
+gunnison_psb_late_arm,cell_area_um2,7109.47
+gunnison_psb_late_arm,core_area_um2,27619.2
+gunnison_psb_late_arm,die_area_um2,28348
+gunnison_psb_late_arm,excepted_endpoints,17440
+gunnison_psb_late_arm,exceptions,20
+gunnison_psb_late_arm,hold_slack_ns,0.012275
+gunnison_psb_late_arm,max_delays_ns,13.75
+gunnison_psb_late_arm,period_ns,1.25
+gunnison_psb_late_arm,power_mw,54.5475
+gunnison_psb_late_arm,setup_slack_ns,0.05384
+gunnison_psb_late_arm,synth_cells,37501
+gunnison_psb_late_arm,timed_endpoints,36146
+gunnison_psb_late_arm,wire_length_um,409272
