@@ -17,9 +17,9 @@
 # the register block's address, state and answer registers. It takes the
 # gates that load the calendar's state nets, which time the engine's adder
 # paths, so those nets gain only a few um of wire, and the flag with its
-# answer and error terms. c4r3 takes the rest of the set term beside
-# diff[48] and the upper address decode, c2r3 the lower decode and the write
-# term. Each AOI22 and OAI22 stands in for a NAND2 or NOR2 where an island
+# hold, access and error terms. c4r3 takes the rest of the set term beside
+# diff[48], the upper address decode and the read term, c2r3 the lower
+# decode and the write term. Each AOI22 and OAI22 stands in for a NAND2 or NOR2 where an island
 # has run out, with its spare inputs tied low or high. A constant 1 is the output of a spare
 # inverter whose input stays on the island's tie-off. A TIEHI would serve as
 # well, but it has no connection in 1.1's layout, and sign-off's frozen check
