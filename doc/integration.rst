@@ -10,8 +10,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/gunnison_psb/views`` and then checks the abstract and the GDS against
-the keep-out (``abstract_check.txt``, ``gds_keepout_check.txt``). The text
+``build/gunnison_psb/patched/views``, from the layout of release 1.2, and
+then checks the abstract and the GDS against the keep-out
+(``abstract_check.txt``, ``gds_keepout_check.txt``). The text
 views are also committed in ``views/``, and the GDS, SPEF and netlist by their
 SHA-256 in ``views/MANIFEST.sha256``. How they are kept up to date and
 checked is in the note in that folder (Committed hand-off views).
@@ -42,6 +43,35 @@ view                              content
 
 Figures that rest on the SRAMs' typical-only Liberty view (with the 10%
 derate that stands in for SS and FF) are estimates.
+
+Release 1.2 changed metal and vias only, so the top keeps 1.1's abstract:
+the LEF and the scan chain list are the same bytes. The GDS, the netlist and
+the SPEF changed with the wires. The timing models moved by at most a few
+tenths of a ps, the largest clock insertion at SS went from 368.8 to
+369.2 ps, and the SDC views time the port budgets against another register
+near the mean clock arrival, as the constraints choose it. A top built on
+1.1's views needs the new GDS, netlist, SPEF and timing models.
+
+The late-arm flag of release 1.2
+--------------------------------
+
+Release 1.2 adds one register bit and changes one answer on the AHB port.
+Nothing else at the ports changed.
+
+=============== ===== ====== ======= ==================================================================
+register        bit   access reset   meaning
+=============== ===== ====== ======= ==================================================================
+``STATUS``      [2]   W1C    0       ``LATE_ARM``: the calendar engine armed a scheduled SP after its
+(0x000C)                             start; written 1 clears it, a set and a clear on one edge leave it
+                                     set
+=============== ===== ====== ======= ==================================================================
+
+A write to ``STATUS`` is now answered OKAY; 1.1 answered ERROR. Its other
+bits still ignore writes. Drivers written for 1.1 that never write
+``STATUS`` see no difference, apart from bit 2 of a read. The interface's
+"Late arming" section gives when the flag is set and how it is cleared. The
+flag lives in the ``clk`` domain with the other core registers, so a core
+reset clears it and an ``hresetn`` alone does not.
 
 Clocks and resets
 -----------------
@@ -286,6 +316,24 @@ c5r3      (172.098, 128.250)      (176.310, 128.790)
 No point of any standard-cell row lies more than 30 um from the nearest
 spare of each kind (27.4 um at worst in rel4). The spares are fixed in place, and the top must not
 move, resize or remove them.
+
+Release 1.2 used 28 of the spares, in the three islands of the top row
+nearest the register block (run rel5, spare check):
+
+=========== ====== ======= ======= ======= ======= ======= ======= =====
+island      NAND2  NOR2    AO32    INV     AOI22   OAI22   SDFHx1  total
+=========== ====== ======= ======= ======= ======= ======= ======= =====
+c2r3        2      2       1       1       1       1       0       8
+c3r3        2      2       2       3       1       1       1       12
+c4r3        2      2       2       2       0       0       0       8
+=========== ====== ======= ======= ======= ======= ======= ======= =====
+
+Left for later fixes are 47 flip-flops, 43 AO32, 42 NAND2, 42 NOR2, 66
+inverters, 22 AOI22, 22 OAI22 and every XOR2, XNOR2, buffer and tie cell.
+Every other island is untouched. Near the north edge above those three
+islands a row now lies up to 63.0 um from an unused NAND2 or NOR2, 51.1 um
+from an unused AOI22 or OAI22, 50.3 um from an unused AO32 and 36.3 um from
+an unused inverter; elsewhere the 27.4 um of 1.1 holds.
 
 A fix is made by ``make metal-eco ECO=FILE``, which reads the released final
 database and a change description, one pin a line, such as

@@ -13,7 +13,11 @@ grid0, grid1, views-a and views-b at 4; rel3 is a clean clone of commit 8766dbb,
 the same layout in the working tree; rel4 is a clean clone of commit 8ae23b7,
 and int1 and i2 built the same layout in the working tree. eco1 is a throwaway change on int1's
 layout, judged by sign-off's frozen and routing checks alone; its slacks are
-the stage's own.
+the stage's own. eco2a, eco2b and eco2 are metal-only changes on rel4's
+layout rebuilt in the working tree, and rel5 is a clean clone of commit
+eaaf175 that built the base and eco2's change again; their area is the
+base's cell area, which a metal-only change keeps, and the overflow column
+does not apply, since the stage routes only the touched nets.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -40,5 +44,10 @@ int1            sign-off, FAIL       +54.3    0          +12.3   1          0   
 eco1            metal-only trial     +40.3    0          +13.8   n/a        0     n/a       trial of the metal-only change stage
 rel4            sign-off, PASS       +54.3    0          +12.3   1          0     7,110     release 1.1, spare cells in the layout
 rel4-release    release, PASS        +54.3    0          +12.3   1          0     7,110     release 1.1
+eco2a           metal-only, logic    n/a      n/a        n/a     n/a        0     7,110     release 1.2's metal-only change
+eco2b           sign-off, FAIL       +41.8    0          +12.3   n/a        0     7,110     release 1.2's metal-only change
+eco2            metal-only, slack    +53.8    0          +12.3   n/a        0     7,110     release 1.2's metal-only change
+rel5            sign-off, PASS       +53.8    0          +12.3   n/a        0     7,110     release 1.2
+rel5-release    release, PASS        +53.8    0          +12.3   n/a        0     7,110     release 1.2
 views-a, -b     views, decks only    n/a      n/a        n/a     4          0     n/a       keep-out in the GDS, repeatable views
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
