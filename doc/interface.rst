@@ -369,7 +369,8 @@ has started. From release 1.2 on,
 - A ``STATUS`` read returns the flag as it was before the edge at which the
   core registers the read's answer. A read answered at the setting edge
   returns the old value, and a read answered at the next edge or later
-  returns 1. Over AHB, a read whose address phase starts after the setting
+  returns 1, so the first read that sees a late arm is answered two edges
+  after its arming edge. Over AHB, a read whose address phase starts after the setting
   edge returns 1 unless a write has cleared the flag since. A read whose
   data phase has ended before the arming edge returns the old value, and a
   read that overlaps those edges may return either.
