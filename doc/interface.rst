@@ -305,7 +305,8 @@ Calendar
 A slot of the 256-slot wheel covers 2^G microseconds of TSF, where G is
 ``CTRL.SLOT_SHIFT`` (6 to 20). Each enabled station has a next wake time W,
 a full TSF value. The calendar engine arms the station's SP no earlier than
-``ARM_LEAD`` = 4 microseconds before W, and no later than W. The SP runs from
+``ARM_LEAD`` = 4 microseconds before W, and no later than W unless it is
+armed late (Late arming). The SP runs from
 W to W + wake duration, where the wake duration field counts units of 256
 microseconds. After arming, the next wake time becomes W + mantissa x
 2^exponent, and if that sum is not after the TSF at arming, the multiple of
@@ -374,6 +375,12 @@ has started. From release 1.2 on,
   edge returns 1 unless a write has cleared the flag since. A read whose
   data phase has ended before the arming edge returns the old value, and a
   read that overlaps those edges may return either.
+
+The order in which the walk visits the stations of one slot is not
+specified, so which of many SPs due at one time are armed late, or dropped,
+is left open. A first wake time already behind the TSF is reached when the
+walk next visits its slot, which at a small ``SLOT_SHIFT`` can be about one
+turn of the wheel later; its SP is then judged by the skip rule.
 
 Only the flag is kept, so software reads ``STATUS``, handles a 1, and then
 writes 1 to bit 2. A late arm between that read and that write is cleared

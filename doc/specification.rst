@@ -215,8 +215,9 @@ the rate, the link and a position that must cover intervals up to
 One walk visits a station in 4 cycles, so a round over a 256-station chain
 takes 1,030 cycles (1.29 us), inside the 3,200 cycles of the 4 us window. A
 step that arms a station takes about 17 cycles, or 23 if the station moves to
-another slot, so about 100 stations that fall due at one wake time are armed
-within the window, more when they stay in their slot. Beyond that they are
+another slot, so at least about 100 stations that fall due at one wake time
+are armed within the window, and up to about 190 when they all stay in their
+slot. Beyond that they are
 armed late, and with all 256 on one wake time the last is armed up to about
 5 us late. These counts are estimates from the step lengths of the RTL; the
 bench reaches late arming with a TSF that runs faster than specified. A
@@ -474,9 +475,9 @@ Late-arm flag (release 1.2)
 ---------------------------
 
 Under load the calendar engine arms some SPs after their start: with more
-than about 100 stations due at one wake time the walk reaches the last ones
-late, and the skip rule arms a station's next SP at once even when it has
-already started. Release 1.1 gave software no sign of it. The block had
+than about 100 to 190 stations due at one wake time the walk reaches the
+last ones late, and the skip rule arms a station's next SP at once even when
+it has already started. Release 1.1 gave software no sign of it. The block had
 been taped out by the time this was asked for, so release 1.2 adds a flag,
 ``STATUS.LATE_ARM``, as a metal-only change on 1.1's base layers, built from
 spare cells. The interface's "Late arming" section gives its rule, the edge

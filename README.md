@@ -141,8 +141,9 @@ of it at placement.
 - The long-interval case (an interval above 2^24 us) needs 16.8 million
   cycles, so it runs in `make signoff` (`make bench-long`) and not in the
   sign-off bench.
-- Many stations due at one wake time are armed late: about 100 and more by
-  an estimate from the RTL's step lengths, by up to about 5 us with all 256.
+- Many stations due at one wake time are armed late: beyond about 100 to
+  190 by an estimate from the RTL's step lengths, by up to about 5 us with
+  all 256.
   Release 1.2 makes it visible in `STATUS.LATE_ARM` and does not remove it.
   The bench reaches late arming under load only with a TSF that runs faster
   than specified, so the estimate is not measured.
@@ -211,7 +212,13 @@ of it at placement.
   the build folder is not held to it.
 - The same-edge set and clear of the flag is reached 3 times in the
   `late_arm` run, by a sweep of the clear across the arming edge; the bench
-  cannot see the arming edge itself at the ports.
+  cannot see the arming edge itself at the ports. A hand-made mutation that
+  lets the clear win on that edge survives the bench, since the ports show
+  the same outcomes either way; only coverage shows the branch reached.
+- The bench's `late_arm` run does not aim at an SP whose start equals the
+  sampled TSF, one whose start passes while its arm waits, or an `hresetn`
+  during a `STATUS` write of 1, since none can be placed from the ports; the
+  interface's rules for them rest on the RTL alone.
 
 ## Using it
 
