@@ -1,46 +1,20 @@
 # gunnison_psb build: kit, synthesis, floorplan and placement, checks and sign-off
-#
-# Release 1.2 is a metal-only change of release 1.1. The unchanged tree
-# builds 1.1's layout (the base), eco/ changes a copy of it, and the
-# hand-off views, the project checks and sign-off read the changed layout.
 
 TOP := gunnison_psb
 BUILD ?= build/$(TOP)
 KIT ?= build/kit
-
-# The base repeats bit for bit only at the thread count that its GDS hash
-# was made at, so every stage runs at that count.
-BASE_FILE := eco/base.txt
-BASE_THREADS := $(shell sed -n 's/^threads = //p' $(BASE_FILE))
-BASE_GDS_SHA256 := $(shell sed -n 's/^gds_sha256 = //p' $(BASE_FILE))
-ifeq ($(BASE_THREADS),)
-$(error $(BASE_FILE) gives no thread count)
-endif
-ifneq ($(origin THREADS),undefined)
-ifneq ($(THREADS),$(BASE_THREADS))
-$(info THREADS=$(THREADS) is not used: the layout runs at $(BASE_THREADS) threads, the count in $(BASE_FILE))
-endif
-endif
-override THREADS := $(BASE_THREADS)
+# The committed views repeat bit for bit only at the thread count that
+# views/MANIFEST.sha256 names, which is this default.
+THREADS ?= 8
 RTL_DIR ?= rtl
 SDC := constraints/func.sdc
 PYTHON ?= python3
 SIGNOFF ?= signoff
 # --record at a run whose figures are to be kept in runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Release 1.2's configuration, and 1.1's, which is kept but not run
-CONFIG := signoff/$(TOP)_late_arm.toml
-BASE_CONFIG := signoff/$(TOP).toml
+CONFIG := signoff/$(TOP).toml
 STAMPS := $(BUILD)/stamps
-
-# Release 1.2: the change description and patches, the patched copy of the
-# sources, its synthesis, and the changed layout that everything after the
-# base reads
-ECO_CHANGE := eco/late_arm.eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SRC := $(BUILD)/eco_src
-ECO_SYNTH := $(BUILD)/eco_synth
-FINAL := $(BUILD)/patched
+FINAL := $(BUILD)
 LOGS := $(BUILD)/logs
 
 include tools/tools.mk
@@ -62,7 +36,6 @@ PLATFORM_FILES := $(sort $(wildcard $(PLATFORM)/lef/*.lef $(PLATFORM)/lib/NLDM/*
 EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/macros/*.lib))
 
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
-    base-check eco-src eco-synth patched \
     early floorplan-check gds picture views handoff views-update manifest-check signoff signoff-function \
     bench-long model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check \
     metal-eco test-metal-eco test-spare-eco
@@ -167,15 +140,15 @@ picture: $(FINAL)/$(TOP).png
 $(FINAL)/$(TOP).png: $(FINAL)/6_final.def scripts/layout_picture.py | $(KIT)/kit.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --kit $(KIT) --def $< --out $@
 
-# metal-only change on the final database
-# By default release 1.2's change goes into $(BUILD)/patched. A trial:
-# make metal-eco ECO=tests/eco/trial_change.txt ECO_OUT=build/gunnison_psb/metal_eco
-ECO ?= $(ECO_CHANGE)
-ECO_OUT ?= $(FINAL)
+# metal-only change on the final database, into a folder of its own:
+# make metal-eco ECO=CHANGE_FILE [ECO_OUT=build/gunnison_psb/metal_eco]
+ECO ?=
+ECO_OUT ?= $(BUILD)/metal_eco
 
 metal-eco: $(ECO_OUT)/6_final.gds
 
-$(ECO_OUT)/stamps/metal_eco.sum: $(BUILD)/6_final.odb $(BUILD)/base_check.txt FORCE
+$(ECO_OUT)/stamps/metal_eco.sum: $(BUILD)/6_final.odb FORCE
+	@test -n "$(ECO)" || { echo "metal-eco: name the change description with ECO=FILE"; exit 1; }
 	@test "$(abspath $(ECO_OUT))" != "$(abspath $(BUILD))" || { echo "metal-eco: ECO_OUT must not be the base's folder"; exit 1; }
 	$(call stamp,$(KIT).sum $(BUILD)/6_final.odb $(ECO) flow/metal_eco.tcl flow/common.tcl $(SDC) tools/tools.mk $(PSB_HOOKS))
 
@@ -188,35 +161,6 @@ $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v $(ECO_OUT)/6_
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.def scripts/merge_gds.py | $(KIT)/kit.tcl
 	$(PYTHON_EXE) scripts/merge_gds.py --kit $(KIT) --def $< --out $@ > $(ECO_OUT)/logs/gds.log 2>&1 \
 	    || { tail -20 $(ECO_OUT)/logs/gds.log; exit 1; }
-
-# release 1.2
-# The base must be 1.1's layout exactly, or the change would not be metal only.
-base-check: $(BUILD)/base_check.txt
-
-$(BUILD)/base_check.txt: $(BUILD)/6_final.gds $(BASE_FILE)
-	@sha=$$(sha256sum $< | cut -d' ' -f1); \
-	if [ "$$sha" != "$(BASE_GDS_SHA256)" ]; then \
-	    echo "base-check: FAIL the base GDS has SHA-256 $$sha, not release 1.1's $(BASE_GDS_SHA256) ($(BASE_FILE));"; \
-	    echo "base-check: the base must be rebuilt by the unchanged flow at $(BASE_THREADS) threads"; exit 1; fi
-	echo "base-check: PASS the base GDS is release 1.1's ($(BASE_GDS_SHA256), $(BASE_THREADS) threads)" > $@
-	@cat $@
-
-# RTL, bench and model of 1.2: the patches in eco/ on a copy
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SRC).sum: FORCE
-	$(call stamp,$(ECO_PATCHES) $(RTL) $(sort $(wildcard tb/*.sv tb/models/*)) $(sort $(wildcard model/*.py)) design.json)
-
-$(ECO_SRC)/design.json: $(ECO_SRC).sum scripts/eco_sources.py
-	$(PYTHON) scripts/eco_sources.py $(ECO_SRC) $(ECO_PATCHES)
-
-# the resynthesized RTL of 1.2, which sign-off's equivalence holds the
-# changed layout to
-eco-synth: $(ECO_SRC)/design.json | $(KIT)/kit.tcl
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_SYNTH) RTL_DIR=$(ECO_SRC)/rtl
-
-# the change on the base, in its own folder (metal-eco with its defaults)
-patched: $(FINAL)/6_final.gds
 
 # hand-off views, one session per corner and one per mode
 VIEW_CORNERS := slow typical fast
@@ -305,8 +249,7 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 
 # project checks
 check-withdrawn: $(KIT)/kit.tcl $(BUILD)/synth.v
-	$(PYTHON) scripts/check_withdrawn.py $(KIT) $(BUILD)/synth.v $(wildcard $(BUILD)/3_place.v $(BUILD)/6_final.v \
-	    $(ECO_SYNTH)/synth.v $(FINAL)/6_final.v)
+	$(PYTHON) scripts/check_withdrawn.py $(KIT) $(BUILD)/synth.v $(wildcard $(BUILD)/3_place.v $(BUILD)/6_final.v)
 
 vt-share: $(BUILD)/3_place.v
 	$(PYTHON) scripts/vt_share.py $(BUILD)/3_place.v
@@ -315,10 +258,10 @@ floorplan-check: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def
 
 # spare cells of the final layout against the specification, less those
-# that the change descriptions in SPARE_ECO use
+# that the change descriptions in SPARE_ECO use (the stage writes each
+# description with every reference resolved to its net)
 SPARE_DEF ?= $(FINAL)/6_final.def
-# The stage writes the description with every reference resolved to its net.
-SPARE_ECO ?= $(FINAL)/resolved.eco
+SPARE_ECO ?=
 spare-check: $(SPARE_DEF) $(SPARE_ECO) | $(KIT)/kit.tcl
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_spares.py $(SPARE_DEF) --kit $(KIT) $(addprefix --eco ,$(SPARE_ECO)) > $(CHECKS)/spares.txt \
@@ -379,6 +322,12 @@ test-checks:
 	    > $(BUILD)/test_enables.log 2>&1 || true
 	@test "$$(tail -n 1 $(BUILD)/test_enables.log)" = "BENCH FAIL"
 	@grep -q "pool bank 3 hi macro enabled at edge .* where no operation addresses it" $(BUILD)/test_enables.log
+	@$(PYTHON) tests/cases/late_arm_clear_wins.py $(RTL_DIR)/psb_core_regs.sv $(BUILD)/test_set_wins/psb_core_regs.sv
+	@printf '%s\n' $(patsubst $(RTL_DIR)/psb_core_regs.sv,$(BUILD)/test_set_wins/psb_core_regs.sv,$(BENCH_FILES)) \
+	    > $(BUILD)/test_set_wins.f
+	@! $(subst {top},psb_tb,$(subst {files},$(BUILD)/test_set_wins.f,$(SIM_CHECK))) +test=order,late_arm \
+	    > $(BUILD)/test_set_wins.log 2>&1
+	@grep -q "u_regs.late_arm_set_wins" $(BUILD)/test_set_wins.log
 	@echo "test-checks: every check rejected its bad input"
 
 # project checks on the final layout
@@ -510,13 +459,11 @@ test-spare-eco: $(BUILD)/6_final.odb $(BUILD)/6_final.def | $(KIT)/kit.tcl
 checks: scan-check four-state clock-slew test-clock-slew test-metal-eco test-spare-eco
 
 # sign-off
-signoff-function: $(ECO_SRC)/design.json
+signoff-function:
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
-# The placed database is the base's, so the early check reads it against
-# 1.1's configuration.
 early: $(BUILD)/3_place.def
-	$(SIGNOFF) run $(BASE_CONFIG) -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 
 # The interval above 2^24 us runs 16.8 million cycles, past the bench's
 # default watchdog and too long for the sign-off bench, so it runs here alone.
@@ -525,24 +472,24 @@ CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_FILES := $(RTL) $(sort $(wildcard tb/models/*.sv)) $(CELL_MODELS) tb/psb_tb.sv
 LONG_WATCHDOG ?= 20000000
 
-# The long run simulates release 1.2, the patched copy of the RTL and bench.
-ECO_RTL = $(ECO_SRC)/rtl/psb_pkg.sv $(filter-out %/psb_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
-ECO_BENCH_FILES = $(ECO_RTL) $(sort $(wildcard $(ECO_SRC)/tb/models/*.sv)) $(CELL_MODELS) $(ECO_SRC)/tb/psb_tb.sv
+# The long run takes both clocks' periods from design.json, as the sign-off
+# bench does.
+CLOCK_PERIOD = $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "$(1)"))')
 
-bench-long: $(ECO_SRC)/design.json
+bench-long:
 	@mkdir -p $(LOGS)
-	@printf '%s\n' $(ECO_BENCH_FILES) > $(BUILD)/bench_long.f
-	$(call bench_run,$(BUILD)/bench_long.f,psb_tb,+test=long_interval +watchdog=$(LONG_WATCHDOG) +period_ns=1.25,$(LOGS)/bench_long.log)
+	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench_long.f
+	$(call bench_run,$(BUILD)/bench_long.f,psb_tb,+test=long_interval +watchdog=$(LONG_WATCHDOG) \
+	    +hclk_period_ns=$(call CLOCK_PERIOD,hclk) +period_ns=$(call CLOCK_PERIOD,clk),$(LOGS)/bench_long.log)
 
 # Static drop with the block fed over all its M9 pins, beside the feed from
 # the top that the main configuration judges
-ir-pins: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef $(ECO_SRC)/design.json
-	$(SIGNOFF) run signoff/$(TOP)_late_arm_pins.toml -D build=$(BUILD) --only power,ir --out $(FINAL)/signoff-ir-pins
+ir-pins: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef
+	$(SIGNOFF) run signoff/$(TOP)_pins.toml -D build=$(BUILD) --only power,ir --out $(FINAL)/signoff-ir-pins
 
-# Release 1.2 from a clean checkout: the base, its hash, the change, the
-# views and checks on the changed layout, and sign-off. 1.1's own sign-off
-# is not run again, because the base is held to 1.1's GDS bit for bit.
-signoff: base-check eco-synth handoff picture
+# everything from a clean checkout: synthesis to GDS, views, the project's
+# checks and sign-off
+signoff: handoff picture $(BUILD)/synth.v
 	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check spare-check checks ir-pins manifest-check
 	$(PYTHON) scripts/vt_share.py $(FINAL)/6_final.v
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(FINAL)/signoff

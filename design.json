@@ -64,7 +64,7 @@
       "+test=calendar",
       "+test=ahb_reset",
       "+test=core_reset",
-      "+test=order",
+      "+test=order,late_arm",
       "+test=murphi",
       "+test=scan"
     ]

@@ -12,6 +12,10 @@ EMPTY = 1
 NO_SP = 2
 OVER_BUDGET = 3
 
+STATUS_INIT_DONE = 1 << 0
+STATUS_LATE_ARM = 1 << 2
+STATUS_FREE_LSB = 16
+
 LINK_LSB = 118
 AC_LSB = 116
 LEN_LSB = 64
@@ -211,6 +215,11 @@ class ActiveTable:
         return entry
 
 
+def late_arm_next(flag, late_set, clear):
+    """STATUS.LATE_ARM after one edge: a set and a clear on the same edge leave it set."""
+    return late_set or (flag and not clear)
+
+
 def next_wake(wake, interval, tsf_at_arming):
     """The wake after an SP at wake: one interval on, or the first multiple after the TSF."""
     candidate = wake + interval
@@ -239,7 +248,12 @@ class Station:
 
 
 class Block:
-    """Slot-level model: one operation per slot, the yield rule, and the TSF in microseconds."""
+    """Slot-level model: one operation per slot, the yield rule, and the TSF in microseconds.
+
+    The calendar here arms every due SP in the microsecond it falls due, so LATE_ARM follows
+    only from wake times already behind the TSF (a past first wake and the skip rule), never
+    from many stations due at once. A new Block stands for a core reset.
+    """
 
     def __init__(self, txop_limit=0xFFFF, yield_gap=3):
         self.queues = Queues()
@@ -252,6 +266,7 @@ class Block:
         self.yield_slots = set()
         self.waiting_enqueue = None
         self.waiting_flush = []
+        self.late_arm = False
 
     # service periods
     def _arm(self, station, start):
@@ -259,6 +274,11 @@ class Block:
         entry = Entry(station, start, start + config.duration_us, config.duration_us,
                       rate_bytes(config.rate_code), self.txop_limit)
         return self.table.arm(entry, self.tsf)
+
+    def _arm_scheduled(self, station, start):
+        """Arm a scheduled SP. Returns True when it is late, whether armed or dropped."""
+        self._arm(station, start)
+        return start < self.tsf
 
     def enable(self, station, wake):
         config = self.stations[station]
@@ -274,10 +294,14 @@ class Block:
     def doze(self, station):
         self.table.doze(station, self.tsf)
 
-    def set_tsf(self, tsf):
-        """Step the TSF one microsecond at a time, arming SPs ARM_LEAD ahead of their wake."""
+    def set_tsf(self, tsf, clear=False):
+        """Step the TSF one microsecond at a time, arming SPs ARM_LEAD ahead of their wake.
+
+        clear is a STATUS write of LATE_ARM that falls on the last step, with that step's arms.
+        """
         while self.tsf < tsf:
             self.tsf += 1
+            late = False
             for number, config in enumerate(self.stations):
                 if not config.enabled or config.wake is None:
                     continue
@@ -289,7 +313,7 @@ class Block:
                 if wake + config.duration_us <= self.tsf and config.interval > 0:
                     wake += ((self.tsf - wake - config.duration_us) // config.interval + 1) * config.interval
                 if wake + config.duration_us > self.tsf and wake <= self.tsf + ARM_LEAD:
-                    self._arm(number, wake)
+                    late |= self._arm_scheduled(number, wake)
                 elif wake + config.duration_us > self.tsf:
                     config.wake = wake
                     continue
@@ -302,6 +326,21 @@ class Block:
                 if entry.is_open(self.tsf):
                     entry.advance(self.tsf)
             self.table._retire(self.tsf)
+            self.late_arm = late_arm_next(self.late_arm, late, clear and self.tsf == tsf)
+
+    # registers
+    def write_status(self, value, tsf=None):
+        """A STATUS write; only bit 2 acts. With tsf it falls on the step that reaches tsf."""
+        clear = bool(value & STATUS_LATE_ARM)
+        if tsf is None or tsf <= self.tsf:
+            self.late_arm = late_arm_next(self.late_arm, False, clear)
+        else:
+            self.set_tsf(tsf, clear=clear)
+
+    def read_status(self):
+        """STATUS without REQ_BUSY, which the model does not follow."""
+        late = STATUS_LATE_ARM if self.late_arm else 0
+        return (self.queues.free_count << STATUS_FREE_LSB) | late | STATUS_INIT_DONE
 
     # operations
     def release(self, station):

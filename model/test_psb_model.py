@@ -4,8 +4,8 @@ import pytest
 
 from check_trace import Replay, read_trace
 from psb_model import (
-    ACTIVE_DEPTH, EMPTY, GRANTED, NO_SP, OVER_BUDGET, POOL_CAPACITY, Block, Entry,
-    ModelError, Queues, frame_length, next_wake, rate_bytes, rate_code,
+    ACTIVE_DEPTH, EMPTY, GRANTED, NO_SP, OVER_BUDGET, POOL_CAPACITY, STATUS_LATE_ARM, Block, Entry,
+    ModelError, Queues, frame_length, late_arm_next, next_wake, rate_bytes, rate_code,
 )
 
 
@@ -348,3 +348,102 @@ def test_interval_zero_gives_one_sp():
     block.set_tsf(400)
     assert not config.enabled
     assert 41 not in block.table.entries
+
+
+# STATUS.LATE_ARM
+def calendar_block(station, wake, mantissa=0, exponent=0, duration_units=1, tsf=1000):
+    block = Block()
+    config = block.stations[station]
+    config.duration_units = duration_units
+    config.rate_code = rate_code(1, 0)
+    config.mantissa, config.exponent = mantissa, exponent
+    block.tsf = tsf
+    block.enable(station, wake)
+    return block
+
+
+def test_first_wake_behind_tsf_sets_late_arm():
+    block = calendar_block(50, 998)
+    assert not block.late_arm
+    block.set_tsf(1001)
+    assert block.table.entries[50].start == 998
+    assert block.late_arm
+    assert block.read_status() & STATUS_LATE_ARM
+
+
+def test_on_time_arm_and_start_at_tsf_leave_late_arm_clear():
+    block = calendar_block(51, 1100, mantissa=1, exponent=9)
+    block.set_tsf(1700)
+    assert block.table.entries[51].start == 1612
+    assert not block.late_arm
+    block = calendar_block(52, 1001)
+    block.set_tsf(1001)
+    assert block.table.entries[52].start == 1001
+    assert not block.late_arm
+
+
+def test_skip_rule_arm_sets_late_arm():
+    # first SP 480 to 736 has ended, the next from 992 has started
+    block = calendar_block(53, 480, mantissa=1, exponent=9)
+    block.set_tsf(1001)
+    assert block.table.entries[53].start == 992
+    assert block.late_arm
+
+
+def test_skipped_sps_leave_late_arm_clear():
+    block = calendar_block(54, 700)
+    block.set_tsf(1001)
+    assert 54 not in block.table.entries
+    assert not block.late_arm
+    block = calendar_block(55, 700, mantissa=1, exponent=10)
+    block.set_tsf(1001)
+    assert 55 not in block.table.entries
+    assert not block.late_arm
+
+
+def test_dropped_late_sp_sets_late_arm():
+    block = calendar_block(56, 998, tsf=1000)
+    for station in range(ACTIVE_DEPTH):
+        block.stations[station].duration_units = 4
+        block.trigger(station)
+    assert not block.late_arm
+    block.set_tsf(1001)
+    assert block.table.dropped == 1
+    assert block.late_arm
+
+
+def test_trigger_never_sets_late_arm():
+    block = open_block(57, 1, rate_code(1, 0), start=500)
+    block.doze(57)
+    block.set_tsf(600)
+    assert not block.late_arm
+
+
+def test_only_bit_2_of_a_status_write_clears():
+    block = calendar_block(58, 998)
+    block.set_tsf(1001)
+    block.write_status(0)
+    assert block.late_arm
+    block.write_status(0xFFFF_FFFF & ~STATUS_LATE_ARM)
+    assert block.late_arm
+    block.write_status(STATUS_LATE_ARM)
+    assert not block.late_arm
+    assert block.read_status() == (POOL_CAPACITY << 16) | 1
+
+
+def test_set_wins_over_a_clear_on_one_edge():
+    assert late_arm_next(False, True, True)
+    assert late_arm_next(True, True, True)
+    assert not late_arm_next(True, False, True)
+    block = calendar_block(59, 998)
+    block.write_status(STATUS_LATE_ARM, tsf=1001)
+    assert block.late_arm
+    block.write_status(STATUS_LATE_ARM, tsf=1002)
+    assert not block.late_arm
+
+
+def test_core_reset_clears_late_arm():
+    block = calendar_block(60, 998)
+    block.set_tsf(1001)
+    assert block.late_arm
+    assert not Block().late_arm

@@ -147,6 +147,7 @@ module gunnison_psb
   logic [TSF_W-1:0]    sreq_wake;
   logic                sreq_done;
   logic                calendar_busy;
+  logic                arm_late;
   logic                cfg_cal_en;
   logic [4:0]          cfg_slot_shift;
   logic [15:0]         cfg_txop_limit;
@@ -271,7 +272,8 @@ module gunnison_psb
     .sreq_sta           (sreq_sta),
     .sreq_wake          (sreq_wake),
     .sreq_done          (sreq_done),
-    .busy               (calendar_busy)
+    .busy               (calendar_busy),
+    .arm_late           (arm_late)
   );
 
   // AHB side and core-side registers, joined by a request/acknowledge crossing
@@ -345,7 +347,8 @@ module gunnison_psb
     .cfg_slot_shift (cfg_slot_shift),
     .cfg_txop_limit (cfg_txop_limit),
     .active_open    (active_open),
-    .sp_dropped     (sp_dropped)
+    .sp_dropped     (sp_dropped),
+    .arm_late       (arm_late)
   );
 
   // scan chains are stitched after placement

@@ -45,7 +45,8 @@ module psb_calendar_engine
   input  logic [STA_W-1:0]    sreq_sta,
   input  logic [TSF_W-1:0]    sreq_wake,
   output logic                sreq_done,
-  output logic                busy
+  output logic                busy,
+  output logic                arm_late
 );
 
   // parameter word fields
@@ -697,6 +698,10 @@ module psb_calendar_engine
       default: reply_data = stage_position[31:0];
     endcase
   end
+
+  // A walk reaches S_PLACE one edge after its arm was taken, and only then
+  // with arming set. diff still holds the start against the visit's TSF.
+  assign arm_late = (state == S_PLACE) & arming & diff[WAKE_W-1];
 
   // event acceptance, one event held at a time
   logic evt_pending_next;

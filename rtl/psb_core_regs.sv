@@ -44,7 +44,8 @@ module psb_core_regs
   output logic [4:0]              cfg_slot_shift,
   output logic [15:0]             cfg_txop_limit,
   input  logic [ACTIVE_DEPTH-1:0] active_open,
-  input  logic [15:0]             sp_dropped
+  input  logic [15:0]             sp_dropped,
+  input  logic                    arm_late
 );
 
   // global register word addresses
@@ -140,6 +141,8 @@ module psb_core_regs
                       | (write_shift > SLOT_SHIFT_MAX)
                       | (cfg_cal_en & (write_shift != cfg_slot_shift));
 
+  logic late_arm;
+
   // Outcome of the access in EXEC: answered here, handed to a unit, or refused.
   logic        local_done;
   logic        local_error;
@@ -181,8 +184,7 @@ module psb_core_regs
           local_rdata = {16'd0, cfg_txop_limit};
         end
         ADDR_STATUS: begin
-          local_rdata = {6'd0, free_count, 14'd0, calendar_busy, init_done};
-          local_error = write;
+          local_rdata = {6'd0, free_count, 13'd0, late_arm, calendar_busy, init_done};
         end
         ADDR_FLUSH: begin
           use_hop = write;
@@ -331,6 +333,33 @@ module psb_core_regs
       xerror <= (state == EXEC) & local_error;
     end
   end
+
+  // late arm flag, write one to clear
+  logic status_access;
+  logic late_arm_clear;
+
+  assign status_access = (state == EXEC) & ~station_space & (word == ADDR_STATUS);
+  assign late_arm_clear = status_access & write & wdata[2];
+
+  // A set and a clear on one edge leave the flag set. That case has a branch
+  // of its own so that coverage shows the bench reaching it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_arm <= 1'b0;
+    end else if (arm_late && late_arm_clear) begin
+      late_arm <= 1'b1;
+    end else if (arm_late) begin
+      late_arm <= 1'b1;
+    end else if (late_arm_clear) begin
+      late_arm <= 1'b0;
+    end
+  end
+
+  // The ports cannot tell which of a same-edge set and clear won, so the
+  // bench relies on this assertion to hold the order.
+  late_arm_set_wins: assert property (
+    @(posedge clk) disable iff (!rst_n) arm_late && late_arm_clear |=> late_arm
+  );
 
   // configuration and wake staging
   logic global_write;
