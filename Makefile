@@ -29,6 +29,8 @@ RTL := $(RTL_DIR)/psb_pkg.sv $(filter-out $(RTL_DIR)/psb_pkg.sv,$(sort $(wildcar
 # Views and the metal-only change read the final database, so they are no
 # input of the stages that build it.
 FLOW_SCRIPTS := $(filter-out flow/views.tcl flow/metal_eco.tcl,$(sort $(wildcard flow/*.tcl)))
+# The floorplan places the ports where the released abstract has them.
+PIN_TABLE := flow/pin_positions.txt
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PLATFORM_FILES := $(sort $(wildcard $(PLATFORM)/lef/*.lef $(PLATFORM)/lib/NLDM/* $(PLATFORM)/gds/*.gds \
@@ -59,7 +61,7 @@ $(STAMPS)/synth.sum: $(KIT).sum FORCE
 	$(call stamp,$(KIT).sum $(RTL) $(SYNTH_SCRIPT) $(SDC) tools/tools.mk)
 
 $(STAMPS)/floorplan.sum: $(BUILD)/synth.v FORCE
-	$(call stamp,$(KIT).sum $(BUILD)/synth.v $(FLOW_SCRIPTS) $(SDC) tools/tools.mk)
+	$(call stamp,$(KIT).sum $(BUILD)/synth.v $(FLOW_SCRIPTS) $(PIN_TABLE) $(SDC) tools/tools.mk)
 
 $(STAMPS)/place.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(KIT).sum $(BUILD)/2_floorplan.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk)
@@ -289,6 +291,9 @@ test-checks:
 	@! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/3_place.def --kit $(KIT) > $(BUILD)/test_floorplan.log
 	@grep -q "FAIL die 56.160 x 56.160 um is not the frozen outline" $(BUILD)/test_floorplan.log
 	@grep -q "FAIL keep-out holds cell stray" $(BUILD)/test_floorplan.log
+	@grep -qF "FAIL 499 ports of the pin table are not in the layout, such as ahb_haddr[0]" $(BUILD)/test_floorplan.log
+	@grep -qF "FAIL port clk is at [('M5', 4988, -12, 5012, 12)], where the pin table has ('M5', 94080, 0, 94104, 84)" \
+	    $(BUILD)/test_floorplan.log
 	@! $(PYTHON) scripts/check_abstract.py tests/cases/abstract_bad/gunnison_psb.lef \
 	    --def tests/cases/abstract_bad/gunnison_psb.def > $(BUILD)/test_abstract.log
 	@grep -q "OBS RECT on M3 .* lies over the keep-out" $(BUILD)/test_abstract.log

@@ -292,6 +292,9 @@ source [file join [file dirname [info script]] pdn.tcl]
 # mac_* leave the east edge between the keep-out and the corner macros,
 # dma_* the west edge beside the pool, ahb_* the north edge west of the queue
 # table, and scan, clocks and resets the south edge west of the keep-out.
+# The positions are those of the released abstract, read from the pin table,
+# so a new netlist cannot move a pin that the top has wired to. Each still
+# has to lie in its interface's range.
 set east_low [expr {$core_y + $keepout + 2.0}]
 set east_high [expr {[microns [[[lindex $params 0] getBBox] yMin]] - 2.0}]
 set west_low [expr {$core_y + $lower_row}]
@@ -301,36 +304,48 @@ set north_high [microns [[$table_macro(lo) getBBox] xMin]]
 set south_low [expr {$core_x + 2.0}]
 set south_high [expr {$core_right - $keepout - 2.0}]
 
-set east_pins {}
-set west_pins {}
-set north_pins {}
-set south_pins {}
+set pin_table [file join [file dirname [info script]] pin_positions.txt]
+set table_file [open $pin_table]
+set table_pins [dict create]
+while {[gets $table_file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name layer x_low y_low x_high y_high
+  dict set table_pins $name [list $layer $x_low $y_low $x_high $y_high]
+}
+close $table_file
+
+set placed_count 0
 foreach bterm [$block getBTerms] {
   set name [plain_name $bterm]
   if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
     continue
   }
+  if {![dict exists $table_pins $name]} {
+    error "floorplan: port $name is not in $pin_table"
+  }
+  lassign [dict get $table_pins $name] layer x_low y_low x_high y_high
+  set x [expr {($x_low + $x_high) / 2.0}]
+  set y [expr {($y_low + $y_high) / 2.0}]
   switch -regexp -- $name {
-    {^mac_} { lappend east_pins $name }
-    {^dma_} { lappend west_pins $name }
-    {^ahb_} { lappend north_pins $name }
-    {^(scan_|clk$|hclk$|rst_n$|hresetn$)} { lappend south_pins $name }
+    {^mac_} { set inside [expr {abs($x_high - $die_width) < 0.001 && $y >= $east_low && $y <= $east_high}] }
+    {^dma_} { set inside [expr {abs($x_low) < 0.001 && $y >= $west_low && $y <= $west_high}] }
+    {^ahb_} { set inside [expr {abs($y_high - $die_height) < 0.001 && $x >= $north_low && $x <= $north_high}] }
+    {^(scan_|clk$|hclk$|rst_n$|hresetn$)} { set inside [expr {abs($y_low) < 0.001 && $x >= $south_low && $x <= $south_high}] }
     default { error "floorplan: port $name belongs to no edge" }
   }
+  if {!$inside} {
+    error "floorplan: port $name at ($x, $y) in $pin_table lies outside its interface's range (die $die_width x $die_height, east $east_low-$east_high, west $west_low-$west_high, north $north_low-$north_high, south $south_low-$south_high)"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+  incr placed_count
 }
-set_io_pin_constraint -pin_names $east_pins -region right:${east_low}-${east_high}
-set_io_pin_constraint -pin_names $west_pins -region left:${west_low}-${west_high}
-set_io_pin_constraint -pin_names $north_pins -region top:${north_low}-${north_high}
-set_io_pin_constraint -pin_names $south_pins -region bottom:${south_low}-${south_high}
-
-# Each chain's input and output sit side by side
-set scan_pins {}
-for {set chain 0} {$chain < 17} {incr chain} {
-  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+if {$placed_count != [dict size $table_pins]} {
+  error "floorplan: $pin_table has [dict size $table_pins] ports, the netlist $placed_count"
 }
-set_io_pin_constraint -pin_names $scan_pins -group -order
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+note "$placed_count ports placed from $pin_table"
 
 # Scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]

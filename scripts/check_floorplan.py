@@ -171,6 +171,7 @@ class Design:
                     status = (keyword, int(tokens[at + 2]), int(tokens[at + 3]), tokens[at + 5])
             self.components[name] = (master, status)
         self.pins = {}
+        self.pin_shapes = {}
         self.directions = {}
         for tokens in sections["PINS"]:
             if tokens[0] != "-":
@@ -181,6 +182,13 @@ class Design:
             use = tokens[tokens.index("USE") + 1] if "USE" in tokens else "SIGNAL"
             direction = tokens[tokens.index("DIRECTION") + 1] if "DIRECTION" in tokens else "INOUT"
             self.pins[tokens[1]] = (layers, places, use)
+            shapes = []
+            for index, word in enumerate(tokens):
+                if word == "LAYER" and len(places) == 1 and tokens[places_at(tokens)] == "N":
+                    (x1, y1), (x2, y2) = point_list(tokens, index + 2)[0]
+                    x, y = places[0]
+                    shapes.append((tokens[index + 1], x + x1, y + y1, x + x2, y + y2))
+            self.pin_shapes[tokens[1]] = shapes
             self.directions[tokens[1]] = direction
         self.blockages = []
         for tokens in sections["BLOCKAGES"]:
@@ -242,6 +250,13 @@ class Design:
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         return (x, y, x + round(width * self.units), y + round(height * self.units))
+
+
+def places_at(tokens):
+    for keyword in ("PLACED", "FIXED"):
+        if keyword in tokens:
+            return tokens.index(keyword) + 5
+    return 0
 
 
 def kit_lefs(kit):
@@ -350,6 +365,33 @@ def check_pins(design, failures):
                 failures.append(f"port {plain} is on {layer}, above {SIGNAL_TOP}")
         seen += 1
     print(f"pins: {seen} signal ports checked")
+
+
+# Ports at the released abstract's positions
+def check_pin_table(design, path, failures):
+    table = {}
+    for line in path.read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        name, layer, *corners = line.split()
+        table[name] = (layer, *(round(float(value) * design.units) for value in corners))
+    signal = {name.replace("\\", ""): shapes for name, shapes in design.pin_shapes.items()
+              if design.pins[name][2] not in ("POWER", "GROUND")}
+    missing = sorted(set(table) - set(signal))
+    if missing:
+        failures.append(f"{len(missing)} ports of the pin table are not in the layout, such as {missing[0]}")
+    extra = sorted(set(signal) - set(table))
+    if extra:
+        failures.append(f"{len(extra)} ports are not in the pin table, such as {extra[0]}")
+    moved = 0
+    for name in sorted(set(table) & set(signal)):
+        if signal[name] != [table[name]]:
+            moved += 1
+            if moved <= 10:
+                failures.append(f"port {name} is at {signal[name]}, where the pin table has {table[name]}")
+    if moved > 10:
+        failures.append(f"{moved} ports in all differ from the pin table")
+    print(f"pin table: {len(table)} ports in {path}, {moved} moved")
 
 
 def check_macros(design, masters, failures):
@@ -578,6 +620,8 @@ def main():
     parser.add_argument("--chains", type=Path, help="chain list, default scan_chains.txt beside the placed DEF")
     parser.add_argument("--kit", type=Path, default=Path(os.environ.get("PSB_KIT", root / "build" / "kit")))
     parser.add_argument("--flow", type=Path, default=root / "flow", help="folder of the flow's Tcl stages")
+    parser.add_argument("--pins", type=Path, default=root / "flow" / "pin_positions.txt",
+                        help="port positions of the released abstract")
     args = parser.parse_args()
     floorplan_path = args.floorplan or args.placed.with_name("2_floorplan.def")
     chains_path = args.chains or args.placed.with_name("scan_chains.txt")
@@ -593,6 +637,7 @@ def main():
             failures.append("the placed outline differs from the floorplan's")
         check_keepout(placed, masters, failures)
         check_pins(placed, failures)
+        check_pin_table(placed, args.pins, failures)
         check_macros(placed, masters, failures)
         check_layers(placed, args.flow, failures)
         check_chains(placed, masters, read_chains(chains_path), failures)
