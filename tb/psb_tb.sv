@@ -18,6 +18,7 @@ module psb_tb;
   localparam int ARM_LEAD_US = 4;
   localparam int HISTORY = 64;
   localparam int RECORDS = 4096;
+  // In hclk cycles. A faster clk only shortens the core's part of a transfer.
   localparam int AHB_TIMEOUT = 6000;
   localparam int INIT_CYCLES = 256;
   localparam longint BUDGET_MAX = (64'd1 << 28) - 1;
@@ -144,20 +145,173 @@ module psb_tb;
   );
 
   // clocks
-  real clk_period = 1.25;
-  real hclk_period = 2.5;
+  // Periods are kept in whole picoseconds, the bench's precision, and an odd period gives its
+  // extra picosecond to the low phase. A 1.111 ns clk then runs at exactly 1,111 ps, where a
+  // half-period delay would round to 556 ps and give 1,112 ps.
+  real    clk_period = 1.25;
+  real    hclk_period = 2.5;
+  longint clk_period_ps;
+  longint clk_low_ps;
+  longint hclk_period_ps;
+  longint hclk_low_ps;
+  longint hclk_phase_ps;
+  int unsigned hclk_edges_moved = 0;
+
+  // The two clocks are asynchronous, and at 1,111 and 2,500 ps their phases drift through every
+  // picosecond, so an hclk edge that would fall within EDGE_GUARD_PS of a clk edge is moved to
+  // that distance, on its own side. Reset pins change at least PIN_GUARD_PS from any edge.
+  localparam longint EDGE_GUARD_PS = 20;
+  localparam longint PIN_GUARD_PS = 50;
+
+  // $realtime goes through a variable, because one simulator drops its fraction in
+  // $realtime * 1000.0.
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic wait_until_ps(longint at);
+    #(real'(at - now_ps()) / 1000.0);
+  endtask
+
+  // nearest clk edge: clk rises at clk_low_ps + n x period and falls at (n + 1) x period
+  function automatic longint clk_edge_near(longint at);
+    longint fall = (at / clk_period_ps) * clk_period_ps;
+    longint candidates [4] = '{fall - clk_period_ps + clk_low_ps, fall, fall + clk_low_ps, fall + clk_period_ps};
+    longint best = candidates[0];
+    foreach (candidates[i]) begin
+      if ((candidates[i] > at ? candidates[i] - at : at - candidates[i]) < (best > at ? best - at : at - best)) begin
+        best = candidates[i];
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic longint off_clk_edges(longint at);
+    longint near = clk_edge_near(at);
+    if (at - near >= EDGE_GUARD_PS || near - at >= EDGE_GUARD_PS) begin
+      return at;
+    end
+    return at < near ? near - EDGE_GUARD_PS : near + EDGE_GUARD_PS;
+  endfunction
+
+  // hclk edge number k (k >= 1): rises at odd k, falls at even k
+  function automatic longint hclk_nominal_at(longint k);
+    return hclk_phase_ps + (k / 2) * hclk_period_ps + (k % 2 == 1 ? hclk_low_ps : 0);
+  endfunction
+
+  function automatic longint hclk_edge_at(longint k);
+    return off_clk_edges(hclk_nominal_at(k));
+  endfunction
+
+  function automatic longint edge_gap_ps(longint at);
+    longint near = clk_edge_near(at);
+    longint gap = near > at ? near - at : at - near;
+    longint first = at > hclk_phase_ps ? 2 * ((at - hclk_phase_ps) / hclk_period_ps) - 1 : 1;
+    longint toggle;
+    for (longint k = first < 1 ? 1 : first; k <= first + 4; k++) begin
+      toggle = hclk_edge_at(k);
+      if ((toggle > at ? toggle - at : at - toggle) < gap) begin
+        gap = toggle > at ? toggle - at : at - toggle;
+      end
+    end
+    return gap;
+  endfunction
+
+  // Move a reset pin change clear of both clocks, so that no edge races it.
+  task automatic clear_of_edges();
+    while (edge_gap_ps(now_ps()) < PIN_GUARD_PS) begin
+      #0.01;
+    end
+  endtask
+
+  // clk cycles in a microsecond at the specified TSF rate: 800 at 1.25 ns, 900 at 1.111 ns
+  function automatic int spec_cycles_per_us();
+    return int'((64'd1_000_000 + clk_period_ps / 2) / clk_period_ps);
+  endfunction
+
+  // clk cycles that a number of hclk cycles spans, for bounds that AHB transfers fill
+  function automatic int hclk_in_clk(int hclk_cycles);
+    return int'((hclk_cycles * hclk_period_ps + clk_period_ps - 1) / clk_period_ps);
+  endfunction
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
-    hclk_period = 2.0 * clk_period;
+    void'($value$plusargs("hclk_period_ns=%f", hclk_period));
+    clk_period_ps = longint'(clk_period * 1000.0);
+    hclk_period_ps = longint'(hclk_period * 1000.0);
+    clk_low_ps = clk_period_ps - clk_period_ps / 2;
+    hclk_low_ps = hclk_period_ps - hclk_period_ps / 2;
+    clk_period = real'(clk_period_ps) / 1000.0;
+    hclk_period = real'(hclk_period_ps) / 1000.0;
+    // hclk starts 0.37 of a clk period in, which keeps its edges 162 ps from clk's at 1.25 and 2.5 ns.
+    hclk_phase_ps = (37 * clk_period_ps + 50) / 100;
+    $display("RESULT clocks: clk %0d ps (high %0d, low %0d), hclk %0d ps (high %0d, low %0d)", clk_period_ps,
+             clk_period_ps - clk_low_ps, clk_low_ps, hclk_period_ps, hclk_period_ps - hclk_low_ps, hclk_low_ps);
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
       begin
-        // Start hclk at an odd fraction of the core period so that no edges coincide.
-        #(clk_period * 0.37);
-        forever #(hclk_period / 2.0) hclk = ~hclk;
+        longint n;
+        n = 0;
+        forever begin
+          wait_until_ps(n * clk_period_ps + clk_low_ps);
+          clk = 1'b1;
+          n++;
+          wait_until_ps(n * clk_period_ps);
+          clk = 1'b0;
+        end
+      end
+      begin
+        longint k;
+        k = 1;
+        forever begin
+          if (hclk_edge_at(k) != hclk_nominal_at(k)) hclk_edges_moved++;
+          wait_until_ps(hclk_edge_at(k));
+          hclk = k % 2 == 1;
+          k++;
+        end
       end
     join_none
+  end
+
+  // Edges of the two clocks and the reset pins are held apart, as the generators promise.
+  realtime clk_edge_time = -1.0;
+  realtime hclk_edge_time = -1.0;
+  realtime pin_change_time = -1.0;
+  function automatic bit too_close(realtime earlier);
+    return earlier >= 0.0 && now_ps() - longint'(earlier * 1000.0) < EDGE_GUARD_PS;
+  endfunction
+
+  always @(clk) begin
+    if ($realtime > 0.0) begin
+      if (too_close(hclk_edge_time)) begin
+        fail($sformatf("clk edge at %0.3f ns within %0d ps of an hclk edge", $realtime, EDGE_GUARD_PS));
+      end
+      if (too_close(pin_change_time)) begin
+        fail($sformatf("clk edge at %0.3f ns within %0d ps of a reset pin change", $realtime, EDGE_GUARD_PS));
+      end
+      clk_edge_time = $realtime;
+    end
+  end
+
+  always @(hclk) begin
+    if ($realtime > 0.0) begin
+      if (too_close(clk_edge_time)) begin
+        fail($sformatf("hclk edge at %0.3f ns within %0d ps of a clk edge", $realtime, EDGE_GUARD_PS));
+      end
+      if (too_close(pin_change_time)) begin
+        fail($sformatf("hclk edge at %0.3f ns within %0d ps of a reset pin change", $realtime, EDGE_GUARD_PS));
+      end
+      hclk_edge_time = $realtime;
+    end
+  end
+
+  always @(rst_n or hresetn) begin
+    if ($realtime > 0.0) begin
+      if (too_close(clk_edge_time) || too_close(hclk_edge_time)) begin
+        fail($sformatf("reset pin change at %0.3f ns within %0d ps of a clock edge", $realtime, EDGE_GUARD_PS));
+      end
+      pin_change_time = $realtime;
+    end
   end
 
   // errors and trace
@@ -195,8 +349,11 @@ module psb_tb;
   endfunction
 
   // TSF driver state
+  // The block counts TSF changes, not time, so the bench's microsecond is a number of clk cycles
+  // that holds at any period: 8 by default, a hundred times the specified rate at 800 MHz.
+  localparam int    FAST_TSF_CYCLES = 8;
   bit               tsf_running = 1'b0;
-  int               cycles_per_us = 8;
+  int               cycles_per_us = FAST_TSF_CYCLES;
   int               tsf_count = 0;
   int               tsf_stretch = 0;
 
@@ -940,13 +1097,13 @@ module psb_tb;
   // An operation reads its record at E1 and one pool node at E3, and writes both at E4. The bench
   // follows every node through the station lists and the free list, and a pool or queue-table
   // macro may be enabled only at an edge where an operation's read or write of it falls due, at
-  // that word. The parameter and calendar macros are not checked here, because the bench does not
-  // model the calendar walk cycle by cycle.
+  // that word. The parameter and calendar macros are checked further down, against windows.
   localparam int PIPE_MACROS = 10;
   localparam int TABLE_LOW = 8;
   localparam int TABLE_HIGH = 9;
-  localparam int CALENDAR_SIDE = -1;
+  localparam int PARAM_MACRO = -1;
   localparam int UNKNOWN_MACRO = -2;
+  localparam int CALENDAR_MACRO = -3;
   localparam bit [PIPE_MACROS-1:0] TABLE_PAIR = 10'b11_0000_0000;
   // An edge is judged once every operation that can touch it has seen its E5.
   localparam int CHECK_LAG = 6;
@@ -1026,13 +1183,16 @@ module psb_tb;
       if (name_has(name, "u_low")) return TABLE_LOW;
       if (name_has(name, "u_high")) return TABLE_HIGH;
     end
-    if (name_has(name, "u_param") || name_has(name, "u_calendar.u_calendar")) return CALENDAR_SIDE;
+    if (name_has(name, "u_param")) return PARAM_MACRO;
+    if (name_has(name, "u_calendar.u_calendar")) return CALENDAR_MACRO;
     return UNKNOWN_MACRO;
   endfunction
 
   // A macro that cannot be named fails the run, so the check never passes by being skipped.
   function automatic void map_macros();
     bit [PIPE_MACROS-1:0] found = '0;
+    int param_found = 0;
+    int calendar_found = 0;
     int role;
     macro_role.delete();
     foreach (sram_access::names[i]) begin
@@ -1045,10 +1205,15 @@ module psb_tb;
         end
         found[role] = 1'b1;
       end
+      param_found += role == PARAM_MACRO;
+      calendar_found += role == CALENDAR_MACRO;
       macro_role.push_back(role);
     end
     if (found != '1) begin
       fail($sformatf("only %0d of the %0d pool and queue-table macros found", $countones(found), PIPE_MACROS));
+    end
+    if (param_found != 1 || calendar_found != 1) begin
+      fail($sformatf("%0d TWT parameter and %0d calendar macros found, expected one of each", param_found, calendar_found));
     end
     sram_access::watching = 1'b1;
   endfunction
@@ -1172,6 +1337,10 @@ module psb_tb;
     bit [PIPE_MACROS-1:0] enabled;
     for (int step = 1; step < 3; step++) begin
       enabled = enabled_at[plan_edge(edge0, step) % HISTORY];
+      // E3 is also E1 of an operation in the next slot, whose queue-table read is not this one's.
+      if (step == 1) begin
+        enabled &= ~TABLE_PAIR;
+      end
       if ((plan.required[step] & ~enabled) != '0 || (enabled & ~plan.allowed[step]) != '0) begin
         return 1'b0;
       end
@@ -1284,6 +1453,191 @@ module psb_tb;
     end
   endfunction
 
+  // Parameter and calendar macros
+  // The specification gives these accesses no edge, so each is held to a window. The
+  // initialization pass writes every word of both macros and reads none. An AHB access to AGREE,
+  // RATE, SCHED or WAKEPOS of station s may read word s of both macros from its address phase to
+  // its answer, and an AGREE or RATE write may write parameter word s. A station event may read
+  // parameter word s until its entry changes. Each window also requires what its access needs: a
+  // parameter read for each of the four registers and for a trigger, a parameter write for an
+  // AGREE or RATE write, and a calendar read for WAKEPOS, whose P[22:0] lie in calendar word s.
+  // Once the walk may run, after a CAL_EN write of 1 or a station request, any word may be
+  // accessed at any edge, so until the next core reset only the requirements are checked.
+  typedef struct {
+    int          sta;
+    bit          register_access;
+    bit          needs_param_read;
+    bit          needs_param_write;
+    bit          needs_calendar_read;
+    bit          may_write;
+    int unsigned ticket;
+    int unsigned close_edge;
+    bit          judged;
+    bit          aborted;
+    bit          param_read;
+    bit          param_written;
+    bit          calendar_read;
+    string       what;
+  } side_window_t;
+
+  side_window_t      side_windows [$];
+  bit                calendar_walks = 1'b0;
+  bit                pass_pending = 1'b1;
+  bit [STATIONS-1:0] pass_param_words = '0;
+  bit [STATIONS-1:0] pass_calendar_words = '0;
+  int unsigned       side_accesses_checked = 0;
+  int unsigned       side_accesses_free = 0;
+
+  function automatic void clear_side();
+    side_windows.delete();
+    calendar_walks = 1'b0;
+    pass_pending = 1'b1;
+    pass_param_words = '0;
+    pass_calendar_words = '0;
+  endfunction
+
+  function automatic side_window_t new_side_window(int s, string what);
+    side_window_t window;
+    window.sta = s;
+    window.register_access = 1'b0;
+    window.needs_param_read = 1'b0;
+    window.needs_param_write = 1'b0;
+    window.needs_calendar_read = 1'b0;
+    window.may_write = 1'b0;
+    window.ticket = 0;
+    window.close_edge = NEVER;
+    window.judged = 1'b0;
+    window.aborted = 1'b0;
+    window.param_read = 1'b0;
+    window.param_written = 1'b0;
+    window.calendar_read = 1'b0;
+    window.what = what;
+    return window;
+  endfunction
+
+  function automatic void side_register_issued(int unsigned ticket, bit write, logic [13:0] address,
+                                               logic [31:0] wdata, logic [2:0] size);
+    side_window_t window;
+    logic [4:0] offset = address[4:0];
+    int s = int'((address - 14'h2000) >> 5);
+    if (size != 3'd2) begin
+      return;
+    end
+    if (write && ((address == REG_CTRL && wdata[0]) || (address == REG_STA_REQ && wdata[9:8] inside {2'd1, 2'd2}))) begin
+      calendar_walks = 1'b1;
+    end
+    if (address < 14'h2000 || address[1:0] != 2'b00 || offset > STA_WAKEPOS) begin
+      return;
+    end
+    window = new_side_window(s, $sformatf("AHB %s of register %h of station %0d", write ? "write" : "read", offset, s));
+    window.register_access = 1'b1;
+    window.ticket = ticket;
+    window.may_write = write && (offset == STA_AGREE || offset == STA_RATE);
+    window.needs_param_read = 1'b1;
+    window.needs_param_write = window.may_write;
+    window.needs_calendar_read = !write && offset == STA_WAKEPOS;
+    side_windows.push_back(window);
+  endfunction
+
+  // An access cut by an AHB reset may still be carried out by the core, before the next one.
+  function automatic void side_register_answered(int unsigned ticket, int result);
+    foreach (side_windows[i]) begin
+      if (!side_windows[i].register_access || side_windows[i].close_edge != NEVER) begin
+        continue;
+      end
+      if (side_windows[i].ticket == ticket && (result == AHB_ABORTED || result == AHB_TIMED_OUT)) begin
+        side_windows[i].aborted = 1'b1;
+      end else if (side_windows[i].ticket == ticket) begin
+        side_windows[i].close_edge = edge_now + 4;
+        side_windows[i].judged = result == AHB_OKAY;
+      end else if (side_windows[i].aborted && side_windows[i].ticket < ticket) begin
+        side_windows[i].close_edge = edge_now + 4;
+      end
+    end
+  endfunction
+
+  function automatic void side_event(int unsigned now, int s, bit doze);
+    side_window_t window = new_side_window(s, $sformatf("%s of station %0d taken at edge %0d",
+                                                        doze ? "doze" : "trigger", s, now));
+    window.needs_param_read = !doze;
+    window.close_edge = now + EVENT_CYCLES + 4;
+    window.judged = !doze;
+    side_windows.push_back(window);
+  endfunction
+
+  // A cut access may have reached the core with some of its address bits cleared.
+  function automatic bit side_covers(side_window_t window, logic [7:0] word);
+    return window.sta == int'(word) || (window.aborted && (int'(word) & ~window.sta) == 0);
+  endfunction
+
+  function automatic void judge_side_access(int role, logic write, logic [7:0] word);
+    bit param = role == PARAM_MACRO;
+    bit matched = 1'b0;
+    string name = param ? "TWT parameter macro" : "calendar macro";
+    if (!checks_on || rst_n !== 1'b1) begin
+      return;
+    end
+    side_accesses_checked++;
+    if (!phase_known) begin
+      if (write !== 1'b1) begin
+        fail($sformatf("%s read at word %0d during the initialization pass", name, word));
+      end else if (param) begin
+        pass_param_words[word] = 1'b1;
+      end else begin
+        pass_calendar_words[word] = 1'b1;
+      end
+      return;
+    end
+    foreach (side_windows[i]) begin
+      if (!side_covers(side_windows[i], word)) begin
+        continue;
+      end
+      if (param && write === 1'b0) begin
+        side_windows[i].param_read = 1'b1;
+        matched = 1'b1;
+      end else if (param && write === 1'b1 && side_windows[i].may_write) begin
+        side_windows[i].param_written = 1'b1;
+        matched = 1'b1;
+      end else if (!param && write === 1'b0 && side_windows[i].register_access) begin
+        side_windows[i].calendar_read = 1'b1;
+        matched = 1'b1;
+      end
+    end
+    if (!matched && calendar_walks) begin
+      side_accesses_free++;
+    end else if (!matched) begin
+      fail($sformatf("%s enabled at edge %0d (%s of word %0d), where no operation addresses it",
+                     name, edge_now, access_kind(write), word));
+    end
+  endfunction
+
+  function automatic void retire_side_windows();
+    side_window_t window;
+    if (pass_pending && phase_known && checks_on) begin
+      pass_pending = 1'b0;
+      if (pass_param_words != '1 || pass_calendar_words != '1) begin
+        fail($sformatf("the initialization pass wrote %0d of the parameter words and %0d of the calendar words",
+                       $countones(pass_param_words), $countones(pass_calendar_words)));
+      end
+    end
+    for (int i = side_windows.size() - 1; i >= 0; i--) begin
+      window = side_windows[i];
+      if (window.close_edge >= edge_now) begin
+        continue;
+      end
+      if (window.judged && window.needs_param_read && !window.param_read) begin
+        fail($sformatf("%s without a read of parameter word %0d", window.what, window.sta));
+      end
+      if (window.judged && window.needs_param_write && !window.param_written) begin
+        fail($sformatf("%s without a write of parameter word %0d", window.what, window.sta));
+      end
+      if (window.judged && window.needs_calendar_read && !window.calendar_read) begin
+        fail($sformatf("%s without a read of calendar word %0d", window.what, window.sta));
+      end
+      side_windows.delete(i);
+    end
+  endfunction
+
   // The models record at the rising edge, so the accesses are taken at the falling edge after it.
   always @(negedge clk) begin
     sram_access::access_t access;
@@ -1303,8 +1657,11 @@ module psb_tb;
         enabled_at[slot][role] = 1'b1;
         written_at[slot][role] = access.write;
         address_at[slot][role] = access.addr;
+      end else begin
+        judge_side_access(role, access.write, access.addr);
       end
     end
+    retire_side_windows();
     if (watch) begin
       // a queue-table read with no release or enqueue in its slot is a host operation
       if (enabled_at[slot][TABLE_LOW] && written_at[slot][TABLE_LOW] === 1'b0 &&
@@ -1407,6 +1764,7 @@ module psb_tb;
       if (evt_items.size() > 0) void'(evt_items.pop_front());
       evt_accepted++;
       station_event(now, mac_evt_sta, mac_evt_kind);
+      side_event(now, mac_evt_sta, mac_evt_kind);
     end
 
     if (window_open && accepting) begin
@@ -1452,6 +1810,7 @@ module psb_tb;
     staged_wake = '0;
     pending_releases.delete();
     clear_nodes();
+    clear_side();
     enqueue_waiting = 1'b0;
     free_model = POOL_CAPACITY;
     flush_credit = 0;
@@ -1599,6 +1958,12 @@ module psb_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // One TSF step by hand, with the driver stopped, which the block registers at edge `at`.
+  task automatic step_tsf_at(int unsigned at);
+    while (edge_now + 1 < at) @(negedge clk);
+    mac_tsf <= mac_tsf + 1;
+  endtask
+
   task automatic enqueue(int s, int length, int ac = -1, bit reserved_ones = 1'b0,
                          int unsigned not_before = 0);
     dma_item_t item;
@@ -1744,6 +2109,7 @@ module psb_tb;
     end
     ahb_address_at = $realtime;
     host_issued(ticket, write, address, wdata, size);
+    side_register_issued(ticket, write, address, wdata, size);
 
     // data phase
     @(negedge hclk);
@@ -1776,6 +2142,7 @@ module psb_tb;
       end
     end
     host_answered(ticket, result);
+    side_register_answered(ticket, result);
     follow_register(write, address, wdata, rdata, result, size);
     ahb_wait_cycles = waited;
     ahb_done_edge = edge_now;
@@ -1893,7 +2260,22 @@ module psb_tb;
     end
   endtask
 
-  // Unlinks wait for the sweep to reach their slot, which takes a few thousand cycles.
+  // STATUS.FREE after a core reset with traffic still running. How many enqueues are taken during
+  // the reads depends on the clock ratio, so every one accepted since the reset may count.
+  task automatic expect_free_since(int unsigned accepted);
+    logic [31:0] data;
+    ahb_read(REG_STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail("STATUS.INIT_DONE reads 0 after the initialization pass");
+    end
+    if (int'(data[25:16]) < POOL_CAPACITY - int'(dma_accepted - accepted) || int'(data[25:16]) > POOL_CAPACITY) begin
+      fail($sformatf("STATUS.FREE reads %0d with %0d enqueues accepted since the core reset", data[25:16],
+                     dma_accepted - accepted));
+    end
+  endtask
+
+  // Unlinks wait for the sweep to reach their slot, which takes a few thousand cycles. A read
+  // takes at least 9 hclk cycles, so the reads span more clk cycles the faster clk runs.
   task automatic wait_calendar_idle(int reads = 400);
     logic [31:0] data;
     for (int i = 0; i < reads; i++) begin
@@ -1926,7 +2308,10 @@ module psb_tb;
   endtask
 
   // The output checks of a core reset start at its first edge, whatever an earlier reset left.
+  // The pins change clear of every clock edge. Only the release waits for that, so a reset is
+  // never shorter than asked.
   task automatic assert_core_reset(real length_ns);
+    clear_of_edges();
     rst_n = 1'b0;
     core_reset_pending = 1'b1;
     zero_outputs_from = NEVER;
@@ -1935,17 +2320,21 @@ module psb_tb;
     rel_items.delete();
     evt_items.delete();
     #(length_ns - 0.05);
+    clear_of_edges();
     rst_n = 1'b1;
     core_release_edge = edge_now;
   endtask
 
   task automatic assert_ahb_reset(real length_ns);
+    clear_of_edges();
     hresetn = 1'b0;
     #(length_ns);
+    clear_of_edges();
     hresetn = 1'b1;
   endtask
 
   task automatic assert_both_resets(real length_ns);
+    clear_of_edges();
     rst_n = 1'b0;
     hresetn = 1'b0;
     core_reset_pending = 1'b1;
@@ -1955,6 +2344,7 @@ module psb_tb;
     rel_items.delete();
     evt_items.delete();
     #(length_ns - 0.05);
+    clear_of_edges();
     rst_n = 1'b1;
     hresetn = 1'b1;
     core_release_edge = edge_now;
@@ -1975,7 +2365,8 @@ module psb_tb;
     end
   endtask
 
-  // Minimum reset length: 25 ns for either reset.
+  // Minimum reset length: 25 ns for either reset, held in ns because it is 20 clk cycles at
+  // 1.25 ns but 22.5 at 1.111 ns.
   real reset_ns = 25.0;
 
   // Ports stay closed for the whole pass and open in the first slot after it.
@@ -2018,6 +2409,7 @@ module psb_tb;
     checks_on = 1'b1;
     core_reset_pending = 1'b1;
     #(reset_ns / 2.0);
+    clear_of_edges();
     rst_n = 1'b1;
     hresetn = 1'b1;
     core_release_edge = edge_now;
@@ -2545,7 +2937,10 @@ module psb_tb;
   task automatic run_budget();
     int unsigned granted_before;
     int unsigned refused_before;
+    int unsigned no_sp_before;
+    int unsigned slot;
     longint unsigned start;
+    longint unsigned finish;
 
     // 1,024 us SP at 100 bytes/us, first request 900 us in
     configure_station(4, 1, 0, 4, {5'd25, 3'd2});
@@ -2581,7 +2976,7 @@ module psb_tb;
     start = tsf_now();
     cycles_per_us = 4;
     wait_tsf(start + 3000);
-    cycles_per_us = 8;
+    cycles_per_us = FAST_TSF_CYCLES;
     enqueue(3, 1500);
     wait_quiet();
     granted_before = status_count[REL_GRANTED];
@@ -2673,6 +3068,59 @@ module psb_tb;
     flush_station(8);
     station_request(8, 1'b1);
     wait_quiet();
+
+    // The last microsecond of a 256 us SP at 100 bytes/us holds 100 bytes of slack. A 40-byte
+    // frame is released there, with the closing TSF step registered at each edge from E2 to E5.
+    // Up to E3 the SP is closed when the release is decided. From E4 on the frame is granted, and
+    // the step finds its deduction still held (E4) or just taken (E5). Either way the 60 bytes
+    // left are no more than the 60 that the frame leaves unused of that microsecond, so the slack
+    // drains to zero as the SP closes, and the release in the next slot gets NO_SP.
+    configure_station(9, 0, 0, 1, {5'd25, 3'd2});
+    for (int step = 2; step <= 5; step++) begin
+      enqueue(9, 40);
+      enqueue(9, 40);
+      wait_quiet();
+
+      // The TSF waits until the entry is written, so that the SP starts with exactly 256 us of rate.
+      wait_tsf(tsf_now() + 1);
+      cycles_per_us = EVENT_CYCLES + 64;
+      start = tsf_now();
+      open_sp(9);
+      if (tsf_now() != start) begin
+        fail($sformatf("bench: the TSF moved from %0d to %0d before the trigger's entry was written", start, tsf_now()));
+      end
+      finish = start + duration_of(9);
+      cycles_per_us = 2;
+      wait_tsf(finish - 2);
+      tsf_running = 1'b0;
+      step_tsf_at(edge_now + 1);
+      clocks(8);
+
+      granted_before = status_count[REL_GRANTED];
+      no_sp_before = status_count[REL_NO_SP];
+      slot = next_accepting_edge(edge_now + 4);
+      request_release(9, slot);
+      request_release(9, slot + 2);
+      step_tsf_at(slot + step);
+      if (!rel_taken_at[slot % HISTORY]) begin
+        fail($sformatf("bench: the release meant for edge %0d was not taken there", slot));
+      end
+      clocks(2);
+      tsf_count = 0;
+      cycles_per_us = FAST_TSF_CYCLES;
+      tsf_running = 1'b1;
+      wait_quiet();
+      if (status_count[REL_GRANTED] - granted_before != (step >= 4 ? 1 : 0) ||
+          status_count[REL_NO_SP] - no_sp_before != (step >= 4 ? 1 : 2)) begin
+        fail($sformatf("last microsecond, TSF step at E%0d: %0d granted and %0d NO_SP, expected %0d and %0d", step,
+                       status_count[REL_GRANTED] - granted_before, status_count[REL_NO_SP] - no_sp_before,
+                       step >= 4 ? 1 : 0, step >= 4 ? 1 : 2));
+      end
+      ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
+      expect_queue_registers(9);
+      flush_station(9);
+      expect_free(free_model, free_model);
+    end
   endtask
 
   // Flush: a long list mid-traffic, an empty list, against enqueues, behind a polling MAC
@@ -2682,6 +3130,8 @@ module psb_tb;
     int count;
     int result;
     frame_t survivors [$];
+    // 200 hclk cycles, 400 cycles at 1.25 and 2.5 ns, since the flush's AHB write fills most of it
+    int unsigned polling_bound = hclk_in_clk(200);
 
     // long list flushed while other stations run
     for (int s = 20; s < 24; s++) begin
@@ -2811,12 +3261,12 @@ module psb_tb;
       enqueue(10, 200);
     end
     flush_station(11);
-    if (edge_now - started > 400) begin
+    if (edge_now - started > polling_bound) begin
       fail($sformatf("flush behind a polling MAC took %0d cycles", edge_now - started));
     end
-    while (dma_items.size() > 0 && edge_now - started < 400) @(negedge clk);
+    while (dma_items.size() > 0 && edge_now - started < polling_bound) @(negedge clk);
     if (dma_items.size() > 0) begin
-      fail($sformatf("%0d enqueues still held after 400 cycles of polling", dma_items.size()));
+      fail($sformatf("%0d enqueues still held after %0d cycles of polling", dma_items.size(), polling_bound));
     end
     wait_quiet();
     expect_queue_registers(10);
@@ -3032,12 +3482,13 @@ module psb_tb;
       ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'(s)});
     end
     // The engine needs about 25 cycles an arming, so the TSF slows down until every entry is armed.
+    // Both are counted in clk cycles, so the figure holds at any period.
     wait_tsf(base - 12);
     cycles_per_us = 200;
     wait_tsf(base);
     due_edge = edge_now;
     clocks(2 * ACTIVE_ENTRIES + 20);
-    cycles_per_us = 8;
+    cycles_per_us = FAST_TSF_CYCLES;
     for (int s = 140; s < 140 + ACTIVE_ENTRIES; s++) begin
       if (loose_notices[s].size() != 2 || !loose_notices[s][0].open || loose_notices[s][1].open) begin
         fail($sformatf("station %0d with a zero-length SP got %0d notifications, expected open then close",
@@ -3188,6 +3639,8 @@ module psb_tb;
       background_traffic();
     join_none
 
+    // The offsets count hclk cycles. A register access takes 9 to 11 of them, fewer when clk
+    // runs faster, so 26 cover it at either period.
     for (int offset = 0; offset < 26; offset++) begin
       for (int kind = 0; kind < 2; kind++) begin
         written = 32'h0000_1000 + 32'(offset * 2 + kind);
@@ -3335,7 +3788,9 @@ module psb_tb;
     int result;
     int write_result;
     int tries;
+    int unsigned accepted;
 
+    // hclk cycles of the write, which a faster clk only shortens
     for (int offset = 0; offset < 24; offset++) begin
       fork
         ahb_transfer(1'b1, REG_TXOP, 32'h0000_2000 + 32'(offset), data, write_result);
@@ -3343,6 +3798,7 @@ module psb_tb;
           @(posedge hclk);
           while (ahb_hsel !== 1'b1) @(posedge hclk);
           repeat (offset) @(posedge hclk);
+          // between hclk edges; the reset task keeps it off clk's edges at any ratio
           #(hclk_period * 0.45);
           assert_core_reset(reset_ns);
         end
@@ -3410,9 +3866,10 @@ module psb_tb;
     join_none
     clocks(600);
     assert_core_reset(reset_ns);
+    accepted = dma_accepted;
     wait_ports_open();
     ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
-    expect_free(POOL_CAPACITY - 8, POOL_CAPACITY);
+    expect_free_since(accepted);
     for (int s = 80; s < 84; s++) begin
       configure_station(s, 0, 0, 255, 8'hFF);
       open_sp(s);
@@ -3574,7 +4031,7 @@ module psb_tb;
     wait_tsf(wake + 300);
     cycles_per_us = 1;
     wait_tsf(wake + interval - 3000);
-    cycles_per_us = 8;
+    cycles_per_us = FAST_TSF_CYCLES;
     for (int i = 0; i < 4; i++) begin
       enqueue(90, 100);
     end
@@ -3593,6 +4050,8 @@ module psb_tb;
     int unsigned started;
     int accepted;
     logic [31:0] data;
+    // 150 hclk cycles, 300 cycles at 1.25 and 2.5 ns, since the flush's AHB write fills most of it
+    int unsigned flush_bound = hclk_in_clk(150);
 
     // C3, shortest form: flush straight after the pass, then the pool still takes 768
     flush_station(3);
@@ -3622,7 +4081,7 @@ module psb_tb;
     if (rel_items.size() == 0) begin
       fail("C1: the flush finished only after the release stream ended");
     end
-    if (edge_now - started > 300) begin
+    if (edge_now - started > flush_bound) begin
       fail($sformatf("C1: the flush took %0d cycles behind the stream", edge_now - started));
     end
     wait_quiet();
@@ -3654,7 +4113,7 @@ module psb_tb;
         end
       end
     join
-    if (rel_items.size() == 0 || edge_now - started > 300) begin
+    if (rel_items.size() == 0 || edge_now - started > flush_bound) begin
       fail($sformatf("C2: the flush took %0d cycles behind the stream", edge_now - started));
     end
     wait_quiet();
@@ -3778,6 +4237,7 @@ module psb_tb;
   task automatic run_scan();
     logic [31:0] data;
     int result;
+    int unsigned accepted;
 
     // traffic and registers as in functional mode
     configure_station(50, 0, 0, 64, 8'hFF);
@@ -3825,9 +4285,10 @@ module psb_tb;
         end
       end
     join
+    accepted = dma_accepted;
     wait_ports_open();
     ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
-    expect_free(POOL_CAPACITY - 8, POOL_CAPACITY);
+    expect_free_since(accepted);
     configure_station(50, 0, 0, 64, 8'hFF);
     configure_station(51, 0, 0, 64, 8'hFF);
     open_sp(50);
@@ -3866,7 +4327,10 @@ module psb_tb;
     fork
       assert_both_resets(reset_ns);
     join_none
-    #1;
+    // The checks resume once the first clk edge of the reset has forced every output.
+    wait (!rst_n);
+    @(posedge clk);
+    #(clk_period / 4.0);
     checks_on = 1'b1;
     ahb_checks_on = 1'b1;
     wait (rst_n && hresetn);
@@ -3887,6 +4351,7 @@ module psb_tb;
   endtask
 
   // STATUS.LATE_ARM
+  // clk cycles, like the walk that arms the SP, so the bound holds at any period
   localparam int LATE_WAIT_CYCLES = 4000;
   localparam int NUDGES = 6;
   localparam int GAP_FIRST = 4;
@@ -3894,6 +4359,8 @@ module psb_tb;
   localparam int CROWD = 64;
   localparam int IDLE_STATION = 255;
   localparam int FILLERS = 4;
+  localparam int STAIR_STATIONS = 8;
+  localparam int STAIR_TRIES = 48;
 
   typedef struct {
     int unsigned start;
@@ -4046,6 +4513,11 @@ module psb_tb;
     int dropped = 120;
     int sweep_first = 182;
     int filler_first = 242;
+    int stair_first = 246;
+    int stair_delay;
+    int stair_lead;
+    int stair_set = 0;
+    int stair_clear = 0;
     longint unsigned first_slot;
     int leads [NUDGES];
     int unsigned due_edge;
@@ -4067,15 +4539,16 @@ module psb_tb;
     write_status(32'hFFFF_FFFF);
     expect_status_word(1'b0, "after a write of all ones");
 
-    // Slots of 1,024 us, so that a first wake up to a slot behind the TSF is walked at once.
-    set_ctrl(10, 1'b0);
-    set_ctrl(10, 1'b1);
-
     // ordinary traffic with every SP armed on time
+    // Slots of 64 us and wakes 80 us apart keep every station alone in its slot, so that a walk
+    // round stays well inside the 32 cycles of ARM_LEAD at the bench's TSF rate. With all six in
+    // one slot the round grew long enough to arm an SP a few cycles after its start.
+    set_ctrl(6, 1'b0);
+    set_ctrl(6, 1'b1);
     base = tsf_now() + 200;
     foreach (scheduled[i]) begin
       configure_station(scheduled[i], 1, 9, 1, {5'(6 + 2 * i), 3'd3});
-      enable_station(scheduled[i], base + 40 * i + 13);
+      enable_station(scheduled[i], base + 80 * i + 13);
       everyone.push_back(scheduled[i]);
     end
     foreach (triggered[i]) begin
@@ -4136,9 +4609,14 @@ module psb_tb;
       station_request(triggered[i], 1'b1);
     end
     wait_quiet();
-    cycles_per_us = 8;
+    cycles_per_us = FAST_TSF_CYCLES;
     wait_calendar_idle();
     expect_late_arm(1'b0, "after triggers and dozes with their start behind the TSF");
+
+    // Slots of 1,024 us, so that a first wake up to a slot behind the TSF is walked at once.
+    set_ctrl(6, 1'b0);
+    set_ctrl(10, 1'b0);
+    set_ctrl(10, 1'b1);
 
     // first wake 2 us behind the TSF, inside its SP
     configure_station(past, 0, 0, 2, 8'hFF);
@@ -4262,6 +4740,36 @@ module psb_tb;
     if (set_count == 0 || clear_count == 0) begin
       fail($sformatf("the clear sweep never crossed the arming edge (%0d set, %0d cleared)", set_count, clear_count));
     end
+
+    // The same clear again as a staircase: after a try that left the flag set the next clear
+    // starts one edge later, after one that cleared it one edge earlier. The tries then gather
+    // where set and clear meet, whatever the enable-to-arm time of the design, which moves by
+    // several edges from try to try.
+    for (int i = 0; i < STAIR_STATIONS; i++) begin
+      configure_station(stair_first + i, 1, 9, 1, 8'hFF);
+      loose[stair_first + i] = 1'b1;
+    end
+    stair_delay = leads[0] - GAP_LAST;
+    for (int i = 0; i < STAIR_TRIES; i++) begin
+      s = stair_first + i % STAIR_STATIONS;
+      clear_late_arm("before a try of the staircase");
+      late_arm_against_clear(s, stair_delay, i % NUDGES, outcome, stair_lead);
+      if (outcome) begin
+        stair_set++;
+        stair_delay++;
+      end else begin
+        stair_clear++;
+        stair_delay--;
+      end
+      disable_station(s);
+      station_request(s, 1'b1);
+      wait_calendar_idle();
+    end
+    $display("RESULT late_arm staircase: %0d tries left LATE_ARM set, %0d cleared, last clear %0d edges after the enable",
+             stair_set, stair_clear, stair_delay);
+    if (stair_set == 0 || stair_clear == 0) begin
+      fail($sformatf("the clear staircase never crossed the arming edge (%0d set, %0d cleared)", stair_set, stair_clear));
+    end
     wait_quiet();
     wait_calendar_idle();
 
@@ -4325,7 +4833,7 @@ module psb_tb;
       fail($sformatf("bench: enables of the overload ended at TSF %0d, too close to %0d", tsf_now(), base));
     end
     wait_tsf(base - 8);
-    cycles_per_us = 800;
+    cycles_per_us = spec_cycles_per_us();
     wait_tsf(base);
     due_edge = edge_now;
     wait_tsf(base + 1);
@@ -4342,7 +4850,7 @@ module psb_tb;
     ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
     ahb_expect(REG_DROPPED, 32'h0000_FFFF, 32'd0);
     expect_late_arm(1'b0, "after twenty SPs armed on time");
-    cycles_per_us = 8;
+    cycles_per_us = FAST_TSF_CYCLES;
     for (int i = 0; i < LATE_WAIT_CYCLES && tsf_now() < base + 8 + 3000; i++) begin
       ahb_read(REG_DROPPED, data);
       if (data[15:0] >= 16'(CROWD - ACTIVE_ENTRIES)) break;
@@ -4529,7 +5037,7 @@ module psb_tb;
         reading = 1'b0;
         wait_quiet();
         background_stations.delete();
-        cycles_per_us = 8;
+        cycles_per_us = FAST_TSF_CYCLES;
         tsf_stretch = 0;
         assert_core_reset(reset_ns);
         wait_ports_open();
@@ -4542,6 +5050,7 @@ module psb_tb;
   endtask
 
   // watchdog and verdict
+  // The limit counts clk cycles, over ten times the longest sign-off run at 1.25 or 1.111 ns.
   initial begin
     int unsigned limit;
     limit = 2_000_000;
@@ -4564,6 +5073,8 @@ module psb_tb;
              dma_accepted, evt_accepted, notices_seen, accesses_checked, edge_now, error_count);
     $display("RESULT run %s: %0d STATUS reads, %0d of them with LATE_ARM held to 0", test_name, status_reads,
              status_reads_clear);
+    $display("RESULT run %s: %0d TWT parameter and calendar macro accesses, %0d of them left free while the walk could run; %0d hclk edges moved off clk edges",
+             test_name, side_accesses_checked, side_accesses_free, hclk_edges_moved);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
