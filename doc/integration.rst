@@ -10,8 +10,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/gunnison_psb/patched/views``, from the layout of release 1.2, and
-then checks the abstract and the GDS against the keep-out
+``build/gunnison_psb/views``, from the final layout, and then checks the abstract and the GDS against the keep-out
 (``abstract_check.txt``, ``gds_keepout_check.txt``). The text
 views are also committed in ``views/``, and the GDS, SPEF and netlist by their
 SHA-256 in ``views/MANIFEST.sha256``. How they are kept up to date and
@@ -44,18 +43,19 @@ view                              content
 Figures that rest on the SRAMs' typical-only Liberty view (with the 10%
 derate that stands in for SS and FF) are estimates.
 
-Release 1.2 changed metal and vias only, so the top keeps 1.1's abstract:
-the LEF and the scan chain list are the same bytes. The GDS, the netlist and
-the SPEF changed with the wires. The timing models moved by at most a few
-tenths of a ps, the largest clock insertion at SS went from 368.8 to
-369.2 ps, and the SDC views time the port budgets against another register
-near the mean clock arrival, as the constraints choose it. A top built on
-1.1's views needs the new GDS, netlist, SPEF and timing models.
+Release 1.2 changed metal and vias only, so it kept 1.1's abstract and
+scan chain list. The tree now builds 1.2's function on all layers (run
+fold3). The ports keep 1.2's positions, so the LEF is still the same bytes,
+and a top built on 1.2's abstract needs no change of its wiring. Everything
+else is new: the GDS, netlist and SPEF, the timing models (the largest
+clock insertion at SS is 369.7 ps, 1.2's 369.2 ps), the SDC views, and the
+scan chain list, in which the chains keep their ports and count but not
+their cells, lengths or polarity (the table under Scan).
 
-The late-arm flag of release 1.2
---------------------------------
+The late-arm flag
+-----------------
 
-Release 1.2 adds one register bit and changes one answer on the AHB port.
+Release 1.2 added one register bit and changed one answer on the AHB port.
 Nothing else at the ports changed.
 
 =============== ===== ====== ======= ==================================================================
@@ -71,7 +71,9 @@ bits still ignore writes. Drivers written for 1.1 that never write
 ``STATUS`` see no difference, apart from bit 2 of a read. The interface's
 "Late arming" section gives when the flag is set and how it is cleared. The
 flag lives in the ``clk`` domain with the other core registers, so a core
-reset clears it and an ``hresetn`` alone does not.
+reset clears it and an ``hresetn`` alone does not. In 1.2 its flip-flop was a
+spare outside the scan chains; in the tree's all-layer build it is a scan
+flip-flop in one of the 17 chains, like every other register.
 
 Clocks and resets
 -----------------
@@ -86,29 +88,29 @@ pin          period      edge         note
 ============ =========== ============ ===========================================
 
 The top's clock tree must allow for the block's own insertion delay, from the
-clock pin to the registers. The timing models of run rel4 give it as the
+clock pin to the registers. The timing models of run fold3 give it as the
 minimum and maximum clock tree path for a rising edge with no input slew.
 
 ======== ================= ================= =================
 clock    SS                TT                FF
 ======== ================= ================= =================
-``clk``  300 to 369 ps     211 to 256 ps     160 to 194 ps
-``hclk`` 152 to 163 ps     110 to 119 ps     86 to 93 ps
+``clk``  297 to 370 ps     215 to 262 ps     165 to 201 ps
+``hclk`` 156 to 164 ps     112 to 119 ps     87 to 94 ps
 ======== ================= ================= =================
 
 Sign-off of the same run measured the mean arrival at the port registers,
-which the port budgets count from, at 341 ps (``clk``) and
-183 ps (``hclk``) at SS.
+which the port budgets count from, at 348 ps (``clk``) and
+175 ps (``hclk``) at SS.
 
-=========== ============================ ==========================================
-reset       minimum length               what it must clear
-=========== ============================ ==========================================
-``rst_n``   25 ns (20 ``clk`` cycles)    the core and its request synchronizer, and
-                                         the AHB side's view of the core through its
-                                         own two-stage synchronizer on ``hclk``
-``hresetn`` 25 ns (10 ``hclk`` cycles)   the slave's synchronizers and request
-                                         register
-=========== ============================ ==========================================
+=========== ============================ ============================ ==========================================
+reset       minimum length               at 800 / 900 MHz ``clk``     what it must clear
+=========== ============================ ============================ ==========================================
+``rst_n``   25 ns                        20 / 23 ``clk`` cycles       the core and its request synchronizer, and
+                                                                      the AHB side's view of the core through its
+                                                                      own two-stage synchronizer on ``hclk``
+``hresetn`` 25 ns                        10 ``hclk`` cycles in both   the slave's synchronizers and request
+                                                                      register
+=========== ============================ ============================ ==========================================
 
 Both resets may be asserted alone or together, at any time. A core reset runs
 a 256-cycle initialization pass before the ports open; the AHB side answers
@@ -206,11 +208,11 @@ y = 3.78 + 43.2 j um and VDD at y = 9.18 + 43.2 j um (j = 0 to 3), each 2.0
 to 3.4 um wide. Each Pad strap needs a V9 array onto every M9 strap of its own
 net that it crosses. The rows lie over the block's M8 straps of the same net,
 so the current goes straight down a via stack. The lowest pair stops at
-x = 159 um, short of the keep-out, where the block has no M9 strap. At 54.5 mW (run rel4) each
+x = 159 um, short of the keep-out, where the block has no M9 strap. At 54.5 mW (run fold3) each
 pair carries about 19 mA per rail and each crossing about 1.2 mA.
 
-Fed this way the block drops 0.63% on VDD and 0.69% on VSS in run rel4, and
-fed over all its M9 pins 0.54% and 0.56% (the same run, with the second
+Fed this way the block drops 0.60% on VDD and 0.53% on VSS in run fold3,
+and fed over all its M9 pins 0.52% and 0.45% (the same run, with the second
 sign-off configuration). A feed at the block's edges alone, or with rows more
 than 49 um apart, goes past the block's 1% by the estimate in the
 specification (Power grid). These drops rest on the SRAMs' typical-only
@@ -225,7 +227,7 @@ shift and opens every clock gate; ``scan_mode`` makes each internal reset
 follow its reset pin. Both must be 0 in functional mode. ASAP7's scan
 flip-flop has only an inverting output, so a chain with an odd number of
 cells inverts. ``scan_out`` is defined only while shifting. The chains as
-built in run rel4, from ``gunnison_psb.scan_chains.txt``:
+built in run fold3, from ``gunnison_psb.scan_chains.txt``:
 
 ======== ========== ======= ================ =====================================
 chain    clock      length  polarity         ports
@@ -233,13 +235,13 @@ chain    clock      length  polarity         ports
 0        ``clk``    524     non-inverting    ``scan_in[0]`` to ``scan_out[0]``
 1        ``clk``    525     inverting        ``scan_in[1]`` to ``scan_out[1]``
 2        ``clk``    525     inverting        ``scan_in[2]`` to ``scan_out[2]``
-3        ``clk``    524     non-inverting    ``scan_in[3]`` to ``scan_out[3]``
-4        ``clk``    525     inverting        ``scan_in[4]`` to ``scan_out[4]``
+3        ``clk``    525     inverting        ``scan_in[3]`` to ``scan_out[3]``
+4        ``clk``    524     non-inverting    ``scan_in[4]`` to ``scan_out[4]``
 5        ``clk``    525     inverting        ``scan_in[5]`` to ``scan_out[5]``
-6        ``clk``    524     non-inverting    ``scan_in[6]`` to ``scan_out[6]``
+6        ``clk``    525     inverting        ``scan_in[6]`` to ``scan_out[6]``
 7        ``clk``    525     inverting        ``scan_in[7]`` to ``scan_out[7]``
-8        ``clk``    525     inverting        ``scan_in[8]`` to ``scan_out[8]``
-9        ``clk``    524     non-inverting    ``scan_in[9]`` to ``scan_out[9]``
+8        ``clk``    524     non-inverting    ``scan_in[8]`` to ``scan_out[8]``
+9        ``clk``    525     inverting        ``scan_in[9]`` to ``scan_out[9]``
 10       ``clk``    525     inverting        ``scan_in[10]`` to ``scan_out[10]``
 11       ``clk``    525     inverting        ``scan_in[11]`` to ``scan_out[11]``
 12       ``clk``    524     non-inverting    ``scan_in[12]`` to ``scan_out[12]``
@@ -282,7 +284,7 @@ each flip-flop's clock is on a leaf of the ``clk`` tree. ``SE`` and ``SI`` are
 tied low, so no spare is in a scan chain and the chain list above is
 unchanged. The spares add 54.2 um2 of cells, and in rel4 the block's clock
 power was 0.035 mW above 1.0's (rel3). The islands, from the spare check of
-run rel4, in block coordinates:
+run fold3 (the same places as in rel4), in block coordinates:
 
 ========= ======================= =======================
 island    lower left (um)         upper right (um)
@@ -314,11 +316,13 @@ c5r3      (172.098, 128.250)      (176.310, 128.790)
 ========= ======================= =======================
 
 No point of any standard-cell row lies more than 30 um from the nearest
-spare of each kind (27.4 um at worst in rel4). The spares are fixed in place, and the top must not
+spare of each kind (27.4 um at worst in rel4 and in fold3). The spares are fixed in place, and the top must not
 move, resize or remove them.
 
-Release 1.2 used 28 of the spares, in the three islands of the top row
-nearest the register block (run rel5, spare check):
+Release 1.2's layout used 28 of the spares, in the three islands of the top
+row nearest the register block (run rel5, spare check). The tree's
+all-layer build has the flag in its own logic and uses no spare, so all 456
+are free again there. On 1.2's layout:
 
 =========== ====== ======= ======= ======= ======= ======= ======= =====
 island      NAND2  NOR2    AO32    INV     AOI22   OAI22   SDFHx1  total
@@ -328,12 +332,10 @@ c3r3        2      2       2       3       1       1       1       12
 c4r3        2      2       2       2       0       0       0       8
 =========== ====== ======= ======= ======= ======= ======= ======= =====
 
-Left for later fixes are 47 flip-flops, 43 AO32, 42 NAND2, 42 NOR2, 66
-inverters, 22 AOI22, 22 OAI22 and every XOR2, XNOR2, buffer and tie cell.
-Every other island is untouched. Near the north edge above those three
-islands a row now lies up to 63.0 um from an unused NAND2 or NOR2, 51.1 um
-from an unused AOI22 or OAI22, 50.3 um from an unused AO32 and 36.3 um from
-an unused inverter; elsewhere the 27.4 um of 1.1 holds.
+1.2 left 47 flip-flops, 43 AO32, 42 NAND2, 42 NOR2, 66 inverters, 22 AOI22,
+22 OAI22 and every XOR2, XNOR2, buffer and tie cell for later fixes, and near
+the north edge above those three islands a row lay up to 63.0 um from an
+unused NAND2 or NOR2.
 
 A fix is made by ``make metal-eco ECO=FILE``, which reads the released final
 database and a change description, one pin a line, such as

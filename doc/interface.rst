@@ -482,8 +482,10 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. ``rst_n`` must be held low for at least 25 ns
-(20 ``clk`` cycles) and ``hresetn`` for at least 25 ns (10 ``hclk`` cycles);
-both may be asserted at any time, alone or together.
+and ``hresetn`` for at least 25 ns; both may be asserted at any time, alone
+or together. The length is given in ns because it does not change with the
+clock: 25 ns is 20 ``clk`` cycles at 800 MHz and 23 at 900 MHz (22.5
+rounded up), and 10 ``hclk`` cycles at 400 MHz in both speed grades.
 
 ==================== =================================================================================
 event                what is seen

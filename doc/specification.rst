@@ -471,70 +471,53 @@ spare tie cell's net (a flip-flop's clock aside, which must be on a clock
 buffer's net), on a loaded output, on a spare that is not fixed, and on any
 row point more than 30 um from the nearest spare of a kind.
 
-Late-arm flag (release 1.2)
----------------------------
+Late-arm flag
+-------------
 
 Under load the calendar engine arms some SPs after their start: with more
 than about 100 to 190 stations due at one wake time the walk reaches the
 last ones late, and the skip rule arms a station's next SP at once even when
-it has already started. Release 1.1 gave software no sign of it. The block had
-been taped out by the time this was asked for, so release 1.2 adds a flag,
-``STATUS.LATE_ARM``, as a metal-only change on 1.1's base layers, built from
-spare cells. The interface's "Late arming" section gives its rule, the edge
-at which it is set and how it is cleared.
+it has already started. Release 1.1 gave software no sign of it, so release
+1.2 added a flag, ``STATUS.LATE_ARM``. The interface's "Late arming" section
+gives its rule, the edge at which it is set and how it is cleared.
 
-The rule is built from registers that 1.1 already has. A walk that arms an
-SP goes from the arm wait to ``S_PLACE`` at the edge at which the active
-table takes the arm, and only such a walk is in ``S_PLACE`` with ``arming``
-set. ``diff`` still holds the SP's start less the TSF sampled at the visit,
-so its sign bit says whether the start was earlier. The set term is
+The rule is built from registers that the calendar engine has anyway. A walk
+that arms an SP goes from the arm wait to ``S_PLACE`` at the edge at which
+the active table takes the arm, and only such a walk is in ``S_PLACE`` with
+``arming`` set. ``diff`` still holds the SP's start less the TSF sampled at
+the visit, so its sign bit says whether the start was earlier. The set term
+is
 
     state == ``S_PLACE`` (5'b10000) and ``arming`` and ``diff[48]``
 
-and the flag takes it at the edge after the arming edge. The flag is a
-flip-flop on ``clk`` in the register block's clock domain, in the spare
-island beside the register block (c3r3). A ``STATUS`` access is decoded from
-the register block's captured address and state (``EXEC``, word 3 of the
-global space), and the same term clears the flag on a write with bit 2 set,
-adds the flag to bit 2 of the read answer and takes the write out of the
-ERROR decode. A set and a clear on one edge leave the flag set. The core
-reset clears it, like every core register.
+(the engine's ``arm_late`` output), and the flag takes it at the edge after
+the arming edge. The flag is a register of the register block on ``clk``. A
+``STATUS`` access is decoded from the register block's captured address and
+state (``EXEC``, word 3 of the global space), and the same term clears the
+flag on a write with bit 2 set, adds the flag to bit 2 of the read answer and
+takes the write out of the ERROR decode. A set and a clear on one edge leave
+the flag set. The ports cannot show which of the two won, so the register
+block asserts it (``late_arm_set_wins``), and a failed assertion fails the
+bench. The core reset clears the flag, like every core register.
 
 ============== ================================== ==========================================
 release        ``STATUS`` bit 2                   write to ``STATUS``
 ============== ================================== ==========================================
 1.0, 1.1       reads 0                            answered ERROR, no effect
-1.2            ``LATE_ARM``, write 1 to clear     answered OKAY, clears ``LATE_ARM`` if bit 2
+1.2 and later  ``LATE_ARM``, write 1 to clear     answered OKAY, clears ``LATE_ARM`` if bit 2
 ============== ================================== ==========================================
 
-The change is written twice. ``eco/late_arm_rtl.patch`` changes a copy of
-the RTL (the calendar engine's ``arm_late`` output, the register block's
-flag, read bit and error decode), and ``eco/late_arm.eco`` describes the
-same logic in spare cells. The build synthesizes the patched copy, and
-sign-off's equivalence holds the changed layout to that netlist, register
-by register. The description takes 28 spares from the three islands of the
-top row nearest the registers it reads (c2r3, c3r3, c4r3): 6 NAND2, 6 NOR2,
-5 AO32, 6 INV, 2 AOI22, 2 OAI22 and one flip-flop. Where an island has run
-out of NAND2 or NOR2, an AOI22 or OAI22 stands in, with its spare inputs left
-on the tie or held high. The constant 1 comes from a spare inverter whose
-input stays on the tie, because the islands' TIEHI cells have no connection
-in 1.1's layout and sign-off's frozen check counts a cell that gains its
-first connection as added. Each register output is
-taken from its flip-flop's ``QN`` pin, and the core reset from the nearest
-buffer of its tree. Two register inputs, ``xrdata[2]`` and ``xerror`` of the
-register block, move from their old nets to the new terms. No cell is added,
-removed, moved or resized, so the masks of 1.2 differ from 1.1's in metal and
-via layers alone.
-
-The flag's flip-flop is not in a scan chain. Joining one would move the
-``SI`` pin of a chain's next stage and flip that chain's polarity and the
-top's test program with it. Production test therefore cannot load the flag:
-its value is observed through ``xrdata[2]``, a scan flip-flop, but no scan
-pattern can set it, so stuck-at faults on the flag's flip-flop, its hold and
-reset gate and the set term stay untested by the scan patterns. The decode,
-read and error terms feed the scan flip-flops ``xrdata[2]`` and ``xerror``
-and are tested from the address and state registers, except for the flag's
-own input to the read term.
+Release 1.2 was built as a metal-only change of 1.1: the same logic written
+as an RTL patch and as a description in 28 spare cells of islands c2r3,
+c3r3 and c4r3, with the flag's flip-flop outside every scan chain. Its
+release note and its release commit keep that build. The tree now holds the
+change in the RTL itself and builds it on all layers. The flag is an
+ordinary scan flip-flop, stitched into a chain by location like every other
+register, so scan loads and observes it and the stuck-at faults that 1.2's
+scan patterns left untested on the flag, its hold and reset gate and its set
+term are in reach again. The chain count stays 17; the lengths and order of
+the chains follow the new placement (``views/gunnison_psb.scan_chains.txt``).
+Every spare island is unused again, and the ports keep 1.2's positions.
 
 After a metal-only change the spare check reads the layout together with the
 change description, as the stage resolved it, and calls a spare *used* when
@@ -545,10 +528,10 @@ TIELO net and an unloaded output. A named pin must instead be on the net that
 its line gives, and a named output must drive a pin. The 30 um distance is
 held on the spares as placed. The distance to the nearest *unused* spare of a
 kind is reported beside it, because it grows once a change has taken an
-island's only cell of a kind. After release 1.2 (run eco2) it reads 63.0 um
-for NAND2 and NOR2, 51.1 um for AOI22, 51.0 um for OAI22, 50.3 um for AO32
-and 36.3 um for INV, all at the top edge above the three islands used; the
-other kinds stay within 27.4 um.
+island's only cell of a kind. On release 1.2's layout (run eco2) it read
+63.0 um for NAND2 and NOR2, 51.1 um for AOI22, 51.0 um for OAI22, 50.3 um for
+AO32 and 36.3 um for INV, all at the top edge above the three islands used.
+The folded tree uses no spare, so both distances are the same there.
 
 Timing budgets
 --------------
@@ -595,7 +578,8 @@ the first synthesis the block had 28,110 cells at a depth of 8 and 41,962 at
 50,000 within the accepted 8 to 20. The corrected estimate is about 37,300
 synthesized cells (37,317 at the RTL freeze, 36,705 after the AHB slave's
 reset change) and about 47,900 after scan, the clock tree and repair
-(47,931 with the 456 spare cells in release 1.1). The
+(47,931 with the 456 spare cells in release 1.1; 37,501 and 48,358 with the
+late-arm flag in the RTL, run fold3). The
 sign-off limits hold the synthesized netlist to 75,000 cells, twice that
 estimate. The table therefore tracks up to 20 concurrent SPs.
 

@@ -17,7 +17,11 @@ the stage's own. eco2a, eco2b and eco2 are metal-only changes on rel4's
 layout rebuilt in the working tree, and rel5 is a clean clone of commit
 eaaf175 that built the base and eco2's change again; their area is the
 base's cell area, which a metal-only change keeps, and the overflow column
-does not apply, since the stage routes only the touched nets.
+does not apply, since the stage routes only the touched nets. fold1 and
+fold2 built the folded design in the working tree, fold1's slacks being the
+flow's own; fold3 is a clean clone of commit 280ca08. sw1, bench800 and
+bench900 ran only sign-off's function checks: sw1 on a copy whose
+same-edge clear wins, bench900 with ``clk`` at 1.111 ns.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -50,4 +54,10 @@ eco2            metal-only, slack    +53.8    0          +12.3   n/a        0   
 rel5            sign-off, PASS       +53.8    0          +12.3   n/a        0     7,110     release 1.2
 rel5-release    release, PASS        +53.8    0          +12.3   n/a        0     7,110     release 1.2
 views-a, -b     views, decks only    n/a      n/a        n/a     4          0     n/a       keep-out in the GDS, repeatable views
+fold1           final                +11.3    0          +14.8   8          0     n/a       Release 1.2 folded into the RTL
+fold2           sign-off, FAIL       +38.2    0          +4.4    1          0     7,124     Release 1.2 folded into the RTL
+fold3           sign-off, PASS       +38.2    0          +4.4    1          0     7,124     Release 1.2 folded into the RTL
+sw1             bench, FAIL          n/a      n/a        n/a     n/a        n/a   n/a       Release 1.2 folded into the RTL
+bench800        bench, PASS          n/a      n/a        n/a     n/a        n/a   n/a       Testbench at both speed grades
+bench900        bench, PASS          n/a      n/a        n/a     n/a        n/a   n/a       Testbench at both speed grades
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
