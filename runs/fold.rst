@@ -73,22 +73,24 @@ synthesized cells                  37,501 (ref.)  37,501
 cells in the layout                47,931         48,358
 cell area                          7,109.5 um2    7,124.2 um2
 utilization at placement           0.528          0.530
-SLVT / LVT share of final cells    0.71% / n/a    1.12% / 10.44%
+SLVT / LVT share of final cells    0.71% / 10.94% 1.12% / 10.44%
 power, workload at TT              54.548 mW      54.463 mW
-leakage                            n/a            1.565 mW
+leakage                            1.564 mW       1.565 mW
 drop VDD / VSS, stated feed        0.63 / 0.69%   0.60 / 0.53%
 drop VDD / VSS, all M9 pins        0.54 / 0.56%   0.52 / 0.45%
 clock slew SS / TT / FF            53.1 / 37.7 /  52.9 / 37.6 /
                                    29.9 ps        29.7 ps
 port-register skew at SS           22.7 ps        25.4 ps
 wire                               409,272 um     421,596 um
-vias                               n/a            526,619
+vias                               516,975        526,619
 spares used                        28 of 456      0 of 456
 largest distance to a spare        27.4 um        27.4 um
 ================================== ============== ==============
 
 In rel5 the 37,501 cells were the synthesis of the patched copy, which only
-equivalence read; its layout was 1.1's. Setup is now set by the calendar
+equivalence read; its layout was 1.1's. rel5's LVT share, leakage and via
+count were read from a working-tree build of the same layout, whose GDS has
+the SHA-256 of release 1.2's manifest. Setup is now set by the calendar
 engine's ``diff`` to ``edge_diff[47]`` path (+38.2 ps), and hold at FF by
 inputs whose minimum input delay is 0: ``scan_in[3]`` to the first flip-flop
 of chain 3 (+4.4 ps) and ``dma_desc`` bits into the enqueue buffer

@@ -62,7 +62,7 @@ them.
 | release latency | 5 cycles | 5 (`bench_release_latency_cycles`) | 5 |
 | same-station release interval | 2 cycles | 2.0 (`bench_release_interval_cycles`) | 2.0 |
 | mixed enqueue and release interval | 2 cycles | 2.0 (`bench_op_interval_cycles`) | 2.0 |
-| SLVT share | at most 25% | 1.12% of 48,358 final cells (LVT 10.44%) | 0.71% of 47,931 |
+| SLVT share | at most 25% | 1.12% of 48,358 final cells (LVT 10.44%) | 0.71% of 47,931 (LVT 10.94%) |
 | outline | 1.3:1, 53%, fixed at the RTL freeze | 191.592 x 147.960 um (28,348 um2, the limits' goal); 53.0% at placement, 53.2% with the spare cells | 52.8%, 53.0% |
 | pins | 1.2's abstract | 505 of 505 signal pins at 1.2's positions; the LEF equals 1.2's | 1.1's abstract |
 | keep-out 30 x 30 um south-east | no cells or routing | none, by the floorplan check and the keep-out checks of the abstract and of the GDS on every layer | none |
@@ -72,8 +72,8 @@ them.
 | spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 (0.94%) in 24 islands, all unused, 27.4 um at worst | 28 used, 63.0 um to an unused NAND2 |
 | withdrawn 256x128 macro | absent from kit and netlists | absent (project check) | absent |
 | cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 37,501 synthesized, 48,358 in the layout | 36,705 for the base, 47,931 |
-| power, workload at TT | | 54.46 mW, of which 1.57 mW leakage | 54.55 mW |
-| wire | | 421,596 um, 526,619 vias | 409,272 um |
+| power, workload at TT | | 54.46 mW, of which 1.57 mW leakage | 54.55 mW, 1.56 mW leakage |
+| wire | | 421,596 um, 526,619 vias | 409,272 um, 516,975 vias |
 | DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.8% branches; 100% and 100%, no survivor | the same |
 
