@@ -15,6 +15,15 @@ proc hook_options {command} {
   }
 }
 
+# Timer settings
+# The timer adds a delay wherever it judges that two inputs of a gate switch
+# together, 7 to 8 ps on each full adder and majority gate of the calendar
+# adder's carry chain. Sign-off's timer has no such term, so every stage
+# that times or repairs turns it off.
+proc hook_timing_setup {} {
+  set_joint_inputs 0
+}
+
 # Routed repair in the ECO stage
 # repair_routed_timing repairs, routes and extracts in rounds and takes back
 # a round that makes timing worse. Port buffers stay, since sign-off wants
