@@ -64,7 +64,7 @@ $(STAMPS)/floorplan.sum: $(BUILD)/synth.v FORCE
 	$(call stamp,$(KIT).sum $(BUILD)/synth.v $(FLOW_SCRIPTS) $(PIN_TABLE) $(SDC) tools/tools.mk)
 
 $(STAMPS)/place.sum: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(KIT).sum $(BUILD)/2_floorplan.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk)
+	$(call stamp,$(KIT).sum $(BUILD)/2_floorplan.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk $(PSB_HOOKS))
 
 $(STAMPS)/cts.sum: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(KIT).sum $(BUILD)/3_place.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk $(PSB_HOOKS))
@@ -76,7 +76,7 @@ $(STAMPS)/eco.sum: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(KIT).sum $(BUILD)/5_route.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk $(PSB_HOOKS))
 
 $(STAMPS)/final.sum: $(BUILD)/5_eco.odb FORCE
-	$(call stamp,$(KIT).sum $(BUILD)/5_eco.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk)
+	$(call stamp,$(KIT).sum $(BUILD)/5_eco.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk $(PSB_HOOKS))
 
 $(STAMPS)/equivalence.sum: $(BUILD)/3_place.v FORCE
 	$(call stamp,$(BUILD)/3_place.v $(RTL) $(EQUIV_JOB) tools/equivalence/remove_ports.py tools/tools.mk)

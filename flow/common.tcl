@@ -18,6 +18,19 @@ proc read_kit {} {
   }
 }
 
+# Timing as sign-off reads it
+# The tools set-up may hold settings of the timer that differ from the
+# sign-off timer's defaults. Each stage applies them once its design and
+# constraints are read, so that repair works against sign-off's view.
+proc match_signoff_timing {} {
+  if {[info exists ::env(PSB_HOOKS)]} {
+    source $::env(PSB_HOOKS)
+  }
+  if {[llength [info commands hook_timing_setup]]} {
+    hook_timing_setup
+  }
+}
+
 # Slow-corner timing set-up
 # Clock wires are estimated on M5, where the tree will run, because the kit's
 # single clock value is nearly three times M5's resistance.
@@ -25,6 +38,7 @@ proc read_timing {} {
   read_sdc $::env(PSB_SDC)
   source $::kit_setrc
   set_wire_rc -clock -layer M5
+  match_signoff_timing
 }
 
 # Every plain flip-flop has a scan twin of the same drive and threshold

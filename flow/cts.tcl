@@ -27,9 +27,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Options of the tool's own, where the tools set-up gives some
-if {[info exists ::env(PSB_HOOKS)]} {
-  source $::env(PSB_HOOKS)
-}
+match_signoff_timing
 proc tool_options {command} {
   if {[llength [info commands hook_options]]} {
     return [hook_options $command]

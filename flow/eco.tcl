@@ -21,9 +21,7 @@ source $::kit_setrc
 set_extraction_rules_file $::kit_rcx_rules
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
-if {[info exists ::env(PSB_HOOKS)]} {
-  source $::env(PSB_HOOKS)
-}
+match_signoff_timing
 
 set block [ord::get_db_block]
 

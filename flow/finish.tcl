@@ -17,6 +17,7 @@ read_sdc $::env(PSB_SDC)
 set_propagated_clock [all_clocks]
 source $::kit_setrc
 set_extraction_rules_file $::kit_rcx_rules
+match_signoff_timing
 
 # Fill
 # Every row is filled, as the ASAP7 deck expects, with fillers of each

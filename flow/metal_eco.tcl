@@ -60,9 +60,7 @@ read_sdc $::env(PSB_SDC)
 set_propagated_clock [all_clocks]
 source $::kit_setrc
 set_extraction_rules_file $::kit_rcx_rules
-if {[info exists ::env(PSB_HOOKS)]} {
-  source $::env(PSB_HOOKS)
-}
+match_signoff_timing
 
 set block [ord::get_db_block]
 set started [clock seconds]

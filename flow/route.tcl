@@ -20,6 +20,7 @@ unset_case_analysis [get_ports scan_en]
 source $::kit_setrc
 set_extraction_rules_file $::kit_rcx_rules
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+match_signoff_timing
 
 set block [ord::get_db_block]
 

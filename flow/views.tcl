@@ -24,7 +24,11 @@ if {[info exists ::env(PSB_MODE)]} {
   set ::clock_tree_built 1
   read_sdc $::env(PSB_SDC)
   set_propagated_clock [all_clocks]
+  match_signoff_timing
   set sdc $views/gunnison_psb.$mode.sdc
+  if {[info exists ::env(PSB_SDC_VIEW)]} {
+    set sdc $views/$::env(PSB_SDC_VIEW)
+  }
   write_sdc $sdc
 
   # The writer names the slow library on every driving cell. A session of
@@ -79,6 +83,7 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $reports/views_$corner.sdc
 set_propagated_clock [all_clocks]
+match_signoff_timing
 read_spef $build/6_final.spef
 
 write_timing_model -library_name gunnison_psb_$corner -cell_name gunnison_psb $views/gunnison_psb_$corner.lib
