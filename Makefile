@@ -40,7 +40,7 @@ EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/m
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
     early floorplan-check gds picture views handoff views-update manifest-check signoff signoff-function \
     bench-long model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check \
-    metal-eco test-metal-eco test-spare-eco
+    metal-eco test-metal-eco test-spare-eco signoff-800
 .DELETE_ON_ERROR:
 
 all: place
@@ -170,7 +170,7 @@ VIEW_MODES := func shift
 MARK = $(PYTHON) scripts/mark_generated.py --drop '$(PNR_BANNER)'
 
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/views/$(corner).done) \
-    $(foreach mode,$(VIEW_MODES),$(FINAL)/views/$(TOP).$(mode).sdc)
+    $(foreach mode,$(VIEW_MODES),$(FINAL)/views/$(TOP).$(mode).sdc) $(FINAL)/views/$(TOP)_800.func.sdc
 
 $(FINAL)/views/%.done: export PSB_CORNER = $*
 $(FINAL)/views/%.done: export PSB_BUILD = $(FINAL)
@@ -179,6 +179,18 @@ $(FINAL)/views/%.done: $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/views.tcl
 	$(call pnr_run,flow/views.tcl,$(LOGS)/7_views_$*.log)
 	$(MARK) $(FINAL)/views/$(TOP)_$*.lib $(if $(filter typical,$*),$(FINAL)/views/$(TOP).lef $(FINAL)/views/$(TOP).v)
 	touch $@
+
+# The standard grade's functional constraints: the same SDC with clk at 800 MHz
+$(FINAL)/views/$(TOP)_800.func.sdc: export PSB_MODE = func
+$(FINAL)/views/$(TOP)_800.func.sdc: export PSB_BUILD = $(FINAL)
+$(FINAL)/views/$(TOP)_800.func.sdc: export PSB_SDC = constraints/func.sdc
+$(FINAL)/views/$(TOP)_800.func.sdc: export PSB_CLK_PERIOD = 1250
+$(FINAL)/views/$(TOP)_800.func.sdc: export PSB_SDC_VIEW = $(TOP)_800.func.sdc
+$(FINAL)/views/$(TOP)_800.func.sdc: $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/views.tcl constraints/func.sdc \
+    scripts/mark_generated.py
+	@mkdir -p $(dir $@)
+	$(call pnr_run,flow/views.tcl,$(LOGS)/7_views_func_800_sdc.log)
+	$(MARK) $@
 
 $(FINAL)/views/$(TOP).%.sdc: export PSB_MODE = $*
 $(FINAL)/views/$(TOP).%.sdc: export PSB_BUILD = $(FINAL)
@@ -230,7 +242,7 @@ handoff: views $(FINAL)/views/$(TOP).gds $(FINAL)/views/$(TOP).scan_chains.txt $
 # repository, so only their SHA-256 is committed. Run views-update after
 # every change to the layout and commit views/ with it.
 COMMITTED_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
-    $(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc) $(TOP).scan_chains.txt clock_insertion.txt
+    $(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc) $(TOP)_800.func.sdc $(TOP).scan_chains.txt clock_insertion.txt
 MANIFEST_VIEWS := $(TOP).gds $(TOP).spef $(TOP).v
 
 views-update: handoff
@@ -487,6 +499,10 @@ bench-long:
 	$(call bench_run,$(BUILD)/bench_long.f,psb_tb,+test=long_interval +watchdog=$(LONG_WATCHDOG) \
 	    +hclk_period_ns=$(call CLOCK_PERIOD,hclk) +period_ns=$(call CLOCK_PERIOD,clk),$(LOGS)/bench_long.log)
 
+# The standard grade's record: the final layout timed with clk at 800 MHz
+signoff-800: $(FINAL)/6_final.def $(FINAL)/6_final.gds
+	$(SIGNOFF) run signoff/$(TOP)_800.toml -D build=$(BUILD) --only slack,clocks --out $(FINAL)/signoff-800
+
 # Static drop with the block fed over all its M9 pins, beside the feed from
 # the top that the main configuration judges
 ir-pins: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef
@@ -495,7 +511,8 @@ ir-pins: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef
 # everything from a clean checkout: synthesis to GDS, views, the project's
 # checks and sign-off
 signoff: handoff picture $(BUILD)/synth.v
-	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check spare-check checks ir-pins manifest-check
+	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check spare-check checks ir-pins signoff-800 \
+	    manifest-check
 	$(PYTHON) scripts/vt_share.py $(FINAL)/6_final.v
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(FINAL)/signoff
 

@@ -11,7 +11,13 @@ proc ports_named {names} {
 }
 
 # clk
-create_clock -name clk -period 1250 [ports_named clk]
+# The faster grade runs clk at 900 MHz. The standard grade's record times the
+# same layout at 800 MHz with PSB_CLK_PERIOD=1250.
+set clk_period 1111
+if {[info exists ::env(PSB_CLK_PERIOD)]} {
+    set clk_period $::env(PSB_CLK_PERIOD)
+}
+create_clock -name clk -period $clk_period [ports_named clk]
 set_clock_uncertainty -setup 37.5 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -95,15 +101,14 @@ set_output_delay {*}$fabric_edge -min 0 [ports_named {scan_out[16]}]
 # clk and hclk crossings
 # The AHB request (xreq) and its payload (xaddr, xwrite, xwdata) enter clk,
 # and the acknowledge (xack) and answer (xrdata, xerror) enter hclk. The two
-# clocks are asynchronous, so each path gets one clk period from launch to
-# capture. The payload is then settled before the two-flop synchronizer can
-# pass the request or acknowledge that qualifies it.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# clocks are asynchronous, so each path gets one period of the capturing
+# clock from launch to capture. The payload is then settled before the
+# two-flop synchronizer can pass the request or acknowledge that qualifies it.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks. The bound above stays.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# Same bound for the acknowledge and answer into hclk, one clk period, which is
-# shorter than an hclk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The acknowledge and answer get one hclk period.
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Hold has no meaning between asynchronous clocks. The bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
@@ -111,7 +116,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # rst_n clears the core reset synchronizer and also enters the hclk domain
 # through a two-flop synchronizer in the AHB slave, which expects the pin to
 # reach it within one period. One clk period bounds both.
-set_max_delay 1250 -ignore_clock_latency -from [ports_named rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [ports_named rst_n]
 # rst_n is asynchronous to both clocks, so removal and hold are not checked.
 set_false_path -hold -from [ports_named rst_n]
 # hresetn only clears the hclk reset synchronizer: one hclk period.

@@ -37,6 +37,10 @@ committed = "views/gunnison_psb.shift.sdc"
 built = "$build/views/gunnison_psb.shift.sdc"
 
 [[rebuilt]]
+committed = "views/gunnison_psb_800.func.sdc"
+built = "$build/views/gunnison_psb_800.func.sdc"
+
+[[rebuilt]]
 committed = "views/gunnison_psb.scan_chains.txt"
 built = "$build/views/gunnison_psb.scan_chains.txt"
 
@@ -155,22 +159,29 @@ scheme = "qualified"
 from = ["u_ahb.xaddr*", "u_ahb.xwrite*", "u_ahb.xwdata*", "u_regs.xrdata*", "u_regs.xerror*"]
 reason = "held from before the request until after the acknowledge, and taken only once the synchronized request or acknowledge is seen"
 
+# Clock target
+# The faster grade's period. A run at a longer period fails here.
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
 # Power analysis
-# Each macro is taken as accessed every cycle at the specification's figures:
-# 1.5 mW for every 256x64 and 1.0 mW for the 256x32.
+# Each macro is taken as accessed every cycle at 900 MHz: the specification's
+# 1.5 mW for every 256x64 and 1.0 mW for the 256x32 at 800 MHz are the same
+# energy an access, so 1.6875 and 1.125 mW.
 # The static drop of the specification (3% per rail) is shared between the
 # levels: the block takes 1% and leaves 2% to the top's grid and bumps.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
 
-# Liberty's figure for the SRAMs follows the workload's accesses (about 2.3 mW
-# a macro here). The specification's 1.5 and 1.0 mW per macro, accessed every
-# cycle, are added on top, so the drop covers any access pattern.
+# Liberty's figure for the SRAMs follows the workload's accesses. The
+# per-macro figures above, accessed every cycle, are added on top, so the
+# drop covers any access pattern.
 [power]
 mode = "func"
-macro_mw.fakeram_256x64 = 1.5
-macro_mw.fakeram7_256x32 = 1.0
+macro_mw.fakeram_256x64 = 1.6875
+macro_mw.fakeram7_256x32 = 1.125
 
 # Feed from the SoC top
 # The top's Pad straps cross the block in VDD and VSS pairs every 43.2 um and

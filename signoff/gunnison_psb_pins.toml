@@ -41,5 +41,5 @@ max = 1.0
 
 [power]
 mode = "func"
-macro_mw.fakeram_256x64 = 1.5
-macro_mw.fakeram7_256x32 = 1.0
+macro_mw.fakeram_256x64 = 1.6875
+macro_mw.fakeram7_256x32 = 1.125
