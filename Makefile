@@ -31,6 +31,9 @@ RTL := $(RTL_DIR)/psb_pkg.sv $(filter-out $(RTL_DIR)/psb_pkg.sv,$(sort $(wildcar
 FLOW_SCRIPTS := $(filter-out flow/views.tcl flow/metal_eco.tcl,$(sort $(wildcard flow/*.tcl)))
 # The floorplan places the ports where the released abstract has them.
 PIN_TABLE := flow/pin_positions.txt
+# The floorplan check holds the M8 and M9 straps to release 1.2's, which the
+# top's feed points sit on.
+STRAP_TABLE := flow/strap_positions.txt
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PLATFORM_FILES := $(sort $(wildcard $(PLATFORM)/lef/*.lef $(PLATFORM)/lib/NLDM/* $(PLATFORM)/gds/*.gds \
@@ -61,7 +64,7 @@ $(STAMPS)/synth.sum: $(KIT).sum FORCE
 	$(call stamp,$(KIT).sum $(RTL) $(SYNTH_SCRIPT) $(SDC) tools/tools.mk)
 
 $(STAMPS)/floorplan.sum: $(BUILD)/synth.v FORCE
-	$(call stamp,$(KIT).sum $(BUILD)/synth.v $(FLOW_SCRIPTS) $(PIN_TABLE) $(SDC) tools/tools.mk)
+	$(call stamp,$(KIT).sum $(BUILD)/synth.v $(FLOW_SCRIPTS) $(PIN_TABLE) $(STRAP_TABLE) $(SDC) tools/tools.mk)
 
 $(STAMPS)/place.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(KIT).sum $(BUILD)/2_floorplan.odb $(FLOW_SCRIPTS) $(SDC) tools/tools.mk $(PSB_HOOKS))
@@ -269,7 +272,7 @@ vt-share: $(BUILD)/3_place.v
 	$(PYTHON) scripts/vt_share.py $(BUILD)/3_place.v
 
 floorplan-check: $(BUILD)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def --pins $(PIN_TABLE) --straps $(STRAP_TABLE)
 
 # spare cells of the final layout against the specification, less those
 # that the change descriptions in SPARE_ECO use (the stage writes each
@@ -285,7 +288,7 @@ spare-check: $(SPARE_DEF) $(SPARE_ECO) | $(KIT)/kit.tcl
 	@sed -n '/^largest distance/,$$p' $(CHECKS)/spares.txt
 
 # Each check must reject its bad input in tests/cases.
-test-checks:
+test-checks: | $(KIT)/kit.tcl
 	@mkdir -p $(BUILD)
 	@! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
 	@! $(PYTHON) scripts/vt_share.py tests/cases/slvt_heavy.v
@@ -306,6 +309,20 @@ test-checks:
 	@grep -qF "FAIL 499 ports of the pin table are not in the layout, such as ahb_haddr[0]" $(BUILD)/test_floorplan.log
 	@grep -qF "FAIL port clk is at [('M5', 4988, -12, 5012, 12)], where the pin table has ('M5', 94080, 0, 94104, 84)" \
 	    $(BUILD)/test_floorplan.log
+	@$(PYTHON) tests/cases/floorplan_over_budget.py $(BUILD)/test_floorplan_budget
+	@! $(PYTHON) scripts/check_floorplan.py $(BUILD)/test_floorplan_budget/3_place.def --kit $(KIT) --chains /dev/null \
+	    > $(BUILD)/test_floorplan_budget.log
+	@grep -qF "FAIL utilization 0.5509 at placement, spare cells included, is over the specification's 0.55" \
+	    $(BUILD)/test_floorplan_budget.log
+	@! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_straps/3_place.def --kit $(KIT) \
+	    --floorplan tests/cases/floorplan_straps/3_place.def --chains /dev/null --straps $(STRAP_TABLE) \
+	    > $(BUILD)/test_floorplan_straps.log
+	@grep -qF "FAIL VDD strap on M8 at y = 52.380 um, 2.000 um wide, x = 3.896 to 188.040 um is now at y = 52.920 um" \
+	    $(BUILD)/test_floorplan_straps.log
+	@grep -qF "FAIL VSS strap on M9 at x = 3.780 um, 2.000 um wide, y = 1.071 to 146.889 um is missing" \
+	    $(BUILD)/test_floorplan_straps.log
+	@grep -qF "FAIL VDD strap on M9 at x = 184.680 um, 2.000 um wide, y = 32.080 to 146.889 um is not in the strap table" \
+	    $(BUILD)/test_floorplan_straps.log
 	@! $(PYTHON) scripts/check_abstract.py tests/cases/abstract_bad/gunnison_psb.lef \
 	    --def tests/cases/abstract_bad/gunnison_psb.def > $(BUILD)/test_abstract.log
 	@grep -q "OBS RECT on M3 .* lies over the keep-out" $(BUILD)/test_abstract.log

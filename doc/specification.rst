@@ -307,8 +307,10 @@ buffers and repair raise the cell area to about 7,030 um2.
 The floorplan stage draws exactly this die and core whatever netlist it
 reads, so an ECO or a later netlist changes the utilization, not the outline
 (a die area of 28,348 um2, which the sign-off limits hold as a goal). The
-floorplan check fails on any other die or core and reports the utilization
-against them.
+floorplan check fails on any other die or core, and when utilization at
+placement, spare cells included, is over 0.55. In the frozen outline that
+leaves 6,619 um2 for cells, so the scan netlist can grow to 6,565 um2 beside
+the 54 um2 of spares (8.7% over release 1.2's 6,040 um2).
 
 Macros stand upright (R0 or MY), because all their pins are on M4 along one
 vertical edge. Each 128-bit word is a facing pair, lo in MY and hi in R0, with
@@ -399,6 +401,13 @@ grid1-pins  2.0 um every 10.8 um    all M9 pins   0.49%          0.47%
 =========== ======================= ============= ============== ==============
 
 These drops rest on the SRAMs' typical-only power and are estimates.
+
+Because the top's feed sits on them, the M8 and M9 straps keep release 1.2's
+widths, pitches and ends in later releases. They run over the macros
+unbroken, so a moved macro moves only its own M5 straps.
+``flow/strap_positions.txt`` lists them as ``scripts/strap_table.py`` wrote
+them from a placed layout. The floorplan check fails when a strap of the
+table is missing or moved, or when the layout has one that the table lacks.
 
 Spare cells
 -----------

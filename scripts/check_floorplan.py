@@ -6,10 +6,11 @@ import json
 import os
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.005
+# Release 1.3's budget at placement, spare cells included
+UTILIZATION_LIMIT = 0.55
 # outline fixed at the RTL freeze, in um
 DIE_SIZE = (191.592, 147.960)
 CORE_BOX = (1.080, 1.080, 190.512, 146.880)
@@ -204,9 +205,15 @@ class Design:
                     self.blockages.append((kind, layer, soft, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
         self.special_wires = []
         self.special_vias = []
+        self.straps = []
         for tokens in sections["SPECIALNETS"]:
+            net = tokens[1] if tokens[0] == "-" else None
             index = 0
             while index < len(tokens):
+                if tokens[index] in ("RECT", "POLYGON") and index + 1 < len(tokens) \
+                        and tokens[index + 1] in SUPPLY_LAYERS:
+                    raise Failure(f"{path}: {net} has a {tokens[index]} on {tokens[index + 1]}, "
+                                  "which the strap check cannot read")
                 if tokens[index] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 2 < len(tokens) \
                         and re.fullmatch(r"M\d+", tokens[index + 1]):
                     layer, width = tokens[index + 1], int(tokens[index + 2])
@@ -218,6 +225,14 @@ class Design:
                         self.special_vias.append((tokens[index], points[-1]))
                     # Special wires end flush with their points and reach half the width sideways
                     for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                        if layer in SUPPLY_LAYERS and width > 0:
+                            if x1 == x2:
+                                self.straps.append((net, layer, "vertical", width, x1, min(y1, y2), max(y1, y2)))
+                            elif y1 == y2:
+                                self.straps.append((net, layer, "horizontal", width, y1, min(x1, x2), max(x1, x2)))
+                            else:
+                                raise Failure(f"{path}: {layer} wire of {net} from ({x1} {y1}) to ({x2} {y2}) "
+                                              "is not straight")
                         half = width // 2
                         if y1 == y2:
                             rect = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
@@ -265,25 +280,35 @@ def kit_lefs(kit):
 
 
 # Checks
-def check_utilization(floorplan, masters, failures):
-    cells = 0.0
-    macros = 0.0
-    for master, status in floorplan.components.values():
-        kind = masters[master]["class"]
-        width, height = masters[master]["size"]
-        if kind.startswith("BLOCK"):
-            macros += width * height
-        elif kind in ("CORE", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL"):
-            cells += width * height
+def cell_area(design, masters, spares):
+    """Standard-cell area, of the spare cells alone or of all the others."""
+    area = 0.0
+    for name, (master, status) in design.components.items():
+        if masters[master]["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL") \
+                and name.startswith(SPARE_PREFIX) == spares:
+            width, height = masters[master]["size"]
+            area += width * height
+    return area
+
+
+# Utilization by the specification's measure: the scan netlist as the
+# floorplan has it, the spare cells that join at placement, and the macros,
+# over the core less the keep-out. Buffers and repair of the placement stage
+# are not part of the scan netlist and are left out.
+def check_utilization(floorplan, placed, masters, failures):
+    cells = cell_area(floorplan, masters, spares=False)
+    spares = cell_area(placed, masters, spares=True)
+    macros = sum(masters[master]["size"][0] * masters[master]["size"][1]
+                 for master, status in floorplan.components.values() if masters[master]["class"].startswith("BLOCK"))
     core = floorplan.core
-    core_area = floorplan.microns(core[2] - core[0]) * floorplan.microns(core[3] - core[1])
-    utilization = (cells + macros) / (core_area - KEEPOUT * KEEPOUT)
     width = floorplan.microns(core[2] - core[0])
     height = floorplan.microns(core[3] - core[1])
-    print(f"utilization: cells {cells:.1f} um2, macros {macros:.1f} um2, core {width:.3f} x {height:.3f} um, "
-          f"{utilization:.4f}")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"utilization {utilization:.4f} is not {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    utilization = (cells + spares + macros) / (width * height - KEEPOUT * KEEPOUT)
+    print(f"utilization: cells {cells:.1f} um2, spare cells {spares:.1f} um2, macros {macros:.1f} um2, "
+          f"core {width:.3f} x {height:.3f} um, {utilization:.4f} (at most {UTILIZATION_LIMIT})")
+    if utilization > UTILIZATION_LIMIT:
+        failures.append(f"utilization {utilization:.4f} at placement, spare cells included, is over the "
+                        f"specification's {UTILIZATION_LIMIT}")
     if not 1.25 <= width / height <= 1.35:
         failures.append(f"core aspect {width / height:.3f} is not 1.3")
     die = floorplan.die
@@ -392,6 +417,69 @@ def check_pin_table(design, path, failures):
     if moved > 10:
         failures.append(f"{moved} ports in all differ from the pin table")
     print(f"pin table: {len(table)} ports in {path}, {moved} moved")
+
+
+# M8 and M9 straps at release 1.2's positions
+def read_strap_table(path, units):
+    straps = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 9 or words[1] not in SUPPLY_LAYERS or words[2] not in ("vertical", "horizontal"):
+            raise Failure(f"{path} line {number}: cannot read '{line}'")
+        net, layer, direction = words[:3]
+        width, first, low, high = (round(float(words[index]) * units) for index in (3, 4, 7, 8))
+        count = int(words[6])
+        pitch = 0 if words[5] == "-" and count == 1 else round(float(words[5]) * units)
+        if count < 1 or (count > 1 and pitch <= 0):
+            raise Failure(f"{path} line {number}: cannot read '{line}'")
+        straps += [(net, layer, direction, width, first + step * pitch, low, high) for step in range(count)]
+    if not straps:
+        raise Failure(f"{path} lists no straps")
+    return straps
+
+
+def strap_place(strap, design):
+    direction, width, position, low, high = strap[2:]
+    across, along = ("x", "y") if direction == "vertical" else ("y", "x")
+    return (f"{across} = {design.microns(position):.3f} um, {design.microns(width):.3f} um wide, "
+            f"{along} = {design.microns(low):.3f} to {design.microns(high):.3f} um")
+
+
+def describe_strap(strap, design):
+    return f"{strap[0]} strap on {strap[1]} at {strap_place(strap, design)}"
+
+
+def check_strap_table(design, path, failures):
+    table = read_strap_table(path, design.units)
+    missing = sorted((Counter(table) - Counter(design.straps)).elements())
+    extra = sorted((Counter(design.straps) - Counter(table)).elements())
+    reports = []
+
+    # A layout strap nearer to a missing strap than to any other of that net
+    # and layer is taken as the missing one moved or resized.
+    moved = 0
+    for strap in missing:
+        position = strap[4]
+        neighbours = [abs(other[4] - position) for other in table
+                      if other[:3] == strap[:3] and other[4] != position]
+        reach = min(neighbours) / 2 if neighbours else float("inf")
+        candidates = [other for other in extra if other[:3] == strap[:3] and abs(other[4] - position) < reach]
+        if candidates:
+            found = min(candidates, key=lambda other: abs(other[4] - position))
+            extra.remove(found)
+            moved += 1
+            reports.append(f"{describe_strap(strap, design)} is now at {strap_place(found, design)}")
+        else:
+            reports.append(f"{describe_strap(strap, design)} is missing")
+    reports += [f"{describe_strap(strap, design)} is not in the strap table" for strap in extra]
+
+    failures += reports[:10]
+    if len(reports) > 10:
+        failures.append(f"{len(reports)} straps in all differ from the strap table")
+    print(f"strap table: {len(table)} straps in {path}, {len(design.straps)} in the layout, "
+          f"{len(missing) - moved} missing, {moved} moved, {len(extra)} extra")
 
 
 def check_macros(design, masters, failures):
@@ -527,19 +615,6 @@ def read_chains(path):
     return chains
 
 
-def report_spares(floorplan, placed, masters):
-    """Utilization by the same measure with the spare cells, which join at placement."""
-    spare = sum(masters[master]["size"][0] * masters[master]["size"][1]
-                for name, (master, status) in placed.components.items() if name.startswith(SPARE_PREFIX))
-    cells = sum(masters[master]["size"][0] * masters[master]["size"][1]
-                for master, status in floorplan.components.values()
-                if masters[master]["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL")
-                or masters[master]["class"].startswith("BLOCK"))
-    core = floorplan.core
-    core_area = floorplan.microns(core[2] - core[0]) * floorplan.microns(core[3] - core[1])
-    print(f"utilization with the spare cells: {spare:.1f} um2 of spares, {(cells + spare) / (core_area - KEEPOUT * KEEPOUT):.4f}")
-
-
 def def_name(name):
     return re.sub(r"([\[\]])", r"\\\1", name)
 
@@ -622,6 +697,8 @@ def main():
     parser.add_argument("--flow", type=Path, default=root / "flow", help="folder of the flow's Tcl stages")
     parser.add_argument("--pins", type=Path, default=root / "flow" / "pin_positions.txt",
                         help="port positions of the released abstract")
+    parser.add_argument("--straps", type=Path, default=root / "flow" / "strap_positions.txt",
+                        help="M8 and M9 straps of release 1.2")
     args = parser.parse_args()
     floorplan_path = args.floorplan or args.placed.with_name("2_floorplan.def")
     chains_path = args.chains or args.placed.with_name("scan_chains.txt")
@@ -631,13 +708,13 @@ def main():
         masters, sites = read_lef(kit_lefs(args.kit))
         placed = Design(args.placed, masters, sites)
         floorplan = Design(floorplan_path, masters, sites)
-        check_utilization(floorplan, masters, failures)
-        report_spares(floorplan, placed, masters)
+        check_utilization(floorplan, placed, masters, failures)
         if placed.core != floorplan.core or placed.die != floorplan.die:
             failures.append("the placed outline differs from the floorplan's")
         check_keepout(placed, masters, failures)
         check_pins(placed, failures)
         check_pin_table(placed, args.pins, failures)
+        check_strap_table(placed, args.straps, failures)
         check_macros(placed, masters, failures)
         check_layers(placed, args.flow, failures)
         check_chains(placed, masters, read_chains(chains_path), failures)

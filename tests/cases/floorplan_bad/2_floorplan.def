@@ -1,5 +1,5 @@
-# Bad input for scripts/check_floorplan.py: a 54 x 54 um core that one macro
-# and three flops leave far below the specification's utilization.
+# Bad input for scripts/check_floorplan.py: a 54 x 54 um core, not the frozen
+# outline, with one macro and three flops.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

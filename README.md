@@ -221,7 +221,7 @@ of it at placement.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the project's own floorplan (outline, utilization, pins against the pin table, keep-out, chains), withdrawn-macro, SLVT and bad-input checks; it ends with a line `N passed, N failed` |
+| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the project's own floorplan (outline, utilization, pins against the pin table, M8 and M9 straps against the strap table, keep-out, chains), withdrawn-macro, SLVT and bad-input checks; it ends with a line `N passed, N failed` |
 | `make signoff` | builds the design from a clean checkout, from synthesis to GDS, with its hand-off views, the long calendar run, the project's own checks on the final layout (scan shift, four-state, clock slew at every corner and mode, spare cells, the metal-only stage's refusals and planted faults, the manifest of the views) and the static drop with the block fed over all its M9 pins, then the whole sign-off; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | GDS, the LEF abstract (the abstract and the GDS checked to leave the keep-out free), Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chain list and the clock insertion per corner, in `build/gunnison_psb/views` |
 | `make views-update` | builds the hand-off views and copies the text views into `views/` with the manifest of the GDS, SPEF and netlist; run after any change that reaches the layout, and commit `views/` with it |
@@ -245,10 +245,9 @@ tool runs each step, and their versions, are listed in `tools/README.rst`.
 | `murphi/` | protocol models of the lists and the pipeline |
 | `doc/` | specification, interface, design review, rebank and integration notes, release notes |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan with the pin table, power grid, placement, scan, clock tree, routing, ECO, finishing, views and the metal-only change stage |
+| `flow/` | floorplan with the pin table, power grid with the strap table, placement, scan, clock tree, routing, ECO, finishing, views and the metal-only change stage |
 | `scripts/` | kit set-up without the withdrawn macro and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | the project's own bad inputs, each failing its check |
-| `tests/eco/` | the throwaway trial of the metal-only change stage, written for release 1.1's layout |
 | `views/` | the committed hand-off views and the manifest of those that are not committed |
