@@ -41,6 +41,20 @@ proc read_timing {} {
   match_signoff_timing
 }
 
+# Hold margin at the port inputs
+# Port budgets count from the register whose clock arrives nearest the mean,
+# and sign-off picks that register with its own parasitics, so its reference
+# can come a few ps earlier than the flow's. The layout stages time every
+# input's minimum delay 10 ps earlier than the SDC's 0, so that hold repair
+# pads the port paths past that difference. The variables are the SDC's.
+proc hold_margin_at_inputs {} {
+  set margin -10
+  foreach {ports edge} [list $::mac_inputs $::core_edge $::dma_inputs $::core_edge $::core_scan_inputs $::core_edge \
+      $::ahb_inputs $::fabric_edge [get_ports {scan_in[16]}] $::fabric_edge] {
+    set_input_delay {*}$edge -min $margin $ports
+  }
+}
+
 # Every plain flip-flop has a scan twin of the same drive and threshold
 # (DFFHQNx2_ASAP7_75t_R becomes SDFHx2_ASAP7_75t_R). Returns "" for cells
 # that are not swapped, such as the asynchronous-reset flops.

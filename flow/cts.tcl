@@ -341,6 +341,7 @@ if {$pool_spread > 50} {
 # Port budgets follow the tree
 source $::env(PSB_SDC)
 set_propagated_clock [all_clocks]
+hold_margin_at_inputs
 foreach corner {slow fast} {
   set mean [mean_clock_arrival clk $corner]
   set line [format "cts: %s corner, registers at %.1f ps on average, macros" $corner $mean]

@@ -22,6 +22,7 @@ set_extraction_rules_file $::kit_rcx_rules
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 match_signoff_timing
+hold_margin_at_inputs
 
 set block [ord::get_db_block]
 

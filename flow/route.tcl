@@ -21,6 +21,7 @@ source $::kit_setrc
 set_extraction_rules_file $::kit_rcx_rules
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 match_signoff_timing
+hold_margin_at_inputs
 
 set block [ord::get_db_block]
 
