@@ -518,7 +518,7 @@ bench-long:
 
 # The standard grade's record: the final layout timed with clk at 800 MHz
 signoff-800: $(FINAL)/6_final.def $(FINAL)/6_final.gds
-	$(SIGNOFF) run signoff/$(TOP)_800.toml -D build=$(BUILD) --only slack,clocks --out $(FINAL)/signoff-800
+	$(SIGNOFF) run signoff/$(TOP)_800.toml -D build=$(BUILD) --only slack,clocks,power --out $(FINAL)/signoff-800
 
 # Static drop with the block fed over all its M9 pins, beside the feed from
 # the top that the main configuration judges

@@ -1,8 +1,9 @@
 # Standard grade: the same layout timed with clk at 800 MHz
 # The main configuration signs the block off at 900 MHz. This one times the
 # same final layout once more with the 1,250 ps constraints, as the
-# standard grade's record; make signoff runs it with --only slack,clocks.
-# The modes, scan and crossing entries follow the main file's.
+# standard grade's record; make signoff runs it with --only slack,clocks,power.
+# The modes, port budgets, drivers, macro models and scan entries follow the
+# main file's.
 include = "signoff/gunnison_psb.limits.toml"
 design = "design.json"
 
@@ -65,3 +66,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; scan_out is tied low in the RTL"
+
+# Power at 800 MHz, with the bench's workload run at the same period and the
+# specification's 1.5 and 1.0 mW a macro
+[power]
+mode = "func"
+workload = "test=workload +period_ns=1.25"
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram7_256x32 = 1.0
