@@ -317,6 +317,21 @@ set_propagated_clock [all_clocks]
 choose_tap [$block findInst psb_cts_pool_root] $pool_x $street_y $pool_macros
 choose_tap [$block findInst psb_cts_corner_pair] $corner_x $corner_y [list $params $wheel]
 
+# Tap drivers
+# A tapped net also carries the wire out to its branch buffer. Driven by a
+# small leaf buffer, that wire left 60.8 ps of slew at SS on the corner
+# pair's input at 900 MHz, so the driver of each tapped net is raised to
+# BUFx12f.
+foreach name {psb_cts_pool_root psb_cts_corner_pair} {
+  set tap [[[$block findInst $name] findITerm A] getNet]
+  set driver [[$tap getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] in {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}} {
+    puts "cts: [$driver getName] driving [$tap getName] raised to BUFx12f"
+    $driver swapMaster [$db findMaster BUFx12f_ASAP7_75t_R]
+  }
+}
+detailed_placement
+
 foreach inst $macros {
   if {[[$inst findITerm clk] getNet] eq "NULL"} {
     error "cts: [plain_name $inst] has no clock"

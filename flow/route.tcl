@@ -108,6 +108,14 @@ detailed_placement
 lassign [route_globally $congestion -end_incremental] overflow beyond
 global_connect
 
+# The incremental route moves only the nets that the repair touched. Where
+# it leaves an edge beyond its tracks (one edge by one track at a macro's pin
+# edge in a 900 MHz build), every net is routed again once.
+if {$beyond > 0} {
+  puts "route: $beyond edges beyond their tracks after the incremental route, routing every net again"
+  lassign [route_globally $congestion] overflow beyond
+}
+
 estimate_parasitics -global_routing
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
