@@ -362,6 +362,18 @@ test-checks: | $(KIT)/kit.tcl
 	@! $(subst {top},psb_tb,$(subst {files},$(BUILD)/test_set_wins.f,$(SIM_CHECK))) +test=order,late_arm \
 	    > $(BUILD)/test_set_wins.log 2>&1
 	@grep -q "u_regs.late_arm_set_wins" $(BUILD)/test_set_wins.log
+	@$(PYTHON) tests/cases/crossing_payload_moves.py $(RTL_DIR)/psb_ahb_slave.sv $(BUILD)/test_payload/psb_ahb_slave.sv
+	@printf '%s\n' $(patsubst $(RTL_DIR)/psb_ahb_slave.sv,$(BUILD)/test_payload/psb_ahb_slave.sv,$(BENCH_FILES)) \
+	    > $(BUILD)/test_payload.f
+	@! $(subst {top},psb_tb,$(subst {files},$(BUILD)/test_payload.f,$(SIM_CHECK))) +test=init \
+	    > $(BUILD)/test_payload.log 2>&1
+	@grep -q "u_ahb.request_payload_held" $(BUILD)/test_payload.log
+	@$(PYTHON) tests/cases/crossing_payload_moves.py $(RTL_DIR)/psb_core_regs.sv $(BUILD)/test_answer/psb_core_regs.sv
+	@printf '%s\n' $(patsubst $(RTL_DIR)/psb_core_regs.sv,$(BUILD)/test_answer/psb_core_regs.sv,$(BENCH_FILES)) \
+	    > $(BUILD)/test_answer.f
+	@! $(subst {top},psb_tb,$(subst {files},$(BUILD)/test_answer.f,$(SIM_CHECK))) +test=init \
+	    > $(BUILD)/test_answer.log 2>&1
+	@grep -q "u_regs.answer_held" $(BUILD)/test_answer.log
 	@echo "test-checks: every check rejected its bad input"
 
 # project checks on the final layout

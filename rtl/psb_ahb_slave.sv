@@ -207,4 +207,11 @@ module psb_ahb_slave (
     end
   end
 
+  // The crossing into clk is bounded by one clk period, which holds only if
+  // the payload is launched with or before the request and stays while the
+  // request is up.
+  request_payload_held: assert property (
+    @(posedge hclk) disable iff (!rst_n) xreq && $past(xreq) |-> $stable({xaddr, xwrite, xwdata})
+  );
+
 endmodule

@@ -334,6 +334,13 @@ module psb_core_regs
     end
   end
 
+  // The crossing into hclk is bounded by one hclk period, which holds only if
+  // the answer is launched with or before the acknowledge and stays while the
+  // acknowledge is up.
+  answer_held: assert property (
+    @(posedge clk) disable iff (!rst_n) xack && $past(xack) |-> $stable({xrdata, xerror})
+  );
+
   // late arm flag, write one to clear
   logic status_access;
   logic late_arm_clear;
