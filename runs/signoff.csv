@@ -2,19 +2,19 @@ name,figure,value
 gunnison_psb,bench_op_interval_cycles,2
 gunnison_psb,bench_release_interval_cycles,2
 gunnison_psb,bench_release_latency_cycles,5
-gunnison_psb,cell_area_um2,7124.15
+gunnison_psb,cell_area_um2,7202.49
 gunnison_psb,core_area_um2,27619.2
 gunnison_psb,die_area_um2,28348
 gunnison_psb,excepted_endpoints,17440
 gunnison_psb,exceptions,20
-gunnison_psb,hold_slack_ns,0.004404
-gunnison_psb,max_delays_ns,13.75
-gunnison_psb,period_ns,1.25
-gunnison_psb,power_mw,54.4629
-gunnison_psb,setup_slack_ns,0.038183
-gunnison_psb,synth_cells,37501
+gunnison_psb,hold_slack_ns,0.010773
+gunnison_psb,max_delays_ns,13.611
+gunnison_psb,period_ns,1.111
+gunnison_psb,power_mw,61.3662
+gunnison_psb,setup_slack_ns,0.018567
+gunnison_psb,synth_cells,36648
 gunnison_psb,timed_endpoints,36148
-gunnison_psb,wire_length_um,421596
+gunnison_psb,wire_length_um,426542
 gunnison_psb_late_arm,bench_op_interval_cycles,2
 gunnison_psb_late_arm,bench_release_interval_cycles,2
 gunnison_psb_late_arm,bench_release_latency_cycles,5
