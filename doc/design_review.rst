@@ -140,34 +140,38 @@ Release 1.3
 Release 1.3 closes the block at 900 MHz (``clk`` at 1,111 ps, ``hclk`` still
 at 2,500 ps) for the SoC's faster speed grade, with 1.2's function, pins and
 outline. Its plan had the same kind of review. The findings are numbered
-S1 to S6 within that review. The groundwork in the tree now (1.2 folded into
-the RTL, a bench whose clock ratio is free, signed off at 800 MHz) covers
-some of them; the others are covered only by 1.3 itself and stay open.
+S1 to S6 within that review. The groundwork (1.2 folded into the RTL, a
+bench whose clock ratio is free) covered S1 and S5 before the speed push,
+and release 1.3 itself covers the rest.
 
 ===== ======== =============================================== ================================================ ===============================================
 id    severity failing case                                     outcome                                          covered by
 ===== ======== =============================================== ================================================ ===============================================
-S1    serious  The bench set ``hclk`` to twice the core         Fixed. ``+hclk_period_ns`` sets ``hclk`` (2.5    run bench900: the sign-off bench with ``clk``
-               period, so ``+period_ns=1.111`` gave ``hclk``    ns by default) and ``+period_ns`` sets ``clk``   at 1.111 ns and ``hclk`` at 2.5 ns. Open:
-               2.222 ns against the SDC's 2.5 ns; the bench     alone.                                           sign-off's bench and power checks at 1,111 ps
-               and power checks could not both pass.                                                             in 1.3's configuration
-S2    serious  The placed-design check holds utilization to     Open. The folded design is at 0.530, and the     the floorplan check in CI, to be seen failing
-               0.53 +- 0.005, which leaves 2.95% of cell area   check keeps 1.2's 0.53 +- 0.005 until 1.3's      once over 0.55 when the budget changes
-               over 1.2 for the 1,111 ps closure.               constraints arrive with the 0.55 budget.
-S3    minor    Both ``tb/pending`` and ``signoff/pending`` in   Kept. The project has no ``tb/pending``, and     ``signoff run --only lock`` in CI. Open: the
-               the project stop every sign-off run.             ``signoff/pending`` stays its one list.          locked bench and its row ``*`` come with 1.3
-S4    minor    The crossing bounds stay at 1,250 ps under       Open. Today the bound is one ``clk`` period;     sign-off's exceptions audit and the SDC views
-               comments that say one core period.               it becomes 1,111 ps with 1.3's constraints.      of 1.3
+S1    serious  The bench set ``hclk`` to twice the core         Fixed. ``+hclk_period_ns`` sets ``hclk`` (2.5    run bench900 before the lock; in run rel13
+               period, so ``+period_ns=1.111`` gave ``hclk``    ns by default) and ``+period_ns`` sets ``clk``   sign-off's bench, gate-level runs and power
+               2.222 ns against the SDC's 2.5 ns; the bench     alone. ``design.json`` gives ``clk`` 1.111 ns    workload run with ``clk`` at 1.111 ns and
+               and power checks could not both pass.            and ``hclk`` 2.5 ns.                             ``hclk`` at 2.5 ns and pass
+S2    serious  The placed-design check holds utilization to     Fixed. The floorplan check holds utilization at  the floorplan check in CI (0.5333 in rel13),
+               0.53 +- 0.005, which leaves 2.95% of cell area   placement, spare cells included, to at most      which fails the over-budget case at 0.5509
+               over 1.2 for the 1,111 ps closure.               0.55; the outline check stays exact.
+S3    minor    Both ``tb/pending`` and ``signoff/pending`` in   Fixed. The bench is locked with a pending list   ``signoff run --only lock`` in CI and in rel13
+               the project stop every sign-off run.             of the single row ``*``; the project has no
+                                                                ``tb/pending``, and ``signoff/pending`` stays
+                                                                its one list.
+S4    minor    The crossing bounds stay at 1,250 ps under       Fixed. Each crossing is bounded by one period    sign-off's exceptions and crossings checks in
+               comments that say one core period.               of its capturing clock, 1,111 ps into ``clk``    rel13, and both grades' SDC views
+                                                                and 2,500 ps into ``hclk``; ``rst_n`` by one
+                                                                ``clk`` period.
 S5    minor    The reset lengths were stated as 25 ns = 20      Fixed. The interface and the integration notes   the interface's resets section, the
                ``clk`` cycles, and the long-interval run        give 25 ns with the cycles at 800 and 900 MHz;   integration notes, and the ``bench-long``
-               hard-coded a 1.25 ns period.                     the bench holds resets by time, and ``make       line of the ``make signoff`` log
-                                                                bench-long`` takes both periods from
+               hard-coded a 1.25 ns period.                     the bench holds resets by time, and ``make       line of the ``make signoff`` log (rel13:
+                                                                bench-long`` takes both periods from             ``clk 1111 ps``, ``hclk 2500 ps``)
                                                                 ``design.json``.
-S6    minor    The plan kept the macros, grid and islands and   Fixed for pins and outline. The floorplan        the floorplan check (in CI), which fails the
-               also let them move; a moved macro moves its M5   places every port from a table written from      bad floorplan case on 499 missing and 6 moved
-               straps.                                          1.2's abstract, and the floorplan check holds    ports. Open: no own check yet holds the M8 and
-                                                                the placed pins to it and the outline to the     M9 straps and feed points to 1.2's
-                                                                frozen one.
+S6    minor    The plan kept the macros, grid and islands and   Fixed. Pins, outline and the M8 and M9 straps    the floorplan check (in CI), which fails the
+               also let them move; a moved macro moves its M5   are held to 1.2's: the ports to a table written  bad floorplan case on 499 missing and 6 moved
+               straps.                                          from 1.2's abstract, the straps to a table       ports and the strap case on a moved, a missing
+                                                                written from 1.2's placed layout. The macros     and an extra strap
+                                                                and islands did not need to move.
 ===== ======== =============================================== ================================================ ===============================================
 
 Mutants

@@ -30,8 +30,10 @@ view                              content
 ``_typical.lib``, ``_fast.lib``   written in a session with that corner alone
 ``gunnison_psb.v``                final netlist with scan stitched and the spare cells
 ``gunnison_psb.spef``             parasitics extracted from the final layout
-``gunnison_psb.func.sdc``         functional-mode constraints as signed off
-``gunnison_psb.shift.sdc``        scan-shift constraints as signed off
+``gunnison_psb.func.sdc``         functional-mode constraints as signed off, ``clk`` at
+                                  900 MHz
+``gunnison_psb_800.func.sdc``     the same for the standard grade, ``clk`` at 800 MHz
+``gunnison_psb.shift.sdc``        scan-shift constraints as signed off, both grades
 ``gunnison_psb.scan_chains.txt``  each chain's clock, length, polarity, ports and cells
                                   from ``scan_in`` to ``scan_out``
 ``clock_insertion.txt``           clock insertion delay of each clock pin at each corner,
@@ -43,14 +45,15 @@ view                              content
 Figures that rest on the SRAMs' typical-only Liberty view (with the 10%
 derate that stands in for SS and FF) are estimates.
 
-Release 1.2 changed metal and vias only, so it kept 1.1's abstract and
-scan chain list. The tree now builds 1.2's function on all layers (run
-fold3). The ports keep 1.2's positions, so the LEF is still the same bytes,
-and a top built on 1.2's abstract needs no change of its wiring. Everything
-else is new: the GDS, netlist and SPEF, the timing models (the largest
-clock insertion at SS is 369.7 ps, 1.2's 369.2 ps), the SDC views, and the
-scan chain list, in which the chains keep their ports and count but not
-their cells, lengths or polarity (the table under Scan).
+Release 1.3 is an all-layer revision of 1.2 with the same function, ports
+and pin positions, closed with ``clk`` at 900 MHz. Parts that meet only
+800 MHz are the standard grade, from the same masks and the same views but
+the functional SDC, which has its own file for each grade. The LEF is 1.2's,
+byte for byte, and the M8 and M9 straps, so the top's feed points, are 1.2's,
+so a top built on 1.2's abstract needs no change of its wiring. Everything
+else is new: the GDS, netlist and SPEF, the timing models, the SDC views and
+the chain list, in which the chains keep their ports, lengths and polarity
+but not their cells (the table under Scan).
 
 The late-arm flag
 -----------------
@@ -72,8 +75,8 @@ bits still ignore writes. Drivers written for 1.1 that never write
 "Late arming" section gives when the flag is set and how it is cleared. The
 flag lives in the ``clk`` domain with the other core registers, so a core
 reset clears it and an ``hresetn`` alone does not. In 1.2 its flip-flop was a
-spare outside the scan chains; in the tree's all-layer build it is a scan
-flip-flop in one of the 17 chains, like every other register.
+spare outside the scan chains; in 1.3 it is a scan flip-flop in chain 7,
+like every other register.
 
 Clocks and resets
 -----------------
@@ -81,26 +84,29 @@ Clocks and resets
 ============ =========== ============ ===========================================
 pin          period      edge         note
 ============ =========== ============ ===========================================
-``clk``      1,250 ps    south        core; all ``mac_*`` and ``dma_*`` ports
+``clk``      1,111 ps    south        core; all ``mac_*`` and ``dma_*`` ports;
+                                      1,250 ps in the standard grade
 ``hclk``     2,500 ps    south        AHB fabric, asynchronous to ``clk``
 ``rst_n``    async low   south        released inside the block
 ``hresetn``  async low   south        released inside the block
 ============ =========== ============ ===========================================
 
 The top's clock tree must allow for the block's own insertion delay, from the
-clock pin to the registers. The timing models of run fold3 give it as the
-minimum and maximum clock tree path for a rising edge with no input slew.
+clock pin to the registers. The timing models of run rel13 give it as the
+minimum and maximum clock tree path for a rising edge with no input slew
+(``clock_insertion.txt``). The tree does not depend on the period, so the
+figures hold for both grades.
 
 ======== ================= ================= =================
 clock    SS                TT                FF
 ======== ================= ================= =================
-``clk``  297 to 370 ps     215 to 262 ps     165 to 201 ps
-``hclk`` 156 to 164 ps     112 to 119 ps     87 to 94 ps
+``clk``  282 to 357 ps     203 to 252 ps     158 to 193 ps
+``hclk`` 185 to 196 ps     132 to 141 ps     102 to 109 ps
 ======== ================= ================= =================
 
 Sign-off of the same run measured the mean arrival at the port registers,
-which the port budgets count from, at 348 ps (``clk``) and
-175 ps (``hclk``) at SS.
+which the port budgets count from, at 352 ps (``clk``) and
+201 ps (``hclk``) at SS, with every port register within 10.2 ps of it.
 
 =========== ============================ ============================ ==========================================
 reset       minimum length               at 800 / 900 MHz ``clk``     what it must clear
@@ -137,7 +143,12 @@ Every port has its own register near its edge. The release bus
 Constraints by mode
 -------------------
 
-Both SDC files were written from the routed block with its parasitics. The
+The SDC files were written from the routed block with its parasitics. The
+functional mode has one file for each grade, ``gunnison_psb.func.sdc`` for
+900 MHz and ``gunnison_psb_800.func.sdc`` for the standard grade, which
+differ only in ``clk``'s period and the crossing bounds into ``clk``. The
+shift file serves both grades. The timing models are the same for both
+grades, since they hold the block's arcs and checks and no period. The
 port budgets count from the mean clock arrival at the block's registers, and
 each file names the register that stands for that mean (``-reference_pin``),
 so the files need no other script. They refer to pins inside the block and
@@ -147,7 +158,7 @@ are read with the block's netlist and SPEF.
 item                        ``func``                     ``shift``
 =========================== ============================ ============================
 ``scan_en``, ``scan_mode``  0 and 0                      1 and 1
-``clk``                     1,250 ps                     10,000 ps
+``clk``                     1,111 ps (``_800``: 1,250)   10,000 ps
 ``hclk``                    2,500 ps, asynchronous       10,000 ps, no fixed phase
 setup uncertainty           37.5 ps (clk), 75 ps (hclk)  300 ps on both
 hold uncertainty            10 ps                        10 ps
@@ -156,8 +167,11 @@ hold uncertainty            10 ps                        10 ps
 ``ahb_*``                   1,125 ps on hclk             2,000 ps on hclk
 ``scan_in``/``scan_out``    625 ps on clk, [16] 1,125 ps 2,000 ps, [16] on hclk
                             on hclk
-between ``clk`` and         1,250 ps without clock       10,000 ps without clock
-``hclk``, ``rst_n``         latency, no hold check       latency, no hold check
+into ``clk``, ``rst_n``     1,111 ps (``_800``: 1,250)   10,000 ps without clock
+                            without clock latency, no    latency, no hold check
+                            hold check
+into ``hclk``               2,500 ps without clock       10,000 ps without clock
+                            latency, no hold check       latency, no hold check
 ``hresetn``                 2,500 ps, no hold check      10,000 ps, no hold check
 =========================== ============================ ============================
 
@@ -208,15 +222,29 @@ y = 3.78 + 43.2 j um and VDD at y = 9.18 + 43.2 j um (j = 0 to 3), each 2.0
 to 3.4 um wide. Each Pad strap needs a V9 array onto every M9 strap of its own
 net that it crosses. The rows lie over the block's M8 straps of the same net,
 so the current goes straight down a via stack. The lowest pair stops at
-x = 159 um, short of the keep-out, where the block has no M9 strap. At 54.5 mW (run fold3) each
-pair carries about 19 mA per rail and each crossing about 1.2 mA.
+x = 159 um, short of the keep-out, where the block has no M9 strap. At
+61.4 mW (run rel13, 900 MHz) each pair carries about 22 mA per rail and
+each crossing about 1.3 mA.
 
-Fed this way the block drops 0.60% on VDD and 0.53% on VSS in run fold3,
-and fed over all its M9 pins 0.52% and 0.45% (the same run, with the second
-sign-off configuration). A feed at the block's edges alone, or with rows more
+Fed this way the block drops 0.72% on VDD and 0.59% on VSS in run rel13,
+and fed over all its M9 pins 0.54% and 0.45% (the same run, with the second
+sign-off configuration), with each 256x64 macro at 1.6875 mW and the 256x32
+at 1.125 mW, one access a cycle at 900 MHz. A feed at the block's edges alone, or with rows more
 than 49 um apart, goes past the block's 1% by the estimate in the
 specification (Power grid). These drops rest on the SRAMs' typical-only
 power and the specification's macro figures, so they are estimates.
+
+The sign-off workload, which releases at the specified rate, draws the
+following at TT (run rel13; the standard grade runs the same workload with
+``clk`` at 1.25 ns and 1.2's macro figures).
+
+========================= ============ ============ ============== ==========
+grade                     total        leakage      clock network  macros
+========================= ============ ============ ============== ==========
+900 MHz                   61.37 mW     1.565 mW     3.06 mW        50.96 mW
+800 MHz (standard)        54.72 mW     1.565 mW     2.72 mW        45.46 mW
+release 1.2, 800 MHz      54.55 mW     1.564 mW
+========================= ============ ============ ============== ==========
 
 Scan
 ----
@@ -227,7 +255,7 @@ shift and opens every clock gate; ``scan_mode`` makes each internal reset
 follow its reset pin. Both must be 0 in functional mode. ASAP7's scan
 flip-flop has only an inverting output, so a chain with an odd number of
 cells inverts. ``scan_out`` is defined only while shifting. The chains as
-built in run fold3, from ``gunnison_psb.scan_chains.txt``:
+built in run rel13, from ``gunnison_psb.scan_chains.txt``:
 
 ======== ========== ======= ================ =====================================
 chain    clock      length  polarity         ports
@@ -284,7 +312,7 @@ each flip-flop's clock is on a leaf of the ``clk`` tree. ``SE`` and ``SI`` are
 tied low, so no spare is in a scan chain and the chain list above is
 unchanged. The spares add 54.2 um2 of cells, and in rel4 the block's clock
 power was 0.035 mW above 1.0's (rel3). The islands, from the spare check of
-run fold3 (the same places as in rel4), in block coordinates:
+run rel13 (the same places as in rel4), in block coordinates:
 
 ========= ======================= =======================
 island    lower left (um)         upper right (um)
@@ -316,13 +344,13 @@ c5r3      (172.098, 128.250)      (176.310, 128.790)
 ========= ======================= =======================
 
 No point of any standard-cell row lies more than 30 um from the nearest
-spare of each kind (27.4 um at worst in rel4 and in fold3). The spares are fixed in place, and the top must not
+spare of each kind (27.4 um at worst in rel4, fold3 and rel13). The spares are fixed in place, and the top must not
 move, resize or remove them.
 
 Release 1.2's layout used 28 of the spares, in the three islands of the top
 row nearest the register block (run rel5, spare check). The tree's
-all-layer build has the flag in its own logic and uses no spare, so all 456
-are free again there. On 1.2's layout:
+release 1.3 has the flag in its own logic and uses no spare, so all 456
+are free again. On 1.2's layout:
 
 =========== ====== ======= ======= ======= ======= ======= ======= =====
 island      NAND2  NOR2    AO32    INV     AOI22   OAI22   SDFHx1  total

@@ -37,7 +37,7 @@ Clocks, resets and test (south edge)
 ================== ===== ====== ========================================================
 port               dir   width  description
 ================== ===== ====== ========================================================
-``clk``            in    1      core clock, 800 MHz
+``clk``            in    1      core clock, 900 MHz (800 MHz in the standard grade)
 ``rst_n``          in    1      core reset, active low, asynchronous assertion
 ``hclk``           in    1      AHB fabric clock, 400 MHz, asynchronous to ``clk``
 ``hresetn``        in    1      AHB reset, active low, asynchronous assertion

@@ -6,7 +6,8 @@ of the access point SoC, one instance per radio. The host DMA enqueues
 128-bit frame descriptors for a station, the block keeps them in one linked
 list per station, and it hands them to the MAC transmit scheduler while that
 station's service period (SP) is open. It is a single hardened block in
-ASAP7, closed flat at 800 MHz with twelve single-port SRAM macros.
+ASAP7 with twelve single-port SRAM macros, closed flat at 900 MHz. Parts
+that meet only 800 MHz ship as the standard grade from the same masks.
 
 The ports, registers and the ordering of requests that meet are given in the
 interface document (Interface). This document explains how the block works,
@@ -213,15 +214,25 @@ the rate, the link and a position that must cover intervals up to
 65,535 x 2^31 us without wrapping.
 
 One walk visits a station in 4 cycles, so a round over a 256-station chain
-takes 1,030 cycles (1.29 us), inside the 3,200 cycles of the 4 us window. A
-step that arms a station takes about 17 cycles, or 23 if the station moves to
-another slot, so at least about 100 stations that fall due at one wake time
-are armed within the window, and up to about 190 when they all stay in their
-slot. Beyond that they are
-armed late, and with all 256 on one wake time the last is armed up to about
-5 us late. These counts are estimates from the step lengths of the RTL; the
-bench reaches late arming with a TSF that runs faster than specified. A
-G = 6 slot is 51,200 cycles, about 50 rounds.
+takes 1,030 cycles, inside the 4 us window. A step that arms a station takes
+about 17 cycles, or 23 if the station moves to another slot. The step lengths
+are in cycles, so the faster grade arms more stations inside the window:
+
+=============================== ================ ================
+figure                          800 MHz          900 MHz
+=============================== ================ ================
+4 us window                     3,200 cycles     3,600 cycles
+round over 256 stations         1.29 us          1.14 us
+armed in time, all moving       about 100        about 110
+armed in time, none moving      about 190        about 210
+last of 256 on one wake time    about 5 us late  about 4 us late
+G = 6 slot                      51,200 cycles    57,600 cycles
+=============================== ================ ================
+
+Stations beyond those counts are armed late. The counts are estimates from
+the step lengths of the RTL, with the round taken out of the window for the
+lower one. The bench reaches late arming with a TSF that runs faster than
+specified, at both grades. A G = 6 slot is about 50 rounds.
 
 The engine alone changes the chains. Software writes only a station's
 agreement fields and rate, and issues enable and disable requests that the
@@ -235,7 +246,8 @@ Clocks, resets and test
 =========== ============ ============ ==============================================
 clock       ``func``     ``shift``    drives
 =========== ============ ============ ==============================================
-``clk``     1,250 ps     10,000 ps    every unit but the AHB side
+``clk``     1,111 ps     10,000 ps    every unit but the AHB side (1,250 ps in the
+                                      standard grade)
 ``hclk``    2,500 ps     10,000 ps    the AHB slave, asynchronous to ``clk``
 =========== ============ ============ ==============================================
 
@@ -252,8 +264,22 @@ while the core is in reset. After its own reset it takes no transfer until its
 synchronized acknowledge reads zero, so a stale acknowledge from before the
 reset is never taken for a new one.
 
-The minimum length of each reset is 25 ns. For ``rst_n`` it covers the
-longest handshake round trip that the core reset must clear: the AHB side
+Register accesses cross from ``hclk`` to ``clk`` over a four-phase
+request and acknowledge, each through a two-flop synchronizer. The address,
+direction and write data are launched with or before the request and held
+while it is up, and the answer with or before the acknowledge and held while
+that is up. The synchronized handshake then takes them no sooner than two
+edges of the capturing clock after the request or acknowledge reached the
+first stage, so one period of the capturing clock bounds each crossing in
+the constraints (1,111 ps into ``clk`` at 900 MHz, 2,500 ps into ``hclk``).
+Two assertions hold the premise in every bench run
+(``u_ahb.request_payload_held`` and ``u_regs.answer_held``), and sign-off's
+crossing check holds the netlist to the qualified scheme.
+
+The minimum length of each reset is 25 ns, which is 23 ``clk`` cycles at
+900 MHz (22.5 rounded up), 20 at 800 MHz, and 10 ``hclk`` cycles in both
+grades. For ``rst_n`` it covers the longest handshake round trip that the
+core reset must clear: the AHB side
 must see the reset through its two-stage synchronizer (up to 7.5 ns at
 ``hclk``) to end an access in flight with ERROR, and the core's own pipeline,
 initialization counter and request synchronizer all clear at the first
@@ -280,8 +306,11 @@ table share one branch, because the E3 pool read drives the E4 queue-table
 write directly: a root buffer in the pool street drives one buffer for each
 macro row, and each row buffer drives one BUFx24 between the clock pins of
 each facing pair. The TWT parameter and calendar pair has one BUFx24 of its
-own. The spread of the ten pool and queue-table clock pins is held under
-50 ps by the clock-tree stage.
+own. The driver of each tapped net is raised to BUFx12f, because the
+tapped net also carries the long wire out to the branch: with the leaf's
+BUFx6f it left 60.8 ps of slew at SS on the corner pair's input in the
+900 MHz build. The spread of the ten pool and queue-table clock pins is held
+under 50 ps by the clock-tree stage.
 
 Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
 stitched by location after the first global placement: 16 chains on ``clk``
@@ -350,7 +379,11 @@ its Liberty figure plus 1.5 mW (1.0 mW for the 256x32), so each rail carries
 keep-out. With the old grid fed over the whole of every M8 strap (a probe on
 rel2), the layers below M8 and the macros already dropped 3.7 mV on VDD and
 4.1 mV on VSS. That leaves about 2.9 mV for M8 and M9, and we size them for
-2 mV so that some margin stays for the SRAM estimates.
+2 mV so that some margin stays for the SRAM estimates. At 900 MHz the grid
+is unchanged and the macros are taken at 1.6875 and 1.125 mW (the same
+energy an access, one access a cycle). The workload then draws 61.4 mW,
+about 88 mA a rail, and the block drops 0.72% on VDD and 0.59% on VSS fed as
+the integration notes state (run rel13), still under its 1%.
 
 A strap of width W at pitch p carries J p per unit of its length, and over a
 span L fed at both ends it drops J p rho L^2 / (8 W) at mid-span. Sign-off
@@ -460,7 +493,7 @@ it like any other register: a flip-flop whose clock is tied off has no
 clock for timing, which the constraint check reports as an unclocked
 register, and a fix would need a new clock wire, whose delay the tree has
 not balanced. The cost is 48 clock pins of 0.45 fF, about 22 fF on the
-leaf nets, or about 8 uW of switching at 800 MHz before the flip-flops'
+leaf nets, or about 10 uW of switching at 900 MHz before the flip-flops'
 internal clock power; the run's figures are in the integration notes.
 ``SE`` and ``SI`` are tied low, so no spare flip-flop is in a scan chain and
 the chain list is unchanged. A fix that uses one and wants it scanned
@@ -484,7 +517,8 @@ Late-arm flag
 -------------
 
 Under load the calendar engine arms some SPs after their start: with more
-than about 100 to 190 stations due at one wake time the walk reaches the
+than about 100 to 190 stations due at one wake time (about 110 to 210 at
+900 MHz) the walk reaches the
 last ones late, and the skip rule arms a station's next SP at once even when
 it has already started. Release 1.1 gave software no sign of it, so release
 1.2 added a flag, ``STATUS.LATE_ARM``. The interface's "Late arming" section
@@ -545,19 +579,52 @@ The folded tree uses no spare, so both distances are the same there.
 Timing budgets
 --------------
 
-A ``clk`` cycle leaves about 1,150 ps after 37.5 ps of setup uncertainty, 5%
-OCV and skew. A macro launch spends 240 ps of it (218 ps typical plus the 10%
-derate for a typical-only view), so a macro-to-register path has about 850 ps
-of logic and wire. One stage is macro to macro by design: from the pool read
+A ``clk`` cycle of 1,111 ps leaves about 1,020 ps after 37.5 ps of setup
+uncertainty, 5% OCV and skew (about 1,150 ps of 1,250 ps in the standard
+grade). A macro launch spends 240 ps of it (218 ps typical plus the 10%
+derate for a typical-only view), so a macro-to-register path has about
+780 ps of logic and wire, 15% less than at 800 MHz. One stage is macro to macro by design: from the pool read
 at E3, the bank mux, the length compare and the admit decision drive the
 write enables and data of the pool hi half and the queue table at E4. That is
 why the queue table sits at the end of the pool street.
 
 Input and output delays are 500 ps on ``mac_*`` and 625 ps on ``dma_*``
 against ``clk``, and 1,125 ps on ``ahb_*`` against ``hclk``, so every port has
-its own register near its edge. The east output register is the only place
-the 128-bit release bus is buffered after the pool, and it has the whole E4 to
-E5 cycle to cross the die.
+its own register near its edge. The budgets stay in ps at 900 MHz, which
+leaves the block 611 ps on the east ports and 486 ps on the west ones. The
+east output register is the only place the 128-bit release bus is buffered
+after the pool, and it has the whole E4 to E5 cycle to cross the die.
+
+Threshold voltages
+------------------
+
+The kit's flip-flops, clock gates and clock buffers are used in RVT alone,
+so the tree's delay and the registers' timing do not depend on which
+flavour the logic gets. The logic may use the faster flavours only where a
+stage's timing asks for them:
+
+=================================== ================ =====================================================
+stage                               flavours         criterion
+=================================== ================ =====================================================
+synthesis                           RVT, LVT, SLVT   per gate, by the synthesizer's delay estimate against
+                                                     the 1,111 ps clock (wires, tree and port buffers
+                                                     included)
+placement, clock tree, global       RVT, LVT         the resizer changes a cell only to mend slew,
+route, routed repair                                 capacitance or hold, or on an endpoint that misses
+                                                     setup by the stage's margin (10 ps after the tree,
+                                                     5 ps at global route and after routing)
+clock tree and spare cells          RVT              fixed by the scripts
+=================================== ================ =====================================================
+
+No layout stage may pick SLVT, and a resized SLVT gate becomes LVT or RVT.
+SLVT therefore stays on the gates that synthesis found short of the clock
+and that no later repair touched. At 900 MHz synthesis gave 10.4% SLVT and
+10.8% LVT, placement 2.6% and 28.2%, and the final layout 0.9% and 11.6%, far
+under the 25% that the specification allows for SLVT. LVT and SLVT leak
+several times more than RVT, and this split kept leakage where it was: the
+workload's leakage at TT is 1.565 mW at 900 MHz (run rel13) against
+1.564 mW in release 1.2, and the whole workload draws 61.4 mW at 900 MHz
+against 1.2's 54.6 mW at 800 MHz (integration notes, Power).
 
 Protocol models
 ---------------
@@ -588,8 +655,8 @@ the first synthesis the block had 28,110 cells at a depth of 8 and 41,962 at
 synthesized cells (37,317 at the RTL freeze, 36,705 after the AHB slave's
 reset change) and about 47,900 after scan, the clock tree and repair
 (47,931 with the 456 spare cells in release 1.1; 37,501 and 48,358 with the
-late-arm flag in the RTL, run fold3). The
-sign-off limits hold the synthesized netlist to 75,000 cells, twice that
+late-arm flag in the RTL, run fold3; 36,648 and 48,007 at 900 MHz, run
+rel13). The sign-off limits hold the synthesized netlist to 75,000 cells, twice that
 estimate. The table therefore tracks up to 20 concurrent SPs.
 
 The rebank

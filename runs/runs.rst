@@ -21,7 +21,15 @@ does not apply, since the stage routes only the touched nets. fold1 and
 fold2 built the folded design in the working tree, fold1's slacks being the
 flow's own; fold3 is a clean clone of commit 280ca08. sw1, bench800 and
 bench900 ran only sign-off's function checks: sw1 on a copy whose
-same-edge clear wins, bench900 with ``clk`` at 1.111 ns.
+same-edge clear wins, bench900 with ``clk`` at 1.111 ns. r13a to r13d built
+release 1.3 in the working tree with ``clk`` at 1,111 ps, each judged by
+sign-off's slack, clocks and electrical checks; their area is the router's
+design area less the macros, taps included, about 140 um2 above sign-off's
+figure on the same layout. r13d1 stopped at the gate before detailed
+routing. adder1 and asrt1 built nothing: adder1 timed fold3's layout in the
+router and in sign-off's own script, asrt1 ran the bench in the simulator.
+rel13 is a clean clone of commit 9662931; rel13-800 is its layout timed at
+1,250 ps by the standard grade's configuration, in the same run.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -60,4 +68,14 @@ fold3           sign-off, PASS       +38.2    0          +4.4    1          0   
 sw1             bench, FAIL          n/a      n/a        n/a     n/a        n/a   n/a       Release 1.2 folded into the RTL
 bench800        bench, PASS          n/a      n/a        n/a     n/a        n/a   n/a       Testbench at both speed grades
 bench900        bench, PASS          n/a      n/a        n/a     n/a        n/a   n/a       Testbench at both speed grades
+r13a            sign-off, slack only +32.3    0          +13.4   3          0     7,317     Closure at 900 MHz
+adder1          timing only          n/a      n/a        n/a     n/a        n/a   n/a       Closure at 900 MHz
+r13b            sign-off, slack only +28.7    0          +1.2    3          0     7,320     Closure at 900 MHz
+r13c            sign-off, slack only +22.4    0          +10.0   3          0     7,339     Closure at 900 MHz
+r13d1           global route, FAIL   n/a      n/a        n/a     1 beyond   n/a   n/a       Closure at 900 MHz
+r13d            sign-off, slack only +18.6    0          +10.8   6          0     7,342     Closure at 900 MHz
+asrt1           bench, PASS          n/a      n/a        n/a     n/a        n/a   n/a       Closure at 900 MHz
+rel13           sign-off, PASS       +18.6    0          +10.8   6          0     7,202     Closure at 900 MHz
+rel13-800       slack and power      +157.6   0          +10.8   6          0     7,202     Closure at 900 MHz
+rel13-release   release, PASS        +18.6    0          +10.8   6          0     7,202     Closure at 900 MHz
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================

@@ -7,12 +7,13 @@ linked lists in a 1,024-node descriptor pool, and it releases them to the MAC
 transmit scheduler while the station's service period is open, within the
 period's byte budget. A calendar engine opens service periods from the TWT
 agreements against the MAC's 64-bit TSF, and an AHB-Lite slave on its own clock
-carries configuration. It is one flat ASAP7 block at 800 MHz with twelve
+carries configuration. It is one flat ASAP7 block at 900 MHz with twelve
 single-port SRAMs, rebanked from the withdrawn 256x128 macro onto 256x64 pairs.
+Parts that meet only 800 MHz ship as the standard grade from the same masks.
 
 ![floorplan of the final layout](doc/layout.png)
 
-The picture is drawn by `make picture` from the final layout of run fold3.
+The picture is drawn by `make picture` from the final layout of run rel13.
 The pool's four banks stand as facing pairs in two rows on the west side,
 the queue table at the east end of the lower row beside the street, and the
 TWT parameter and calendar macros in the north-east corner. Cells are shaded
@@ -23,11 +24,10 @@ the hatched south-east corner, and each edge is labelled with its interface.
 
 ## Releases and the tree
 
-The latest release is 1.2. Main now holds the design between releases:
-release 1.2's late-arm flag is part of the RTL itself and is built on all
-layers at 800 MHz, with 1.2's function, pins and outline. This is the
-starting point of release 1.3, the SoC's 900 MHz speed grade, whose timing
-closure has not started; the constraints still time `clk` at 1,250 ps.
+The latest release is 1.3, the 900 MHz speed grade. It is an all-layer
+revision of release 1.2 with 1.2's function, ports, pin positions, outline
+and M8 and M9 straps, closed with `clk` at 1,111 ps and timed once more at
+1,250 ps as the record of the standard grade. It replaces 1.2 as the block.
 
 Each release is built from its own commit:
 
@@ -36,80 +36,73 @@ Each release is built from its own commit:
 | 1.0 | first tape-out | 8766dbb | `make signoff THREADS=8` from a clean clone | run rel3, rel3-release |
 | 1.1 | 1.0 with 456 spare cells | 8ae23b7 (record ea7b2a3) | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone | run rel4, rel4-release |
 | 1.2 | metal-only change of 1.1: `STATUS.LATE_ARM` from 28 spares | eaaf175 (record dc20714) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone; it rebuilds 1.1's layout, holds it to 1.1's GDS hash and applies the change in metal | run rel5, rel5-release |
+| 1.3 | 900 MHz grade on all layers, 800 MHz standard grade from the same layout | 9662931 (record c30e3b9) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone | run rel13, rel13-release |
 
-Each release has its release note in `doc/`. The tree's own `make signoff` builds the folded design from synthesis to GDS,
-makes the hand-off views, runs every project check on the final layout and
-then the sign-off command with `signoff/gunnison_psb.toml`.
+Each release has its release note in `doc/`. `make signoff` builds the
+design from synthesis to GDS, makes the hand-off views, runs every project
+check on the final layout, times the layout at 800 MHz as the standard
+grade's record (`signoff/gunnison_psb_800.toml`, `make signoff-800`), and then
+runs the sign-off command with `signoff/gunnison_psb.toml`.
 
 ## Targets and results
 
-The figures are from run fold3: a clean clone of commit 280ca08 built
-with `make signoff SIGNOFF_FLAGS=--record`, which gave SIGNOFF PASS with
-every project check passing (record: Release 1.2 folded into the RTL). Its
-figures are commit cf4d2e9 (`runs/signoff.csv`, the rows of `gunnison_psb`).
-The clone stood where the locked limits' folder was out of reach, so its lock
-check read N/A; the same check passed on the working tree of that commit.
-Figures that rest on the SRAMs' typical-only Liberty view (clock-to-output,
-power and drop) are estimates. Release 1.2's figures (run rel5) stand beside
-them.
+The figures are from run rel13: a clean clone of commit 9662931 built with
+`make signoff SIGNOFF_FLAGS=--record`, which gave SIGNOFF PASS with 29
+checks passed, the lock check included, and every project check passing
+(record: Closure at 900 MHz). Its figures are commit c30e3b9
+(`runs/signoff.csv`, the rows of `gunnison_psb`). The standard grade's
+column is the same layout timed with `clk` at 1,250 ps in the same run
+(`make signoff-800`). Figures that rest on the SRAMs' typical-only Liberty
+view (clock-to-output, power and drop) are estimates.
 
-| target | specification | measured (fold3) | release 1.2 (rel5) |
-| --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1,250 ps | +38.2 ps slack | +53.8 ps |
-| hold at SS and FF, 10 ps uncertainty | 0 | +20.5 ps (SS), +4.4 ps (FF) | +42.2 ps, +12.3 ps |
-| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.18 ns | +7.17 ns |
-| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 25.4 ps | 22.7 ps |
-| release latency | 5 cycles | 5 (`bench_release_latency_cycles`) | 5 |
-| same-station release interval | 2 cycles | 2.0 (`bench_release_interval_cycles`) | 2.0 |
-| mixed enqueue and release interval | 2 cycles | 2.0 (`bench_op_interval_cycles`) | 2.0 |
-| SLVT share | at most 25% | 1.12% of 48,358 final cells (LVT 10.44%) | 0.71% of 47,931 (LVT 10.94%) |
-| outline | 1.3:1, 53%, fixed at the RTL freeze | 191.592 x 147.960 um (28,348 um2, the limits' goal); 53.0% at placement, 53.2% with the spare cells | 52.8%, 53.0% |
-| pins | 1.2's abstract | 505 of 505 signal pins at 1.2's positions; the LEF equals 1.2's | 1.1's abstract |
-| keep-out 30 x 30 um south-east | no cells or routing | none, by the floorplan check and the keep-out checks of the abstract and of the GDS on every layer | none |
-| signal layers | M1 to M7, M8 and M9 power | M1 to M7 used, M8 and M9 supply only | the same |
-| static IR drop per rail | 3%, of which the block takes 1% | 0.60% (VDD) and 0.53% (VSS) fed as the integration notes state, 0.52% and 0.45% fed over all M9 pins | 0.63%, 0.69%; 0.54%, 0.56% |
-| clock slew | 60 ps on every tree pin, every corner and mode | 52.9 ps at SS, 37.6 ps at TT, 29.7 ps at FF, in both modes | 53.1, 37.7, 29.9 ps |
-| spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 (0.94%) in 24 islands, all unused, 27.4 um at worst | 28 used, 63.0 um to an unused NAND2 |
-| withdrawn 256x128 macro | absent from kit and netlists | absent (project check) | absent |
-| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 37,501 synthesized, 48,358 in the layout | 36,705 for the base, 47,931 |
-| power, workload at TT | | 54.46 mW, of which 1.57 mW leakage | 54.55 mW, 1.56 mW leakage |
-| wire | | 421,596 um, 526,619 vias | 409,272 um, 516,975 vias |
-| DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.8% branches; 100% and 100%, no survivor | the same |
+| target | specification | measured at 900 MHz (rel13) | same layout at 800 MHz | release 1.2 (rel5) |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +18.6 ps slack | +157.6 ps | +53.8 ps at 1,250 ps |
+| hold at SS and FF, 10 ps uncertainty | 0 | +33.3 ps (SS), +10.8 ps (FF) | the same | +42.2 ps, +12.3 ps |
+| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.14 ns | the same | +7.17 ns |
+| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 10.2 ps | met, 10.2 ps | 22.7 ps |
+| release latency | 5 cycles | 5 (`bench_release_latency_cycles`, bench at 1.111 ns) | not run | 5 |
+| same-station release interval | 2 cycles | 2.0 (`bench_release_interval_cycles`) | not run | 2.0 |
+| mixed enqueue and release interval | 2 cycles | 2.0 (`bench_op_interval_cycles`) | not run | 2.0 |
+| SLVT share | at most 25% | 0.86% of 48,007 final cells (LVT 11.58%) | the same cells | 0.71% of 47,931 (LVT 10.94%) |
+| outline | 1.3:1, fixed at the RTL freeze | 191.592 x 147.960 um (28,348 um2, the limits' goal) | the same | the same |
+| utilization at placement | at most 0.55 (the 1.3 budget), spare cells included | 0.533 | the same | 0.530 |
+| pins and M8, M9 straps | 1.2's | 505 of 505 signal pins and 62 of 62 straps at 1.2's positions; the LEF equals 1.2's | the same | 1.1's |
+| keep-out 30 x 30 um south-east | no cells or routing | none, by the floorplan check and the keep-out checks of the abstract and of the GDS on every layer | the same | none |
+| signal layers | M1 to M7, M8 and M9 power | M1 to M7 used, M8 and M9 supply only | the same | the same |
+| static IR drop per rail | 3%, of which the block takes 1% | 0.72% (VDD) and 0.59% (VSS) fed as the integration notes state, 0.54% and 0.45% fed over all M9 pins, with 1.6875 and 1.125 mW a macro | not run | 0.63%, 0.69%; 0.54%, 0.56% with 1.5 and 1.0 mW |
+| clock slew | 60 ps on every tree pin, every corner and mode | 52.9 ps at SS, 37.6 ps at TT, 29.6 ps at FF, in both modes | the same tree | 53.1, 37.7, 29.9 ps |
+| spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 (0.95%) in 24 islands, all unused, 27.4 um at worst | the same | 28 used, 63.0 um to an unused NAND2 |
+| withdrawn 256x128 macro | absent from kit and netlists | absent (project check) | the same | absent |
+| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,648 synthesized, 48,007 in the layout | the same | 36,705 for the base, 47,931 |
+| power, workload at TT | | 61.37 mW, of which 1.565 mW leakage | 54.72 mW, 1.565 mW | 54.55 mW, 1.564 mW |
+| wire | | 426,542 um, 534,743 vias | the same | 409,272 um, 517,063 vias |
+| DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same layout | the same |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.8% branches; 100% and 100%, no survivor; gate-level runs 24 of 24 at 1.111 ns | not run | the same, at 1.25 ns |
 
 ## What is closed and what is open
 
-Closed in the tree since release 1.2, each with its record in `runs/`:
+Closed in release 1.3, each with its record in `runs/`:
 
-- Release 1.2's change is part of the RTL, the testbench, the model and
-  `design.json`, and is built on all layers with every sign-off check and
-  project check (record: Release 1.2 folded into the RTL).
-- The flag's flip-flop is an ordinary scan flip-flop in one of the 17
-  chains, so scan loads and observes it.
-- The register block asserts that a same-edge set and clear of the flag
-  leave it set, and a copy of the RTL in which the clear wins fails that
-  assertion in the simulator and in sign-off's bench.
-- The ports stay at 1.2's positions whatever the netlist: the floorplan
-  places them from a table written from 1.2's abstract, and the floorplan
-  check holds them to it.
-- The testbench takes `hclk`'s period from `+hclk_period_ns` and `clk`'s
-  from `+period_ns`, and passes every run with `clk` at 1.111 ns and `hclk`
-  at 2.5 ns as well as at 1.25 ns (record: Testbench at both speed grades).
-- The macro-enable check covers all twelve macros; the ordinary traffic of
-  the `late_arm` run arms every SP at least 10 cycles ahead of its start;
-  the held deduction that drains the slack to zero has a case of its own.
+- The block meets 900 MHz on all layers in the frozen outline, with 1.2's
+  function, pins, M8 and M9 straps and feed points, and the same layout
+  meets 800 MHz as the standard grade (record: Closure at 900 MHz).
+- The flow's final timing and sign-off disagreed by 64 ps on the calendar
+  adder. The cause was a delay term of the router's timer for inputs that
+  switch together, which sign-off's timer does not have; every layout stage
+  now turns it off, and the two agree.
+- Each clock crossing is bounded by one period of its capturing clock, and
+  two assertions hold the payload steady while its handshake is up.
+- The floorplan check holds utilization at placement to at most 0.55 and
+  the M8 and M9 straps to a table of 1.2's, each seen failing on a bad
+  input.
+- The testbench is locked as it stood before the speed push, and passes
+  unchanged at 1.111 ns, on RTL and on both netlists.
+- The hand-off has an SDC view for each grade.
 
-Open:
-
-- Release 1.3 itself: closure at 900 MHz, the 0.55 utilization budget, the
-  crossing bounds at one period of the capturing clock, the locked
-  testbench, and an own check of the M8 and M9 straps and feed points
-  against 1.2's (the design review, Release 1.3).
-- The final netlist is not committed in `views/`: the requirements rule out
-  committed netlists, GDS and SPEF, so its hash stands in the manifest with
-  theirs.
-
-Nothing is open in `signoff/pending`. What is weak is listed below.
+Open: nothing in `signoff/pending`. The final netlist is not committed in
+`views/`: the requirements rule out committed netlists, GDS and SPEF, so its
+hash stands in the manifest with theirs. What is weak is listed below.
 
 ## RTL freeze
 
@@ -128,15 +121,15 @@ of it at placement.
 ## Known weaknesses
 
 - The plan's 50,000 cells were an estimate. One active-table entry costs
-  about 1,070 cells, twice the plan's figure, so the block is 37,501
+  about 1,070 cells, twice the plan's figure, so the block is 36,648
   synthesized cells at the largest accepted table depth of 20. Nothing was
   added to reach a size.
 - The long-interval case (an interval above 2^24 us) needs 16.8 million
   cycles, so it runs in `make signoff` (`make bench-long`) and not in the
   sign-off bench.
-- Many stations due at one wake time are armed late: beyond about 100 to
-  190 by an estimate from the RTL's step lengths, by up to about 5 us with
-  all 256.
+- Many stations due at one wake time are armed late: beyond about 110 to
+  210 at 900 MHz (100 to 190 at 800 MHz) by an estimate from the RTL's step
+  lengths, by up to about 4 us (5 us) with all 256.
   `STATUS.LATE_ARM` makes it visible and does not remove it.
   The bench reaches late arming under load only with a TSF that runs faster
   than specified, so the estimate is not measured.
@@ -157,9 +150,10 @@ of it at placement.
   obstructions, since the kit's technology LEF has no OVERLAP layer. The top
   places the monitor with `-allow_overlap` and cannot legalize standard cells
   into the corner.
-- `make signoff` takes about 50 minutes at 8 threads (fold3, with a CI run
-  beside it), about 15 of them for the second drop measurement, whose
-  workload run repeats the main sign-off's.
+- `make signoff` takes about 70 minutes at 8 threads (rel13, with a CI run
+  beside it for part of it), about 18 of them for the second drop
+  measurement and 16 for the standard grade's record, whose workload runs
+  repeat the main sign-off's.
 - The spare flip-flops are clocked from `clk` only. A fix that needs a
   register on `hclk` must move a spare's clock pin onto an `hclk` leaf in
   metal, where the tree has not balanced it.
@@ -202,16 +196,28 @@ of it at placement.
   moved to 20 ps, so single `hclk` periods vary by up to 40 ps (1.6%). Sign-off
   appends only `clk`'s period, so a change of `hclk`'s period in
   `design.json` must also be given to the runs as `+hclk_period_ns`.
-- The flow's own final timing report, which holds `scan_en` at 0 as the
-  functional SDC does, gives the calendar adder's high half (`u_add.sum[63]`)
-  +3.2 ps at SS, while the repair stages, which free `scan_en`, give it
-  +49.8 ps and sign-off's timing +67.7 ps. The cells on that path show
-  different delays with the same slews and loads in the flow's two views;
-  the cause was not found, and sign-off's figures are the ones recorded.
-- Hold at FF is +4.4 ps, down from 1.2's +12.3 ps. The closest ends are
-  inputs from ports whose minimum input delay is 0: `scan_in[3]` to the
-  first flip-flop of chain 3 (+4.4 ps) and `dma_desc` bits to the enqueue
-  buffer (+5.5 ps).
+- With the joint-input term off, the flow's own extraction still reads
+  about 6 ps more pessimistic than sign-off's at the median and up to 7 ps
+  more optimistic at a few ends far from the worst, and the two timers pick
+  different reference registers for the port budgets, so port ends differ
+  by up to 24 ps between them. The layout stages add 10 ps of hold margin at
+  the port inputs for that reason; sign-off's figures are the ones recorded.
+- Setup at 900 MHz meets by 18.6 ps (1.7% of the period), on the calendar
+  remainder's trial subtraction. Its subtractor was kept because the path
+  meets; a faster adder would be the next step if the margin is needed.
+- Hold at FF is +10.8 ps (1.2: +12.3 ps), at a pool macro's write data; the
+  port inputs meet hold by 23.5 ps or more at FF.
+- The utilization check counts the scan netlist's cells and the spares at
+  placement, as 1.2's 0.528 did. Counting every cell of the placed DEF,
+  repair buffers included, the layout is at about 0.545.
+- The M8 strap table rests on a rebuild of 1.2's tree, since 1.2's abstract
+  holds only M9. The feed points of the sign-off configuration and the V8
+  vias are not held to the table.
+- The route stage routes every net again when the incremental route leaves
+  an edge beyond its tracks. One build needed it; a build where the full
+  route also leaves one still stops at the gate.
+- The standard grade's record times setup and hold and measures power at
+  800 MHz. The bench, the drop and the other checks run at 900 MHz only.
 - The bench's `late_arm` run does not aim at an SP whose start equals the
   sampled TSF, one whose start passes while its arm waits, or an `hresetn`
   during a `STATUS` write of 1, since none can be placed from the ports; the
@@ -225,6 +231,7 @@ of it at placement.
 | `make signoff` | builds the design from a clean checkout, from synthesis to GDS, with its hand-off views, the long calendar run, the project's own checks on the final layout (scan shift, four-state, clock slew at every corner and mode, spare cells, the metal-only stage's refusals and planted faults, the manifest of the views) and the static drop with the block fed over all its M9 pins, then the whole sign-off; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | GDS, the LEF abstract (the abstract and the GDS checked to leave the keep-out free), Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chain list and the clock insertion per corner, in `build/gunnison_psb/views` |
 | `make views-update` | builds the hand-off views and copies the text views into `views/` with the manifest of the GDS, SPEF and netlist; run after any change that reaches the layout, and commit `views/` with it |
+| `make signoff-800` | the standard grade's record: the final layout's setup, hold, clocks and power with `clk` at 800 MHz (`signoff/gunnison_psb_800.toml`) |
 | `make bench-long` | the long-interval calendar case, with both clock periods from `design.json` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make metal-eco ECO=FILE [ECO_OUT=DIR]` | a metal-only change on the final database: connects spare cells and moves inputs of other cells as the change description says, routes the touched nets and writes the changed layout to `DIR` (default `build/gunnison_psb/metal_eco`); the format is described at the top of `flow/metal_eco.tcl` |
@@ -244,7 +251,7 @@ tool runs each step, and their versions, are listed in `tools/README.rst`.
 | `model/` | the Python reference model and its cross-check of testbench traces |
 | `murphi/` | protocol models of the lists and the pipeline |
 | `doc/` | specification, interface, design review, rebank and integration notes, release notes |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `constraints/` | SDC for the functional and scan shift modes; the functional one gives the standard grade with `PSB_CLK_PERIOD=1250` |
 | `flow/` | floorplan with the pin table, power grid with the strap table, placement, scan, clock tree, routing, ECO, finishing, views and the metal-only change stage |
 | `scripts/` | kit set-up without the withdrawn macro and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
