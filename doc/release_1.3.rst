@@ -36,8 +36,9 @@ The rest changed as timing asked:
   the SDC's 0, so that hold repair pads the port paths past the difference
   between the two timers' reference registers.
 - The clock tree raises the driver of each net that an SRAM branch taps to
-  BUFx12f, and global routing routes every net again once when the
-  incremental route after repair leaves an edge beyond its tracks.
+  BUFx12f where it is smaller, and global routing routes every net again
+  once when the incremental route after repair leaves an edge beyond its
+  tracks.
 
 No macro, M5 strap or spare island moved, and no RTL change was needed for
 timing. The calendar remainder, which the plan expected to need a faster

@@ -306,10 +306,11 @@ table share one branch, because the E3 pool read drives the E4 queue-table
 write directly: a root buffer in the pool street drives one buffer for each
 macro row, and each row buffer drives one BUFx24 between the clock pins of
 each facing pair. The TWT parameter and calendar pair has one BUFx24 of its
-own. The driver of each tapped net is raised to BUFx12f, because the
-tapped net also carries the long wire out to the branch: with the leaf's
-BUFx6f it left 60.8 ps of slew at SS on the corner pair's input in the
-900 MHz build. The spread of the ten pool and queue-table clock pins is held
+own. The driver of each tapped net is raised to BUFx12f where it is
+smaller, because the tapped net also carries the long wire out to the
+branch: with the leaf's BUFx6f it left 60.8 ps of slew at SS on the corner
+pair's input in a 900 MHz build. In release 1.3 only the corner pair's
+driver needed it. The spread of the ten pool and queue-table clock pins is held
 under 50 ps by the clock-tree stage.
 
 Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
