@@ -439,7 +439,7 @@ These drops rest on the SRAMs' typical-only power and are estimates.
 Because the top's feed sits on them, the M8 and M9 straps keep release 1.2's
 widths, pitches and ends in later releases. They run over the macros
 unbroken, so a moved macro moves only its own M5 straps.
-``flow/strap_positions.txt`` lists them as ``scripts/strap_table.py`` wrote
+``flow/levels/gunnison_psb.straps.txt`` lists them as ``scripts/strap_table.py`` wrote
 them from a placed layout. The floorplan check fails when a strap of the
 table is missing or moved, or when the layout has one that the table lacks.
 

@@ -2,6 +2,8 @@
 
 set build $::env(PSB_BUILD)
 source $::env(PSB_KIT)/kit.tcl
+# The level's outline, macro arrangement, pins, straps and spare grid
+source $::env(PSB_LEVEL)
 set_thread_count $::env(PSB_THREADS)
 
 # Technology and cells

@@ -37,14 +37,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline
-# The outline is fixed at the RTL freeze. Its core is the one that 53% of
-# cells and macros over the core less the keep-out gave for the frozen scan
-# netlist, at 1.3:1, so a later netlist changes the utilization and not the
-# outline.
-set core_width 189.432
-set core_height 145.800
-set keepout 30.0
+# Outline, from the level's description
+set core_width $psb_level(core_width)
+set core_height $psb_level(core_height)
+set keepout $psb_level(keepout)
 foreach lib [$db getLibs] {
   if {[$lib findSite $::kit_site] ne "NULL"} {
     set site [$lib findSite $::kit_site]
@@ -52,9 +48,9 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-foreach {size step} [list $core_width $site_width $core_height $row_height] {
+foreach {size step} [list $core_width $site_width $core_height $row_height $psb_level(margin) $row_height] {
   if {abs($size / $step - round($size / $step)) > 1e-6} {
-    error "floorplan: core size $size is off the $step um grid"
+    error "floorplan: size $size is off the $step um grid"
   }
 }
 set core_area [expr {$core_width * $core_height}]
@@ -64,7 +60,7 @@ note [format "core %.3f x %.3f um = %.1f um2, utilization %.4f" $core_width $cor
 
 # The grid has no ring, so the die margin only keeps the edge pins clear of
 # the straps, which stop at the core.
-set margin [expr {4 * $row_height}]
+set margin $psb_level(margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 note [format "die %.3f x %.3f um = %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
@@ -133,34 +129,25 @@ if {[array size pool_macro] != 8 || [array size table_macro] != 2} {
   error "floorplan: pool or queue-table halves do not pair up"
 }
 
-# Macro geometry
-# Positions are core-relative microns until placed. x steps on the site grid.
-# y steps on the M4 track pitch from the die origin, so the macro pins, which
-# sit on that pitch inside the macro, line up with the tracks.
+# Macro arrangement, from the level's description
+# x steps on the site grid. y steps on the M4 track pitch from the die
+# origin, so the macro pins, which sit on that pitch inside the macro, line
+# up with the tracks.
 set macro_width [microns [[$pool_macro(0,lo) getMaster] getWidth]]
 set macro_height [microns [[$pool_macro(0,lo) getMaster] getHeight]]
 set wheel_width [microns [[[lindex $wheel 0] getMaster] getWidth]]
 set track_pitch 0.048
-set channel [expr {round(14.0 / $site_width) * $site_width}]
-set back_gap [expr {round(2.0 / $site_width) * $site_width}]
-set street 10.0
-set west_strip 20.0
-set table_gap 4.0
-set pair_width [expr {2 * $macro_width + $channel}]
-set pool_width [expr {2 * $pair_width + $back_gap}]
-set pool_height [expr {2 * $macro_height + $street}]
 
-# The queue table hangs below the east end of the street, so the lower pool
-# row starts high enough for it to clear the keep-out by its halo.
-set lower_row [expr {max(($core_height - $pool_height) / 2.0, $keepout + 2.0)}]
-set upper_row [expr {$lower_row + $macro_height + $street}]
-
-# The strip over the pool holds the AHB slave and needs rows long enough
-# for taps, so a core too low for the pool stack stops here.
-set north_strip [expr {$core_height - $upper_row - $macro_height}]
-if {$north_strip < 14.0} {
-  error [format "floorplan: %.1f um over the pool, rows under 14 um get no taps" $north_strip]
+foreach bank {0 1 2 3} {
+  foreach half {lo hi} {
+    set macro_inst(pool$bank,$half) $pool_macro($bank,$half)
+  }
 }
+foreach half {lo hi} {
+  set macro_inst(table,$half) $table_macro($half)
+}
+set macro_inst(params) [lindex $params 0]
+set macro_inst(wheel) [lindex $wheel 0]
 
 proc place_at {inst x y orient} {
   global core_x core_y site_width track_pitch
@@ -170,23 +157,20 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Pool: each word a facing pair, lo mirrored so its pins face the channel
-foreach {bank row column} [list 0 $upper_row 0 1 $upper_row 1 2 $lower_row 0 3 $lower_row 1] {
-  set x [expr {$west_strip + $column * ($pair_width + $back_gap)}]
-  place_at $pool_macro($bank,lo) $x $row MY
-  place_at $pool_macro($bank,hi) [expr {$x + $macro_width + $channel}] $row R0
+set placed_roles {}
+foreach {role x y orient} [level_arrangement $macro_width $macro_height $wheel_width $site_width] {
+  if {![info exists macro_inst($role)]} {
+    error "floorplan: the arrangement names role $role, which no macro has"
+  }
+  if {$role in $placed_roles} {
+    error "floorplan: the arrangement places $role twice"
+  }
+  place_at $macro_inst($role) $x $y $orient
+  lappend placed_roles $role
 }
-
-# Queue table at the east end of the street, channel opening up into it
-set table_x [expr {$west_strip + $pool_width + $table_gap}]
-place_at $table_macro(lo) $table_x $lower_row MY
-place_at $table_macro(hi) [expr {$table_x + $macro_width + $channel}] $lower_row R0
-
-# TWT parameters and calendar in the north-east corner
-set corner_x [expr {$core_width - $macro_width - $channel - $wheel_width}]
-set corner_y [expr {$core_height - $macro_height}]
-place_at [lindex $params 0] $corner_x $corner_y MY
-place_at [lindex $wheel 0] [expr {$core_width - $wheel_width}] $corner_y R0
+if {[llength $placed_roles] != [array size macro_inst]} {
+  error "floorplan: the arrangement places [llength $placed_roles] of [array size macro_inst] macros"
+}
 
 # Macro legality
 set macros [concat $pool $table $params $wheel]
@@ -271,12 +255,13 @@ proc block_mouth {lo hi side} {
   [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 }
 
-block_mouth $pool_macro(0,lo) $pool_macro(0,hi) north
-block_mouth $pool_macro(1,lo) $pool_macro(1,hi) north
-block_mouth $pool_macro(2,lo) $pool_macro(2,hi) south
-block_mouth $pool_macro(3,lo) $pool_macro(3,hi) south
-block_mouth $table_macro(lo) $table_macro(hi) south
-block_mouth [lindex $params 0] [lindex $wheel 0] south
+foreach {pair side} $psb_level(mouths) {
+  if {$pair eq "corner"} {
+    block_mouth $macro_inst(params) $macro_inst(wheel) $side
+  } else {
+    block_mouth $macro_inst($pair,lo) $macro_inst($pair,hi) $side
+  }
+}
 
 # Rows and taps
 # ASAP7 wants a tap within 30 um along both wells. The halo keeps rows off
@@ -289,22 +274,15 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 source [file join [file dirname [info script]] pdn.tcl]
 
 # Pins by interface
-# mac_* leave the east edge between the keep-out and the corner macros,
-# dma_* the west edge beside the pool, ahb_* the north edge west of the queue
-# table, and scan, clocks and resets the south edge west of the keep-out.
-# The positions are those of the released abstract, read from the pin table,
-# so a new netlist cannot move a pin that the top has wired to. Each still
-# has to lie in its interface's range.
-set east_low [expr {$core_y + $keepout + 2.0}]
-set east_high [expr {[microns [[[lindex $params 0] getBBox] yMin]] - 2.0}]
-set west_low [expr {$core_y + $lower_row}]
-set west_high [expr {$core_y + $upper_row + $macro_height}]
-set north_low [expr {$core_x + $west_strip}]
-set north_high [microns [[$table_macro(lo) getBBox] xMin]]
-set south_low [expr {$core_x + 2.0}]
-set south_high [expr {$core_right - $keepout - 2.0}]
+# Each port is placed where the level's pin table has it, and still has to
+# lie in its interface's range, which the level's description gives.
+set ranges [level_pin_ranges]
+lassign [dict get $ranges east] east_low east_high
+lassign [dict get $ranges west] west_low west_high
+lassign [dict get $ranges north] north_low north_high
+lassign [dict get $ranges south] south_low south_high
 
-set pin_table [file join [file dirname [info script]] pin_positions.txt]
+set pin_table $psb_level(pin_table)
 set table_file [open $pin_table]
 set table_pins [dict create]
 while {[gets $table_file line] >= 0} {

@@ -15,12 +15,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
 # Supply straps
-# M8 and M9 are as wide as the deck allows (2 um) and repeat every 10.8 um,
-# with VDD 5.4 um past VSS. The top feeds the block over every fourth M8
-# strap, so these offsets and pitches also fix the feed points that the
-# sign-off configuration lists.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.7
+# Width, spacing, pitch and offset on M8 and M9 are the level's. The top
+# feeds the block over every fourth M8 strap, so they also fix the feed
+# points that the level's sign-off configuration lists.
+lassign $::psb_level(m8_straps) width spacing pitch offset
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $::psb_level(m9_straps) width spacing pitch offset
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 
 # Via pitches
 # The default V6 and V8 arrays break the deck's cut spacing, so their cuts

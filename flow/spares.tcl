@@ -10,8 +10,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set spare_columns 6
-set spare_rows 4
+lassign $::psb_level(spare_grid) spare_columns spare_rows
 set spare_mix {
   SDFHx1_ASAP7_75t_R  sdfh   2 flops
   AO32x1_ASAP7_75t_R  ao32   2 flops

@@ -9,12 +9,11 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-# Release 1.3's budget at placement, spare cells included
-UTILIZATION_LIMIT = 0.55
-# outline fixed at the RTL freeze, in um
-DIE_SIZE = (191.592, 147.960)
-CORE_BOX = (1.080, 1.080, 190.512, 146.880)
+# The outline, the utilization band and the tables come from the level's
+# description (flow/levels/LEVEL.tcl), whose 'set psb_level(KEY) VALUE' lines
+# are read here.
 KEEPOUT = 30.0
+LEVEL_LINE = re.compile(r"^set psb_level\((\w+)\) (\S.*?)\s*$")
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
 SIGNAL_TOP = "M7"
 SUPPLY_LAYERS = {"M8", "M9"}
@@ -35,6 +34,30 @@ SYNCHRONIZER_NAME = re.compile(r"sync[^.]*\.meta(\[|\$|$)")
 
 class Failure(Exception):
     pass
+
+
+class Level:
+    """Outline, utilization band and tables of one level."""
+
+    def __init__(self, path):
+        values = {}
+        for line in Path(path).read_text().splitlines():
+            match = LEVEL_LINE.match(line)
+            if match:
+                values[match.group(1)] = match.group(2).strip("{}")
+        self.name = Path(path).stem
+        try:
+            width = float(values["core_width"])
+            height = float(values["core_height"])
+            margin = float(values["margin"])
+            self.utilization_max = float(values["utilization_max"])
+            self.utilization_min = float(values["utilization_min"]) if "utilization_min" in values else None
+            self.pin_table = values["pin_table"]
+            self.strap_table = values["strap_table"]
+        except (KeyError, ValueError) as error:
+            raise Failure(f"level description {path} lacks or misstates {error}") from error
+        self.core_box = (margin, margin, margin + width, margin + height)
+        self.die_size = (width + 2 * margin, height + 2 * margin)
 
 
 def layer_number(name):
@@ -295,7 +318,7 @@ def cell_area(design, masters, spares):
 # floorplan has it, the spare cells that join at placement, and the macros,
 # over the core less the keep-out. Buffers and repair of the placement stage
 # are not part of the scan netlist and are left out.
-def check_utilization(floorplan, placed, masters, failures):
+def check_utilization(level, floorplan, placed, masters, failures):
     cells = cell_area(floorplan, masters, spares=False)
     spares = cell_area(placed, masters, spares=True)
     macros = sum(masters[master]["size"][0] * masters[master]["size"][1]
@@ -304,20 +327,30 @@ def check_utilization(floorplan, placed, masters, failures):
     width = floorplan.microns(core[2] - core[0])
     height = floorplan.microns(core[3] - core[1])
     utilization = (cells + spares + macros) / (width * height - KEEPOUT * KEEPOUT)
+    band = f"at most {level.utilization_max}" if level.utilization_min is None else \
+        f"{level.utilization_min} to {level.utilization_max}"
     print(f"utilization: cells {cells:.1f} um2, spare cells {spares:.1f} um2, macros {macros:.1f} um2, "
-          f"core {width:.3f} x {height:.3f} um, {utilization:.4f} (at most {UTILIZATION_LIMIT})")
-    if utilization > UTILIZATION_LIMIT:
+          f"core {width:.3f} x {height:.3f} um, {utilization:.4f} ({band})")
+    if utilization > level.utilization_max:
         failures.append(f"utilization {utilization:.4f} at placement, spare cells included, is over the "
-                        f"specification's {UTILIZATION_LIMIT}")
+                        f"specification's {level.utilization_max}")
+    if level.utilization_min is not None and utilization < level.utilization_min:
+        failures.append(f"utilization {utilization:.4f} at placement, spare cells included, is under the "
+                        f"specification's {level.utilization_min}")
+    # Every placed standard cell, repair buffers, taps and spares included,
+    # for the record only
+    every = cell_area(placed, masters, spares=False) + spares + macros
+    print(f"utilization of every placed cell: {every / (width * height - KEEPOUT * KEEPOUT):.4f}")
     if not 1.25 <= width / height <= 1.35:
         failures.append(f"core aspect {width / height:.3f} is not 1.3")
     die = floorplan.die
     die_size = (floorplan.microns(die[2] - die[0]), floorplan.microns(die[3] - die[1]))
-    print(f"outline: die {die_size[0]:.3f} x {die_size[1]:.3f} um, frozen {DIE_SIZE[0]:.3f} x {DIE_SIZE[1]:.3f} um")
-    if any(abs(value - frozen) > 0.0005 for value, frozen in zip(die_size, DIE_SIZE)):
+    print(f"outline: die {die_size[0]:.3f} x {die_size[1]:.3f} um, {level.name}'s "
+          f"{level.die_size[0]:.3f} x {level.die_size[1]:.3f} um")
+    if any(abs(value - frozen) > 0.0005 for value, frozen in zip(die_size, level.die_size)):
         failures.append(f"die {die_size[0]:.3f} x {die_size[1]:.3f} um is not the frozen outline")
     core_box = tuple(floorplan.microns(value) for value in core)
-    if any(abs(value - frozen) > 0.0005 for value, frozen in zip(core_box, CORE_BOX)):
+    if any(abs(value - frozen) > 0.0005 for value, frozen in zip(core_box, level.core_box)):
         failures.append("core (" + " ".join(f"{value:.3f}" for value in core_box) + ") is not the frozen core")
 
 
@@ -695,26 +728,29 @@ def main():
     parser.add_argument("--chains", type=Path, help="chain list, default scan_chains.txt beside the placed DEF")
     parser.add_argument("--kit", type=Path, default=Path(os.environ.get("PSB_KIT", root / "build" / "kit")))
     parser.add_argument("--flow", type=Path, default=root / "flow", help="folder of the flow's Tcl stages")
-    parser.add_argument("--pins", type=Path, default=root / "flow" / "pin_positions.txt",
-                        help="port positions of the released abstract")
-    parser.add_argument("--straps", type=Path, default=root / "flow" / "strap_positions.txt",
-                        help="M8 and M9 straps of release 1.2")
+    parser.add_argument("--level", type=Path, default=root / "flow" / "levels" / "gunnison_psb.tcl",
+                        help="the level's description")
+    parser.add_argument("--pins", type=Path, help="port positions, default the level's pin table")
+    parser.add_argument("--straps", type=Path, help="M8 and M9 straps, default the level's strap table")
     args = parser.parse_args()
     floorplan_path = args.floorplan or args.placed.with_name("2_floorplan.def")
     chains_path = args.chains or args.placed.with_name("scan_chains.txt")
 
     failures = []
     try:
+        level = Level(args.level)
+        pins = args.pins or root / level.pin_table
+        straps = args.straps or root / level.strap_table
         masters, sites = read_lef(kit_lefs(args.kit))
         placed = Design(args.placed, masters, sites)
         floorplan = Design(floorplan_path, masters, sites)
-        check_utilization(floorplan, placed, masters, failures)
+        check_utilization(level, floorplan, placed, masters, failures)
         if placed.core != floorplan.core or placed.die != floorplan.die:
             failures.append("the placed outline differs from the floorplan's")
         check_keepout(placed, masters, failures)
         check_pins(placed, failures)
-        check_pin_table(placed, args.pins, failures)
-        check_strap_table(placed, args.straps, failures)
+        check_pin_table(placed, pins, failures)
+        check_strap_table(placed, straps, failures)
         check_macros(placed, masters, failures)
         check_layers(placed, args.flow, failures)
         check_chains(placed, masters, read_chains(chains_path), failures)

@@ -21,7 +21,10 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("manifest", type=Path, help="committed list in sha256sum's form")
-    parser.add_argument("--views", type=Path, required=True, help="folder of the built views")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--views", type=Path, help="folder of the built views")
+    source.add_argument("--file", nargs=2, metavar=("NAME", "PATH"),
+                        help="compare only the manifest's entry NAME, with the file at PATH")
     args = parser.parse_args()
 
     try:
@@ -42,9 +45,20 @@ def main():
         print(f"check_manifest: FAIL {args.manifest} names no file")
         return 1
 
+    if args.file:
+        name, path = args.file
+        chosen = [entry for entry in entries if entry[1] == name]
+        if len(chosen) != 1:
+            print(f"check_manifest: FAIL {args.manifest} has {len(chosen)} entries for {name}")
+            return 1
+        entries = chosen
+        places = {name: Path(path)}
+    else:
+        places = {name: args.views / name for expected, name in entries}
+
     faults = 0
     for expected, name in entries:
-        path = args.views / name
+        path = places[name]
         if not path.is_file():
             print(f"check_manifest: {name}: missing from {args.views}")
             faults += 1
@@ -56,10 +70,10 @@ def main():
         else:
             print(f"check_manifest: {name}: matches, {path.stat().st_size} bytes")
     if faults:
-        print(f"check_manifest: FAIL {faults} of {len(entries)} views in {args.views} differ from {args.manifest} "
+        print(f"check_manifest: FAIL {faults} of {len(entries)} views in {args.views or args.file[1]} differ from {args.manifest} "
               "or are missing")
         return 1
-    print(f"check_manifest: PASS {len(entries)} views in {args.views} match {args.manifest}")
+    print(f"check_manifest: PASS {len(entries)} views in {args.views or args.file[1]} match {args.manifest}")
     return 0
 
 
