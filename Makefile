@@ -16,7 +16,7 @@ $(error LEVEL must be one of $(LEVELS))
 endif
 BUILD ?= build/$(LEVEL)
 BASE_BUILD := build/$(BASE_LEVEL)
-LEVEL_FILE := flow/levels/$(LEVEL).tcl
+LEVEL_FILE ?= flow/levels/$(LEVEL).tcl
 KIT ?= build/kit
 # The committed views repeat bit for bit only at the thread count that
 # views/MANIFEST.sha256 names, which is this default.
@@ -62,7 +62,7 @@ EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/m
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
     early floorplan-check gds picture views handoff views-update manifest-check signoff signoff-function \
     bench-long model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check \
-    metal-eco test-metal-eco test-spare-eco signoff-800 gds-check
+    metal-eco test-metal-eco test-spare-eco signoff-800 gds-check signoff-level path-lengths
 .DELETE_ON_ERROR:
 
 all: place
@@ -79,7 +79,6 @@ endef
 $(KIT).sum: FORCE
 	$(call stamp,scripts/make_kit.py $(PLATFORM_FILES))
 
-ifeq ($(LEVEL),$(BASE_LEVEL))
 $(STAMPS)/synth.sum: $(KIT).sum FORCE
 	$(call stamp,$(KIT).sum $(RTL) $(SYNTH_SCRIPT) $(SDC) tools/tools.mk)
 
@@ -113,6 +112,7 @@ $(KIT)/kit.tcl: $(KIT).sum
 # synthesis
 synth: $(BUILD)/synth.v
 
+ifeq ($(LEVEL),$(BASE_LEVEL))
 $(BUILD)/synth.v: $(STAMPS)/synth.sum | $(KIT)/kit.tcl
 	@mkdir -p $(LOGS)
 	rm -rf $(BUILD)/synth_stages
@@ -314,6 +314,20 @@ vt-share: $(BUILD)/3_place.v
 floorplan-check: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def --level $(LEVEL_FILE)
 
+# Worst setup path and its length for each data-flow path of the macro
+# arrangement, on the placed layout or, with PSB_PATHS_STAGE=6_final, on the
+# final one with its parasitics
+PSB_PATHS_STAGE ?= 3_place
+PATHS_REPORT := $(BUILD)/reports/path_lengths_$(PSB_PATHS_STAGE).txt
+
+path-lengths: $(PATHS_REPORT)
+
+$(PATHS_REPORT): $(BUILD)/$(PSB_PATHS_STAGE).odb $(if $(filter 6_final,$(PSB_PATHS_STAGE)),$(BUILD)/6_final.spef) \
+    scripts/path_lengths.tcl flow/common.tcl $(SDC) | $(KIT)/kit.tcl
+	@mkdir -p $(LOGS)
+	PSB_PATHS_STAGE=$(PSB_PATHS_STAGE) $(call pnr_run,scripts/path_lengths.tcl,$(LOGS)/path_lengths_$(PSB_PATHS_STAGE).log)
+	@cat $@
+
 # spare cells of the final layout against the specification, less those
 # that the change descriptions in SPARE_ECO use (the stage writes each
 # description with every reference resolved to its net)
@@ -349,6 +363,15 @@ test-checks: | $(KIT)/kit.tcl
 	@grep -qF "FAIL 499 ports of the pin table are not in the layout, such as ahb_haddr[0]" $(BUILD)/test_floorplan.log
 	@grep -qF "FAIL port clk is at [('M5', 4988, -12, 5012, 12)], where the pin table has ('M5', 94080, 0, 94104, 84)" \
 	    $(BUILD)/test_floorplan.log
+	@$(PYTHON) tests/cases/floorplan_compact_case.py $(BUILD)/test_floorplan_compact flow/levels/gunnison_psb_c.pins.txt \
+	    > /dev/null
+	@! $(PYTHON) scripts/check_floorplan.py $(BUILD)/test_floorplan_compact/3_place.def --kit $(KIT) --chains /dev/null \
+	    --level flow/levels/gunnison_psb_c.tcl > $(BUILD)/test_floorplan_compact.log
+	@grep -qF "FAIL utilization 0.6449 at placement, spare cells included, is under the specification's 0.645" \
+	    $(BUILD)/test_floorplan_compact.log
+	@grep -qF "FAIL 1 ports of the pin table are not in the layout, such as ahb_haddr[0]" $(BUILD)/test_floorplan_compact.log
+	@grep -qF "FAIL port ahb_haddr[10] is at [('M5', 94848, 134646, 94872, 134730)], where the pin table has ('M5', 94752, 134646, 94776, 134730)" \
+	    $(BUILD)/test_floorplan_compact.log
 	@$(PYTHON) tests/cases/floorplan_over_budget.py $(BUILD)/test_floorplan_budget
 	@! $(PYTHON) scripts/check_floorplan.py $(BUILD)/test_floorplan_budget/3_place.def --kit $(KIT) --chains /dev/null \
 	    > $(BUILD)/test_floorplan_budget.log
@@ -580,27 +603,44 @@ signoff-800: $(FINAL)/6_final.def $(FINAL)/6_final.gds
 ir-pins: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef
 	$(SIGNOFF) run signoff/$(LEVEL)_pins.toml -D build=$(BUILD) --only power,ir --out $(FINAL)/signoff-ir-pins
 
-# everything from a clean checkout: synthesis to GDS, views, the project's
-# checks and sign-off
-signoff: handoff picture $(BUILD)/synth.v
+# One level from a clean checkout: synthesis to GDS, views, the project's
+# checks and sign-off. The main sign-off runs of the two levels take turns,
+# since each needs much of the machine's memory.
+signoff-level: handoff picture $(BUILD)/synth.v
 	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check spare-check checks ir-pins signoff-800 \
 	    manifest-check
 	$(PYTHON) scripts/vt_share.py $(FINAL)/6_final.v
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(FINAL)/signoff
+	flock build/.signoff.lock $(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(FINAL)/signoff
+
+# Both levels: release 1.3's synthesis first, which both take, then each
+# level's build, checks and sign-off side by side
+signoff:
+	@mkdir -p build
+	$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) synth
+	$(MAKE) --no-print-directory -j2 $(addprefix signoff-of-,$(LEVELS))
+
+signoff-of-%:
+	$(MAKE) --no-print-directory -j1 LEVEL=$* BUILD=build/$* signoff-level
 
 # protocol models, outside CI
 model:
 	$(MAKE) -C murphi
 
 # continuous integration
-CI_STEPS := signoff-function synth place equivalence early floorplan-check check-withdrawn vt-share test-checks gds-check
+# The function group runs once, since both levels share the RTL and the
+# bench. Release 1.3 is built to GDS and held to its manifest; the
+# derivative is placed and checked up to early sign-off.
+CI_STEPS := signoff-function gunnison_psb:gds-check gunnison_psb_c:synth gunnison_psb_c:place \
+    gunnison_psb_c:equivalence gunnison_psb_c:early gunnison_psb_c:floorplan-check gunnison_psb_c:check-withdrawn \
+    gunnison_psb_c:vt-share test-checks
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+	    case $$step in *:*) level=$${step%%:*}; target=$${step#*:};; *) level=$(BASE_LEVEL); target=$$step;; esac; \
+	    if $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level $$target; then passed=$$((passed + 1)); verdict=passed; \
 	    else failed=$$((failed + 1)); verdict=FAILED; fi; \
 	    echo "=== $$step $$verdict, $$(($$(date +%s) - start)) s"; \
 	done; \

@@ -15,9 +15,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 source [file join [file dirname [info script]] spares.tcl]
 
 # First placement
-# The cells fill a third of the free core, so a density above that keeps
-# each unit together instead of spreading it over the whole block.
-set density 0.6
+# The target density is the level's: above the cells' share of the free
+# core, so that each unit stays together instead of spreading over the
+# whole block.
+set density $::psb_level(place_density)
 global_placement -timing_driven -density $density
 
 # Scan chains by location

@@ -31,6 +31,9 @@ set psb_level(strap_table) flow/levels/gunnison_psb.straps.txt
 set psb_level(m8_straps) {2.0 3.4 10.8 2.7}
 set psb_level(m9_straps) {2.0 3.4 10.8 2.7}
 
+# Placement density: the cells fill a third of the free core
+set psb_level(place_density) 0.6
+
 # Spare islands: columns and rows of a regular grid over the core
 set psb_level(spare_grid) {6 4}
 
