@@ -62,7 +62,7 @@ EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/m
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
     early floorplan-check gds picture views handoff views-update manifest-check signoff signoff-function \
     bench-long model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check \
-    metal-eco test-metal-eco test-spare-eco signoff-800 gds-check signoff-level path-lengths
+    metal-eco test-metal-eco test-spare-eco signoff-800 gds-check signoff-level path-lengths ir-probe
 .DELETE_ON_ERROR:
 
 all: place
@@ -602,6 +602,11 @@ signoff-800: $(FINAL)/6_final.def $(FINAL)/6_final.gds
 # the top that the main configuration judges
 ir-pins: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef
 	$(SIGNOFF) run signoff/$(LEVEL)_pins.toml -D build=$(BUILD) --only power,ir --out $(FINAL)/signoff-ir-pins
+
+# Static drop with the grid fed along every M8 strap (derivative only): what
+# the layers under M8 and the macros' grids drop
+ir-probe: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef
+	$(SIGNOFF) run signoff/$(LEVEL)_m8.toml -D build=$(BUILD) --only power,ir --out $(FINAL)/signoff-ir-m8
 
 # One level from a clean checkout: synthesis to GDS, views, the project's
 # checks and sign-off. The main sign-off runs of the two levels take turns,
