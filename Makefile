@@ -70,10 +70,12 @@ all: place
 # content stamps
 # A stage runs again when the sha256 of its inputs changes. Dates are not used,
 # so a fresh checkout or a touched file rebuilds nothing that is up to date.
+# Each writer takes a file of its own, so that the two levels' builds can
+# check the shared stamps (kit, synthesis) at the same time.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(TOOL_VERSIONS) threads=$(THREADS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(TOOL_VERSIONS) threads=$(THREADS)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 $(KIT).sum: FORCE
