@@ -174,6 +174,51 @@ S6    minor    The plan kept the macros, grid and islands and   Fixed. Pins, out
                                                                 and islands did not need to move.
 ===== ======== =============================================== ================================================ ===============================================
 
+Release 2.0
+-----------
+
+Release 2.0 adds the compact derivative ``gunnison_psb_c``, release 1.3's
+netlist in an outline sized for 65%, and keeps release 1.3 built from the
+same tree to its released GDS. Its plan had the same kind of review, and
+its findings are numbered C1 to C9 within that review.
+
+===== ======== =============================================== ================================================ ===============================================
+id    severity failing case                                    outcome                                          covered by
+===== ======== =============================================== ================================================ ===============================================
+C1    serious  1.3's pin table puts every ``mac_*`` pin at x = Fixed. The first floorplan placed the pins by a  the floorplan check (CI, on the derivative),
+               191.592 and every ``ahb_*`` pin at y = 147.96,  rule (``scripts/pin_rule.py``: 1.3's edges,      which fails the compact case on a missing and a
+               outside the derivative's die.                   order and layers on consecutive 0.096 um         moved pin (``make test-checks``)
+                                                               tracks); the table is now the extract of the
+                                                               derivative's abstract.
+C2    serious  A later change of a shared stage moves 1.3's    Fixed. ``make gds-check`` builds 1.3 to GDS at   CI's ``gunnison_psb:gds-check``; seen failing
+               stamps, and CI stops at placement, so a moved   the manifest's 8 threads and compares its        on a 3 to 2 um change of the keep-out's soft
+               1.3 macro, island or branch lands unseen.       SHA-256 with 1.3's manifest. The refactor landed band in the shared floorplan stage (964cb8c3...
+                                                               first, with that check passing.                  against 460ec045...)
+C3    serious  One rail gets three feed rows, and the drop     Fixed. The drop was run on the first routed      sign-off's ir check in rel20; ``make ir-pins``
+               scales to about 1.0% against the 1% share.      derivative (a placed layout has no nets for      and ``make ir-probe``
+                                                               sign-off's extraction): 0.82% and 0.92%, 70% of
+                                                               it under M8, so the grid keeps 1.3's layers and
+                                                               widths with VSS on four feed rows.
+C4    serious  A 65% outline departs from the requirements'    Not adopted as a change, as the plan answers.    the derivative's locked limits; CI's GDS
+               53% starting utilization.                       The 65% is the derivative's own, tighter target, comparison of 1.3
+                                                               stated as such; 1.3 keeps 53%.
+C5    minor    "105 um above the keep-out" is at most 100.5    Fixed. The ``mac_*`` run is 22.7 um long and     the floorplan check's pin ranges and pin table
+               um.                                             starts 41 um above the keep-out.
+C6    minor    The die window and the 0.65 +- 0.005 band are   Fixed. The outline is computed at 0.65 and       the floorplan check and the die-area goal
+               not one figure.                                 snapped, 0.6496; the die is 23,499.6 um2.
+C7    minor    The derivative's configurations could name      Fixed. Each level has its own configurations     ``signoff lock``, the ``rebuilt`` check and the
+               1.3's build and limits, and both levels' views  (main, all-pins drop, standard grade; the        manifest check of each level
+               one manifest.                                   derivative also the M8 probe), each including
+                                                               its own limits, and its own views folder and
+                                                               manifest.
+C8    minor    CI would run the function group twice, and      Fixed. CI runs it once; the README gives the     CI's time in each landing
+               ``make signoff`` doubles.                       time of ``make signoff``.
+C9    minor    More spare-grid points fall on macros, and 1.3  Fixed. The 6 by 4 grid spans the derivative's    the spare check on the derivative (26.6 um at
+               already reaches 27.4 of the 30 um rule.         core, and the seven islands whose points fall on most)
+                                                               a macro or the keep-out move to the nearest
+                                                               rows.
+===== ======== =============================================== ================================================ ===============================================
+
 Mutants
 -------
 

@@ -4,7 +4,11 @@ Integration notes
 The SoC top places three copies of ``gunnison_psb``, one per radio. Each is a
 hard block with its own clock trees, power grid up to M9 and scan chains.
 This note gives what the top needs to instantiate, connect, time and check
-it. Ports and registers are in the interface document (Interface).
+it. Ports and registers are in the interface document (Interface). Two
+blocks are built from one tree: release 1.3 and the compact derivative of
+release 2.0, which has the same cell name and ports in a smaller outline.
+The sections below describe 1.3, and the last one gives where the derivative
+differs (The compact derivative).
 
 Hand-off views
 --------------
@@ -384,5 +388,106 @@ move or remove a cell, and it fails when the router changes a clock net.
 Its trial (run eco1, run record: Trial of the metal-only change stage) passed
 sign-off's frozen check with the base layers, pins and outline kept, and its
 routing check. The stage repairs no timing: the paths through the changed
+The compact derivative
+----------------------
+
+Release 2.0 adds ``gunnison_psb_c``, the same block in a 65% outline. Its
+cell is ``gunnison_psb`` with the same ports, clocks, modes, constraints,
+scan chains and function as release 1.3, so the top swaps one abstract and
+its views for the other. Its views are in ``views/gunnison_psb_c/`` with
+their own manifest, and ``make handoff LEVEL=gunnison_psb_c`` builds them
+into ``build/gunnison_psb_c/views``.
+
+================================ ================================== ==================================
+item                             release 1.3 (``gunnison_psb``)     release 2.0 (``gunnison_psb_c``)
+================================ ================================== ==================================
+die (um)                         191.592 x 147.960                  174.420 x 134.730
+die area                         28,348 um2                         23,499.6 um2
+keep-out corner free in the      (160.512, 0) to                    (143.340, 0) to
+abstract (um)                    (191.592, 31.08)                   (174.420, 31.08)
+``mac_*`` pins, east, M4         y 33.1 to 102.8                    y 72.108 to 94.764
+``dma_*`` pins, west, M4         y 33.1 to 127.0                    y 65.868 to 79.212
+``ahb_*`` pins, north, M5        x 21.1 to 121.9                    x 92.940 to 101.292
+clocks, resets, scan, south, M5  x 94.1 to 153.0                    x 70.284 to 74.028
+M9 supply straps                 VSS x = 3.78 + 10.8 i,             VSS x = 2.43 + 10.8 i,
+                                 VDD x = 9.18 + 10.8 i              VDD x = 7.83 + 10.8 i
+================================ ================================== ==================================
+
+Every pin of the derivative stands on consecutive 0.096 um tracks in one
+run per edge, in release 1.3's order along that edge, so a top that routes
+to 1.3 keeps the order of its buses and shortens their fan-out. Each pin's
+position is in the abstract and in ``flow/levels/gunnison_psb_c.pins.txt``.
+
+The top feeds the derivative as it feeds 1.3, from Pad strap pairs every
+43.2 um, but the derivative's core is 132.57 um high, so VSS gets four rows
+and VDD three: VSS centred at y = 2.43 + 43.2 j um (j = 0 to 3) and VDD at
+y = 7.83 + 43.2 j um (j = 0 to 2), each with a V9 array onto every M9 strap
+of its net. The lowest pair stops short of the keep-out, at x = 133 um for
+VSS and 138.4 um for VDD. Fed this way the derivative drops 0.82% on VDD and 0.92% on VSS (run
+rel20), under the block's 1% share, and fed over all its M9 pins 0.61% and
+0.73%, with 1.3's macro figures. At 61.2 mW each VSS row carries about
+22 mA and each VDD row about 29 mA, about 1.4 and 1.9 mA a crossing. VDD's
+three rows leave its straps north of y = 94.2 um fed from below only, and
+VDD's worst point lies there, in the admission corner.
+
+The sign-off workload draws, at TT (run rel20; the standard grade as in
+Power):
+
+========================= ============ ============ ============== ==========
+grade                     total        leakage      clock network  macros
+========================= ============ ============ ============== ==========
+2.0, 900 MHz              61.24 mW     1.566 mW     2.89 mW        51.03 mW
+2.0, 800 MHz (standard)   54.61 mW     1.566 mW     2.57 mW        45.53 mW
+1.3, 900 MHz (rel13)      61.37 mW     1.565 mW     3.06 mW        50.96 mW
+========================= ============ ============ ============== ==========
+
+Clock insertion at the clock pins from the derivative's timing models (run
+rel20, ``clock_insertion.txt``), beside 1.3's:
+
+=========== =================== ===================
+clock, SS   release 1.3         release 2.0
+=========== =================== ===================
+``clk``     281.5 to 356.5 ps   282.3 to 344.9 ps
+``hclk``    184.7 to 196.1 ps   153.9 to 163.5 ps
+=========== =================== ===================
+
+At TT the derivative's ``clk`` insertion is 201.1 to 242.3 ps and at FF
+153.1 to 184.4 ps; ``hclk``'s is 111.4 to 118.2 and 87.2 to 92.4 ps. The
+scan chains have the same lengths, clocks and polarities as 1.3's (the
+table in Scan), stitched by location in the derivative's own layout, so
+their cell order differs; ``views/gunnison_psb_c/gunnison_psb.scan_chains.txt``
+lists it. The spare islands keep 1.3's names, mix and rules on the derivative's own
+grid. Their places, from the spare check of run rel20, in the derivative's
+block coordinates:
+
+========= ======================= =======================
+island    lower left (um)         upper right (um)
+========= ======================= =======================
+c0r0      (12.852, 17.280)        (17.064, 17.820)
+c1r0      (41.526, 17.280)        (45.738, 17.820)
+c2r0      (70.254, 17.280)        (74.466, 17.820)
+c3r0      (98.982, 17.280)        (103.626, 17.820)
+c4r0      (127.656, 17.280)       (131.868, 17.820)
+c5r0      (160.542, 34.290)       (164.754, 34.830)
+c0r1      (6.750, 50.490)         (10.962, 51.030)
+c1r1      (37.476, 50.490)        (41.688, 51.030)
+c2r1      (80.406, 50.490)        (84.618, 51.030)
+c3r1      (86.886, 50.490)        (91.098, 51.030)
+c4r1      (129.870, 50.490)       (134.082, 51.030)
+c5r1      (160.542, 50.490)       (164.754, 51.030)
+c0r2      (6.750, 83.700)         (10.962, 84.240)
+c1r2      (37.476, 83.700)        (41.688, 84.240)
+c2r2      (70.254, 75.870)        (74.466, 76.410)
+c3r2      (98.982, 75.870)        (103.680, 76.410)
+c4r2      (127.656, 83.700)       (131.868, 84.240)
+c5r2      (156.384, 83.700)       (160.596, 84.240)
+c0r3      (12.852, 120.690)       (17.064, 121.230)
+c1r3      (37.476, 116.910)       (41.688, 117.450)
+c2r3      (70.254, 120.690)       (74.466, 121.230)
+c3r3      (98.982, 120.690)       (103.680, 121.230)
+c4r3      (129.870, 116.910)      (134.082, 117.450)
+c5r3      (156.384, 116.910)      (160.596, 117.450)
+========= ======================= =======================
+
 pins are written to its reports and must be judged before the fix is
 released.

@@ -4,7 +4,10 @@ Interface
 This page gives what is seen at the ports and registers of ``gunnison_psb``.
 It is written to be verified from: every rule that a testbench needs is stated
 here once, and the ordering between requests that meet on one station, one
-memory or one register is given with its outcome.
+memory or one register is given with its outcome. Release 1.3 and the
+compact derivative of release 2.0 have the same ports, registers and
+behaviour; only their pin positions differ (integration notes, The compact
+derivative).
 
 Conventions
 -----------

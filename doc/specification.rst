@@ -323,7 +323,9 @@ Floorplan
 ---------
 
 The outline is rectangular, 1.3 wide by 1 high, sized for 53% utilization
-and fixed at the RTL freeze. Utilization is measured one way everywhere: standard-cell area of the scan
+and fixed at the RTL freeze. This section and the next two describe release
+1.3 (``gunnison_psb``); the compact derivative has its own outline,
+arrangement and feed (Compact derivative). Utilization is measured one way everywhere: standard-cell area of the scan
 netlist plus 8,076 um2 of macros (eleven 256x64 macros of 16.72 x 42 um and one
 256x32 macro of 8.36 x 42 um), over the core area less the 900 um2 keep-out.
 
@@ -513,6 +515,234 @@ layout and fails on any other count of a kind, on an input that is not on a
 spare tie cell's net (a flip-flop's clock aside, which must be on a clock
 buffer's net), on a loaded output, on a spare that is not fixed, and on any
 row point more than 30 um from the nearest spare of a kind.
+
+Compact derivative
+------------------
+
+The chip carries three copies of the block, and release 1.3's outline,
+sized for the requirements' 53% starting utilization, leaves its placed
+cells at about 39% of the room beside the macros. The compact derivative
+(level ``gunnison_psb_c``, release 2.0) is the same block in a smaller
+outline: 1.3's RTL, synthesized netlist (byte for byte, since synthesis
+does not see the outline), function, ports, clocks, grades and constraints.
+Its outline is sized for 65% by the measure above. The 65% is the
+derivative's own target, tighter than the requirements' 53%, and every
+other target of the requirements holds for it unchanged. Release 1.3 stays
+the block of today's chip and is built from the same tree to its released
+GDS. The abstract's cell is ``gunnison_psb`` at both levels, so the top
+instantiates either without a change.
+
+Both levels are built by the same stages. What differs is a description
+per level (``flow/levels/gunnison_psb.tcl`` and
+``flow/levels/gunnison_psb_c.tcl``): the outline, the macro arrangement,
+the channel mouths, the pin ranges and pin table, the M8 and M9 strap
+offsets, the spare grid and the placement density. The clock-tree stage
+finds its branches from the placed macros and needs nothing of its own.
+
+Outline
+^^^^^^^
+
+At placement release 1.3 has 6,120.0 um2 of scan-netlist cells, 54.2 um2 of
+spares and 8,075.8 um2 of macros, 14,250.0 um2 in all. At 0.65 over the core
+less the 900 um2 keep-out, the core is 14,250.0 / 0.65 + 900 = 22,823.1 um2,
+at 1.3:1 that is 172.249 x 132.499 um. Snapped to the nearest site (0.054 um)
+and row (0.27 um) it is 172.260 x 132.570 um, 22,836.5 um2, and the
+utilization 0.6496. With 1.3's margin of four rows the die is 174.420 x
+134.730 um, 23,499.6 um2, inside the limits' window of 23,000 to
+23,600 um2 and 17% under 1.3's 28,348 um2.
+
+The floorplan check holds this outline exactly and the utilization at
+placement, spares included, to 0.65 +- 0.005. Counted over every placed
+cell, repair and port buffers included, the placed derivative is at
+0.6680 (the floorplan check prints both figures), and sign-off counts
+the final layout's 48,899 cells at 67.8%.
+
+Arrangement
+^^^^^^^^^^^
+
+In a core 132.6 um high, 1.3's arrangement leaves 6.5 um over the pool
+for the AHB slave, and across the die 4 um beside the queue table for the
+release registers. The derivative's arrangement keeps 1.3's facing pairs
+and street, and moves what the data flow lets move:
+
+============================ ======== ================================= ==========================================
+group                        macros   place (core, lower left, um)      why
+============================ ======== ================================= ==========================================
+pool banks 0 and 1           4        x 12.0 and 61.4, y 76.5           upper row, channels open up to the AHB strip
+pool banks 2 and 3           4        x 12.0 and 61.4, y 24.5           lower row, a 10 um street above it
+queue table                  2        x 110.9, y 32.0                   east of the street, 2 um over the keep-out;
+                                                                        its channel opens into the street
+TWT parameters, calendar     2        x 110.9, y 90.6                   north-east, over the table's west part
+============================ ======== ================================= ==========================================
+
+The queue table hangs below the street's east end as in 1.3, but the pool
+no longer has to stand as high as the table: the table stands 2 um above
+the keep-out, at 32 um, and the pool's lower row at 24.5 um, so the street
+(66.5 to 76.5 um) passes over the table's mouth at 74 um. Above the table
+the street runs on east, 16.6 um high between the table and the admission
+corner, to the east edge, where the MAC pins stand on it. The strip over
+the pool is 14.07 um high for the AHB slave, the west strip 12 um wide for
+the enqueue staging, and the band under the pool 24.5 um high for the
+active table, which holds about half the block's cells. Macros are upright, each
+word a facing pair with 1.3's 14.04 um channel, which leaves room for the
+hold buffers that the macros' 50 ps input hold needs.
+
+The five paths that the arrangement is drawn for, with the length that the
+arrangement gives them (end to end, along the channels and the street) and
+the worst setup path of each in the placed layout (run rel20; length along
+the path's pins and distance between its ends):
+
+======================= ============= ============= ========================= =========================
+path                    planned,      planned,      placed, derivative        placed, 1.3
+                        derivative    1.3           (along / ends, slack)     (along / ends, slack)
+======================= ============= ============= ========================= =========================
+pool read to pool hi    148 um        158 um        212 / 98 um, +23.7 ps     266 / 142 um, +12.2 ps
+and queue-table write
+same-station loop       131 um        131 um        159 / 43 um, +38.3 ps     209 / 85 um, +56.9 ps
+(read to link register)
+same-station loop                                   219 / 118 um, +436 ps     300 / 110 um, +297 ps
+(link to address)
+release bus, pool to    120 um        131 um        215 / 51 um, +411 ps      173 / 167 um, +399 ps
+capture
+release bus, capture                                33 / 33 um, +865 ps       62 / 55 um, +811 ps
+to output register
+release bus, output                                 126 / 107 um, +285 ps     135 / 104 um, +210 ps
+register to pins
+admission corner, read  20 um         20 um         54 / 29 um, +458 ps       136 / 89 um, +389 ps
+admission corner, write 20 um         20 um         128 / 10 um, +244 ps      98 / 85 um, +306 ps
+enqueue staging         10 um         10 um         231 / 102 um, +152 ps     269 / 112 um, +90 ps
+AHB slave               8 um          8 um          17 / 4 um, +838 ps        32 / 24 um, +836 ps
+======================= ============= ============= ========================= =========================
+
+The planned lengths are Manhattan distances between the pins and the
+logic that the arrangement puts them beside, taken from the arrangement
+alone; they were written down after the first trial placement. The placed
+rows are each class's worst setup path at placement (``make path-lengths``),
+so the two need not join the same pins. The placer keeps the release's output
+registers beside the capture registers in the street, about 107 um from
+the east pins, in both levels, and it keeps the enqueue staging registers
+about 100 um from the west pins. Both have hundreds of ps to spare, so they
+are left where timing-driven placement put them.
+
+Pins
+^^^^
+
+1.3's pin table is an extract of 1.3's abstract and puts every east pin at
+1.3's die edge, so the derivative's first floorplan placed its pins by a
+rule (``scripts/pin_rule.py``): each interface on 1.3's edge, in 1.3's
+order along it, on 1.3's layer, on consecutive tracks of 0.096 um in one
+run. The runs are centred where their logic stands:
+
+========== ======= ===== ======================== =====================================
+ports      edge    layer run (um from die origin)  centred on
+========== ======= ===== ======================== =====================================
+``mac_*``  east    M4    y 72.108 to 94.764        the street's east exit, 41 um above
+                                                    the keep-out
+``dma_*``  west    M4    y 65.868 to 79.212        the street's west mouth
+``ahb_*``  north   M5    x 92.940 to 101.292       the AHB strip, west of the admission
+                                                    corner
+south      south   M5    x 70.284 to 74.028        the middle of the edge west of the
+                                                    keep-out
+========== ======= ===== ======================== =====================================
+
+The derivative's abstract places every pin where the rule put it, and its
+pin table (``flow/levels/gunnison_psb_c.pins.txt``) is now the extract of
+that abstract, which the floorplan check holds.
+
+Power grid and feed
+^^^^^^^^^^^^^^^^^^^
+
+The grid is 1.3's in every layer and width: M5 and M6 every 5.4 um, M7
+every 10.8 um, M8 and M9 2 um wide every 10.8 um with VDD 5.4 um past VSS,
+and the macros' own M5 straps. Only the M8 and M9 offsets are the
+derivative's, 1.35 um, so that a VSS strap lies 1.35 um inside the core's
+south and west edges. The top's Pad straps cross in VDD and VSS pairs every
+43.2 um. The core is 132.57 um high, and four pairs would span 135 um, so
+one rail gets four feed rows and the other three. VSS gets four (y = 2.43
++ 43.2 j in the die), from the south edge to the north, and VDD three (y =
+7.83 + 43.2 j), which leaves VDD's straps unfed for the 39.4 um above its
+last row. VSS takes the fourth row because it drops more in the layers under
+M8 (below). The sign-off configuration feeds the block at the 61 VSS and 45
+VDD crossings (``scripts/feed_points.py`` writes them from the strap table).
+
+The drop was run on the first derivative taken to routing (trial d0.85),
+before any closure work, with 1.6875 and 1.125 mW a macro. Sign-off's drop
+needs routed nets, and on the placed layout it stopped at "extraction found
+no routed net", so the routed trial stands in for placement. The workload
+drew 61.24 mW, 0.2% under 1.3's 61.37 mW, over 18% less area than 1.3 has
+outside the keep-out:
+
+==================================== ============== ============== =========================================
+feed (trial d0.85)                   VDD            VSS            worst point (die, um)
+==================================== ============== ============== =========================================
+the top's Pad crossings              0.82% 5.75 mV  0.92% 6.47 mV  VDD (140.7, 117.5), VSS (91.8, 64.8)
+all M9 pins                          0.61% 4.27 mV  0.73% 5.13 mV  both near (91.9, 64.6)
+every M8 strap, every 2.7 um         0.58% 4.05 mV  0.73% 5.10 mV  both near (91.9, 64.6)
+==================================== ============== ============== =========================================
+
+Fed along every M8 strap, M9 and the spacing of the feed rows drop nothing,
+so the last row is what the layers under M8 and the macros' grids drop:
+4.05 mV of VDD's 5.75 and 5.10 mV of VSS's 6.47, over 70% in both. Its
+worst point lies in the channel of pool bank 3, where the channel's logic
+and the two macros draw from M5 and M6 straps that the macros' halos
+interrupt. M8, M9 and the feed add 1.70 mV on VDD, most of it north of
+VDD's last feed row (the worst point lies in the admission corner at y =
+117.5 um), and 1.37 mV on VSS.
+
+A wider M8 or M9 is not possible (the deck allows 2 um). A denser one costs
+no signal track, since both carry supply alone, but can remove only part of
+the 1.7 and 1.4 mV. The rest would take a denser M5 and M6, which are
+signal layers: each M5 strap pair takes 8 of the 112 M5 tracks in 5.4 um
+and each M6 pair 12 of the 84 M6 tracks, and a second pair would double
+that in the pool channels, where the 128-bit buses and the hold buffers
+already crowd. With the grid as it is, the block drops 0.82% and 0.92%, under
+its 1% share of the requirements' 3% a rail, so the grid stays 1.3's. The
+all-pins run is the one that ``make signoff`` repeats (``make ir-pins``),
+and ``make ir-probe`` repeats the M8 probe.
+
+Placement and closure
+^^^^^^^^^^^^^^^^^^^^^
+
+The first placement at 1.3's target density of 0.6 ended 126 ps short at
+SS. The placer had spread every unit over the free core, and the worst path,
+from the TSF register by the east pins through the compare of the active
+table's admission logic to the queue table's enable, ran about 450 um: down
+into the band under the table, west along it and back up to the street. At
+0.85 the units stay together and placement ends at +11.4 ps, 1.3's +12.2 ps
+within a few ps; 0.7 gave -22.1 ps and 0.8 -3.6 ps. Global route then has no
+edge beyond its tracks (19 tracks over the 20% reserve), and the layout
+routes with no violation. Every other stage is 1.3's.
+
+The derivative meets 900 MHz with more margin than 1.3 (sign-off, run
+rel20): setup +48.3 ps at SS, on the calendar's wake compare into its state
+register, and hold +44.3 ps at SS and +13.9 ps at FF. At FF the port inputs
+meet hold by 15.8 ps and the macro inputs, their 50 ps included, by 15.5 ps.
+The shorter wires of the smaller core gave the margin: 409,331 um of wire
+against 1.3's 426,542 um. The threshold-voltage plan is 1.3's, and the final
+layout has 0.59% SLVT, 14.69% LVT and 84.72% RVT of 48,899 cells (1.3:
+0.86%, 11.58%, 87.57% of 48,007); leakage at TT is 1.566 mW against 1.565.
+
+Clock slew is at most 58.7 ps at SS (37.9 ps at FF), on the input of the
+pool's root buffer in the street, within the 60 ps limit by 1.3 ps. That
+net joins the pool's branch to the tree, here four levels above the nearest
+register's leaf, where the tap came closest to the 20 ps macro lead (five
+levels and 52.9 ps in 1.3). The port registers' clocks lie
+within 23.2 ps of their mean at SS, the tree's insertion at SS is 282 to
+345 ps, and the spare islands reach every row within 26.6 um.
+
+Spare cells
+^^^^^^^^^^^
+
+The derivative keeps 1.3's 456 spares and 6 by 4 grid, spread over its own
+core (a grid cell of 28.7 x 33.1 um). Seven of the 24 grid points fall on a
+macro, its halo or the keep-out, and their islands move 6.6 to 20.6 um to
+the nearest rows with room, as in 1.3: c5r0 above the keep-out, c2r1 and
+c3r1 into the channel of pool bank 3, c2r2 and c3r2 into the street, and
+c0r1 and c0r2 into the west strip. The others stand within 4.7 um of their
+points. No row point lies more than 26.6 um from the
+nearest spare of each kind (1.3: 27.4 um). The metal-only stage's 28
+refusals, its sound change and its planted faults run on the derivative's
+layout in ``make signoff`` as on 1.3's.
 
 Late-arm flag
 -------------

@@ -30,6 +30,18 @@ routing. adder1 and asrt1 built nothing: adder1 timed fold3's layout in the
 router and in sign-off's own script, asrt1 ran the bench in the simulator.
 rel13 is a clean clone of commit 9662931; rel13-800 is its layout timed at
 1,250 ps by the standard grade's configuration, in the same run.
+ref1 rebuilt release 1.3 from the tree with a description per level and
+gds-bad the same with one shared stage changed, each judged by the GDS
+comparison with 1.3's manifest alone. c1 and d0.7 to d0.9 placed the
+compact derivative at the target densities their names give (c1 at 0.6);
+d0.85 went on to GDS, with the flow's own figures after routing. ir-place,
+ir-d085, ir-pins-d085 and ir-m8-d085 ran sign-off's power and drop alone on
+d0.85's placed and routed layouts, with three feeds. c-timing1 and c-trial
+judged the committed derivative in the working tree, c-trial with every
+check. rel20 is a clean clone of commit cfa0d82 that built and signed off
+both levels: rel20 is the derivative's main run, rel20-800 its layout at
+1,250 ps, and rel20-1.3 release 1.3's main run in the same build. The
+derivative's area is sign-off's cell area, taps included.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -78,4 +90,21 @@ asrt1           bench, PASS          n/a      n/a        n/a     n/a        n/a 
 rel13           sign-off, PASS       +18.6    0          +10.8   6          0     7,202     Closure at 900 MHz
 rel13-800       slack and power      +157.6   0          +10.8   6          0     7,202     Closure at 900 MHz
 rel13-release   release, PASS        +18.6    0          +10.8   6          0     7,202     Closure at 900 MHz
+ref1            GDS check, PASS      n/a      n/a        n/a     n/a        n/a   n/a       The compact derivative
+gds-bad         GDS check, FAIL      n/a      n/a        n/a     n/a        n/a   n/a       The compact derivative
+c1              placement            -126.4   -2,989     n/a     n/a        n/a   n/a       The compact derivative
+d0.7            placement            -22.1    n/a        n/a     n/a        n/a   n/a       The compact derivative
+d0.8            placement            -3.6     n/a        n/a     n/a        n/a   n/a       The compact derivative
+d0.9            placement            +2.3     n/a        n/a     n/a        n/a   n/a       The compact derivative
+d0.85           final                +17.8    0          +15.1   19         0     n/a       The compact derivative
+ir-place        power and ir, ERROR  n/a      n/a        n/a     n/a        n/a   n/a       The compact derivative
+ir-d085         power and ir, PASS   n/a      n/a        n/a     n/a        n/a   n/a       The compact derivative
+ir-pins-d085    power and ir, PASS   n/a      n/a        n/a     n/a        n/a   n/a       The compact derivative
+ir-m8-d085      power and ir, PASS   n/a      n/a        n/a     n/a        n/a   n/a       The compact derivative
+c-timing1       sign-off, slack only +48.3    0          +13.9   19         0     7,274     The compact derivative
+c-trial         sign-off, FAIL       +48.3    0          +13.9   19         0     7,274     The compact derivative
+rel20           sign-off, PASS       +48.3    0          +13.9   19         0     7,274     The compact derivative
+rel20-800       slack and power      +187.3   0          +13.9   19         0     7,274     The compact derivative
+rel20-1.3       sign-off, PASS       +18.6    0          +10.8   6          0     7,202     The compact derivative
+rel20-release   release, PASS        +48.3    0          +13.9   19         0     7,274     The compact derivative
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================

@@ -11,98 +11,117 @@ carries configuration. It is one flat ASAP7 block at 900 MHz with twelve
 single-port SRAMs, rebanked from the withdrawn 256x128 macro onto 256x64 pairs.
 Parts that meet only 800 MHz ship as the standard grade from the same masks.
 
-![floorplan of the final layout](doc/layout.png)
+It comes as two blocks built from one tree. Release 1.3 (`gunnison_psb`) is
+the block of today's chip, in the outline that the requirements' 53%
+starting utilization gave. Release 2.0 adds the compact derivative
+(`gunnison_psb_c`): the same RTL, synthesized netlist, ports, clocks,
+grades and constraints in an outline sized for 65%, 17% less die area, for
+a chip that carries three copies. The 65% is the derivative's own target,
+tighter than the requirements' 53%, and every other target holds for it
+unchanged. Both abstracts name the cell `gunnison_psb`.
 
-The picture is drawn by `make picture` from the final layout of run rel13.
-The pool's four banks stand as facing pairs in two rows on the west side,
-the queue table at the east end of the lower row beside the street, and the
-TWT parameter and calendar macros in the north-east corner. Cells are shaded
-by unit; synthesis keeps hierarchical names only on registers, so every
-other cell takes the unit of the cells it connects to. The 24 framed islands
-hold the spare cells for metal-only fixes. The process monitor's keep-out is
-the hatched south-east corner, and each edge is labelled with its interface.
+![floorplan of the compact derivative](doc/layout_c.png)
+
+The picture is drawn by `make picture LEVEL=gunnison_psb_c` from the final
+layout of run rel20. The pool's four banks stand as facing pairs in two
+rows either side of a street, 12 um in from the west edge. The queue table
+hangs below the street's east end, just clear of the process monitor's
+keep-out (the hatched south-east corner), and the TWT parameter and
+calendar macros stand over it in the north-east, so the street runs on to
+the MAC pins on the east edge. Cells are shaded by unit; synthesis keeps
+hierarchical names only on registers, so every other cell takes the unit of
+the cells it connects to. The 24 framed islands hold the spare cells for
+metal-only fixes. Release 1.3's picture, from run rel13, is
+`doc/layout.png`.
 
 ## Releases and the tree
 
-The latest release is 1.3, the 900 MHz speed grade. It is an all-layer
-revision of release 1.2 with 1.2's function, ports, pin positions, outline
-and M8 and M9 straps, closed with `clk` at 1,111 ps and timed once more at
-1,250 ps as the record of the standard grade. It replaces 1.2 as the block.
+The latest release is 2.0, the compact derivative, signed off at 900 MHz
+and timed at 800 MHz as the standard grade's record, as 1.3 is. Release 1.3
+is rebuilt from the same tree to its released GDS, and CI holds it there.
 
-Each release is built from its own commit:
+| release | level | what it is | commit | how it is built | record |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | `gunnison_psb` | first tape-out | 8766dbb | `make signoff THREADS=8` from a clean clone | run rel3, rel3-release |
+| 1.1 | `gunnison_psb` | 1.0 with 456 spare cells | 8ae23b7 (record ea7b2a3) | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone | run rel4, rel4-release |
+| 1.2 | `gunnison_psb` | metal-only change of 1.1: `STATUS.LATE_ARM` from 28 spares | eaaf175 (record dc20714) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone; it rebuilds 1.1's layout, holds it to 1.1's GDS hash and applies the change in metal | run rel5, rel5-release |
+| 1.3 | `gunnison_psb` | 900 MHz grade on all layers, 800 MHz standard grade from the same layout | 9662931 (record c30e3b9) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone | run rel13, rel13-release |
+| 2.0 | `gunnison_psb_c`, with 1.3 | compact derivative: 1.3's netlist in a 65% outline, at both grades | cfa0d82 (record d6b80fe) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels and holds 1.3's GDS to its manifest | run rel20, rel20-release |
 
-| release | what it is | commit | how it is built | record |
-| --- | --- | --- | --- | --- |
-| 1.0 | first tape-out | 8766dbb | `make signoff THREADS=8` from a clean clone | run rel3, rel3-release |
-| 1.1 | 1.0 with 456 spare cells | 8ae23b7 (record ea7b2a3) | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone | run rel4, rel4-release |
-| 1.2 | metal-only change of 1.1: `STATUS.LATE_ARM` from 28 spares | eaaf175 (record dc20714) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone; it rebuilds 1.1's layout, holds it to 1.1's GDS hash and applies the change in metal | run rel5, rel5-release |
-| 1.3 | 900 MHz grade on all layers, 800 MHz standard grade from the same layout | 9662931 (record c30e3b9) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone | run rel13, rel13-release |
-
-Each release has its release note in `doc/`. `make signoff` builds the
-design from synthesis to GDS, makes the hand-off views, runs every project
-check on the final layout, times the layout at 800 MHz as the standard
-grade's record (`signoff/gunnison_psb_800.toml`, `make signoff-800`), and then
-runs the sign-off command with `signoff/gunnison_psb.toml`.
+Each release has its release note in `doc/`. The level is chosen with
+`LEVEL=gunnison_psb` (the default) or `LEVEL=gunnison_psb_c`; each has its
+build folder (`build/LEVEL`), its sign-off configurations
+(`signoff/LEVEL.toml`, `_800.toml` for the standard grade's record,
+`_pins.toml` for the drop fed over all M9 pins), its views folder
+(`views/` for 1.3, `views/gunnison_psb_c/` for the derivative) and its
+rows in `runs/signoff.csv`. `make signoff` synthesizes once, then builds
+both levels side by side from synthesis to GDS, makes their hand-off views,
+runs every project check on each final layout, times each at 800 MHz, and
+runs the sign-off command on each in turn. `make signoff-level LEVEL=...`
+does the same for one level. `make signoff` took 92 minutes at 8 threads for
+both levels (run rel20, with a CI run beside it for 16 of them).
 
 ## Targets and results
 
-The figures are from run rel13: a clean clone of commit 9662931 built with
-`make signoff SIGNOFF_FLAGS=--record`, which gave SIGNOFF PASS with 29
-checks passed, the lock check included, and every project check passing
-(record: Closure at 900 MHz). Its figures are commit c30e3b9
-(`runs/signoff.csv`, the rows of `gunnison_psb`). The standard grade's
-column is the same layout timed with `clk` at 1,250 ps in the same run
-(`make signoff-800`). Figures that rest on the SRAMs' typical-only Liberty
-view (clock-to-output, power and drop) are estimates.
+The figures are from run rel20: a clean clone of commit cfa0d82 built with
+`make signoff SIGNOFF_FLAGS=--record`, which gave SIGNOFF PASS for both
+levels with every project check passing (record: The compact derivative).
+Its figures are commit d6b80fe (`runs/signoff.csv`, the rows of
+`gunnison_psb_c` and `gunnison_psb`). The 800 MHz column is the same layout
+timed with `clk` at 1,250 ps in the same run (`make signoff-800`). Release
+1.3's column is from rel13, and rel20 rebuilt 1.3 to the same GDS and
+figures. Figures that rest on the SRAMs' typical-only Liberty view
+(clock-to-output, power and drop) are estimates.
 
-| target | specification | measured at 900 MHz (rel13) | same layout at 800 MHz | release 1.2 (rel5) |
+| target | specification | 2.0 at 900 MHz (rel20) | 2.0 at 800 MHz | release 1.3 at 900 MHz (rel13) |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +18.6 ps slack | +157.6 ps | +53.8 ps at 1,250 ps |
-| hold at SS and FF, 10 ps uncertainty | 0 | +33.3 ps (SS), +10.8 ps (FF) | the same | +42.2 ps, +12.3 ps |
-| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.14 ns | the same | +7.17 ns |
-| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 10.2 ps | met, 10.2 ps | 22.7 ps |
+| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +48.3 ps slack | +187.3 ps | +18.6 ps |
+| hold at SS and FF, 10 ps uncertainty | 0 | +44.3 ps (SS), +13.9 ps (FF); port inputs +15.8 ps, macro inputs +15.5 ps at FF | the same | +33.3 ps, +10.8 ps |
+| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.14 ns | the same | +7.14 ns |
+| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 23.2 ps | met, 23.2 ps | 10.2 ps |
 | release latency | 5 cycles | 5 (`bench_release_latency_cycles`, bench at 1.111 ns) | not run | 5 |
 | same-station release interval | 2 cycles | 2.0 (`bench_release_interval_cycles`) | not run | 2.0 |
 | mixed enqueue and release interval | 2 cycles | 2.0 (`bench_op_interval_cycles`) | not run | 2.0 |
-| SLVT share | at most 25% | 0.86% of 48,007 final cells (LVT 11.58%) | the same cells | 0.71% of 47,931 (LVT 10.94%) |
-| outline | 1.3:1, fixed at the RTL freeze | 191.592 x 147.960 um (28,348 um2, the limits' goal) | the same | the same |
-| utilization at placement | at most 0.55 (the 1.3 budget), spare cells included | 0.533 | the same | 0.530 |
-| pins and M8, M9 straps | 1.2's | 505 of 505 signal pins and 62 of 62 straps at 1.2's positions; the LEF equals 1.2's | the same | 1.1's |
+| SLVT share | at most 25% | 0.59% of 48,899 final cells (LVT 14.69%) | the same cells | 0.86% of 48,007 (LVT 11.58%) |
+| outline | 1.3:1; the derivative's own 65% | 174.420 x 134.730 um (23,499.6 um2, the limits' window 23,000 to 23,600) | the same | 191.592 x 147.960 um (28,348 um2) |
+| utilization at placement, spare cells included | 0.65 +- 0.005 (derivative), at most 0.55 (1.3) | 0.6496; 0.6680 counting every placed cell | the same | 0.5333 |
+| pins and M8, M9 straps | each interface on 1.3's edge, in 1.3's order | 505 of 505 pins and 57 of 57 straps at the tables' positions, the pin table extracted from the derivative's abstract | the same | 505, 62 at 1.2's |
 | keep-out 30 x 30 um south-east | no cells or routing | none, by the floorplan check and the keep-out checks of the abstract and of the GDS on every layer | the same | none |
 | signal layers | M1 to M7, M8 and M9 power | M1 to M7 used, M8 and M9 supply only | the same | the same |
-| static IR drop per rail | 3%, of which the block takes 1% | 0.72% (VDD) and 0.59% (VSS) fed as the integration notes state, 0.54% and 0.45% fed over all M9 pins, with 1.6875 and 1.125 mW a macro | not run | 0.63%, 0.69%; 0.54%, 0.56% with 1.5 and 1.0 mW |
-| clock slew | 60 ps on every tree pin, every corner and mode | 52.9 ps at SS, 37.6 ps at TT, 29.6 ps at FF, in both modes | the same tree | 53.1, 37.7, 29.9 ps |
-| spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 (0.95%) in 24 islands, all unused, 27.4 um at worst | the same | 28 used, 63.0 um to an unused NAND2 |
+| static IR drop per rail | 3%, of which the block takes 1% | 0.82% (VDD) and 0.92% (VSS) fed as the integration notes state, 0.61% and 0.73% over all M9 pins, with 1.6875 and 1.125 mW a macro | not run | 0.72%, 0.59%; 0.54%, 0.45% |
+| clock slew | 60 ps on every tree pin, every corner and mode | 58.7 ps at SS, 44.3 ps at TT, 37.9 ps at FF, in both modes | the same tree | 52.9, 37.6, 29.6 ps |
+| spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 (0.93%) in 24 islands, all unused, 26.6 um at worst | the same | 456, 27.4 um |
 | withdrawn 256x128 macro | absent from kit and netlists | absent (project check) | the same | absent |
-| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,648 synthesized, 48,007 in the layout | the same | 36,705 for the base, 47,931 |
-| power, workload at TT | | 61.37 mW, of which 1.565 mW leakage | 54.72 mW, 1.565 mW | 54.55 mW, 1.564 mW |
-| wire | | 426,542 um, 534,743 vias | the same | 409,272 um, 517,063 vias |
+| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,648 synthesized (1.3's netlist byte for byte), 48,899 in the layout | the same | 36,648, 48,007 |
+| power, workload at TT | | 61.24 mW, of which 1.566 mW leakage | 54.61 mW, 1.566 mW | 61.37 mW, 1.565 mW |
+| wire | | 409,331 um, 542,851 vias | the same | 426,542 um, 534,743 vias |
 | DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same layout | the same |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.8% branches; 100% and 100%, no survivor; gate-level runs 24 of 24 at 1.111 ns | not run | the same, at 1.25 ns |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.8% branches; 100% and 100%, no survivor; gate-level runs 24 of 24 at 1.111 ns | not run | the same |
 
 ## What is closed and what is open
 
-Closed in release 1.3, each with its record in `runs/`:
+Closed in release 2.0, with its record in `runs/` (The compact derivative):
 
-- The block meets 900 MHz on all layers in the frozen outline, with 1.2's
-  function, pins, M8 and M9 straps and feed points, and the same layout
-  meets 800 MHz as the standard grade (record: Closure at 900 MHz).
-- The flow's final timing and sign-off disagreed by 64 ps on the calendar
-  adder. The cause was a delay term of the router's timer for inputs that
-  switch together, which sign-off's timer does not have; every layout stage
-  now turns it off, and the two agree.
-- Each clock crossing is bounded by one period of its capturing clock, and
-  two assertions hold the payload steady while its handshake is up.
-- The floorplan check holds utilization at placement to at most 0.55 and
-  the M8 and M9 straps to a table of 1.2's, each seen failing on a bad
-  input.
-- The testbench is locked as it stood before the speed push, and passes
-  unchanged at 1.111 ns, on RTL and on both netlists.
-- The hand-off has an SDC view for each grade.
+- Both levels are built by the same stages from a description per level,
+  and 1.3 built from that tree gives its released GDS. CI builds 1.3 to GDS
+  at every landing and compares it with 1.3's manifest; the comparison was
+  seen failing on a change of a shared stage that moved 1.3's layout.
+- The derivative's outline is computed from 1.3's cells at 0.65 and
+  snapped, and the floorplan check holds it exactly, with utilization at
+  placement in 0.645 to 0.655, seen failing on a case under the band with a
+  missing and a moved pin.
+- Its arrangement keeps 1.3's facing pairs and street and lets the street
+  run on to the east pins; the placed data-flow paths are compared with the
+  planned ones in the specification.
+- The drop was run before closure and its split by layer decided the grid.
+- The derivative meets 900 MHz by 48.3 ps and 800 MHz by 187.3 ps with no
+  RTL change, with 1.3's threshold-voltage plan, and every project check
+  passes on its layout: scan, four-state, clock slew, spares, the metal-only
+  stage's refusals and planted faults, the manifest of its views.
 
-Open: nothing in `signoff/pending`. The final netlist is not committed in
-`views/`: the requirements rule out committed netlists, GDS and SPEF, so its
-hash stands in the manifest with theirs. What is weak is listed below.
+Open: nothing in `signoff/pending`. The final netlists are not committed in
+`views/`: the requirements rule out committed netlists, GDS and SPEF, so
+their hashes stand in each level's manifest. What is weak is listed below.
 
 ## RTL freeze
 
@@ -119,6 +138,8 @@ pass, and the outline was kept: the new netlist of 36,705 cells fills 52.8%
 of it at placement.
 
 ## Known weaknesses
+
+An item that names no level holds for both.
 
 - The plan's 50,000 cells were an estimate. One active-table entry costs
   about 1,070 cells, twice the plan's figure, so the block is 36,648
@@ -150,14 +171,14 @@ of it at placement.
   obstructions, since the kit's technology LEF has no OVERLAP layer. The top
   places the monitor with `-allow_overlap` and cannot legalize standard cells
   into the corner.
-- `make signoff` takes about 70 minutes at 8 threads (rel13, with a CI run
-  beside it for part of it), about 18 of them for the second drop
-  measurement and 16 for the standard grade's record, whose workload runs
-  repeat the main sign-off's.
+- `make signoff` takes 92 minutes at 8 threads for both levels (rel20). Each
+  level's second drop measurement and standard grade's record repeat the
+  main sign-off's workload runs, and the long calendar run, which depends on
+  the RTL alone, runs once for each level.
 - The spare flip-flops are clocked from `clk` only. A fix that needs a
   register on `hclk` must move a spare's clock pin onto an `hclk` leaf in
   metal, where the tree has not balanced it.
-- Two grid points of the lower macro row fall on pool bank 3, so islands
+- In release 1.3 two grid points of the lower macro row fall on pool bank 3, so islands
   c2r1 and c3r1 stand 2 um apart in the channel between its halves. The
   largest distance from a row to a spare stays under 30 um.
 - The committed views and the manifest equal a build at the thread count
@@ -202,17 +223,18 @@ of it at placement.
   different reference registers for the port budgets, so port ends differ
   by up to 24 ps between them. The layout stages add 10 ps of hold margin at
   the port inputs for that reason; sign-off's figures are the ones recorded.
-- Setup at 900 MHz meets by 18.6 ps (1.7% of the period), on the calendar
-  remainder's trial subtraction. Its subtractor was kept because the path
+- Release 1.3's setup at 900 MHz meets by 18.6 ps (1.7% of the period), on
+  the calendar remainder's trial subtraction. Its subtractor was kept because the path
   meets; a faster adder would be the next step if the margin is needed.
-- Hold at FF is +10.8 ps (1.2: +12.3 ps), at a pool macro's write data; the
+- Release 1.3's hold at FF is +10.8 ps (1.2: +12.3 ps), at a pool macro's write data; the
   port inputs meet hold by 23.5 ps or more at FF.
 - The utilization check counts the scan netlist's cells and the spares at
-  placement, as 1.2's 0.528 did. Counting every cell of the placed DEF,
-  repair buffers included, the layout is at about 0.545.
-- The M8 strap table rests on a rebuild of 1.2's tree, since 1.2's abstract
-  holds only M9. The feed points of the sign-off configuration and the V8
-  vias are not held to the table.
+  placement, as 1.2's 0.528 did. Counting every cell of 1.3's placed DEF,
+  repair buffers included, 1.3 is at 0.548.
+- Release 1.3's M8 strap table rests on a rebuild of 1.2's tree, since 1.2's
+  abstract holds only M9. Each level's feed points were written by
+  `scripts/feed_points.py` from its strap table, but no check compares a
+  configuration's points with the table, and the V8 vias are not held to it.
 - The route stage routes every net again when the incremental route leaves
   an edge beyond its tracks. One build needed it; a build where the full
   route also leaves one still stops at the gate.
@@ -223,14 +245,45 @@ of it at placement.
   during a `STATUS` write of 1, since none can be placed from the ports; the
   interface's rules for them rest on the RTL alone.
 
+- The derivative's clock slew is 58.7 ps at SS against the 60 ps limit, on
+  the input of the pool's root buffer in the street (1.3: 52.9 ps there).
+  The clock stage raises the tapped net's driver only to BUFx12f, as for
+  1.3, and no more was needed to pass.
+- Sign-off's drop needs routed nets (on the placed derivative it stopped at
+  "extraction found no routed net"), so the drop that decided the grid was
+  run on the first derivative taken to routing, before closure, not on the
+  placed layout.
+- The derivative's VDD has three feed rows and VSS four, since four Pad
+  pairs 43.2 um apart do not fit its 132.57 um core. VDD's straps north of
+  its last row are fed from below only, and its worst point lies there.
+- The planned path lengths of the specification were written after the
+  first trial placement, from the arrangement alone. The placer keeps the
+  release's output registers beside the capture registers, about 107 um
+  from the east pins, and the enqueue staging registers about 100 um from
+  the west pins, in both levels; each has hundreds of ps to spare, and
+  `make path-lengths` reports each class's worst-slack path, not its
+  longest.
+- The derivative's spare islands keep 1.3's 6 by 4 rule over its core;
+  seven islands fall on a macro or the keep-out and move 6.6 to 20.6 um,
+  and the largest distance to a spare is 26.6 um.
+- Counting every placed cell, repair and port buffers included, the
+  derivative is at 0.668 at placement, and sign-off counts its final
+  layout at 67.8%.
+- Both levels share the kit's and the synthesis stamps, which record the
+  thread count, so a build at any count other than 8 rebuilds both levels.
+
 ## Using it
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, mutant and coverage checks, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the project's own floorplan (outline, utilization, pins against the pin table, M8 and M9 straps against the strap table, keep-out, chains), withdrawn-macro, SLVT and bad-input checks; it ends with a line `N passed, N failed` |
-| `make signoff` | builds the design from a clean checkout, from synthesis to GDS, with its hand-off views, the long calendar run, the project's own checks on the final layout (scan shift, four-state, clock slew at every corner and mode, spare cells, the metal-only stage's refusals and planted faults, the manifest of the views) and the static drop with the block fed over all its M9 pins, then the whole sign-off; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make handoff` | GDS, the LEF abstract (the abstract and the GDS checked to leave the keep-out free), Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chain list and the clock insertion per corner, in `build/gunnison_psb/views` |
-| `make views-update` | builds the hand-off views and copies the text views into `views/` with the manifest of the GDS, SPEF and netlist; run after any change that reaches the layout, and commit `views/` with it |
+| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, mutant and coverage checks once for both levels, release 1.3 built to GDS and compared with its manifest (`make gds-check`), and for the derivative synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the project's own floorplan (outline, utilization band, pins against the pin table, M8 and M9 straps against the strap table, keep-out, chains), withdrawn-macro and SLVT checks, then the bad-input checks; it ends with a line `N passed, N failed` |
+| `LEVEL=gunnison_psb_c` | with any target below, works on the derivative in `build/gunnison_psb_c`; the default is release 1.3 in `build/gunnison_psb` |
+| `make gds-check` | builds the level to GDS and compares its SHA-256 with the level's manifest |
+| `make path-lengths [PSB_PATHS_STAGE=6_final]` | the worst setup path and its length for each data-flow path of the arrangement, on the placed or the final layout |
+| `make ir-probe LEVEL=gunnison_psb_c` | the derivative's drop with the grid fed along every M8 strap, which leaves what the layers under M8 drop |
+| `make signoff` | for both levels, one after the other for the sign-off runs and side by side for the rest: builds the design from a clean checkout, from synthesis to GDS, with its hand-off views, the long calendar run, the project's own checks on the final layout (scan shift, four-state, clock slew at every corner and mode, spare cells, the metal-only stage's refusals and planted faults, the manifest of the views) and the static drop with the block fed over all its M9 pins, then the whole sign-off; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make handoff` | GDS, the LEF abstract (the abstract and the GDS checked to leave the keep-out free), Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chain list and the clock insertion per corner, in `build/LEVEL/views` |
+| `make views-update` | builds the hand-off views and copies the text views into the level's views folder with the manifest of the GDS, SPEF and netlist; run after any change that reaches the layout, and commit `views/` with it |
 | `make signoff-800` | the standard grade's record: the final layout's setup, hold, clocks and power with `clk` at 800 MHz (`signoff/gunnison_psb_800.toml`) |
 | `make bench-long` | the long-interval calendar case, with both clock periods from `design.json` |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -252,9 +305,9 @@ tool runs each step, and their versions, are listed in `tools/README.rst`.
 | `murphi/` | protocol models of the lists and the pipeline |
 | `doc/` | specification, interface, design review, rebank and integration notes, release notes |
 | `constraints/` | SDC for the functional and scan shift modes; the functional one gives the standard grade with `PSB_CLK_PERIOD=1250` |
-| `flow/` | floorplan with the pin table, power grid with the strap table, placement, scan, clock tree, routing, ECO, finishing, views and the metal-only change stage |
+| `flow/` | the description of each level in `flow/levels/` (outline, macro arrangement, pin and strap tables, spare grid), floorplan, power grid, placement, scan, clock tree, routing, ECO, finishing, views and the metal-only change stage |
 | `scripts/` | kit set-up without the withdrawn macro and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of each level, locked limits of each level and the list of open items |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | the project's own bad inputs, each failing its check |
-| `views/` | the committed hand-off views and the manifest of those that are not committed |
+| `views/` | the committed hand-off views of 1.3 and the manifest of those that are not committed; the derivative's in `views/gunnison_psb_c/` |
