@@ -56,7 +56,11 @@ global route with 19 tracks over the 20% reserve and no edge beyond its
 tracks, +17.8 ps after routed repair (the flow's own figures) and no router
 violation. Its picture showed the units in 1.3's places relative to the
 macros, the active table in the band under the pool and round the table,
-the calendar in the north strip and the admission corner.
+the calendar in the north strip and the admission corner. The congestion report
+after routed repair lists 15 gcell edges, each one track over the reserve
+and all horizontal: in pool bank 3's channel beside its lo macro's pins
+(x 77 to 78 um, y 58 to 64 um) and at that channel's mouth in the street
+(x 71 to 77 um, y 72 to 75 um). None is beyond its tracks.
 
 The drop, before closure (ir-place, ir-d085, ir-pins-d085, ir-m8-d085)
 -----------------------------------------------------------------------
