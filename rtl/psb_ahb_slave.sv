@@ -1,7 +1,9 @@
 // AHB-Lite slave on hclk. A legal transfer is handed to the core clock over a
 // four-phase request/acknowledge pair and the data phase is stretched until the
 // acknowledge comes back. Illegal transfers, and transfers while the core is seen
-// in reset, get the two-cycle ERROR here without reaching the core.
+// in reset, get the two-cycle ERROR here without reaching the core. A reset drops
+// only the request; its address, direction and data stay until the next
+// transfer loads them, since the core can still capture them for a few cycles.
 module psb_ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
@@ -93,10 +95,12 @@ module psb_ahb_slave (
   // releases. Such an address phase is kept and served once the reset is over.
   // Masters drive IDLE while hresetn is low, and none is taken at the first edge
   // of a reset, while fill is still full.
-  logic captured;
-  logic captured_last;
-  logic captured_legal;
-  logic take_early;
+  logic        captured;
+  logic        captured_last;
+  logic        captured_legal;
+  logic [13:2] captured_addr;
+  logic        captured_write;
+  logic        take_early;
 
   assign take_early = start & (fill == 2'b00);
 
@@ -110,7 +114,6 @@ module psb_ahb_slave (
       hresp <= 1'b0;
       hrdata <= '0;
       xreq <= 1'b0;
-      xwdata <= '0;
       core_error <= 1'b0;
       check_count <= '0;
 
@@ -118,18 +121,17 @@ module psb_ahb_slave (
       // more edge of reset, which covers both release edges, and is dropped if
       // the reset goes on. The shift and hreadyout follow only the bus, fill and
       // the stage before, never their own old values, so they are known two
-      // edges into a reset even from an unknown start.
+      // edges into a reset even from an unknown start. The phase waits in its
+      // own register and reaches the payload only after the release.
       captured <= take_early;
       captured_last <= captured;
       hreadyout <= ~(take_early | captured);
       if (take_early) begin
         captured_legal <= legal;
-        xaddr <= haddr[13:2];
-        xwrite <= hwrite;
+        captured_addr <= haddr[13:2];
+        captured_write <= hwrite;
       end else if (!captured) begin
         captured_legal <= 1'b0;
-        xaddr <= '0;
-        xwrite <= 1'b0;
       end
     end else begin
       case (state)
@@ -140,6 +142,8 @@ module psb_ahb_slave (
             captured <= 1'b0;
             captured_last <= 1'b0;
             if (captured_legal) begin
+              xaddr <= captured_addr;
+              xwrite <= captured_write;
               state <= DATA;
             end else begin
               hresp <= 1'b1;

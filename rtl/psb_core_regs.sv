@@ -122,6 +122,13 @@ module psb_core_regs
     end
   end
 
+  // The crossing bound of one clk period is safe only if the payload has
+  // settled for that long when it is taken, also at an AHB reset and when the
+  // capture waits for init_done.
+  capture_payload_settled: assert property (
+    @(posedge clk) disable iff (!rst_n) capture |-> $stable({xaddr, xwrite, xwdata})
+  );
+
   // decode
   logic             station_space;
   logic [10:0]      word;
