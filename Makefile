@@ -313,8 +313,14 @@ check-withdrawn: $(KIT)/kit.tcl $(BUILD)/synth.v
 vt-share: $(BUILD)/3_place.v
 	$(PYTHON) scripts/vt_share.py $(BUILD)/3_place.v
 
+# The feed points of the main configuration lie on the top's Pad crossings,
+# the all-pins one has none, and the derivative's M8 probe feeds every M8
+# strap. Each is held to the level's strap table.
+FEED_CHECK := --pad-feed $(CONFIG) --pin-feed signoff/$(LEVEL)_pins.toml \
+    $(addprefix --m8-feed ,$(wildcard signoff/$(LEVEL)_m8.toml))
+
 floorplan-check: $(BUILD)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def --level $(LEVEL_FILE)
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def --level $(LEVEL_FILE) $(FEED_CHECK)
 
 # Worst setup path and its length for each data-flow path of the macro
 # arrangement, on the placed layout or, with PSB_PATHS_STAGE=6_final, on the
@@ -388,6 +394,39 @@ test-checks: | $(KIT)/kit.tcl
 	    $(BUILD)/test_floorplan_straps.log
 	@grep -qF "FAIL VDD strap on M9 at x = 184.680 um, 2.000 um wide, y = 32.080 to 146.889 um is not in the strap table" \
 	    $(BUILD)/test_floorplan_straps.log
+	@$(PYTHON) tests/cases/feed_points_moved.py $(BUILD)/test_feed > /dev/null
+	@! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_straps/3_place.def --kit $(KIT) \
+	    --floorplan tests/cases/floorplan_straps/3_place.def --chains /dev/null \
+	    --level flow/levels/gunnison_psb.tcl --straps flow/levels/gunnison_psb.straps.txt \
+	    --pad-feed $(BUILD)/test_feed/gunnison_psb.toml --pin-feed $(BUILD)/test_feed/gunnison_psb_pins.toml \
+	    > $(BUILD)/test_feed.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb.toml: VDD point M9 (22.68, 52.38) is on no VDD strap, where the strap table's nearest VDD strap on M9 is at x = 19.980 um, 2.000 um wide, y = 1.071 to 146.889 um" \
+	    $(BUILD)/test_feed.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb.toml: VDD has no point at M9 (19.980, 52.380), where the strap table's VDD strap on M9 at x = 19.980 um" \
+	    $(BUILD)/test_feed.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb.toml: VSS point M9 (52.38, 46.98) is on the VDD strap on M9 at x = 52.380 um, 2.000 um wide, y = 1.071 to 146.889 um, where the strap table has no VSS strap there" \
+	    $(BUILD)/test_feed.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb.toml: VSS has no point at M9 (46.980, 46.980)," $(BUILD)/test_feed.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb.toml: VSS has no point at M9 (3.780, 3.780), where the strap table's VSS strap on M9 at x = 3.780 um, 2.000 um wide, y = 1.071 to 146.889 um crosses Pad row 0 over its M8 strap" \
+	    $(BUILD)/test_feed.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb.toml: VDD point M9 (9.18, 30.78) is on the VDD strap on M9 at x = 9.180 um, 2.000 um wide, y = 1.071 to 146.889 um, but at none of the Pad crossings, whose rows lie at y = 9.180, 52.380, 95.580, 138.780 um" \
+	    $(BUILD)/test_feed.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb_pins.toml: VSS has explicit points (1, the first M9 (3.78, 3.78)), where the all-pins feed has none" \
+	    $(BUILD)/test_feed.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb_pins.toml: VDD is fed at its pins, and the layout has no VDD pin on M9, where the strap table has 17 VDD straps on M9" \
+	    $(BUILD)/test_feed.log
+	@! $(PYTHON) scripts/check_floorplan.py $(BUILD)/test_feed/3_place.def --kit $(KIT) \
+	    --floorplan $(BUILD)/test_feed/3_place.def --chains /dev/null --level flow/levels/gunnison_psb_c.tcl \
+	    --pin-feed signoff/gunnison_psb_c_pins.toml --m8-feed $(BUILD)/test_feed/gunnison_psb_c_m8.toml \
+	    > $(BUILD)/test_feed_compact.log
+	@grep -qF "FAIL signoff/gunnison_psb_c_pins.toml: VDD is fed at its pins, and the layout has no pin over the strap table's VDD strap on M9 at x = 7.830 um" \
+	    $(BUILD)/test_feed_compact.log
+	@grep -qF "FAIL signoff/gunnison_psb_c_pins.toml: the layout's VDD pin on M9 at x = 8.370 um, 2.000 um wide, y = 1.071 to 133.659 um is no VDD strap of the strap table" \
+	    $(BUILD)/test_feed_compact.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb_c_m8.toml: VDD point M8 (6.6, 7.83) is on the VDD strap on M8 at y = 7.830 um, 2.000 um wide, x = 3.896 to 138.430 um, but at none of the M8 probe places" \
+	    $(BUILD)/test_feed_compact.log
+	@grep -qF "FAIL $(BUILD)/test_feed/gunnison_psb_c_m8.toml: VDD has no point at M8 (5.246, 7.830), on the strap table's VDD strap on M8 at y = 7.830 um" \
+	    $(BUILD)/test_feed_compact.log
 	@! $(PYTHON) scripts/check_abstract.py tests/cases/abstract_bad/gunnison_psb.lef \
 	    --def tests/cases/abstract_bad/gunnison_psb.def > $(BUILD)/test_abstract.log
 	@grep -q "OBS RECT on M3 .* lies over the keep-out" $(BUILD)/test_abstract.log

@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 from collections import Counter
 from pathlib import Path
 
@@ -54,7 +55,11 @@ class Level:
             self.utilization_min = float(values["utilization_min"]) if "utilization_min" in values else None
             self.pin_table = values["pin_table"]
             self.strap_table = values["strap_table"]
-        except (KeyError, ValueError) as error:
+            self.feed_rows = {}
+            words = values.get("feed_rows", "").split()
+            for at in range(0, len(words), 3):
+                self.feed_rows[words[at]] = (float(words[at + 1]), int(words[at + 2]))
+        except (KeyError, ValueError, IndexError) as error:
             raise Failure(f"level description {path} lacks or misstates {error}") from error
         self.core_box = (margin, margin, margin + width, margin + height)
         self.die_size = (width + 2 * margin, height + 2 * margin)
@@ -197,6 +202,7 @@ class Design:
         self.pins = {}
         self.pin_shapes = {}
         self.directions = {}
+        self.supply_pins = []
         for tokens in sections["PINS"]:
             if tokens[0] != "-":
                 continue
@@ -214,6 +220,8 @@ class Design:
                     shapes.append((tokens[index + 1], x + x1, y + y1, x + x2, y + y2))
             self.pin_shapes[tokens[1]] = shapes
             self.directions[tokens[1]] = direction
+            if use in ("POWER", "GROUND"):
+                self.supply_pins += supply_pin_straps(tokens, path)
         self.blockages = []
         for tokens in sections["BLOCKAGES"]:
             if tokens[0] != "-":
@@ -288,6 +296,47 @@ class Design:
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         return (x, y, x + round(width * self.units), y + round(height * self.units))
+
+
+def supply_pin_straps(tokens, path):
+    """Shapes of a supply pin, every port's, as straps (net, layer, direction, width, centre, low, high)."""
+    net = tokens[tokens.index("NET") + 1] if "NET" in tokens else tokens[1]
+    ports = [{"shapes": [], "place": None}]
+    index = 2
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "PORT":
+            if ports[-1]["shapes"] or ports[-1]["place"]:
+                ports.append({"shapes": [], "place": None})
+            index += 1
+        elif word == "LAYER":
+            layer = tokens[index + 1]
+            index += 2
+            while tokens[index] != "(":
+                index += 2 if tokens[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH") else 1
+            points, index = point_list(tokens, index)
+            (x1, y1), (x2, y2) = points[:2]
+            ports[-1]["shapes"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        elif word in ("POLYGON", "VIA"):
+            raise Failure(f"{path}: supply pin {tokens[1]} has a {word}, which the feed check cannot read")
+        elif word in ("PLACED", "FIXED", "COVER") and tokens[index + 1] == "(":
+            if tokens[index + 5] != "N":
+                raise Failure(f"{path}: supply pin {tokens[1]} is placed {tokens[index + 5]}, not N")
+            ports[-1]["place"] = (int(tokens[index + 2]), int(tokens[index + 3]))
+            index += 6
+        else:
+            index += 1
+    straps = []
+    for port in ports:
+        if port["shapes"] and port["place"] is None:
+            raise Failure(f"{path}: a port of supply pin {tokens[1]} is not placed")
+        for layer, x1, y1, x2, y2 in port["shapes"]:
+            x, y = port["place"]
+            if y2 - y1 > x2 - x1:
+                straps.append((net, layer, "vertical", x2 - x1, x + (x1 + x2) / 2, y + y1, y + y2))
+            else:
+                straps.append((net, layer, "horizontal", y2 - y1, y + (y1 + y2) / 2, x + x1, x + x2))
+    return straps
 
 
 def places_at(tokens):
@@ -515,6 +564,204 @@ def check_strap_table(design, path, failures):
           f"{len(missing) - moved} missing, {moved} moved, {len(extra)} extra")
 
 
+# Feed points of the sign-off configurations
+# The configurations give points to 0.01 um, so a point within 5 nm of a
+# place of its rule is taken as that place.
+PAD_ROW_PITCH = 43.2
+FEED_TOLERANCE = 0.005
+# The M8 probe: from 1.35 um past each strap's low end every 2.7 um, up to
+# 1 um short of its high end
+PROBE_START, PROBE_STEP, PROBE_END = 1.35, 2.7, 1.0
+FEED_RULES = {"pads": "Pad crossings", "pins": "every M9 pin", "m8": "M8 probe places"}
+
+
+def read_sources(path, root, seen=()):
+    """power.sources of a configuration, with those of the files that it includes."""
+    if path.resolve() in seen:
+        raise Failure(f"{path} includes itself")
+    try:
+        with path.open("rb") as handle:
+            data = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"cannot read {path}: {error}") from error
+    includes = data.get("include", [])
+    files = [root / name for name in ([includes] if isinstance(includes, str) else includes)]
+    tables = [read_sources(name, root, seen + (path.resolve(),)) for name in files]
+    tables.append(data.get("power", {}).get("sources", {}))
+    sources = {}
+    for table in tables:
+        for net, points in table.items():
+            if net in sources:
+                raise Failure(f"{path}: sources.{net} is given twice")
+            if not isinstance(points, list):
+                raise Failure(f"{path}: sources.{net} is no list of points")
+            sources[net] = points
+    return sources
+
+
+def strap_box(strap):
+    direction, width, position, low, high = strap[2:]
+    if direction == "vertical":
+        return (position - width / 2, low, position + width / 2, high)
+    return (low, position - width / 2, high, position + width / 2)
+
+
+def on_strap(strap, x, y):
+    box = strap_box(strap)
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def distance_to(strap, x, y):
+    box = strap_box(strap)
+    return max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
+
+
+def crossing(vertical, horizontal):
+    """Whether two straps cross with each one's full width on the other."""
+    across, along = strap_box(vertical), strap_box(horizontal)
+    return along[0] <= across[0] and across[2] <= along[2] and across[1] <= along[1] and along[3] <= across[3]
+
+
+def raw_point(point):
+    """A configuration's point as written, or None where it is not [layer, x, y]."""
+    if isinstance(point, list) and len(point) == 3 and isinstance(point[0], str) \
+            and all(isinstance(value, (int, float)) and not isinstance(value, bool) for value in point[1:]):
+        return f"{point[0]} ({point[1]}, {point[2]})"
+    return None
+
+
+def rule_places(rule, table, level, design, faults):
+    """Places of a feed rule as {(net, layer, x, y): where the table puts it}."""
+    places = {}
+    units = design.units
+    if rule == "pads":
+        for net in sorted({strap[0] for strap in table}):
+            if net not in level.feed_rows:
+                faults.append(f"{net} has no Pad rows in the level description {level.name}")
+                continue
+            first, count = level.feed_rows[net]
+            for row in range(count):
+                y = round((first + row * PAD_ROW_PITCH) * units)
+                under = [strap for strap in table if strap[:3] == (net, "M8", "horizontal") and strap[4] == y]
+                if not under:
+                    faults.append(f"Pad row {row} of {net} at y = {design.microns(y):.3f} um lies over no {net} "
+                                  "strap on M8 in the strap table")
+                    continue
+                for strap in table:
+                    if strap[:3] == (net, "M9", "vertical") and crossing(strap, under[0]):
+                        places[(net, "M9", strap[4], y)] = (f"where the strap table's {describe_strap(strap, design)} "
+                                                            f"crosses Pad row {row} over its M8 strap")
+    elif rule == "m8":
+        for strap in table:
+            if strap[1:3] != ("M8", "horizontal"):
+                continue
+            x = strap[5] + round(PROBE_START * units)
+            while x <= strap[6] - round(PROBE_END * units):
+                places[(strap[0], "M8", x, strap[4])] = f"on the strap table's {describe_strap(strap, design)}"
+                x += round(PROBE_STEP * units)
+    return places
+
+
+def point_text(design, layer, x, y):
+    return f"{layer} ({design.microns(x):.3f}, {design.microns(y):.3f})"
+
+
+def check_feed(design, straps, level, rule, path, root, failures):
+    name = str(path)
+    table = read_strap_table(straps, design.units)
+    faults = []
+    try:
+        sources = read_sources(path, root)
+    except Failure as error:
+        failures.append(f"{name}: feed points could not be read: {error}")
+        return
+    nets = sorted(set(sources) | {strap[0] for strap in table})
+
+    # All-pins feed: sign-off feeds each net at its pins on their highest
+    # layer, so the configuration holds no point and the pins are the M9 straps
+    if rule == "pins":
+        for net in sorted(sources):
+            points = sources[net]
+            first = raw_point(points[0]) or repr(points[0]) if points else "none"
+            faults.append(f"{net} has explicit points ({len(points)}, the first {first}), where the all-pins feed "
+                          f"has none and takes every {net} pin on {SUPPLY_PIN_LAYER}")
+        counts = []
+        for net in nets:
+            wanted = Counter(strap for strap in table if strap[0] == net and strap[1] == SUPPLY_PIN_LAYER)
+            found = Counter(strap for strap in design.supply_pins if strap[0] == net and strap[1] == SUPPLY_PIN_LAYER)
+            counts.append(f"{net} {sum(found.values())} of {sum(wanted.values())} straps")
+            if not found:
+                faults.append(f"{net} is fed at its pins, and the layout has no {net} pin on {SUPPLY_PIN_LAYER}, "
+                              f"where the strap table has {sum(wanted.values())} {net} straps on {SUPPLY_PIN_LAYER}")
+                continue
+            faults += [f"{net} is fed at its pins, and the layout has no pin over the strap table's "
+                       f"{describe_strap(strap, design)}" for strap in sorted((wanted - found).elements())]
+            faults += [f"the layout's {net} pin on {SUPPLY_PIN_LAYER} at {strap_place(strap, design)} is no {net} "
+                       "strap of the strap table" for strap in sorted((found - wanted).elements())]
+        print(f"feed points: {name} ({FEED_RULES[rule]}): {len(sources)} nets with explicit points, "
+              f"{SUPPLY_PIN_LAYER} pins {', '.join(counts)}, {len(faults)} faults")
+
+    # Explicit points: each on a strap of its own net, at a place of the rule
+    else:
+        places = rule_places(rule, table, level, design, faults)
+        taken = set()
+        counts = []
+        for net in nets:
+            wanted = [place for place in places if place[0] == net]
+            points = sources.get(net, [])
+            counts.append(f"{net} {len(points)} points for {len(wanted)} places")
+            if not points:
+                faults.append(f"{net} has no feed points, where the strap table gives {len(wanted)} by the rule")
+                continue
+            for point in points:
+                if raw_point(point) is None:
+                    faults.append(f"{net} point {point!r} is not [layer, x, y]")
+                    continue
+                layer, x, y = point[0], round(point[1] * design.units), round(point[2] * design.units)
+                text = f"{net} point {raw_point(point)}"
+                own = [strap for strap in table if strap[:2] == (net, layer) and on_strap(strap, x, y)]
+                other = [strap for strap in table if strap[0] != net and strap[1] == layer and on_strap(strap, x, y)]
+                if not own and other:
+                    faults.append(f"{text} is on the {describe_strap(other[0], design)}, "
+                                  f"where the strap table has no {net} strap there")
+                    continue
+                if not own:
+                    candidates = [strap for strap in table if strap[:2] == (net, layer)]
+                    if candidates:
+                        nearest = min(candidates, key=lambda strap: distance_to(strap, x, y))
+                        faults.append(f"{text} is on no {net} strap, where the strap table's nearest {net} strap on "
+                                      f"{layer} is at {strap_place(nearest, design)}")
+                    else:
+                        faults.append(f"{text} is on {layer}, where the strap table has no {net} strap")
+                    continue
+                tolerance = round(FEED_TOLERANCE * design.units)
+                match = [place for place in wanted if place[1] == layer
+                         and abs(place[2] - x) <= tolerance and abs(place[3] - y) <= tolerance]
+                if not match:
+                    if rule == "pads" and net in level.feed_rows:
+                        first, count = level.feed_rows[net]
+                        rows = ", whose rows lie at y = " + ", ".join(
+                            f"{first + row * PAD_ROW_PITCH:.3f}" for row in range(count)) + " um"
+                    elif rule == "pads":
+                        rows = ""
+                    else:
+                        rows = f", which lie every {PROBE_STEP} um from {PROBE_START} um past the strap's low end"
+                    faults.append(f"{text} is on the {describe_strap(own[0], design)}, but at none of the "
+                                  f"{FEED_RULES[rule]}{rows}")
+                elif match[0] in taken:
+                    faults.append(f"{text} is listed twice")
+                else:
+                    taken.add(match[0])
+            faults += [f"{net} has no point at {point_text(design, *place[1:])}, {places[place]}"
+                       for place in wanted if place not in taken]
+        print(f"feed points: {name} ({FEED_RULES[rule]}): {', '.join(counts)}, {len(taken)} at them, "
+              f"{len(faults)} faults")
+
+    failures += [f"{name}: {fault}" for fault in faults[:10]]
+    if len(faults) > 10:
+        failures.append(f"{name}: {len(faults)} feed faults in all")
+
+
 def check_macros(design, masters, failures):
     count = 0
     for name, (master, status) in design.components.items():
@@ -732,6 +979,12 @@ def main():
                         help="the level's description")
     parser.add_argument("--pins", type=Path, help="port positions, default the level's pin table")
     parser.add_argument("--straps", type=Path, help="M8 and M9 straps, default the level's strap table")
+    parser.add_argument("--pad-feed", type=Path, nargs="+", default=[], metavar="TOML",
+                        help="sign-off configurations fed at the top's Pad crossings")
+    parser.add_argument("--pin-feed", type=Path, nargs="+", default=[], metavar="TOML",
+                        help="sign-off configurations fed at every M9 pin")
+    parser.add_argument("--m8-feed", type=Path, nargs="+", default=[], metavar="TOML",
+                        help="sign-off configurations fed along every M8 strap")
     args = parser.parse_args()
     floorplan_path = args.floorplan or args.placed.with_name("2_floorplan.def")
     chains_path = args.chains or args.placed.with_name("scan_chains.txt")
@@ -751,6 +1004,12 @@ def main():
         check_pins(placed, failures)
         check_pin_table(placed, pins, failures)
         check_strap_table(placed, straps, failures)
+        feeds = [("pads", args.pad_feed), ("pins", args.pin_feed), ("m8", args.m8_feed)]
+        for rule, paths in feeds:
+            for path in paths:
+                check_feed(placed, straps, level, rule, path, root, failures)
+        if not any(paths for rule, paths in feeds):
+            print("feed points: no sign-off configuration given, none checked")
         check_macros(placed, masters, failures)
         check_layers(placed, args.flow, failures)
         check_chains(placed, masters, read_chains(chains_path), failures)

@@ -31,6 +31,11 @@ set psb_level(strap_table) flow/levels/gunnison_psb.straps.txt
 set psb_level(m8_straps) {2.0 3.4 10.8 2.7}
 set psb_level(m9_straps) {2.0 3.4 10.8 2.7}
 
+# The top's Pad rows: net, first row (die y) and row count, every 43.2 um
+# The floorplan check holds the sign-off configuration's feed points to the
+# crossings of these rows' M8 straps with the M9 straps.
+set psb_level(feed_rows) {VSS 3.78 4 VDD 9.18 4}
+
 # Placement density: the cells fill a third of the free core
 set psb_level(place_density) 0.6
 

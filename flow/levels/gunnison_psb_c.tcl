@@ -31,6 +31,11 @@ set psb_level(strap_table) flow/levels/gunnison_psb_c.straps.txt
 set psb_level(m8_straps) {2.0 3.4 10.8 1.35}
 set psb_level(m9_straps) {2.0 3.4 10.8 1.35}
 
+# The top's Pad rows: net, first row (die y) and row count, every 43.2 um
+# The floorplan check holds the sign-off configuration's feed points to the
+# crossings of these rows' M8 straps with the M9 straps.
+set psb_level(feed_rows) {VSS 2.43 4 VDD 7.83 3}
+
 # Placement density
 # The cells fill 45% of the free core. At 1.3's 0.6 the placer spread the
 # units over the whole core: the TSF compare into the queue table's enable

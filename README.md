@@ -232,9 +232,8 @@ An item that names no level holds for both.
   placement, as 1.2's 0.528 did. Counting every cell of 1.3's placed DEF,
   repair buffers included, 1.3 is at 0.548.
 - Release 1.3's M8 strap table rests on a rebuild of 1.2's tree, since 1.2's
-  abstract holds only M9. Each level's feed points were written by
-  `scripts/feed_points.py` from its strap table, but no check compares a
-  configuration's points with the table, and the V8 vias are not held to it.
+  abstract holds only M9. The floorplan check holds each configuration's feed
+  points to its level's strap table, but the V8 vias are not held to it.
 - The route stage routes every net again when the incremental route leaves
   an edge beyond its tracks. One build needed it; a build where the full
   route also leaves one still stops at the gate.
