@@ -62,7 +62,7 @@ EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/m
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
     early floorplan-check gds picture views handoff views-update manifest-check signoff signoff-function \
     bench-long model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check \
-    metal-eco test-metal-eco test-spare-eco signoff-800 gds-check signoff-level path-lengths ir-probe
+    metal-eco test-metal-eco test-spare-eco signoff-800 gds-check signoff-level path-lengths ir-probe crossing-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -481,9 +481,14 @@ test-checks: | $(KIT)/kit.tcl
 	@! $(subst {top},psb_tb,$(subst {files},$(BUILD)/test_answer.f,$(SIM_CHECK))) +test=init \
 	    > $(BUILD)/test_answer.log 2>&1
 	@grep -q "u_regs.answer_held" $(BUILD)/test_answer.log
+	@$(PYTHON) tests/cases/slave_clears_payload.py $(RTL_DIR)/psb_ahb_slave.sv $(BUILD)/test_crossing/rtl/psb_ahb_slave.sv
+	@! $(PYTHON) scripts/crossing_check.py --rtl $(patsubst $(RTL_DIR)/psb_ahb_slave.sv,$(BUILD)/test_crossing/rtl/psb_ahb_slave.sv,$(RTL)) \
+	    --sim '$(SIM_CHECK)' --out $(BUILD)/test_crossing --periods 1250 --phases 4 --runs 1 --draws 1 > $(BUILD)/test_crossing.log
+	@grep -qE "FAIL write of 0x00000114 to STA_REQ \(0x001c\) changed [A-Z_]+ \(0x00[0-9a-f]{2}\) from .* delay seed [0-9]+\)" \
+	    $(BUILD)/test_crossing.log
 	@echo "test-checks: every check rejected its bad input"
 
-# project checks on the final layout
+# project checks on the final layout, and the crossing check on the RTL
 CHECKS := $(FINAL)/checks
 SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode).$(corner)))
 
@@ -493,6 +498,14 @@ scan-check: $(FINAL)/6_final.v
 
 four-state: $(FINAL)/6_final.v
 	$(PYTHON) scripts/four_state_check.py --netlist $(FINAL)/6_final.v --sim '$(SIM_CHECK)' --out $(CHECKS)/four_state
+
+# Register writes met by an AHB reset, with the request and its payload delayed
+# bit by bit into the register block
+CROSSING_INPUTS := $(RTL) $(sort $(wildcard tb/models/*.sv tb/models/*.svh tb/crossing/*.sv)) \
+    scripts/crossing_check.py scripts/cell_models.py model/psb_model.py
+
+crossing-check: $(CROSSING_INPUTS)
+	$(PYTHON) scripts/crossing_check.py --sim '$(SIM_CHECK)' --out $(CHECKS)/crossing
 
 clock-slew: $(foreach run,$(SLEW_RUNS),$(CHECKS)/clock_slew_$(run).txt)
 
@@ -609,7 +622,7 @@ test-spare-eco: $(BUILD)/6_final.odb $(BUILD)/6_final.def | $(KIT)/kit.tcl
 	@grep -qF "FAIL 23 unused spare buf cells, the specification's 24 less 0 used leaves 24" $(CHECKS)/test_spare_eco/partial.txt
 	@echo "test-spare-eco: the spare check failed on the unchanged layout and the partial description, passed on the changed layout"
 
-checks: scan-check four-state clock-slew test-clock-slew test-metal-eco test-spare-eco
+checks: scan-check four-state crossing-check clock-slew test-clock-slew test-metal-eco test-spare-eco
 
 # sign-off
 signoff-function:
@@ -673,12 +686,12 @@ model:
 	$(MAKE) -C murphi
 
 # continuous integration
-# The function group runs once, since both levels share the RTL and the
-# bench. Release 1.3 is built to GDS and held to its manifest; the
-# derivative is placed and checked up to early sign-off.
+# The function group and the crossing check run once, since both levels
+# share the RTL and the bench. Release 1.3 is built to GDS and held to its
+# manifest; the derivative is placed and checked up to early sign-off.
 CI_STEPS := signoff-function gunnison_psb:gds-check gunnison_psb_c:synth gunnison_psb_c:place \
     gunnison_psb_c:equivalence gunnison_psb_c:early gunnison_psb_c:floorplan-check gunnison_psb_c:check-withdrawn \
-    gunnison_psb_c:vt-share test-checks
+    gunnison_psb_c:vt-share crossing-check test-checks
 
 ci:
 	@passed=0; failed=0; \

@@ -13,8 +13,10 @@ NO_SP = 2
 OVER_BUDGET = 3
 
 STATUS_INIT_DONE = 1 << 0
+STATUS_REQ_BUSY = 1 << 1
 STATUS_LATE_ARM = 1 << 2
 STATUS_FREE_LSB = 16
+STATUS_FREE_MASK = 0x3FF << STATUS_FREE_LSB
 
 LINK_LSB = 118
 AC_LSB = 116
@@ -401,3 +403,118 @@ class Block:
         self.yield_slots.discard(self.slot)
         self.slot += 1
         return outcome
+
+
+# register words
+ID_VALUE = 0x5053_4201
+REG_ID = 0x000
+REG_CTRL = 0x004
+REG_TXOP_LIMIT = 0x008
+REG_STATUS = 0x00C
+REG_FLUSH = 0x010
+REG_SP_DROPPED = 0x014
+REG_ACTIVE = 0x018
+REG_STA_REQ = 0x01C
+REG_WAKE_LO = 0x020
+REG_WAKE_HI = 0x024
+GLOBAL_NAMES = ["ID", "CTRL", "TXOP_LIMIT", "STATUS", "FLUSH", "SP_DROPPED", "ACTIVE", "STA_REQ", "WAKE_LO", "WAKE_HI"]
+
+STATION_BASE = 0x2000
+AGREE, RATE, SCHED, WAKEPOS, QCOUNT, QBYTES, QAC01, QAC23 = range(0, 32, 4)
+STATION_NAMES = ["AGREE", "RATE", "SCHED", "WAKEPOS", "QCOUNT", "QBYTES", "QAC01", "QAC23"]
+SCHED_ENABLED = 1 << 10
+
+SLOT_SHIFT_RESET = 10
+SLOT_SHIFT_MIN = 6
+SLOT_SHIFT_MAX = 20
+REQ_ENABLE = 1
+REQ_DISABLE = 2
+
+
+def station_word(station, offset):
+    return STATION_BASE + 32 * station + offset
+
+
+def word_addresses():
+    """The 2,058 register words: ten global words, then eight for each station."""
+    return [4 * word for word in range(len(GLOBAL_NAMES))] + \
+        [station_word(station, offset) for station in range(STATIONS) for offset in range(0, 32, 4)]
+
+
+def word_name(address):
+    if address & STATION_BASE:
+        return f"{STATION_NAMES[(address & 0x1C) >> 2]} of station {(address >> 5) & 0xFF}"
+    if address >> 2 < len(GLOBAL_NAMES):
+        return GLOBAL_NAMES[address >> 2]
+    return "an unmapped word"
+
+
+def reset_words():
+    """Every register word after a core reset, once the initialization pass has ended."""
+    words = dict.fromkeys(word_addresses(), 0)
+    words[REG_ID] = ID_VALUE
+    words[REG_CTRL] = SLOT_SHIFT_RESET << 8
+    words[REG_TXOP_LIMIT] = 0xFFFF
+    words[REG_STATUS] = (POOL_CAPACITY << STATUS_FREE_LSB) | STATUS_INIT_DONE
+    return words
+
+
+def enqueue_words(words, station, ac, length):
+    """The words after one enqueue: the station's queue registers and STATUS.FREE."""
+    after = dict(words)
+    after[station_word(station, QCOUNT)] += 1
+    after[station_word(station, QBYTES)] += length
+    lane = station_word(station, QAC01 if ac < 2 else QAC23)
+    after[lane] += 1 << (16 * (ac % 2))
+    after[REG_STATUS] -= 1 << STATUS_FREE_LSB
+    return after
+
+
+def register_write(words, address, data):
+    """The words after a write carried out in full. A write that the block refuses changes nothing."""
+    after = dict(words)
+    if address & STATION_BASE:
+        offset = address & 0x1C
+        if offset == AGREE:
+            after[address] = data & 0x1FFF_FFFF
+        elif offset == RATE:
+            after[address] = data & 0xFF
+    elif address == REG_CTRL:
+        shift = (data >> 8) & 0x1F
+        running = words[REG_CTRL] & 1
+        if SLOT_SHIFT_MIN <= shift <= SLOT_SHIFT_MAX and not (running and shift != (words[REG_CTRL] >> 8) & 0x1F):
+            after[address] = (shift << 8) | (data & 1)
+    elif address == REG_TXOP_LIMIT:
+        after[address] = data & 0xFFFF
+    elif address == REG_STATUS:
+        if data & STATUS_LATE_ARM:
+            after[address] &= ~STATUS_LATE_ARM
+    elif address == REG_FLUSH:
+        station = data & 0xFF
+        after[REG_STATUS] += words[station_word(station, QCOUNT)] << STATUS_FREE_LSB
+        for offset in (QCOUNT, QBYTES, QAC01, QAC23):
+            after[station_word(station, offset)] = 0
+    elif address == REG_STA_REQ:
+        kind = (data >> 8) & 0x3
+        sched = station_word(data & 0xFF, SCHED)
+        if kind == REQ_ENABLE:
+            after[sched] |= SCHED_ENABLED
+        elif kind == REQ_DISABLE:
+            after[sched] &= ~SCHED_ENABLED
+    elif address in (REG_WAKE_LO, REG_WAKE_HI):
+        after[address] = data
+    return after
+
+
+def access_at_ahb_reset(words, write, address, data, answered=False):
+    """The register words that may follow an access met by an AHB reset.
+
+    A write is carried out in full, at its own word with its own data, or not at all, and a read
+    changes nothing. A write answered OKAY before the reset has been carried out.
+    """
+    if not write:
+        return [dict(words)]
+    done = register_write(words, address, data)
+    if answered:
+        return [done]
+    return [dict(words), done]

@@ -4,8 +4,11 @@ import pytest
 
 from check_trace import Replay, read_trace
 from psb_model import (
-    ACTIVE_DEPTH, EMPTY, GRANTED, NO_SP, OVER_BUDGET, POOL_CAPACITY, STATUS_LATE_ARM, Block, Entry,
-    ModelError, Queues, frame_length, late_arm_next, next_wake, rate_bytes, rate_code,
+    ACTIVE_DEPTH, AGREE, EMPTY, GRANTED, ID_VALUE, NO_SP, OVER_BUDGET, POOL_CAPACITY, QAC01, QAC23, QBYTES,
+    QCOUNT, REG_CTRL, REG_FLUSH, REG_ID, REG_STA_REQ, REG_STATUS, REG_TXOP_LIMIT, REG_WAKE_LO, SCHED,
+    SCHED_ENABLED, STATUS_FREE_LSB, STATUS_LATE_ARM, Block, Entry, ModelError, Queues, access_at_ahb_reset,
+    enqueue_words, frame_length, late_arm_next, next_wake, rate_bytes, rate_code, register_write,
+    reset_words, station_word, word_name,
 )
 
 
@@ -447,3 +450,83 @@ def test_core_reset_clears_late_arm():
     block.set_tsf(1001)
     assert block.late_arm
     assert not Block().late_arm
+
+
+# register words and an access met by an AHB reset
+def words_with_late_arm():
+    words = reset_words()
+    words[REG_STATUS] |= STATUS_LATE_ARM
+    for station in (0, 4, 16, 20):
+        words = enqueue_words(words, station, 0, 100)
+    return words
+
+
+def test_register_words_after_reset():
+    words = reset_words()
+    assert len(words) == 2058
+    assert words[REG_ID] == ID_VALUE
+    assert words[REG_CTRL] == 0x0000_0A00
+    assert words[REG_TXOP_LIMIT] == 0xFFFF
+    assert words[REG_STATUS] == (POOL_CAPACITY << STATUS_FREE_LSB) | 1
+    assert words[station_word(255, QAC23)] == 0
+    assert word_name(0x2160) == "AGREE of station 11"
+    assert word_name(REG_STA_REQ) == "STA_REQ"
+
+
+def test_enqueue_words_count_by_access_category():
+    words = enqueue_words(reset_words(), 7, 1, 300)
+    words = enqueue_words(words, 7, 3, 200)
+    assert words[station_word(7, QCOUNT)] == 2
+    assert words[station_word(7, QBYTES)] == 500
+    assert words[station_word(7, QAC01)] == 1 << 16
+    assert words[station_word(7, QAC23)] == 1 << 16
+    assert words[REG_STATUS] >> STATUS_FREE_LSB == POOL_CAPACITY - 2
+
+
+def test_register_writes():
+    words = words_with_late_arm()
+    assert register_write(words, REG_CTRL, 0x0000_0101) == words
+    assert register_write(words, REG_CTRL, 0x0000_0801)[REG_CTRL] == 0x0000_0801
+    running = register_write(words, REG_CTRL, 0x0000_0A01)
+    assert register_write(running, REG_CTRL, 0x0000_0801) == running
+    assert register_write(words, REG_TXOP_LIMIT, 0x1234_5678)[REG_TXOP_LIMIT] == 0x5678
+    assert register_write(words, REG_STATUS, 0xFFFF_FFFB) == words
+    assert register_write(words, REG_STATUS, 0x0000_0004)[REG_STATUS] == words[REG_STATUS] & ~STATUS_LATE_ARM
+    assert register_write(words, REG_ID, 0) == words
+    assert register_write(words, station_word(11, AGREE), 0xFFFF_FFFF)[station_word(11, AGREE)] == 0x1FFF_FFFF
+    assert register_write(words, station_word(11, SCHED), 0xFFFF_FFFF) == words
+    flushed = register_write(words, REG_FLUSH, 4)
+    assert flushed[station_word(4, QCOUNT)] == 0
+    assert flushed[REG_STATUS] == words[REG_STATUS] + (1 << STATUS_FREE_LSB)
+    assert register_write(flushed, REG_FLUSH, 4) == flushed
+
+
+def test_station_requests_set_and_clear_enabled():
+    words = register_write(reset_words(), REG_STA_REQ, 0x0000_0114)
+    assert words[station_word(20, SCHED)] == SCHED_ENABLED
+    assert register_write(words, REG_STA_REQ, 0x0000_0314) == words
+    assert register_write(words, REG_STA_REQ, 0x0000_0214)[station_word(20, SCHED)] == 0
+
+
+def test_write_at_ahb_reset_in_full_or_not_at_all():
+    words = words_with_late_arm()
+    outcomes = access_at_ahb_reset(words, True, REG_STA_REQ, 0x0000_0114)
+    assert outcomes == [words, register_write(words, REG_STA_REQ, 0x0000_0114)]
+
+    # The mixes that release 2.0 could capture: STA_REQ onto STATUS (LATE_ARM cleared), onto
+    # TXOP_LIMIT and FLUSH, and onto its own word with another station
+    for address, data in ((REG_STATUS, 0x0000_0104), (REG_TXOP_LIMIT, 0x0000_0014), (REG_FLUSH, 0x0000_0004),
+                          (REG_STA_REQ, 0x0000_0104)):
+        assert register_write(words, address, data) not in outcomes
+
+
+def test_write_answered_before_the_reset_is_done():
+    words = words_with_late_arm()
+    assert access_at_ahb_reset(words, True, REG_STATUS, 0x0000_0804, answered=True) == \
+        [register_write(words, REG_STATUS, 0x0000_0804)]
+
+
+def test_read_at_ahb_reset_changes_nothing():
+    words = words_with_late_arm()
+    assert access_at_ahb_reset(words, False, REG_STATUS, 0) == [words]
+    assert access_at_ahb_reset(words, False, REG_WAKE_LO, 0, answered=True) == [words]
