@@ -484,7 +484,9 @@ test-checks: | $(KIT)/kit.tcl
 	@$(PYTHON) tests/cases/slave_clears_payload.py $(RTL_DIR)/psb_ahb_slave.sv $(BUILD)/test_crossing/rtl/psb_ahb_slave.sv
 	@! $(PYTHON) scripts/crossing_check.py --rtl $(patsubst $(RTL_DIR)/psb_ahb_slave.sv,$(BUILD)/test_crossing/rtl/psb_ahb_slave.sv,$(RTL)) \
 	    --sim '$(SIM_CHECK)' --out $(BUILD)/test_crossing --periods 1250 --phases 4 --runs 1 --draws 1 > $(BUILD)/test_crossing.log
-	@grep -qE "FAIL write of 0x00000114 to STA_REQ \(0x001c\) changed [A-Z_]+ \(0x00[0-9a-f]{2}\) from .* delay seed [0-9]+\)" \
+	@grep -qE "FAIL write of 0x00000114 to STA_REQ \(0x001c\) changed [A-Z_]+ \(0x00[0-9a-f]{2}\) from .* of the access, delay seed [0-9]+\)" \
+	    $(BUILD)/test_crossing.log
+	@grep -qE "FAIL write of 0x00000804 to STATUS \(0x000c\) changed [A-Z_]+ \(0x00[0-9a-f]{2}\) from .* init_done's rise [-+][0-9]+ clk cycles \+ [0-9]+ ps, delay seed [0-9]+\)" \
 	    $(BUILD)/test_crossing.log
 	@echo "test-checks: every check rejected its bad input"
 

@@ -43,7 +43,8 @@ both levels: rel20 is the derivative's main run, rel20-800 its layout at
 1,250 ps, and rel20-1.3 release 1.3's main run in the same build. The
 derivative's area is sign-off's cell area, taps included. cross20 and
 cross21 ran only the crossing check on the RTL, cross20 with release 2.0's
-AHB slave beside commit 1edc00d's other files.
+AHB slave beside commit 1edc00d's other files. cross20-init and
+cross21-init did the same with the check's init sweep added.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -111,4 +112,6 @@ rel20-1.3       sign-off, PASS       +18.6    0          +10.8   6          0   
 rel20-release   release, PASS        +48.3    0          +13.9   19         0     7,274     The compact derivative
 cross20         crossing check, FAIL n/a      n/a        n/a     n/a        n/a   n/a       The crossing check on releases 2.0 and 2.1
 cross21         crossing check, PASS n/a      n/a        n/a     n/a        n/a   n/a       The crossing check on releases 2.0 and 2.1
+cross20-init    crossing check, FAIL n/a      n/a        n/a     n/a        n/a   n/a       The crossing check on releases 2.0 and 2.1
+cross21-init    crossing check, PASS n/a      n/a        n/a     n/a        n/a   n/a       The crossing check on releases 2.0 and 2.1
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================

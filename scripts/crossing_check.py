@@ -23,8 +23,12 @@ DELAYED = {"xreq": "", "xaddr": "[13:2] ", "xwrite": "", "xwdata": "[31:0] "}
 WIDTHS = {"xreq": 1, "xaddr": 12, "xwrite": 1, "xwdata": 32}
 REPORTED = 20
 
-# the bench's accesses: writes to STA_REQ, to station 11's AGREE and to STATUS, and a read of STATUS
-ACCESSES = {(0x01C, True), (0x2160, True), (0x00C, False), (0x00C, True)}
+# the bench's accesses: writes to STA_REQ, to station 11's AGREE and to STATUS, and a read of STATUS,
+# and in the init sweep the two global writes
+ACCESSES = {
+    "access": {(0x01C, True), (0x2160, True), (0x00C, False), (0x00C, True)},
+    "init": {(0x01C, True), (0x00C, True)},
+}
 
 # The judge leaves out SCHED [9:0] and [11] and all of WAKEPOS. The calendar
 # engine sets them after an enable, for the slot chain that the station joins
@@ -38,8 +42,8 @@ LINE = {
     "ENQUEUE": re.compile(r"(\d+) (\d+)$"),
     "LATE_ARM": re.compile(r"(\d+)$"),
     "READ": re.compile(r"(\w+) ([0-9a-f]{4}) ([0-9a-fxz]{8}) (\w+)$"),
-    "STEP": re.compile(r"(\d+) period (\d+) phase (\d+) draw (\d+) cycle (\d+) seed (\d+) (write|read) "
-                       r"([0-9a-f]{4}) data ([0-9a-f]{8})$"),
+    "STEP": re.compile(r"(\d+) (access|init) period (\d+) phase (\d+) draw (\d+) cycle (-?\d+) seed (\d+) "
+                       r"(write|read) ([0-9a-f]{4}) data ([0-9a-f]{8})$"),
     "RESULT": re.compile(r"(\d+) (\w+) ([0-9a-fxz]{8}) edges (\d+) phase (\d+) reset edge (-?\d+)$"),
     "DONE": re.compile(r"(\d+) steps$"),
     "ERROR": re.compile(r"(.*)$"),
@@ -119,8 +123,9 @@ def word_label(address):
 class Judge:
     """Follows the register words through one run's log and lists every fault."""
 
-    def __init__(self, name):
+    def __init__(self, name, sweep):
         self.name = name
+        self.sweep = sweep
         self.words = psb_model.reset_words()
         self.faults = []
         self.steps = []
@@ -221,12 +226,17 @@ class Judge:
             self.late_arm = True
         elif kind == "STEP":
             fields = match.groups()
-            self.step = {"number": fields[0], "period": int(fields[1]), "phase": int(fields[2]),
-                         "draw": int(fields[3]), "cycle": int(fields[4]), "seed": int(fields[5]),
-                         "write": fields[6] == "write", "target": int(fields[7], 16), "data": int(fields[8], 16),
+            self.step = {"number": fields[0], "sweep": fields[1], "period": int(fields[2]), "phase": int(fields[3]),
+                         "draw": int(fields[4]), "cycle": int(fields[5]), "seed": int(fields[6]),
+                         "write": fields[7] == "write", "target": int(fields[8], 16), "data": int(fields[9], 16),
                          "result": None}
             self.reads = {}
             self.steps.append(self.step)
+            if self.step["sweep"] != self.sweep:
+                self.fault(f"step {fields[0]} belongs to the {fields[1]} sweep in a run of the {self.sweep} sweep")
+            # Each step of the init sweep begins with a core reset.
+            if self.step["sweep"] == "init":
+                self.words = psb_model.reset_words()
         elif kind == "RESULT":
             if self.step is None or match.group(1) != self.step["number"]:
                 self.fault(f"result of step {match.group(1)} outside its step")
@@ -234,8 +244,12 @@ class Judge:
                 self.step["result"], self.step["rdata"] = match.group(2), match.group(3)
                 placed = int(match.group(5)), int(match.group(6))
                 if placed != (self.step["phase"], self.step["cycle"]):
-                    self.fault(f"the address phase came at hclk phase {placed[0]} ps and the reset at edge "
-                               f"{placed[1]}, where the step asked for {describe(self.step)}")
+                    if self.step["sweep"] == "init":
+                        came = f"the AHB reset's first hclk edge came at init_done's rise {placed[1]:+d} clk cycles " \
+                               f"+ {placed[0]} ps"
+                    else:
+                        came = f"the address phase came at hclk phase {placed[0]} ps and the reset at edge {placed[1]}"
+                    self.fault(f"{came}, where the step asked for {describe(self.step)}")
         elif kind == "READ":
             tag = match.group(1)
             self.read(tag, int(match.group(2), 16), match.group(3), match.group(4))
@@ -253,7 +267,7 @@ class Judge:
             if pulse >= delay or (rise, fall) != (delay, delay + pulse):
                 self.fault(f"a {pulse} ps pulse through a {delay} ps delay rose at {rise} ps and fell at "
                            f"{fall} ps, so the simulator does not keep transport delays")
-        if not self.late_arm:
+        if self.sweep == "access" and not self.late_arm:
             self.fault("the setup did not report its late arm")
         if self.done is None:
             self.fault("the run did not finish")
@@ -275,12 +289,15 @@ def access(step):
 
 
 def describe(step):
+    if step["sweep"] == "init":
+        return (f"(clk {step['period']} ps, AHB reset's first hclk edge at init_done's rise {step['cycle']:+d} clk "
+                f"cycles + {step['phase']} ps, delay seed {step['seed']})")
     return (f"(clk {step['period']} ps, hclk phase {step['phase']} ps, reset at hclk edge {step['cycle']} "
             f"of the access, delay seed {step['seed']})")
 
 
-def judge_log(name, log, status):
-    judge = Judge(name)
+def judge_log(name, sweep, log, status):
+    judge = Judge(name, sweep)
     unknown = []
     messages = []
     for line in log.read_text(errors="replace").splitlines():
@@ -319,26 +336,32 @@ def judge_log(name, log, status):
     return judge
 
 
-def coverage(judges, periods, phases, draws):
-    """Every access is swept at every period, phase and draw, from the first reset cycle to one
-    after the access had ended."""
+def coverage(judges, sweeps, periods, phases, draws, init_cycles):
+    """Every access is swept at every period, phase and draw: in the access sweep from the first
+    reset cycle to one after the access had ended, in the init sweep over every cycle asked for."""
     lives = {}
     for judge in judges:
         for step in judge.steps:
-            lives.setdefault((step["period"], step["phase"], step["target"], step["write"], step["draw"]),
-                             []).append(step)
+            lives.setdefault((step["sweep"], step["period"], step["phase"], step["target"], step["write"],
+                              step["draw"]), []).append(step)
     faults = []
-    for (period, phase, target, write, draw), steps in sorted(lives.items()):
+    for (sweep, period, phase, target, write, draw), steps in sorted(lives.items()):
         cycles = [step["cycle"] for step in steps]
-        if cycles != list(range(1, len(cycles) + 1)) or steps[-1]["result"] == "ABORTED":
-            faults.append(f"the sweep of the {access(steps[0])} at clk {period} ps, phase {phase} ps, draw {draw} "
-                          f"ran reset cycles {cycles[0]} to {cycles[-1]} and ended {steps[-1]['result']}")
-    wanted = {(period, (2 * index + 1) * period // (2 * phases), target, write, draw)
-              for period in periods for index in range(phases) for target, write in ACCESSES for draw in range(draws)}
+        if sweep == "init":
+            complete = cycles == list(range(init_cycles[0], init_cycles[1] + 1))
+        else:
+            complete = cycles == list(range(1, len(cycles) + 1)) and steps[-1]["result"] != "ABORTED"
+        if not complete:
+            faults.append(f"the {sweep} sweep of the {access(steps[0])} at clk {period} ps, phase {phase} ps, "
+                          f"draw {draw} ran reset cycles {cycles[0]} to {cycles[-1]} and ended {steps[-1]['result']}")
+    wanted = {(sweep, period, (2 * index + 1) * period // (2 * phases), target, write, draw)
+              for sweep in sweeps for period in periods for index in range(phases)
+              for target, write in ACCESSES[sweep] for draw in range(draws)}
     if set(lives) != wanted:
         missing = sorted(wanted - set(lives))
-        faults.append(f"{len(missing)} sweeps are missing, such as clk {missing[0][0]} ps, phase {missing[0][1]} ps "
-                      f"at {word_label(missing[0][2])}" if missing else f"{len(set(lives) - wanted)} sweeps were not asked for")
+        faults.append(f"{len(missing)} sweeps are missing, such as the {missing[0][0]} sweep at clk {missing[0][1]} ps, "
+                      f"phase {missing[0][2]} ps at {word_label(missing[0][3])}" if missing
+                      else f"{len(set(lives) - wanted)} sweeps were not asked for")
     return lives, faults
 
 
@@ -352,6 +375,11 @@ def main():
     parser.add_argument("--phases", type=int, default=16, help="hclk phases across one clk period")
     parser.add_argument("--runs", type=int, default=4, help="simulations per clk period, each with part of the phases")
     parser.add_argument("--draws", type=int, default=8, help="delay draws for each phase and reset cycle")
+    parser.add_argument("--sweeps", nargs="+", choices=["access", "init"], default=["access", "init"],
+                        help="access: the reset at every hclk edge of an access; init: a write that waits for "
+                             "init_done after a core reset, the reset around init_done's rise")
+    parser.add_argument("--init-cycles", type=int, nargs=2, default=[-3, 2], metavar=("FIRST", "LAST"),
+                        help="clk cycles of the AHB reset's first edge against init_done's rise")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -379,15 +407,21 @@ def main():
     for old in [*args.out.glob("clk*.log"), *args.out.glob("clk*.faults")]:
         old.unlink()
     runs = []
-    for period in args.periods:
-        for part in range(args.runs):
-            first = part * args.phases // args.runs
-            last = (part + 1) * args.phases // args.runs - 1
-            if first > last:
-                continue
-            runs.append((f"clk{period}_phases{first}to{last}", files,
-                         [f"+period_ps={period}", f"+phases={args.phases}", f"+phase_first={first}",
-                          f"+phase_last={last}", f"+draws={args.draws}", f"+seed={args.seed}"]))
+    sweeps = {}
+    for sweep in dict.fromkeys(args.sweeps):
+        for period in args.periods:
+            for part in range(args.runs):
+                first = part * args.phases // args.runs
+                last = (part + 1) * args.phases // args.runs - 1
+                if first > last:
+                    continue
+                name = f"clk{period}_{sweep}_phases{first}to{last}"
+                sweeps[name] = sweep
+                runs.append((name, files,
+                             [f"+sweep={sweep}", f"+period_ps={period}", f"+phases={args.phases}",
+                              f"+phase_first={first}", f"+phase_last={last}", f"+draws={args.draws}",
+                              f"+init_first={args.init_cycles[0]}", f"+init_last={args.init_cycles[1]}",
+                              f"+seed={args.seed}"]))
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda run: simulate(args.sim, run, args.out), runs))
 
@@ -395,7 +429,7 @@ def main():
     judges = []
     failed = False
     for name, log, status, seconds in results:
-        judge = judge_log(name, log, status)
+        judge = judge_log(name, sweeps[name], log, status)
         judges.append(judge)
         listing = args.out / f"{name}.faults"
         listing.write_text("".join(f"FAIL {fault}\n" for fault in judge.faults))
@@ -406,14 +440,15 @@ def main():
         if len(judge.faults) > REPORTED:
             print(f"crossing_check: ... {len(judge.faults) - REPORTED} more in {listing}")
         failed |= bool(judge.faults)
-    lives, faults = coverage(judges, args.periods, args.phases, args.draws)
+    lives, faults = coverage(judges, args.sweeps, args.periods, args.phases, args.draws, args.init_cycles)
     for fault in faults:
         print(f"crossing_check: FAIL {fault}")
     failed |= bool(faults)
 
     steps = sum(len(judge.steps) for judge in judges)
-    print(f"crossing_check: {steps} steps, {len(lives)} accesses swept, clk {' and '.join(map(str, args.periods))} ps, "
-          f"{args.phases} hclk phases, {args.draws} delay draws, {time.time() - started:.0f} s")
+    print(f"crossing_check: {steps} steps, {len(lives)} accesses swept in the {' and '.join(args.sweeps)} sweeps, "
+          f"clk {' and '.join(map(str, args.periods))} ps, {args.phases} hclk phases, {args.draws} delay draws, "
+          f"{time.time() - started:.0f} s")
     if failed or steps == 0:
         print("crossing_check: FAIL")
         return 1

@@ -34,6 +34,9 @@ module crossing_tb;
 
   // limits
   localparam int RESET_NS = 25;
+  // init_done rises at the 258th clk edge after rst_n is released: two edges of the reset
+  // synchronizer, then the 256 cycles of the initialization pass.
+  localparam int INIT_EDGES = 2 + 256;
   localparam int HCLK_PERIOD_PS = 2500;
   // The TSF steps every 8 clk cycles, so that the late arm's microseconds pass in a few hundred
   // cycles.
@@ -48,6 +51,11 @@ module crossing_tb;
   localparam int TARGET_AGREE = 1;
   localparam int TARGET_STATUS_READ = 2;
   localparam int TARGET_STATUS = 3;
+
+  // The init sweep writes STA_REQ and STATUS alone. A core reset leaves LATE_ARM clear and
+  // the queues empty, but a mixed capture of either write can still land on CTRL, TXOP_LIMIT
+  // or another station's SCHED.
+  localparam int INIT_TARGETS [2] = '{TARGET_STA_REQ, TARGET_STATUS};
 
   // ports
   logic                   clk = 1'b0;
@@ -250,12 +258,17 @@ module crossing_tb;
     ahb_hwrite = 1'b0;
   endtask
 
-  // where the last address phase and the last reset's first edge fell
+  // where the last address phase, the last reset's first edge and init_done's last rise fell
   longint address_edge_ps = 0;
   longint reset_edge_ps = -1;
+  longint init_rise_ps = -1;
 
   always @(posedge hclk) begin
     if (!hresetn && reset_edge_ps < 0) reset_edge_ps = now_ps();
+  end
+
+  always @(posedge dut.init_done) begin
+    init_rise_ps = now_ps();
   end
 
   // Starts at a falling hclk edge and ends at one. Gives 0 OKAY, 1 ERROR, 2 aborted by an AHB
@@ -431,10 +444,8 @@ module crossing_tb;
     seen[REG_STATUS][2] = 1'b1;
   endtask
 
-  task automatic setup();
-    logic [13:0] words [$];
-
-    // power-up, both resets together
+  // power-up, both resets together
+  task automatic power_up();
     #0;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -444,6 +455,12 @@ module crossing_tb;
     hresetn = 1'b1;
     repeat (4) @(negedge hclk);
     poll_status(32'h0000_0001, 32'h0000_0001, "initialization pass");
+  endtask
+
+  task automatic setup();
+    logic [13:0] words [$];
+
+    power_up();
 
     @(negedge hclk);
     ahb_write(station_address(LATE_STATION, STA_AGREE), {3'd0, 8'd2, 5'd0, 16'd0});
@@ -470,6 +487,18 @@ module crossing_tb;
     end
   endtask
 
+  // The init sweep needs no late arm or frames, since every step begins with a core reset.
+  task automatic init_setup();
+    logic [13:0] words [$];
+
+    power_up();
+
+    foreach (INIT_TARGETS[index]) begin
+      words_read(INIT_TARGETS[index], words);
+      foreach (words[word]) read_word("setup", words[word]);
+    end
+  endtask
+
   // one step
   int unsigned base_seed = 1;
   int          phases = 16;
@@ -477,6 +506,9 @@ module crossing_tb;
   int          phase_last = 15;
   int          draws = 1;
   int          steps = 0;
+  string       sweep = "access";
+  int          init_first = -3;
+  int          init_last = 2;
 
   task automatic run_step(int target, int phase_index, int draw, int cycle, output bit life_over);
     int unsigned seed = base_seed * 1000003 + clk_period_ps * 7919 + phase_index * 1031 + draw * 257
@@ -508,7 +540,7 @@ module crossing_tb;
       default: data = STATUS_DATA;
     endcase
     steps++;
-    $display("CROSSING STEP %0d period %0d phase %0d draw %0d cycle %0d seed %0d %s %h data %h",
+    $display("CROSSING STEP %0d access period %0d phase %0d draw %0d cycle %0d seed %0d %s %h data %h",
              steps, clk_period_ps, phase_ps, draw, cycle, seed, write ? "write" : "read", address, data);
 
     // The address phase is taken at the rising hclk edge placed at phase_ps, and the reset's
@@ -542,6 +574,79 @@ module crossing_tb;
     foreach (words[index]) read_word($sformatf("%0d", steps), words[index]);
   endtask
 
+  // one step of the init sweep
+  // A core reset is given and released, and a write is issued while the initialization pass runs,
+  // so that its request waits for init_done. The AHB reset's first hclk edge is placed cycle clk
+  // cycles and phase_ps after init_done's rise.
+  task automatic run_init_step(int target, int phase_index, int draw, int cycle);
+    int unsigned seed = base_seed * 1000003 + clk_period_ps * 7919 + phase_index * 1031 + draw * 257
+                        + target * 67 + 500009 + cycle;
+    int phase_ps = ((2 * phase_index + 1) * clk_period_ps) / (2 * phases);
+    logic [13:0] address = target_address(target);
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic [13:0] words [$];
+    longint first_edge_ps;
+    longint reset_target_ps;
+    longint reset_at;
+    int measured_phase;
+    int result;
+    int edges;
+
+    // data
+    // Every step starts from a core reset, which disables every station, so STA_REQ steps always
+    // enable ENABLE_STATION.
+    draw_delays(seed);
+    data = target == TARGET_STA_REQ ? {22'd0, 2'd1, 8'(ENABLE_STATION)} : STATUS_DATA;
+    steps++;
+    $display("CROSSING STEP %0d init period %0d phase %0d draw %0d cycle %0d seed %0d write %h data %h",
+             steps, clk_period_ps, phase_ps, draw, cycle, seed, address, data);
+
+    // core reset at its minimum length, released at a falling clk edge
+    @(negedge hclk);
+    rst_n = 1'b0;
+    #(RESET_NS * 1ns);
+    @(negedge clk);
+    rst_n = 1'b1;
+    first_edge_ps = clk_first_ps + ((now_ps() - clk_first_ps) / clk_period_ps + 1) * clk_period_ps;
+    reset_target_ps = first_edge_ps + (INIT_EDGES - 1 + cycle) * clk_period_ps + phase_ps;
+    init_rise_ps = -1;
+    reset_edge_ps = -1;
+
+    // The write starts once the AHB side sees the core out of reset. The AHB reset falls at the
+    // last falling hclk edge before its target, whose low phase is stretched to reach it.
+    fork
+      begin
+        repeat (4) @(negedge hclk);
+        ahb_transfer(1'b1, address, data, rdata, result, edges);
+      end
+      begin
+        @(negedge hclk);
+        while (reset_target_ps - now_ps() >= HCLK_PERIOD_PS / 2 + HCLK_PERIOD_PS) @(negedge hclk);
+        hclk_stretch_ps = int'(reset_target_ps - now_ps() - HCLK_PERIOD_PS / 2);
+        hresetn = 1'b0;
+        reset_at = now_ps();
+      end
+    join
+
+    // the reset at its minimum length, then where it fell against init_done
+    if (now_ps() < reset_at + RESET_NS * 1000) begin
+      #((reset_at + RESET_NS * 1000 - now_ps()) * 1ps);
+    end
+    hresetn = 1'b1;
+    if (init_rise_ps < 0) begin
+      $display("CROSSING ERROR init_done did not rise before the end of the AHB reset");
+    end
+    measured_phase = int'((reset_edge_ps - clk_first_ps) % clk_period_ps);
+    $display("CROSSING RESULT %0d %s %h edges %0d phase %0d reset edge %0d", steps, result_name(result), rdata,
+             edges, measured_phase, (reset_edge_ps - init_rise_ps - measured_phase) / clk_period_ps);
+
+    repeat (4) @(negedge hclk);
+    poll_status(32'h0000_0002, 32'h0000_0000, "station requests after a step");
+    words_read(target, words);
+    foreach (words[index]) read_word($sformatf("%0d", steps), words[index]);
+  endtask
+
   // run
   initial begin : run
     bit life_over;
@@ -551,23 +656,41 @@ module crossing_tb;
     void'($value$plusargs("phase_first=%d", phase_first));
     void'($value$plusargs("phase_last=%d", phase_last));
     void'($value$plusargs("draws=%d", draws));
+    void'($value$plusargs("sweep=%s", sweep));
+    void'($value$plusargs("init_first=%d", init_first));
+    void'($value$plusargs("init_last=%d", init_last));
 
     probe_transport();
-    setup();
 
-    for (int target = 0; target < TARGETS; target++) begin
-      for (int phase_index = phase_first; phase_index <= phase_last; phase_index++) begin
-        for (int draw = 0; draw < draws; draw++) begin
-          life_over = 1'b0;
-          for (int cycle = 1; cycle <= LIFE_LIMIT && !life_over; cycle++) begin
-            run_step(target, phase_index, draw, cycle, life_over);
-          end
-          if (!life_over) begin
-            $display("CROSSING ERROR access to %h at phase %0d outlived %0d reset cycles",
-                     target_address(target), phase_index, LIFE_LIMIT);
+    if (sweep == "init") begin
+      init_setup();
+      foreach (INIT_TARGETS[index]) begin
+        for (int phase_index = phase_first; phase_index <= phase_last; phase_index++) begin
+          for (int draw = 0; draw < draws; draw++) begin
+            for (int cycle = init_first; cycle <= init_last; cycle++) begin
+              run_init_step(INIT_TARGETS[index], phase_index, draw, cycle);
+            end
           end
         end
       end
+    end else if (sweep == "access") begin
+      setup();
+      for (int target = 0; target < TARGETS; target++) begin
+        for (int phase_index = phase_first; phase_index <= phase_last; phase_index++) begin
+          for (int draw = 0; draw < draws; draw++) begin
+            life_over = 1'b0;
+            for (int cycle = 1; cycle <= LIFE_LIMIT && !life_over; cycle++) begin
+              run_step(target, phase_index, draw, cycle, life_over);
+            end
+            if (!life_over) begin
+              $display("CROSSING ERROR access to %h at phase %0d outlived %0d reset cycles",
+                       target_address(target), phase_index, LIFE_LIMIT);
+            end
+          end
+        end
+      end
+    end else begin
+      $display("CROSSING ERROR no sweep named %s", sweep);
     end
 
     // every word once

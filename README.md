@@ -285,7 +285,7 @@ An item that names no level holds for both.
 | `make views-update` | builds the hand-off views and copies the text views into the level's views folder with the manifest of the GDS, SPEF and netlist; run after any change that reaches the layout, and commit `views/` with it |
 | `make signoff-800` | the standard grade's record: the final layout's setup, hold, clocks and power with `clk` at 800 MHz (`signoff/gunnison_psb_800.toml`) |
 | `make bench-long` | the long-interval calendar case, with both clock periods from `design.json` |
-| `make crossing-check` | register writes to `STA_REQ`, `STATUS` and station 11's `AGREE`, and a `STATUS` read, each met by an AHB reset at every `hclk` edge of its life, with `hclk`'s phase swept across a `clk` period at 1,111 and 1,250 ps and the request and payload delayed bit by bit into the register block within the crossing bound; each write must be done in full or not at all and no other word may change (run record: The crossing check on releases 2.0 and 2.1) |
+| `make crossing-check` | register writes to `STA_REQ`, `STATUS` and station 11's `AGREE`, and a `STATUS` read, each met by an AHB reset at every `hclk` edge of its life, and writes to `STA_REQ` and `STATUS` issued during the initialization pass after a core reset, whose capture waits for `init_done`, met by an AHB reset in each `clk` cycle from three before `init_done` rises to two after; `hclk`'s phase is swept across a `clk` period at 1,111 and 1,250 ps and the request and payload are delayed bit by bit into the register block within the crossing bound; each write must be done in full or not at all and no other word may change (about 20 s; run record: The crossing check on releases 2.0 and 2.1) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make metal-eco ECO=FILE [ECO_OUT=DIR]` | a metal-only change on the final database: connects spare cells and moves inputs of other cells as the change description says, routes the touched nets and writes the changed layout to `DIR` (default `build/gunnison_psb/metal_eco`); the format is described at the top of `flow/metal_eco.tcl` |
 
