@@ -61,8 +61,9 @@ EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/m
 
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
     early floorplan-check gds picture views handoff views-update manifest-check signoff signoff-function \
-    bench-long model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks ir-pins spare-check \
-    metal-eco test-metal-eco test-spare-eco signoff-800 gds-check signoff-level path-lengths ir-probe crossing-check
+    bench-long bench-ahb-reset-800 model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks \
+    ir-pins spare-check metal-eco test-metal-eco test-spare-eco signoff-800 gds-check signoff-level path-lengths \
+    ir-probe crossing-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -488,6 +489,13 @@ test-checks: | $(KIT)/kit.tcl
 	    $(BUILD)/test_crossing.log
 	@grep -qE "FAIL write of 0x00000804 to STATUS \(0x000c\) changed [A-Z_]+ \(0x00[0-9a-f]{2}\) from .* init_done's rise [-+][0-9]+ clk cycles \+ [0-9]+ ps, delay seed [0-9]+\)" \
 	    $(BUILD)/test_crossing.log
+	@$(PYTHON) tests/cases/slave_clears_payload.py $(RTL_DIR)/psb_ahb_slave.sv \
+	    $(BUILD)/test_reset_payload/psb_ahb_slave.sv
+	@printf '%s\n' $(patsubst $(RTL_DIR)/psb_ahb_slave.sv,$(BUILD)/test_reset_payload/psb_ahb_slave.sv,$(BENCH_FILES)) \
+	    > $(BUILD)/test_reset_payload.f
+	@! $(subst {top},psb_tb,$(subst {files},$(BUILD)/test_reset_payload.f,$(SIM_CHECK))) +test=ahb_reset \
+	    > $(BUILD)/test_reset_payload.log 2>&1
+	@grep -q "u_regs.capture_payload_settled" $(BUILD)/test_reset_payload.log
 	@echo "test-checks: every check rejected its bad input"
 
 # project checks on the final layout, and the crossing check on the RTL
@@ -650,6 +658,15 @@ bench-long:
 	$(call bench_run,$(BUILD)/bench_long.f,psb_tb,+test=long_interval +watchdog=$(LONG_WATCHDOG) \
 	    +hclk_period_ns=$(call CLOCK_PERIOD,hclk) +period_ns=$(call CLOCK_PERIOD,clk),$(LOGS)/bench_long.log)
 
+# The sign-off bench runs only at design.json's clk period. The AHB reset run
+# is repeated here at the standard grade's 1.25 ns, where hclk keeps one phase
+# against clk instead of four.
+bench-ahb-reset-800:
+	@mkdir -p $(LOGS)
+	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench_ahb_reset_800.f
+	$(call bench_run,$(BUILD)/bench_ahb_reset_800.f,psb_tb,+test=ahb_reset \
+	    +hclk_period_ns=$(call CLOCK_PERIOD,hclk) +period_ns=1.25,$(LOGS)/bench_ahb_reset_800.log)
+
 # The standard grade's record: the final layout timed with clk at 800 MHz
 signoff-800: $(FINAL)/6_final.def $(FINAL)/6_final.gds
 	$(SIGNOFF) run signoff/$(LEVEL)_800.toml -D build=$(BUILD) --only slack,clocks,power --out $(FINAL)/signoff-800
@@ -668,7 +685,7 @@ ir-probe: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef
 # checks and sign-off. The main sign-off runs of the two levels take turns,
 # since each needs much of the machine's memory.
 signoff-level: handoff picture $(BUILD)/synth.v
-	$(MAKE) --no-print-directory bench-long check-withdrawn vt-share floorplan-check spare-check checks ir-pins signoff-800 \
+	$(MAKE) --no-print-directory bench-long bench-ahb-reset-800 check-withdrawn vt-share floorplan-check spare-check checks ir-pins signoff-800 \
 	    manifest-check
 	$(PYTHON) scripts/vt_share.py $(FINAL)/6_final.v
 	flock build/.signoff.lock $(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(FINAL)/signoff

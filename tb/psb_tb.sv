@@ -3619,9 +3619,304 @@ module psb_tb;
     ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
   endtask
 
-  // AHB reset alone in every cycle of a crossing write and read, then the first access after it
+  // register accesses met by an AHB reset
+  localparam int CUT_OFFSETS = 64;
+  localparam int CUT_STATUS = 0;
+  localparam int CUT_REQUEST = 1;
+  localparam int CUT_AGREE = 2;
+  localparam int PASS_EDGES = 7;
+  // Several bits set in each, and none of the three a bit-subset of another. The enable of
+  // station 0x0D carries bit 2, which clears LATE_ARM where it lands on STATUS.
+  localparam int REQUEST_STATION = 8'h0D;
+  localparam int AGREE_STATION = 8'h91;
+  localparam int LATE_STATION = 8'hE0;
+
+  logic [13:0]     watched_words [$];
+  logic [31:0]     watched_values [$];
+  longint unsigned request_wake = 0;
+  int              cut_steps [3][2];
+  int              cut_done [3];
+
+  // hclk cycles after which hclk's phase against clk comes round again: 1 at 1.25 ns, 4 at 1.111 ns
+  function automatic int phase_cycles();
+    longint rest;
+    for (int m = 1; m < 8; m++) begin
+      rest = (m * hclk_period_ps) % clk_period_ps;
+      if (rest <= EDGE_GUARD_PS || clk_period_ps - rest <= EDGE_GUARD_PS) return m;
+    end
+    return 8;
+  endfunction
+
+  function automatic logic [13:0] cut_address(int target);
+    case (target)
+      CUT_STATUS: return REG_STATUS;
+      CUT_REQUEST: return REG_STA_REQ;
+      default: return station_address(AGREE_STATION, STA_AGREE);
+    endcase
+  endfunction
+
+  function automatic string cut_name(int target);
+    case (target)
+      CUT_STATUS: return "STATUS";
+      CUT_REQUEST: return "STA_REQ";
+      default: return $sformatf("AGREE of station %0d", AGREE_STATION);
+    endcase
+  endfunction
+
+  // STATUS.REQ_BUSY changes on its own.
+  function automatic logic [31:0] steady_bits(logic [13:0] address);
+    return address == REG_STATUS ? 32'hFFFF_FFFD : 32'hFFFF_FFFF;
+  endfunction
+
+  // An access whose address phase falls on an hclk edge whose number modulo phase_cycles() is
+  // `phase`, met by hresetn falling just before that edge (offset -1) or in the cycle `offset`
+  // edges after it
+  task automatic cut_access(bit write, logic [13:0] address, logic [31:0] wdata, int offset, int phase,
+                            output int result);
+    logic [31:0] data;
+    int cycles = phase_cycles();
+    wait (!ahb_busy);
+    @(posedge hclk);
+    while ((hclk_now + 1) % cycles != phase) @(posedge hclk);
+    fork
+      ahb_transfer(write, address, wdata, data, result);
+      begin
+        wait (ahb_hsel === 1'b1);
+        if (offset < 0) begin
+          #(hclk_period * 0.2);
+        end else begin
+          @(posedge hclk);
+          repeat (offset) @(posedge hclk);
+          #(hclk_period * 0.3);
+        end
+        assert_ahb_reset(reset_ns);
+      end
+    join
+  endtask
+
+  // The mapped words whose address is a bit-subset of `address`, as they read now
+  task automatic watch_words(logic [13:0] address);
+    logic [13:0] word = address;
+    logic [31:0] data;
+    watched_words.delete();
+    watched_values.delete();
+    forever begin
+      if (word[13] || word <= REG_WAKE_HI) begin
+        ahb_read(word, data);
+        watched_words.push_back(word);
+        watched_values.push_back(data);
+      end
+      if (word == '0) break;
+      word = (word - 14'd1) & address;
+    end
+  endtask
+
+  // The written word holds its old value or, under `mask`, the new one in full, and every other
+  // watched word is unchanged. Gives whether the write was done.
+  task automatic check_watched(logic [13:0] written, logic [31:0] mask, logic [31:0] value, string what,
+                               output bit done);
+    logic [31:0] data;
+    logic [31:0] steady;
+    logic [31:0] updated;
+    done = 1'b0;
+    foreach (watched_words[i]) begin
+      ahb_read(watched_words[i], data);
+      steady = steady_bits(watched_words[i]);
+      updated = (watched_values[i] & ~mask) | (value & mask);
+      if ((data & steady) === (watched_values[i] & steady)) begin
+        continue;
+      end
+      if (watched_words[i] == written && (data & steady) === (updated & steady)) begin
+        done = 1'b1;
+        watched_values[i] = data;
+      end else if (watched_words[i] == written) begin
+        fail($sformatf("%s: %h reads %h, neither its old value %h nor the new one %h", what, written, data,
+                       watched_values[i], updated));
+      end else begin
+        fail($sformatf("%s: %h reads %h, where it read %h before", what, watched_words[i], data,
+                       watched_values[i]));
+      end
+    end
+  endtask
+
+  // LATE_ARM through the skip rule: a single SP of LATE_STATION that started 2 us before
+  task automatic set_late_arm();
+    logic [31:0] data;
+    int reads = 0;
+    stage_wake(tsf_now() - 2);
+    ahb_write(REG_STA_REQ, {22'd0, 2'd1, 8'(LATE_STATION)});
+    do begin
+      ahb_read(REG_STATUS, data);
+      reads++;
+    end while (data[2] !== 1'b1 && reads < 40);
+    if (data[2] !== 1'b1) begin
+      fail($sformatf("skip-rule SP of station %0d left STATUS.LATE_ARM at 0", LATE_STATION));
+    end
+  endtask
+
+  // WAKEPOS of a wake time at the current SLOT_SHIFT
+  function automatic logic [31:0] wake_position(longint unsigned wake);
+    int shift = int'(ctrl_reg[12:8]);
+    return 32'(((wake >> (shift + 8)) << shift) | (wake & ((64'd1 << shift) - 1)));
+  endfunction
+
+  // An enable of REQUEST_STATION is carried out with the staged wake time, or not at all.
+  task automatic judge_request(longint unsigned wake, string what, output bit done);
+    logic [31:0] data;
+    ahb_read(station_address(REQUEST_STATION, STA_SCHED), data);
+    done = data[10] === 1'b1;
+    if (data[11:9] !== {1'b0, done, done}) begin
+      fail($sformatf("%s: SCHED of station %0d reads %h", what, REQUEST_STATION, data));
+    end
+    if (done) begin
+      ahb_expect(station_address(REQUEST_STATION, STA_WAKEPOS), 32'hFFFF_FFFF, wake_position(wake));
+    end
+  endtask
+
+  // no station whose number is a bit-subset of REQUEST_STATION's enabled in its place
+  task automatic expect_request_subsets();
+    for (int s = 0; s < REQUEST_STATION; s++) begin
+      if ((s & ~REQUEST_STATION) == 0) begin
+        ahb_expect(station_address(s, STA_SCHED), 32'h0000_0E00, 32'd0);
+      end
+    end
+  endtask
+
+  // Accesses to one target cut by hresetn in every cycle of their life, at every phase of hclk
+  // against clk, with the watched words read after each cut
+  task automatic cut_series(int target, bit write);
+    logic [13:0] address = cut_address(target);
+    logic [31:0] wdata;
+    logic [31:0] mask;
+    logic [31:0] value;
+    string what;
+    int result;
+    bit done;
+    bit answered = 1'b0;
+    int offset;
+
+    watch_words(address);
+    for (offset = -1; offset < CUT_OFFSETS && !answered; offset++) begin
+      answered = 1'b1;
+      for (int phase = 0; phase < phase_cycles(); phase++) begin
+        mask = '0;
+        value = '0;
+        case (target)
+          CUT_STATUS: begin
+            wdata = 32'h03FF_0007;
+            mask = write ? 32'h0000_0004 : '0;
+          end
+          CUT_REQUEST: begin
+            wdata = {22'd0, 2'd1, 8'(REQUEST_STATION)};
+          end
+          default: begin
+            foreach (watched_words[i]) begin
+              if (watched_words[i] == address) wdata = ~watched_values[i] & 32'h1FFF_FFFF;
+            end
+            mask = write ? 32'h1FFF_FFFF : '0;
+            value = wdata;
+          end
+        endcase
+        what = $sformatf("%s %s cut by an AHB reset at offset %0d, phase %0d", cut_name(target),
+                         write ? "write" : "read", offset, phase);
+        cut_access(write, address, wdata, offset, phase, result);
+        if (result != AHB_ABORTED && result != AHB_OKAY) begin
+          fail($sformatf("%s: answered %0d", what, result));
+        end
+        if (result == AHB_ABORTED) begin
+          answered = 1'b0;
+        end
+        cut_steps[target][write]++;
+        check_watched(address, mask, value, what, done);
+        if (target == CUT_REQUEST && write) begin
+          judge_request(request_wake, what, done);
+          if (done) begin
+            ahb_write(REG_STA_REQ, {22'd0, 2'd2, 8'(REQUEST_STATION)});
+            wait_calendar_idle();
+            ahb_expect(station_address(REQUEST_STATION, STA_SCHED), 32'h0000_0E00, 32'd0);
+          end
+        end
+        if (target == CUT_AGREE && done) begin
+          agree_reg[AGREE_STATION] = wdata[28:0];
+        end
+        if (target == CUT_STATUS && done) begin
+          set_late_arm();
+          watch_words(address);
+        end
+        if (done) cut_done[target]++;
+        if (result == AHB_OKAY && write && !done) begin
+          fail($sformatf("%s: answered OKAY before the reset but not done", what));
+        end
+      end
+    end
+    if (!answered) begin
+      fail($sformatf("%s %s still cut by a reset %0d hclk cycles after its address phase", cut_name(target),
+                     write ? "write" : "read", CUT_OFFSETS));
+    end
+  endtask
+
+  // A write left waiting for the initialization pass after a core reset, met by an AHB reset whose
+  // first hclk edge is the last one before clk edge `pass_edge` after rst_n rises, or `back` hclk
+  // cycles earlier. Moving rst_n by `shift` clk periods moves the end of the pass against hclk.
+  task automatic pass_cut(int target, int pass_edge, int back, int shift, logic [31:0] reset_values [$]);
+    logic [13:0] address = cut_address(target);
+    logic [31:0] wdata;
+    logic [31:0] mask = '0;
+    logic [31:0] data;
+    longint edge_ps;
+    longint first_ps;
+    longint rise;
+    string what;
+    int result;
+    bit done;
+
+    wait (!ahb_busy);
+    @(posedge hclk);
+    #(hclk_period * 0.3 + clk_period * shift);
+    assert_core_reset(reset_ns);
+    wdata = target == CUT_REQUEST ? {22'd0, 2'd1, 8'(REQUEST_STATION)} : 32'h1555_AAAA;
+    if (target == CUT_AGREE) mask = 32'h1FFF_FFFF;
+
+    // The reset falls 0.3 of an hclk period before its first edge.
+    edge_ps = longint'(core_release_edge + pass_edge - 1) * clk_period_ps + clk_low_ps;
+    rise = (edge_ps - hclk_phase_ps - hclk_low_ps) / hclk_period_ps;
+    while (hclk_edge_at(2 * rise + 1) >= edge_ps) rise--;
+    rise -= back;
+    first_ps = hclk_edge_at(2 * rise + 1);
+    what = $sformatf("%s write waiting for the initialization pass, AHB reset's first hclk edge %0d ps before clk edge %0d after the core reset",
+                     cut_name(target), edge_ps - first_ps, pass_edge);
+    repeat (4) @(posedge hclk);
+    fork
+      ahb_transfer(1'b1, address, wdata, data, result);
+      begin
+        wait_until_ps(first_ps - hclk_period_ps * 3 / 10);
+        assert_ahb_reset(reset_ns);
+      end
+    join
+    if (result != AHB_ABORTED) begin
+      fail($sformatf("%s: answered %0d before the reset", what, result));
+    end
+    wait_ports_open();
+    watched_values = reset_values;
+    check_watched(address, mask, wdata, what, done);
+    if (target == CUT_REQUEST) begin
+      judge_request(0, what, done);
+      expect_request_subsets();
+    end
+    cut_steps[target][1]++;
+    if (done) cut_done[target]++;
+    if (trace) begin
+      $display("TRACE pass cut %s back=%0d shift=%0d ports open at %0d, done %0d", what, back, shift,
+               ports_open_edge - core_release_edge, done);
+    end
+  endtask
+
+  // AHB reset alone in every cycle of a crossing write and read, then the first access after it;
+  // register writes and reads cut in each cycle of their life, and writes left waiting for the
+  // initialization pass
   task automatic run_ahb_reset();
     logic [31:0] data;
+    logic [31:0] reset_values [$];
     logic [31:0] previous = 32'h0000_FFFF;
     logic [31:0] written;
     int result;
@@ -3780,6 +4075,49 @@ module psb_tb;
       if (station_frames[s].size() > 0) flush_station(s);
     end
     expect_free(POOL_CAPACITY, POOL_CAPACITY);
+
+    // Writes and reads cut by an AHB reset, with LATE_ARM set and the TSF held so that no SP
+    // changes the watched words. The enabled station's wake lies in the lead slot, so that its
+    // unlink after each enable is quick.
+    set_ctrl(10, 1'b1);
+    configure_station(LATE_STATION, 0, 0, 1, 8'h08);
+    loose[LATE_STATION] = 1'b1;
+    for (int s = 0; s < STATIONS; s++) begin
+      if ((s & ~AGREE_STATION) == 0) begin
+        agree_reg[s] = {8'(s), 5'(s), 16'(s * 257 + 1)};
+        ahb_write(station_address(s, STA_AGREE), {3'd0, agree_reg[s]});
+      end
+    end
+    while ((tsf_now() + 4) % 1024 >= 1000) @(negedge clk);
+    tsf_running = 1'b0;
+    set_late_arm();
+    request_wake = tsf_now() + 12;
+    stage_wake(request_wake);
+    cut_series(CUT_REQUEST, 1'b1);
+    expect_request_subsets();
+    cut_series(CUT_STATUS, 1'b1);
+    cut_series(CUT_STATUS, 1'b0);
+    cut_series(CUT_AGREE, 1'b1);
+    cut_series(CUT_AGREE, 1'b0);
+    clear_late_arm("after the cut accesses");
+    tsf_running = 1'b1;
+
+    // writes left waiting for the initialization pass, the last placements around its end
+    for (int target = CUT_REQUEST; target <= CUT_AGREE; target++) begin
+      assert_core_reset(reset_ns);
+      wait_ports_open();
+      watch_words(cut_address(target));
+      reset_values = watched_values;
+      pass_cut(target, INIT_CYCLES / 2, 0, 0, reset_values);
+      for (int shift = 0; shift < 2; shift++) begin
+        for (int back = 0; back < PASS_EDGES; back++) begin
+          pass_cut(target, INIT_CYCLES + 6, back, shift, reset_values);
+        end
+      end
+    end
+    $display("RESULT AHB reset cuts: STA_REQ %0d writes (%0d done), STATUS %0d writes (%0d done) and %0d reads, AGREE %0d writes (%0d done) and %0d reads",
+             cut_steps[CUT_REQUEST][1], cut_done[CUT_REQUEST], cut_steps[CUT_STATUS][1], cut_done[CUT_STATUS],
+             cut_steps[CUT_STATUS][0], cut_steps[CUT_AGREE][1], cut_done[CUT_AGREE], cut_steps[CUT_AGREE][0]);
   endtask
 
   // Core reset alone in every cycle of a crossing transfer, mid-traffic, and both resets together

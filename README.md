@@ -280,12 +280,13 @@ An item that names no level holds for both.
 | `make gds-check` | builds the level to GDS and compares its SHA-256 with the level's manifest |
 | `make path-lengths [PSB_PATHS_STAGE=6_final]` | the worst setup path and its length for each data-flow path of the arrangement, on the placed or the final layout |
 | `make ir-probe LEVEL=gunnison_psb_c` | the derivative's drop with the grid fed along every M8 strap, which leaves what the layers under M8 drop |
-| `make signoff` | for both levels, one after the other for the sign-off runs and side by side for the rest: builds the design from a clean checkout, from synthesis to GDS, with its hand-off views, the long calendar run, the project's own checks (on the RTL the crossing check, and on the final layout scan shift, four-state, clock slew at every corner and mode, spare cells, the metal-only stage's refusals and planted faults, the manifest of the views) and the static drop with the block fed over all its M9 pins, then the whole sign-off; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | for both levels, one after the other for the sign-off runs and side by side for the rest: builds the design from a clean checkout, from synthesis to GDS, with its hand-off views, the long calendar run, the AHB reset run at 800 MHz, the project's own checks (on the RTL the crossing check, and on the final layout scan shift, four-state, clock slew at every corner and mode, spare cells, the metal-only stage's refusals and planted faults, the manifest of the views) and the static drop with the block fed over all its M9 pins, then the whole sign-off; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make handoff` | GDS, the LEF abstract (the abstract and the GDS checked to leave the keep-out free), Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the scan chain list and the clock insertion per corner, in `build/LEVEL/views` |
 | `make views-update` | builds the hand-off views and copies the text views into the level's views folder with the manifest of the GDS, SPEF and netlist; run after any change that reaches the layout, and commit `views/` with it |
 | `make signoff-800` | the standard grade's record: the final layout's setup, hold, clocks and power with `clk` at 800 MHz (`signoff/gunnison_psb_800.toml`) |
 | `make bench-long` | the long-interval calendar case, with both clock periods from `design.json` |
 | `make crossing-check` | register writes to `STA_REQ`, `STATUS` and station 11's `AGREE`, and a `STATUS` read, each met by an AHB reset at every `hclk` edge of its life, and writes to `STA_REQ` and `STATUS` issued during the initialization pass after a core reset, whose capture waits for `init_done`, met by an AHB reset in each `clk` cycle from three before `init_done` rises to two after; `hclk`'s phase is swept across a `clk` period at 1,111 and 1,250 ps and the request and payload are delayed bit by bit into the register block within the crossing bound; each write must be done in full or not at all and no other word may change (about 20 s; run record: The crossing check on releases 2.0 and 2.1) |
+| `make bench-ahb-reset-800` | the bench's AHB reset run with `clk` at the standard grade's 1.25 ns, since the sign-off bench runs only at 1.111 ns |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make metal-eco ECO=FILE [ECO_OUT=DIR]` | a metal-only change on the final database: connects spare cells and moves inputs of other cells as the change description says, routes the touched nets and writes the changed layout to `DIR` (default `build/gunnison_psb/metal_eco`); the format is described at the top of `flow/metal_eco.tcl` |
 
