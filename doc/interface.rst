@@ -4,10 +4,10 @@ Interface
 This page gives what is seen at the ports and registers of ``gunnison_psb``.
 It is written to be verified from: every rule that a testbench needs is stated
 here once, and the ordering between requests that meet on one station, one
-memory or one register is given with its outcome. Release 1.3 and the
-compact derivative of release 2.0 have the same ports, registers and
-behaviour; only their pin positions differ (integration notes, The compact
-derivative).
+memory or one register is given with its outcome. The two blocks of release
+2.1, ``gunnison_psb`` in release 1.3's outline and the compact derivative
+``gunnison_psb_c``, have the same ports, registers and behaviour; only their
+pin positions differ (integration notes, The compact derivative).
 
 Conventions
 -----------
@@ -473,7 +473,8 @@ access takes at most 40 ``hclk`` cycles when the core is idle; a station
 register or ``FLUSH`` may wait further for its memory or slot. During the
 initialization pass accesses wait until it ends. A global register access
 takes 9 to 11 ``hclk`` cycles from its address phase to the end of its data
-phase when the core is idle.
+phase when the core is idle. Release 2.1 closed the AHB reset window without
+changing these lengths.
 
 An access ends with ERROR when ``rst_n`` is low at any ``hclk`` edge from two
 cycles before its address phase to three cycles before its data phase would
@@ -506,26 +507,24 @@ event                what is seen
                      where the slave's state is arbitrary (at power-up, or after a scan shift)
                      and where ``hresetn`` falls again before the edge after an address phase
                      that the slave kept across its last release; the core keeps running; a
-                     register write in flight is done either in full or not at all, so a
-                     ``STATUS`` write with bit 2 set clears ``LATE_ARM`` or leaves it; a read in
-                     flight and the reset itself leave ``LATE_ARM`` as it is
+                     register write in flight is done either in full, at its own word with its
+                     own data, or not at all, whichever cycle of the access the reset meets and
+                     also while the access waits for the initialization pass; a read in flight
+                     and the reset itself change no register
 ``hresetn`` released the slave takes a transfer once its synchronized acknowledge reads 0, and holds
                      ``ahb_hreadyout`` low for a transfer until then; a transfer whose address
                      phase comes in the first two ``hclk`` cycles after ``hresetn`` rises is held
                      with ``ahb_hreadyout`` low and served once the synchronizer has released
 ==================== =================================================================================
 
-One window breaks the rule that a write in flight at ``hresetn`` is done in
-full or not at all. The AHB side clears the request and its address and data
-at the first ``hclk`` edge of the reset, while the core may still see the
-request through its synchronizer. If that edge comes within the core's
-capture of a request raised at most one ``hclk`` cycle earlier, the core can
-take a mix of the old and the cleared address and data bits, and carry out a
-write to a word whose address bits are a subset of the old address, with a
-subset of its data bits (a ``STA_REQ`` write of 0x104 can become a
-``STATUS`` write that clears ``LATE_ARM``). Every release so far has this
-window. It needs a change of the base layers, in which the AHB side resets
-only the request and holds address and data until the handshake is idle.
+Releases up to 2.0 had one exception to these rules. Their AHB side cleared
+the address and write data together with the request at the first ``hclk``
+edge of an AHB reset, while the core could still capture the request through
+its synchronizer, so a write could land on a word whose address bits are a
+subset of its own, with a subset of its data bits (a ``STA_REQ`` write at
+0x01C could become a ``STATUS`` write at 0x00C). From release 2.1 the AHB
+side drops only the request and keeps the address and data until the next
+access, and the exception is gone.
 
 Scan
 ----

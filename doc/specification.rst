@@ -276,6 +276,67 @@ Two assertions hold the premise in every bench run
 (``u_ahb.request_payload_held`` and ``u_regs.answer_held``), and sign-off's
 crossing check holds the netlist to the qualified scheme.
 
+AHB reset and the crossing
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An AHB reset drops the request at its first ``hclk`` edge and leaves the
+address, direction and write data as they are. The core can still see the
+request for up to three ``clk`` edges after it falls (two synchronizer stages
+and the capture), and what it captures then is the request's own payload, so
+a write in flight is carried out in full at its own word or not at all, and a
+read changes nothing. Up to release 2.0 the slave cleared the payload with the
+request, and a capture in those edges could take a mix of old and cleared
+bits: a ``STA_REQ`` write at 0x01C could land on ``STATUS`` at 0x00C with part
+of its data and clear ``LATE_ARM``, and a station word could land on the same
+field of a station whose number is a subset of its own.
+
+The payload changes only when the next access loads it, and the earliest is
+the first ``hclk`` cycle after the slave's own reset releases, at least 25 ns
+after the request fell. An address phase that the slave keeps across its
+release waits in registers of its own (``captured_addr``,
+``captured_write``) and is copied into the payload in that first cycle,
+where an ordinary address phase loads it too. No access takes longer, and no
+counter holds the payload: the reset itself holds it far longer than the
+three ``clk`` periods that a late capture needs.
+
+=============================== ============================== =====================================
+``hclk`` edge                   request                        payload
+=============================== ============================== =====================================
+address phase *A*               0                              address and direction loaded
+*A* + 1 and on, data phase      raised once the acknowledge    write data loaded at each edge up
+                                reads 0                        to and with the one raising the
+                                                               request, then held
+capture in the core             2 or 3 ``clk`` edges after the held, at least one ``clk`` period
+                                request reaches the first      old at the capture
+                                stage, or at ``init_done``
+first edge of an AHB reset      dropped                        held
+kept address phase              0                              into ``captured_addr`` and
+                                                               ``captured_write``
+first edge after the release    0                              loaded from the kept phase
+=============================== ============================== =====================================
+
+A third assertion, ``u_regs.capture_payload_settled``, holds at every capture
+that the payload has not changed within the ``clk`` period before it, which is
+the crossing bound. A capture that waits for ``init_done`` is one of them.
+Release 2.0's slave with this assertion added fails it in the bench's
+``ahb_reset`` run 19 times at 1,111 ps and 9 times at 1,250 ps, where the
+word checks pass, since a cleared payload reads the ``ID`` word.
+
+Register-level simulation changes every payload bit at one instant, so the
+mix itself never shows there (a cleared payload reads the ``ID`` word).
+The project's crossing check shows it. It joins the slave and the register
+block through a transport delay on each payload bit and on the request, each
+drawn within the crossing bound, sweeps ``hclk``'s phase over 16 points of a
+``clk`` period and puts the reset's first edge at every ``hclk`` edge of a
+write's life, and in each ``clk`` cycle around ``init_done``'s rise for a
+write that waits for the initialization pass, at 1,111 and 1,250 ps. After
+each step it reads the words whose addresses are bit-subsets of the written
+one, and every word at the end. On release 2.0's slave it finds writes that
+landed on other words (a ``STA_REQ`` write that cleared ``LATE_ARM``, a
+station's ``AGREE`` written into another station's), and on release 2.1's
+none in 14,540 steps (run record, The crossing check on releases 2.0 and
+2.1).
+
 The minimum length of each reset is 25 ns, which is 23 ``clk`` cycles at
 900 MHz (22.5 rounded up), 20 at 800 MHz, and 10 ``hclk`` cycles in both
 grades. For ``rst_n`` it covers the longest handshake round trip that the
@@ -444,6 +505,18 @@ unbroken, so a moved macro moves only its own M5 straps.
 ``flow/levels/gunnison_psb.straps.txt`` lists them as ``scripts/strap_table.py`` wrote
 them from a placed layout. The floorplan check fails when a strap of the
 table is missing or moved, or when the layout has one that the table lacks.
+
+The floorplan check also holds the feed points of each level's sign-off
+configurations to its strap table. In the main configuration every point
+must lie on an M9 strap of its own net where that strap crosses the M8
+strap under one of the top's Pad rows, and every such crossing must have a
+point. The rows of each level (net, first row and count) stand in its level
+description. Points are given to 0.01 um, so a point within 5 nm of a
+crossing counts as on it. The all-pins configuration must list no point,
+since sign-off then feeds each net at all its pins on their highest layer,
+and the layout's supply pins must be exactly the table's M9 straps. The
+derivative's M8 probe must have a point every 2.7 um along every M8 strap,
+from 1.35 um past its low end to 1 um short of its high end.
 
 Spare cells
 -----------
