@@ -21,10 +21,11 @@ set_clock_uncertainty -setup 300 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
 # clock slew
-# Sign-off holds ASAP7 clock pins to 60 ps at the typical corner. The same
-# figure holds on every pin of both trees at every corner, so that the slow
-# corner cannot hide a weak branch.
-set_max_transition 60 -clock_path [all_clocks]
+# Sign-off holds ASAP7 clock pins to 60 ps at the typical corner. Every pin of
+# both trees is held to 55 ps at every corner, so that the slow corner cannot
+# hide a weak branch and a few ps that a new placement adds to a long clock
+# wire cannot reach sign-off's figure.
+set_max_transition 55 -clock_path [all_clocks]
 
 # test inputs
 # Shift through the chains with every clock gate open.

@@ -351,28 +351,50 @@ an access abandoned by an AHB reset without acknowledging it, so a stale
 acknowledge never reaches the next transfer.
 
 Every pin of both clock trees, from the port to the register and macro
-clock pins, is held to 60 ps of slew at every corner in both modes. That is
-the figure that sign-off applies to ASAP7 clock pins at the typical corner;
-we hold it at the slow corner as well, because the tree's weakest branches
-are the SRAM clock pins of 25 fF each and they are slowest there. The
-constraints of both modes state the limit (``set_max_transition -clock_path``)
-and the project's clock-slew check reads every tree pin on the final layout
-at each corner and mode against it.
+clock pins, is held to 55 ps of slew at every corner in both modes. Sign-off
+applies 60 ps to ASAP7 clock pins at the typical corner. We hold 55 ps at
+every corner because the weakest pins are those at the end of long clock
+wires, which are slowest at SS, and a new placement can lengthen such a
+wire. Release 2.0's derivative came within 1.3 ps of 60 ps at one of them.
+The constraints of both modes state the limit (``set_max_transition
+-clock_path``), and the project's clock-slew check reads every tree pin on
+the final layout at each corner and mode against it.
 
 The register tree is built by the tree builder with the SRAM clock pins taken
-off it. The SRAMs hang on branches of their own that tap the register tree a
-few levels above its leaves, chosen so that the macros are clocked about
-20 ps ahead of the registers' mean arrival at SS. The pool and the queue
-table share one branch, because the E3 pool read drives the E4 queue-table
-write directly: a root buffer in the pool street drives one buffer for each
-macro row, and each row buffer drives one BUFx24 between the clock pins of
-each facing pair. The TWT parameter and calendar pair has one BUFx24 of its
-own. The driver of each tapped net is raised to BUFx12f where it is
-smaller, because the tapped net also carries the long wire out to the
-branch: with the leaf's BUFx6f it left 60.8 ps of slew at SS on the corner
-pair's input in a 900 MHz build. In release 1.3 only the corner pair's
-driver needed it. The spread of the ten pool and queue-table clock pins is held
+off it. The SRAMs hang on two branches of their own, one for the pool and the
+queue table and one for the TWT parameter and calendar pair. The pool and the
+queue table share a branch because the E3 pool read drives the E4
+queue-table write directly, and the spread of their ten clock pins is held
 under 50 ps by the clock-tree stage.
+
+Each branch starts at an entry buffer placed beside the driver of the
+register-tree net that it taps, so the tapped net carries only a short stub
+and the wire out to the branch has a driver of its own. The tap is chosen
+one to eight levels above the leaf of the register nearest the branch, where
+the macros come closest to 20 ps ahead of the registers' mean arrival at SS.
+The driver of each tapped net is raised to BUFx12f where it is smaller,
+since the builder did not size it for the entry's input.
+
+=================== ======== ============================================= ================================
+buffer              cell     placed                                        drives
+=================== ======== ============================================= ================================
+pool entry          BUFx16f  beside the tapped net's driver                pool root
+pool root           BUFx16f  in the street, at the mean x of the five      north and south buffers
+                             pairs' clock pins
+north, south        BUFx24   one row above the north row's pins (north),   the macro buffers of that side
+                             in the street (south)
+macro buffer        BUFx24   in the pair's channel, 2 um from the clock    one macro clock pin (25 fF)
+                             pin
+corner entry        BUFx16f  beside the tapped net's driver                the corner pair's two macro
+                                                                           buffers
+=================== ======== ============================================= ================================
+
+A pair goes with the north or the south buffer by the side of the street on
+which its macros' centre lies, so the queue table is on the south side in
+both levels. In the derivative the table reaches up to the street and its
+clock pins stand just above the street's middle. Each macro has a buffer of
+its own because one BUFx24 on the two pins of a pair (50 fF) reads 52 to
+53.4 ps on its output at SS, whatever the placement.
 
 Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
 stitched by location after the first global placement: 16 chains on ``clk``
@@ -795,13 +817,18 @@ against 1.3's 426,542 um. The threshold-voltage plan is 1.3's, and the final
 layout has 0.59% SLVT, 14.69% LVT and 84.72% RVT of 48,899 cells (1.3:
 0.86%, 11.58%, 87.57% of 48,007); leakage at TT is 1.566 mW against 1.565.
 
-Clock slew is at most 58.7 ps at SS (37.9 ps at FF), on the input of the
-pool's root buffer in the street, within the 60 ps limit by 1.3 ps. That
-net joins the pool's branch to the tree, here four levels above the nearest
-register's leaf, where the tap came closest to the 20 ps macro lead (five
-levels and 52.9 ps in 1.3). The port registers' clocks lie
-within 23.2 ps of their mean at SS, the tree's insertion at SS is 282 to
-345 ps, and the spare islands reach every row within 26.6 um.
+In release 2.0 the worst clock slew was 58.7 ps at SS (37.9 ps at FF), on
+the input of the pool's root buffer in the street, 1.3 ps inside the 60 ps
+limit of that release. The root then hung on the tapped net itself, four
+levels above the nearest register's leaf. That net's driver stood in the
+band under pool bank 2, and the root's wire made the net 172 um long. With
+the entry buffers and the other branch changes described in Clocks, resets
+and test, the derivative's worst tree pin on release 2.1's netlist is
+48.2 ps at SS, on a leaf buffer of the register tree, and the SRAM branches'
+worst is 45.9 ps, on a macro buffer's input at the west end of the south
+side (run slew4). Release 2.0's port registers' clocks lie within 23.2 ps of
+their mean at SS, its tree's insertion at SS is 282 to 345 ps, and the
+spare islands reach every row within 26.6 um.
 
 Spare cells
 ^^^^^^^^^^^

@@ -125,7 +125,8 @@ proc buffer_chain {pin} {
   return $chain
 }
 
-# Clock net some levels above the leaf of the nearest ungated register
+# Clock net some levels above the leaf of the nearest ungated register,
+# never the clk port's own net
 proc tree_net_above {x y levels} {
   global block
   set best {}
@@ -141,7 +142,7 @@ proc tree_net_above {x y levels} {
       continue
     }
     set chain [buffer_chain [$inst findITerm CLK]]
-    if {[llength $chain] > $levels} {
+    if {[llength $chain] > $levels + 1} {
       set best $chain
       set best_distance $distance
     }
@@ -164,15 +165,20 @@ proc add_buffer {name master x y input} {
   return $output
 }
 
-# Drive each facing pair from a buffer between its two clock pins. The two
-# pins carry 25 fF each, which leaves a BUFx12f near 78 ps of slew at SS, so
-# the pair buffers are BUFx24.
+# Each macro of a facing pair gets a BUFx24 of its own beside its clock pin,
+# in the pair's channel. A macro clock pin carries 25 fF. One BUFx24 between
+# the two pins of a pair left 52 to 53.4 ps of slew at SS on its output, and
+# a BUFx12f near 78 ps.
 proc pair_branch {name lo hi input} {
   lassign [location_of [$lo findITerm clk]] lo_x lo_y
   lassign [location_of [$hi findITerm clk]] hi_x hi_y
-  set output [add_buffer $name BUFx24_ASAP7_75t_R [expr {($lo_x + $hi_x) / 2}] [expr {($lo_y + $hi_y) / 2}] $input]
-  [$lo findITerm clk] connect $output
-  [$hi findITerm clk] connect $output
+  set middle [expr {($lo_x + $hi_x) / 2}]
+  set step [dbu 2.0]
+  foreach side {west east} inst [list $lo $hi] x [list $lo_x $hi_x] y [list $lo_y $hi_y] {
+    set x [expr {$x < $middle ? $x + $step : $x - $step}]
+    set output [add_buffer ${name}_$side BUFx24_ASAP7_75t_R $x $y $input]
+    [$inst findITerm clk] connect $output
+  }
 }
 
 # Macros by role, found by master and hierarchy as the floorplan finds them
@@ -210,10 +216,16 @@ foreach role [concat $pairs params wheel] {
 # SRAM branches
 # The pool and the queue table share one branch, because the E3 pool read
 # drives the E4 queue-table write directly. A root buffer in the pool street
-# feeds one buffer for each macro row, and each row buffer feeds the pair
+# feeds one buffer for each macro row, and each row buffer feeds the macro
 # buffers of its row. From a single root the wire to the far west pair left
 # 65 ps of slew at SS on the pair buffer's input, set by the wire and not the
-# driver. The parameter and calendar pair gets one buffer of its own.
+# driver. The parameter and calendar pair hangs on its entry buffer alone.
+#
+# Each branch joins the register tree through an entry buffer that the tap
+# search places beside the driver of the tapped net, so the tapped net takes
+# only a short stub and the wire out to the branch has a driver of its own.
+# Hung straight on the tapped net, the pool root's wire made that net 172 um
+# long in the derivative and left 58.7 ps at SS on the root's input.
 set street_y [expr {([[$macro(pool0,lo) getBBox] yMin] + [[$macro(pool2,lo) getBBox] yMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pool_x 0
@@ -222,21 +234,28 @@ foreach {lo hi} $pairs {
   lassign [location_of [$macro($hi) findITerm clk]] hi_x hi_y
   set pool_x [expr {$pool_x + ($lo_x + $hi_x) / 10.0}]
 }
-set pool_input [add_buffer psb_cts_pool_root BUFx16f_ASAP7_75t_R $pool_x $street_y [tree_net_above $pool_x $street_y 1]]
+set pool_entry [add_buffer psb_cts_pool_entry BUFx16f_ASAP7_75t_R $pool_x $street_y [tree_net_above $pool_x $street_y 1]]
+set pool_input [add_buffer psb_cts_pool_root BUFx16f_ASAP7_75t_R $pool_x $street_y $pool_entry]
 
-# Rows by the side of the street on which the pair's clock pins lie
+# Rows by the side of the street on which the pair stands. The derivative's
+# queue table reaches up to the street and its clock pins lie above the
+# street's middle. Sorted by its pins, it went with the north row, whose
+# buffer then drove 145 um of wire and left 49.6 ps at SS on the table's
+# input.
 foreach row {north south} {
   set row_pairs($row) {}
 }
 foreach {lo hi} $pairs {
-  lassign [location_of [$macro($lo) findITerm clk]] lo_x lo_y
-  set row [expr {$lo_y > $street_y ? "north" : "south"}]
+  set box [$macro($lo) getBBox]
+  set row [expr {([$box yMin] + [$box yMax]) / 2 > $street_y ? "north" : "south"}]
   lappend row_pairs($row) $lo $hi
 }
 
 # The north row's pins lie on the macros' far edge, so its buffer sits one
 # row above them, clear of the macros. The south row's buffer sits in the
-# street.
+# street. The row buffers are BUFx24 because the south row's net runs the
+# length of the street to six macro buffers (120 um in the derivative), where
+# a BUFx16f left 51.1 ps at SS on the far input.
 set index 0
 set pool_macros {}
 foreach row {north south} {
@@ -254,7 +273,7 @@ foreach row {north south} {
   } else {
     set row_y $street_y
   }
-  set row_input [add_buffer psb_cts_pool_$row BUFx16f_ASAP7_75t_R $row_x $row_y $pool_input]
+  set row_input [add_buffer psb_cts_pool_$row BUFx24_ASAP7_75t_R $row_x $row_y $pool_input]
   foreach {lo hi} $row_pairs($row) {
     pair_branch psb_cts_pool_pair$index $macro($lo) $macro($hi) $row_input
     lappend pool_macros $macro($lo) $macro($hi)
@@ -268,11 +287,13 @@ if {[llength $pool_macros] != 10} {
 set params $macro(params)
 set wheel $macro(wheel)
 lassign [location_of [$params findITerm clk]] corner_x corner_y
-pair_branch psb_cts_corner_pair $params $wheel [tree_net_above $corner_x $corner_y 1]
+set corner_entry [add_buffer psb_cts_corner_entry BUFx16f_ASAP7_75t_R $corner_x $corner_y [tree_net_above $corner_x $corner_y 1]]
+pair_branch psb_cts_corner_pair $params $wheel $corner_entry
 
 # Tap level of each branch
 # A branch taps the tree some levels above the leaf of the nearest register,
-# never the clk port's own net, whose load would delay the whole tree.
+# never the clk port's own net, whose load would delay the whole tree. The
+# entry buffer costs one buffer delay, so the search goes up to eight levels.
 # The level is chosen so that the macros' clock comes about 20 ps ahead of
 # the registers' mean at the slow corner. That early edge helps both the
 # macro read paths, which carry 240 ps of clock-to-output, and the 50 ps
@@ -284,12 +305,13 @@ proc choose_tap {buffer x y members} {
   set input [$buffer findITerm A]
   set best_net ""
   set best_error 0
-  for {set levels 1} {$levels <= 5} {incr levels} {
+  for {set levels 1} {$levels <= 8} {incr levels} {
     if {[catch {tree_net_above $x $y $levels} net]} {
       break
     }
     $input disconnect
     $input connect $net
+    $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
     estimate_parasitics -placement
     set target [expr {[mean_clock_arrival clk slow] - $macro_lead}]
     set total 0.0
@@ -306,6 +328,7 @@ proc choose_tap {buffer x y members} {
   }
   $input disconnect
   $input connect $best_net
+  $buffer setLocation {*}[[[$best_net getFirstOutput] getInst] getLocation]
 }
 
 # The registers' mean arrival needs the tree flag, so the SDC is read again
@@ -314,15 +337,14 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(PSB_SDC)
 set_propagated_clock [all_clocks]
-choose_tap [$block findInst psb_cts_pool_root] $pool_x $street_y $pool_macros
-choose_tap [$block findInst psb_cts_corner_pair] $corner_x $corner_y [list $params $wheel]
+choose_tap [$block findInst psb_cts_pool_entry] $pool_x $street_y $pool_macros
+choose_tap [$block findInst psb_cts_corner_entry] $corner_x $corner_y [list $params $wheel]
 
 # Tap drivers
-# A tapped net also carries the wire out to its branch buffer. Driven by a
-# small leaf buffer, that wire left 60.8 ps of slew at SS on the corner
-# pair's input at 900 MHz, so the driver of each tapped net is raised to
-# BUFx12f.
-foreach name {psb_cts_pool_root psb_cts_corner_pair} {
+# The tapped net takes the entry's input on top of the loads that the tree
+# builder sized it for, so its driver is raised to BUFx12f where it is
+# smaller.
+foreach name {psb_cts_pool_entry psb_cts_corner_entry} {
   set tap [[[$block findInst $name] findITerm A] getNet]
   set driver [[$tap getFirstOutput] getInst]
   if {[[$driver getMaster] getName] in {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}} {

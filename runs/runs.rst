@@ -44,7 +44,12 @@ both levels: rel20 is the derivative's main run, rel20-800 its layout at
 derivative's area is sign-off's cell area, taps included. cross20 and
 cross21 ran only the crossing check on the RTL, cross20 with release 2.0's
 AHB slave beside commit 1edc00d's other files. cross20-init and
-cross21-init did the same with the check's init sweep added.
+cross21-init did the same with the check's init sweep added. rel20-re
+rebuilt the derivative of release 2.0 in the working tree from commit
+cfa0d82's RTL and gave rel20's GDS. slew0 to slew4 built both levels with release 2.1's
+RTL in the working tree, the rows named -1.3 being release 1.3's level;
+their slacks are the flow's own, except slew4's, which are sign-off's slack
+check, and their area is the router's design area less the macros.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -114,4 +119,15 @@ cross20         crossing check, FAIL n/a      n/a        n/a     n/a        n/a 
 cross21         crossing check, PASS n/a      n/a        n/a     n/a        n/a   n/a       The crossing check on releases 2.0 and 2.1
 cross20-init    crossing check, FAIL n/a      n/a        n/a     n/a        n/a   n/a       The crossing check on releases 2.0 and 2.1
 cross21-init    crossing check, PASS n/a      n/a        n/a     n/a        n/a   n/a       The crossing check on releases 2.0 and 2.1
+rel20-re        final                +38.9    0          +14.2   15         0     7,397     Clock slew with margin in both levels
+slew0           final                +34.5    0          +13.9   14         0     7,403     Clock slew with margin in both levels
+slew0-1.3       final                +28.0    0          +12.7   1          0     7,346     Clock slew with margin in both levels
+slew1           final                +15.0    0          +10.5   17         0     7,472     Clock slew with margin in both levels
+slew1-1.3       final                +11.4    0          +14.5   4          0     7,373     Clock slew with margin in both levels
+slew2           final                +18.6    0          +13.5   18         0     7,454     Clock slew with margin in both levels
+slew2-1.3       final                +20.0    0          +14.4   2          0     7,330     Clock slew with margin in both levels
+slew3           final                +23.3    0          +13.0   24         0     7,480     Clock slew with margin in both levels
+slew3-1.3       final                +26.5    0          +14.0   1          0     7,413     Clock slew with margin in both levels
+slew4           sign-off, slack only +22.0    0          +12.6   9          0     7,485     Clock slew with margin in both levels
+slew4-1.3       sign-off, slack only +44.5    0          +13.1   5          0     7,323     Clock slew with margin in both levels
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================

@@ -244,10 +244,13 @@ An item that names no level holds for both.
   during a `STATUS` write of 1, since none can be placed from the ports; the
   interface's rules for them rest on the RTL alone.
 
-- The derivative's clock slew is 58.7 ps at SS against the 60 ps limit, on
-  the input of the pool's root buffer in the street (1.3: 52.9 ps there).
-  The clock stage raises the tapped net's driver only to BUFx12f, as for
-  1.3, and no more was needed to pass.
+- Release 2.0's derivative reads 58.7 ps of clock slew at SS, on the input
+  of the pool's root buffer in the street, 1.3 ps inside that release's
+  60 ps limit. The clock-tree stage now enters each SRAM branch through a
+  buffer of its own, and the constraints hold every tree pin to 55 ps. With
+  release 2.1's RTL the worst tree pin is 48.2 ps at SS in the derivative
+  and 47.2 ps in 1.3 (run slew4, record: Clock slew with margin in both
+  levels). The targets table above still gives release 2.0's figures.
 - Sign-off's drop needs routed nets (on the placed derivative it stopped at
   "extraction found no routed net"), so the drop that decided the grid was
   run on the first derivative taken to routing, before closure, not on the
