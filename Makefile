@@ -684,11 +684,19 @@ ir-probe: $(FINAL)/6_final.def $(FINAL)/6_final.v $(FINAL)/6_final.spef
 # One level from a clean checkout: synthesis to GDS, views, the project's
 # checks and sign-off. The main sign-off runs of the two levels take turns,
 # since each needs much of the machine's memory.
+SIGNOFF_EXTRAS := bench-long bench-ahb-reset-800 check-withdrawn vt-share floorplan-check spare-check checks ir-pins \
+    signoff-800 manifest-check
+# With MAIN_FIRST set the main sign-off runs before the level's other runs,
+# not after. make signoff sets it for the derivative, so that its main run
+# goes beside 1.3's drop and 800 MHz runs and the two main runs still take
+# turns.
+MAIN_FIRST ?=
+
 signoff-level: handoff picture $(BUILD)/synth.v
-	$(MAKE) --no-print-directory bench-long bench-ahb-reset-800 check-withdrawn vt-share floorplan-check spare-check checks ir-pins signoff-800 \
-	    manifest-check
+	$(if $(MAIN_FIRST),,$(MAKE) --no-print-directory $(SIGNOFF_EXTRAS))
 	$(PYTHON) scripts/vt_share.py $(FINAL)/6_final.v
 	flock build/.signoff.lock $(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(FINAL)/signoff
+	$(if $(MAIN_FIRST),$(MAKE) --no-print-directory $(SIGNOFF_EXTRAS))
 
 # Both levels: release 1.3's synthesis first, which both take, then each
 # level's build, checks and sign-off side by side
@@ -698,7 +706,7 @@ signoff:
 	$(MAKE) --no-print-directory -j2 $(addprefix signoff-of-,$(LEVELS))
 
 signoff-of-%:
-	$(MAKE) --no-print-directory -j1 LEVEL=$* BUILD=build/$* signoff-level
+	$(MAKE) --no-print-directory -j1 LEVEL=$* BUILD=build/$* $(if $(filter-out $(BASE_LEVEL),$*),MAIN_FIRST=1) signoff-level
 
 # protocol models, outside CI
 model:
