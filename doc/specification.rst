@@ -384,7 +384,8 @@ pool root           BUFx16f  in the street, at the mean x of the five      north
 north, south        BUFx24   one row above the north row's pins (north),   the macro buffers of that side
                              in the street (south)
 macro buffer        BUFx24   in the pair's channel, 2 um from the clock    one macro clock pin (25 fF)
-                             pin
+                             pin; the derivative's corner pair on a row
+                             just above its last VDD feed row
 corner entry        BUFx16f  beside the tapped net's driver                the corner pair's two macro
                                                                            buffers
 =================== ======== ============================================= ================================
@@ -394,7 +395,10 @@ which its macros' centre lies, so the queue table is on the south side in
 both levels. In the derivative the table reaches up to the street and its
 clock pins stand just above the street's middle. Each macro has a buffer of
 its own because one BUFx24 on the two pins of a pair (50 fF) reads 52 to
-53.4 ps on its output at SS, whatever the placement.
+53.4 ps on its output at SS, whatever the placement. The derivative's corner
+pair has its clock pins on the north edge, 39 um above its last VDD feed
+row, and two BUFx24 beside them raised the drop of that row to 1.04%, so
+its level stands them 37 um lower in the channel (die y 96.08).
 
 Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
 stitched by location after the first global placement: 16 chains on ``clk``

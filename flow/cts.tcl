@@ -169,13 +169,16 @@ proc add_buffer {name master x y input} {
 # in the pair's channel. A macro clock pin carries 25 fF. One BUFx24 between
 # the two pins of a pair left 52 to 53.4 ps of slew at SS on its output, and
 # a BUFx12f near 78 ps.
-proc pair_branch {name lo hi input} {
+proc pair_branch {name lo hi input {row_y {}}} {
   lassign [location_of [$lo findITerm clk]] lo_x lo_y
   lassign [location_of [$hi findITerm clk]] hi_x hi_y
   set middle [expr {($lo_x + $hi_x) / 2}]
   set step [dbu 2.0]
   foreach side {west east} inst [list $lo $hi] x [list $lo_x $hi_x] y [list $lo_y $hi_y] {
     set x [expr {$x < $middle ? $x + $step : $x - $step}]
+    if {$row_y ne {}} {
+      set y $row_y
+    }
     set output [add_buffer ${name}_$side BUFx24_ASAP7_75t_R $x $y $input]
     [$inst findITerm clk] connect $output
   }
@@ -288,7 +291,14 @@ set params $macro(params)
 set wheel $macro(wheel)
 lassign [location_of [$params findITerm clk]] corner_x corner_y
 set corner_entry [add_buffer psb_cts_corner_entry BUFx16f_ASAP7_75t_R $corner_x $corner_y [tree_net_above $corner_x $corner_y 1]]
-pair_branch psb_cts_corner_pair $params $wheel $corner_entry
+# A level whose supply grid is weak at the corner pair's clock pins gives a
+# row lower in the pair's channel for its buffers (psb_level(corner_buffer_y),
+# core-relative), which then drive the pins over the channel.
+set corner_row {}
+if {[info exists ::psb_level(corner_buffer_y)]} {
+  set corner_row [dbu [expr {$::psb_level(corner_buffer_y) + $::psb_level(margin)}]]
+}
+pair_branch psb_cts_corner_pair $params $wheel $corner_entry $corner_row
 
 # Tap level of each branch
 # A branch taps the tree some levels above the leaf of the nearest register,

@@ -36,6 +36,14 @@ set psb_level(m9_straps) {2.0 3.4 10.8 1.35}
 # crossings of these rows' M8 straps with the M9 straps.
 set psb_level(feed_rows) {VSS 2.43 4 VDD 7.83 3}
 
+# Corner pair's clock buffers
+# VDD has no feed row above die y 94.23, 39 um below the north edge, where
+# the corner macros' clock pins lie. With their two BUFx24 beside those pins
+# the channel's top row read 7.3 mV of drop (1.04%). They stand on a row
+# just above that feed row instead (die y 96.08) and drive the pins up the
+# channel.
+set psb_level(corner_buffer_y) 95.0
+
 # Placement density
 # The cells fill 45% of the free core. At 1.3's 0.6 the placer spread the
 # units over the whole core: the TSF compare into the queue table's enable
