@@ -2,8 +2,8 @@
 #
 # Two levels share the RTL, the synthesized netlist and every stage, and
 # differ in the description that flow/levels/LEVEL.tcl gives (outline, macro
-# arrangement, pins, straps, spare grid): gunnison_psb, release 1.3, and
-# gunnison_psb_c, the compact derivative of release 2.0. Each has its own
+# arrangement, pins, straps, spare grid): gunnison_psb, in release 1.3's
+# outline, and gunnison_psb_c, the compact derivative. Each has its own
 # build folder, sign-off configurations, views folder and manifest. The
 # cell is gunnison_psb at both levels.
 
@@ -50,7 +50,7 @@ PIN_TABLE := flow/levels/$(LEVEL).pins.txt
 # The floorplan check holds the M8 and M9 straps to the level's table, which
 # the top's feed points sit on.
 STRAP_TABLE := flow/levels/$(LEVEL).straps.txt
-# Committed views and their manifest: release 1.3's in views/, the
+# Committed views and their manifest: gunnison_psb's in views/, the
 # derivative's in views/gunnison_psb_c/
 VIEWS_DIR := $(if $(filter $(BASE_LEVEL),$(LEVEL)),views,views/$(LEVEL))
 FLOW_HOME ?= /opt/orfs/flow
@@ -122,9 +122,9 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sum | $(KIT)/kit.tcl
 	$(call synth_run,$(LOGS)/1_synth.log)
 	$(PYTHON) scripts/vt_share.py $@
 else
-# Synthesis does not see the outline: every other level takes release 1.3's
-# synthesized netlist and stages, byte for byte, at the thread count of 1.3's
-# manifest.
+# Synthesis does not see the outline: every other level takes
+# gunnison_psb's synthesized netlist and stages, byte for byte, at the thread
+# count of its manifest.
 BASE_THREADS := 8
 $(BUILD)/synth.v: FORCE | $(KIT)/kit.tcl
 	$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) BUILD=$(BASE_BUILD) THREADS=$(BASE_THREADS) synth
@@ -295,8 +295,8 @@ manifest-check: handoff
 	$(PYTHON) scripts/check_manifest.py $(VIEWS_DIR)/MANIFEST.sha256 --views $(FINAL)/views
 
 # The level's GDS against its manifest, with nothing else of the hand-off
-# built: CI runs it on release 1.3 at every landing, so that a change of a
-# shared stage cannot move 1.3's layout unseen.
+# built: CI runs it on gunnison_psb at every landing, so that a change of a
+# shared stage cannot move its layout unseen.
 gds-check: $(BUILD)/6_final.gds
 	$(PYTHON) scripts/check_manifest.py $(VIEWS_DIR)/MANIFEST.sha256 --file $(TOP).gds $(BUILD)/6_final.gds
 
@@ -688,7 +688,7 @@ SIGNOFF_EXTRAS := bench-long bench-ahb-reset-800 check-withdrawn vt-share floorp
     signoff-800 manifest-check
 # With MAIN_FIRST set the main sign-off runs before the level's other runs,
 # not after. make signoff sets it for the derivative, so that its main run
-# goes beside 1.3's drop and 800 MHz runs and the two main runs still take
+# goes beside gunnison_psb's drop and 800 MHz runs and the two main runs still take
 # turns.
 MAIN_FIRST ?=
 
@@ -698,7 +698,7 @@ signoff-level: handoff picture $(BUILD)/synth.v
 	flock build/.signoff.lock $(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(FINAL)/signoff
 	$(if $(MAIN_FIRST),$(MAKE) --no-print-directory $(SIGNOFF_EXTRAS))
 
-# Both levels: release 1.3's synthesis first, which both take, then each
+# Both levels: gunnison_psb's synthesis first, which both take, then each
 # level's build, checks and sign-off side by side
 signoff:
 	@mkdir -p build
@@ -714,7 +714,7 @@ model:
 
 # continuous integration
 # The function group and the crossing check run once, since both levels
-# share the RTL and the bench. Release 1.3 is built to GDS and held to its
+# share the RTL and the bench. gunnison_psb is built to GDS and held to its
 # manifest; the derivative is placed and checked up to early sign-off.
 CI_STEPS := signoff-function gunnison_psb:gds-check gunnison_psb_c:synth gunnison_psb_c:place \
     gunnison_psb_c:equivalence gunnison_psb_c:early gunnison_psb_c:floorplan-check gunnison_psb_c:check-withdrawn \
