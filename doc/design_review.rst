@@ -219,6 +219,46 @@ C9    minor    More spare-grid points fall on macros, and 1.3  Fixed. The 6 by 4
                                                                rows.
 ===== ======== =============================================== ================================================ ===============================================
 
+Release 2.1
+-----------
+
+Release 2.1 closes the AHB reset window in both blocks from one RTL change,
+redesigns the SRAM clock branches for slew margin and holds the feed points
+to the strap tables. Its plan had its own review, whose findings are
+numbered R1 to R7 within it.
+
+===== ======== =============================================== ================================================ ===============================================
+id    severity failing case                                    outcome                                          covered by
+===== ======== =============================================== ================================================ ===============================================
+R1    serious  Committing only after the synchronized request  Fixed as the plan says. The slave drops only the the capture assertion
+               stays up still captures a mixed payload (at     request at an AHB reset and keeps address,       ``u_regs.capture_payload_settled`` in every
+               800 MHz, a reset edge 2,500 ps after the        direction and write data; a kept address phase   bench run, which release 2.0's slave fails 19
+               request and a capture at 2,662 ps), and its     waits in registers of its own and loads the      times at 1.111 ns; the crossing check, which
+               safety rests on the request's wire delay.       payload after the release. The crossing check    delays the request too (test-checks holds a
+                                                               delays the request as well as the payload.       slave that clears the payload to its failure)
+R2    serious  A run that delays bits inside the design cannot Fixed. The skewed run is the project's crossing  ``make crossing-check`` in ``make signoff`` and
+               be a sign-off bench run.                        check, run by ``make signoff`` beside the scan   in CI; it fails on release 2.0's slave (94 word
+                                                               and four-state checks and in CI; the bench's     faults, run record: The crossing check on
+                                                               new cases are port-level only.                   releases 2.0 and 2.1)
+R3    serious  Every ``hresetn`` fall within an ``hclk`` cycle Fixed. The crossing check sweeps ``hclk``'s      the crossing check's 14,540 steps at 1,111 and
+               gives the same first reset edge, and the bench  phase over 16 points of a ``clk`` period, draws  1,250 ps; its placement of each step is
+               fixes ``hclk``'s phase against ``clk``.         each bit's delay, and puts the reset's first     confirmed by the script, and a misplaced step
+                                                               edge at every edge of the access.                fails
+R4    serious  Reading all 2,058 words after each step costs   Fixed. Only the bit-subset words of the written  the crossing check's run time (about 20 s) and
+               6 to 11 minutes of simulation.                  one are read after each step, and every word     the bench's (8.8 s of 40)
+                                                               once at the end.
+R5    minor    CI's GDS comparison fails every landing that    Fixed. Both levels' views and manifests were     CI's ``gunnison_psb:gds-check``
+               moves a level's layout.                         rebuilt and committed with the change.
+R6    minor    A hold counter for the payload cannot be        Fixed. No counter: the reset holds the payload   mutants at 100% with no survivor
+               reached by the bench, so its mutants survive.   for its 25 ns minimum, far longer than the three
+                                                               ``clk`` periods that a late capture needs.
+R7    minor    A capture that waits for ``init_done`` meets    Fixed. The bench cuts writes left waiting        the bench's ``ahb_reset`` run and the capture
+               the same window at any phase.                   through the initialization pass at seven edges   assertion; the crossing check's init sweep
+                                                               up to ``init_done``'s rise, and the crossing     (clean on 2.1, 45 word faults on 2.0)
+                                                               check sweeps the reset over the clk cycles
+                                                               around it.
+===== ======== =============================================== ================================================ ===============================================
+
 Mutants
 -------
 

@@ -96,21 +96,24 @@ pin          period      edge         note
 ============ =========== ============ ===========================================
 
 The top's clock tree must allow for the block's own insertion delay, from the
-clock pin to the registers. The timing models of run rel13 give it as the
-minimum and maximum clock tree path for a rising edge with no input slew
-(``clock_insertion.txt``). The tree does not depend on the period, so the
-figures hold for both grades.
+clock pin to the registers. The timing models of release 2.1 (run rel21)
+give it as the minimum and maximum clock tree path for a rising edge with no
+input slew (``clock_insertion.txt``), beside release 1.3's. The tree does
+not depend on the period, so the figures hold for both grades.
 
-======== ================= ================= =================
-clock    SS                TT                FF
-======== ================= ================= =================
-``clk``  282 to 357 ps     203 to 252 ps     158 to 193 ps
-``hclk`` 185 to 196 ps     132 to 141 ps     102 to 109 ps
-======== ================= ================= =================
+============ =================== =================== ===================
+clock        SS                  TT                  FF
+============ =================== =================== ===================
+``clk``      275 to 362 ps       199 to 254 ps       154 to 194 ps
+``hclk``     165 to 175 ps       119 to 126 ps       93 to 99 ps
+1.3 ``clk``  282 to 357 ps       203 to 252 ps       158 to 193 ps
+1.3 ``hclk`` 185 to 196 ps       132 to 141 ps       102 to 109 ps
+============ =================== =================== ===================
 
 Sign-off of the same run measured the mean arrival at the port registers,
-which the port budgets count from, at 352 ps (``clk``) and
-201 ps (``hclk``) at SS, with every port register within 10.2 ps of it.
+which the port budgets count from, at 352 ps (``clk``) and 183 ps
+(``hclk``) at SS, with every port register within 15.0 ps of it (1.3: 352
+and 201 ps, within 10.2 ps).
 
 =========== ============================ ============================ ==========================================
 reset       minimum length               at 800 / 900 MHz ``clk``     what it must clear
@@ -227,26 +230,29 @@ to 3.4 um wide. Each Pad strap needs a V9 array onto every M9 strap of its own
 net that it crosses. The rows lie over the block's M8 straps of the same net,
 so the current goes straight down a via stack. The lowest pair stops at
 x = 159 um, short of the keep-out, where the block has no M9 strap. At
-61.4 mW (run rel13, 900 MHz) each pair carries about 22 mA per rail and
+61.2 mW (run rel21, 900 MHz) each pair carries about 22 mA per rail and
 each crossing about 1.3 mA.
 
-Fed this way the block drops 0.72% on VDD and 0.59% on VSS in run rel13,
-and fed over all its M9 pins 0.54% and 0.45% (the same run, with the second
-sign-off configuration), with each 256x64 macro at 1.6875 mW and the 256x32
+Fed this way the block drops 0.76% on VDD and 0.68% on VSS in run rel21
+(1.3: 0.72% and 0.59%), and fed over all its M9 pins 0.69% and 0.58% (the
+same run, with the second sign-off configuration; 1.3: 0.54% and 0.45%),
+with each 256x64 macro at 1.6875 mW and the 256x32
 at 1.125 mW, one access a cycle at 900 MHz. A feed at the block's edges alone, or with rows more
 than 49 um apart, goes past the block's 1% by the estimate in the
 specification (Power grid). These drops rest on the SRAMs' typical-only
 power and the specification's macro figures, so they are estimates.
 
 The sign-off workload, which releases at the specified rate, draws the
-following at TT (run rel13; the standard grade runs the same workload with
-``clk`` at 1.25 ns and 1.2's macro figures).
+following at TT (run rel21, and rel13 for release 1.3; the standard grade
+runs the same workload with ``clk`` at 1.25 ns and 1.2's macro figures).
 
 ========================= ============ ============ ============== ==========
 grade                     total        leakage      clock network  macros
 ========================= ============ ============ ============== ==========
-900 MHz                   61.37 mW     1.565 mW     3.06 mW        50.96 mW
-800 MHz (standard)        54.72 mW     1.565 mW     2.72 mW        45.46 mW
+2.1, 900 MHz              61.21 mW     1.570 mW     2.99 mW        50.93 mW
+2.1, 800 MHz (standard)   54.58 mW     1.570 mW     2.66 mW        45.44 mW
+1.3, 900 MHz              61.37 mW     1.565 mW     3.06 mW        50.96 mW
+1.3, 800 MHz (standard)   54.72 mW     1.565 mW     2.72 mW        45.46 mW
 release 1.2, 800 MHz      54.55 mW     1.564 mW
 ========================= ============ ============ ============== ==========
 
@@ -258,8 +264,9 @@ and one on ``hclk`` (``scan_in[16]`` to ``scan_out[16]``). ``scan_en`` selects
 shift and opens every clock gate; ``scan_mode`` makes each internal reset
 follow its reset pin. Both must be 0 in functional mode. ASAP7's scan
 flip-flop has only an inverting output, so a chain with an odd number of
-cells inverts. ``scan_out`` is defined only while shifting. The chains as
-built in run rel13, from ``gunnison_psb.scan_chains.txt``:
+cells inverts. ``scan_out`` is defined only while shifting. The chains of
+release 2.1, the same in both levels (run rel21, from
+``gunnison_psb.scan_chains.txt``):
 
 ======== ========== ======= ================ =====================================
 chain    clock      length  polarity         ports
@@ -280,8 +287,13 @@ chain    clock      length  polarity         ports
 13       ``clk``    525     inverting        ``scan_in[13]`` to ``scan_out[13]``
 14       ``clk``    525     inverting        ``scan_in[14]`` to ``scan_out[14]``
 15       ``clk``    525     inverting        ``scan_in[15]`` to ``scan_out[15]``
-16       ``hclk``   94      non-inverting    ``scan_in[16]`` to ``scan_out[16]``
+16       ``hclk``   107     inverting        ``scan_in[16]`` to ``scan_out[16]``
 ======== ========== ======= ================ =====================================
+
+Release 2.1 adds 13 ``hclk`` flip-flops to the AHB slave, which hold an
+address phase kept across the slave's reset release, so chain 16 grew from
+94 cells (non-inverting, releases 1.3 and 2.0) to 107 and now inverts. The
+``clk`` chains are as in 1.3 and 2.0.
 
 
 Spare cells
@@ -423,36 +435,44 @@ The top feeds the derivative as it feeds 1.3, from Pad strap pairs every
 and VDD three: VSS centred at y = 2.43 + 43.2 j um (j = 0 to 3) and VDD at
 y = 7.83 + 43.2 j um (j = 0 to 2), each with a V9 array onto every M9 strap
 of its net. The lowest pair stops short of the keep-out, at x = 133 um for
-VSS and 138.4 um for VDD. Fed this way the derivative drops 0.82% on VDD and 0.92% on VSS (run
-rel20), under the block's 1% share, and fed over all its M9 pins 0.61% and
-0.73%, with 1.3's macro figures. At 61.2 mW each VSS row carries about
-22 mA and each VDD row about 29 mA, about 1.4 and 1.9 mA a crossing. VDD's
-three rows leave its straps north of y = 94.2 um fed from below only, and
-VDD's worst point lies there, in the admission corner.
+VSS and 138.4 um for VDD. Fed this way release 2.1's derivative drops
+0.88% on VDD and 0.82% on VSS (run rel21; 2.0: 0.82% and 0.92%), under the block's 1% share,
+and fed over all its M9 pins 0.72% and 0.69% (2.0: 0.61% and 0.73%), with 1.3's
+macro figures. At 61.6 mW each VSS row carries about 22 mA and each VDD
+row about 29 mA, about 1.4 and 1.9 mA a crossing. VDD's three rows leave
+its straps north of y = 94.2 um fed from below only. The worst points lie
+near there, so the clock buffers of the TWT parameter and calendar macros
+stand just above VDD's last row and not beside those macros' clock pins on
+the north edge, where they gave 1.04% (run rel21a).
 
-The sign-off workload draws, at TT (run rel20; the standard grade as in
+The sign-off workload draws, at TT (run rel21; the standard grade as in
 Power):
 
 ========================= ============ ============ ============== ==========
 grade                     total        leakage      clock network  macros
 ========================= ============ ============ ============== ==========
+2.1, 900 MHz              61.63 mW     1.566 mW     3.20 mW        51.03 mW
+2.1, 800 MHz (standard)   54.95 mW     1.566 mW     2.85 mW        45.53 mW
 2.0, 900 MHz              61.24 mW     1.566 mW     2.89 mW        51.03 mW
 2.0, 800 MHz (standard)   54.61 mW     1.566 mW     2.57 mW        45.53 mW
-1.3, 900 MHz (rel13)      61.37 mW     1.565 mW     3.06 mW        50.96 mW
 ========================= ============ ============ ============== ==========
 
-Clock insertion at the clock pins from the derivative's timing models (run
-rel20, ``clock_insertion.txt``), beside 1.3's:
+Clock insertion at the clock pins from the timing models of release 2.1
+(run rel21, ``clock_insertion.txt``), beside release 2.0's derivative:
 
 =========== =================== ===================
-clock, SS   release 1.3         release 2.0
+clock, SS   release 2.1         release 2.0
 =========== =================== ===================
-``clk``     281.5 to 356.5 ps   282.3 to 344.9 ps
-``hclk``    184.7 to 196.1 ps   153.9 to 163.5 ps
+``clk``     304.0 to 387.7 ps   282.3 to 344.9 ps
+``hclk``    170.8 to 180.0 ps   153.9 to 163.5 ps
 =========== =================== ===================
 
-At TT the derivative's ``clk`` insertion is 201.1 to 242.3 ps and at FF
-153.1 to 184.4 ps; ``hclk``'s is 111.4 to 118.2 and 87.2 to 92.4 ps. The
+At TT the derivative's ``clk`` insertion is 222.0 to 274.2 ps and at FF
+175.6 to 211.6 ps; ``hclk``'s is 123.0 to 130.1 and 95.9 to 101.6 ps
+(2.0: 201.1 to 242.3, 153.1 to 184.4, 111.4 to 118.2 and 87.2 to 92.4 ps).
+The clock tree of release 2.1 is about 40 ps later on ``clk`` at SS,
+mostly from the register tree, which the tree builder made one to two
+levels deeper on the new placement. The
 scan chains have the same lengths, clocks and polarities as 1.3's (the
 table in Scan), stitched by location in the derivative's own layout, so
 their cell order differs; ``views/gunnison_psb_c/gunnison_psb.scan_chains.txt``

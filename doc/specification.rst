@@ -834,6 +834,15 @@ side (run slew4). Release 2.0's port registers' clocks lie within 23.2 ps of
 their mean at SS, its tree's insertion at SS is 282 to 345 ps, and the
 spare islands reach every row within 26.6 um.
 
+Release 2.1's derivative (run rel21) meets 900 MHz by 23.1 ps at SS, on
+the calendar's difference register, and hold by 42.0 ps at SS and 11.1 ps
+at FF; at FF the port inputs meet hold by 21.8 ps and the macro inputs by
+16.6 ps. It drops 0.88% (VDD) and 0.82% (VSS) fed from the top, with the
+corner pair's clock buffers on a row just above VDD's last feed row
+(Clocks, resets and test). Its port registers' clocks lie within 24.3 ps
+of their mean at SS, its ``clk`` insertion at SS is 304 to 388 ps,
+and the spare islands reach every row within 26.6 um.
+
 Spare cells
 ^^^^^^^^^^^
 

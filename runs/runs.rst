@@ -50,6 +50,13 @@ cfa0d82's RTL and gave rel20's GDS. slew0 to slew4 built both levels with releas
 RTL in the working tree, the rows named -1.3 being release 1.3's level;
 their slacks are the flow's own, except slew4's, which are sign-off's slack
 check, and their area is the router's design area less the macros.
+bench21 ran sign-off's function group alone on release 2.1's bench in the
+working tree. rel21a is a clean clone of commit 54936e4 (rel21a its
+derivative, rel21a-1.3 release 1.3's level); fix1 rebuilt the derivative in
+the working tree and ran sign-off's power, drop and slack checks alone.
+rel21 is a clean clone of commit 6aff36a, with rel21-800 and rel21-1.3-800
+its layouts at 1,250 ps; its 1.3-level main run and the derivative's
+800 MHz run were run again on the same build after the disk filled.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -130,4 +137,14 @@ slew3           final                +23.3    0          +13.0   24         0   
 slew3-1.3       final                +26.5    0          +14.0   1          0     7,413     Clock slew with margin in both levels
 slew4           sign-off, slack only +22.0    0          +12.6   9          0     7,485     Clock slew with margin in both levels
 slew4-1.3       sign-off, slack only +44.5    0          +13.1   5          0     7,323     Clock slew with margin in both levels
+bench21         sign-off, function   n/a      n/a        n/a     n/a        n/a   n/a       Release 2.1
+rel21a          sign-off, FAIL drop  +22.0    0          +12.6   19         0     7,363     Release 2.1
+rel21a-1.3      sign-off, PASS       +44.5    0          +13.1   5          0     7,184     Release 2.1
+fix1            power, drop, slack   +23.1    0          +11.1   23         n/a   n/a       Release 2.1
+rel21           sign-off, PASS       +23.1    0          +11.1   23         0     7,362     Release 2.1
+rel21-800       slack and power      +162.1   0          +11.1   23         0     7,362     Release 2.1
+rel21-1.3       sign-off, PASS       +44.5    0          +13.1   5          0     7,184     Release 2.1
+rel21-1.3-800   slack and power      +183.5   0          +13.1   5          0     7,184     Release 2.1
+rel21-release   release, RELC        +23.1    0          +11.1   23         0     7,362     Release 2.1
+rel21-1.3-rel   release, REL13       +44.5    0          +13.1   5          0     7,184     Release 2.1
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================

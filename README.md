@@ -11,19 +11,22 @@ carries configuration. It is one flat ASAP7 block at 900 MHz with twelve
 single-port SRAMs, rebanked from the withdrawn 256x128 macro onto 256x64 pairs.
 Parts that meet only 800 MHz ship as the standard grade from the same masks.
 
-It comes as two blocks built from one tree. Release 1.3 (`gunnison_psb`) is
-the block of today's chip, in the outline that the requirements' 53%
-starting utilization gave. Release 2.0 adds the compact derivative
-(`gunnison_psb_c`): the same RTL, synthesized netlist, ports, clocks,
-grades and constraints in an outline sized for 65%, 17% less die area, for
-a chip that carries three copies. The 65% is the derivative's own target,
-tighter than the requirements' 53%, and every other target holds for it
-unchanged. Both abstracts name the cell `gunnison_psb`.
+It comes as two blocks built from one tree. `gunnison_psb` has the outline
+that the requirements' 53% starting utilization gave, the block of today's
+chip (release 1.3) and of its next base-layer revision (release 2.1). The
+compact derivative `gunnison_psb_c` (release 2.0, and 2.1) has the same
+RTL, synthesized netlist, ports, clocks, grades and constraints in an
+outline sized for 65%, 17% less die area, for a chip that carries three
+copies. The 65% is the derivative's own target, tighter than the
+requirements' 53%, and every other target holds for it unchanged. Both
+abstracts name the cell `gunnison_psb`. Release 2.1 changes the RTL of
+both: an AHB reset no longer lets a register write in flight land on
+another word.
 
 ![floorplan of the compact derivative](doc/layout_c.png)
 
 The picture is drawn by `make picture LEVEL=gunnison_psb_c` from the final
-layout of run rel20. The pool's four banks stand as facing pairs in two
+layout of run rel21 (release 2.1). The pool's four banks stand as facing pairs in two
 rows either side of a street, 12 um in from the west edge. The queue table
 hangs below the street's east end, just clear of the process monitor's
 keep-out (the hatched south-east corner), and the TWT parameter and
@@ -31,14 +34,19 @@ calendar macros stand over it in the north-east, so the street runs on to
 the MAC pins on the east edge. Cells are shaded by unit; synthesis keeps
 hierarchical names only on registers, so every other cell takes the unit of
 the cells it connects to. The 24 framed islands hold the spare cells for
-metal-only fixes. Release 1.3's picture, from run rel13, is
-`doc/layout.png`.
+metal-only fixes. The picture of `gunnison_psb` in 1.3's outline, from the
+same run, is `doc/layout.png`.
 
 ## Releases and the tree
 
-The latest release is 2.0, the compact derivative, signed off at 900 MHz
-and timed at 800 MHz as the standard grade's record, as 1.3 is. Release 1.3
-is rebuilt from the same tree to its released GDS, and CI holds it there.
+The latest release is 2.1, both blocks with the AHB reset window closed,
+each signed off at 900 MHz and timed at 800 MHz as the standard grade's
+record. Its layouts replace 1.3's and 2.0's in the tree, and CI holds
+`gunnison_psb` to 2.1's GDS. Releases 1.3 and 2.0 are built from commit
+cfa0d82: a clean clone of it, checked out at that commit beside the lock
+folder as it stood at that release, gives both with `make signoff` (1.3 in
+`build/gunnison_psb`, 2.0 in `build/gunnison_psb_c`), and `make gds-check
+LEVEL=...` there holds each to the manifest in that commit's `views/`.
 
 | release | level | what it is | commit | how it is built | record |
 | --- | --- | --- | --- | --- | --- |
@@ -47,77 +55,114 @@ is rebuilt from the same tree to its released GDS, and CI holds it there.
 | 1.2 | `gunnison_psb` | metal-only change of 1.1: `STATUS.LATE_ARM` from 28 spares | eaaf175 (record dc20714) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone; it rebuilds 1.1's layout, holds it to 1.1's GDS hash and applies the change in metal | run rel5, rel5-release |
 | 1.3 | `gunnison_psb` | 900 MHz grade on all layers, 800 MHz standard grade from the same layout | 9662931 (record c30e3b9) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone | run rel13, rel13-release |
 | 2.0 | `gunnison_psb_c`, with 1.3 | compact derivative: 1.3's netlist in a 65% outline, at both grades | cfa0d82 (record d6b80fe) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels and holds 1.3's GDS to its manifest | run rel20, rel20-release |
+| 2.1 | `gunnison_psb` and `gunnison_psb_c` | both blocks on all layers with the AHB reset window closed, clock branches with slew margin, feed points held to the strap tables | 6aff36a (record ed631b6) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels | run rel21, rel21-release, rel21-1.3-rel |
 
 Each release has its release note in `doc/`. The level is chosen with
 `LEVEL=gunnison_psb` (the default) or `LEVEL=gunnison_psb_c`; each has its
 build folder (`build/LEVEL`), its sign-off configurations
 (`signoff/LEVEL.toml`, `_800.toml` for the standard grade's record,
 `_pins.toml` for the drop fed over all M9 pins), its views folder
-(`views/` for 1.3, `views/gunnison_psb_c/` for the derivative) and its
-rows in `runs/signoff.csv`. `make signoff` synthesizes once, then builds
-both levels side by side from synthesis to GDS, makes their hand-off views,
-runs every project check on each final layout, times each at 800 MHz, and
-runs the sign-off command on each in turn. `make signoff-level LEVEL=...`
-does the same for one level. `make signoff` took 92 minutes at 8 threads for
-both levels (run rel20, with a CI run beside it for 16 of them).
+(`views/` for `gunnison_psb`, `views/gunnison_psb_c/` for the derivative)
+and its rows in `runs/signoff.csv`. `make signoff` synthesizes once, then
+builds both levels side by side from synthesis to GDS, makes their hand-off
+views, runs every project check on each final layout, times each at
+800 MHz, and runs the sign-off command on each in turn, the derivative's
+main run first and beside the other level's drop and 800 MHz runs. `make
+signoff-level LEVEL=...` does the same for one level. `make signoff` took
+124 minutes at 8 threads for both levels in run rel21a, with the two main
+runs one after the other and a CI run beside it for 21 minutes. Run rel21,
+with the derivative's main run first, was stopped by a full disk after 66
+minutes, while 1.3's level's main run and the derivative's 800 MHz run were
+still going (record: Release 2.1).
 
 ## Targets and results
 
-The figures are from run rel20: a clean clone of commit cfa0d82 built with
+The figures are from run rel21: a clean clone of commit 6aff36a built with
 `make signoff SIGNOFF_FLAGS=--record`, which gave SIGNOFF PASS for both
-levels with every project check passing (record: The compact derivative).
-Its figures are commit d6b80fe (`runs/signoff.csv`, the rows of
-`gunnison_psb_c` and `gunnison_psb`). The 800 MHz column is the same layout
-timed with `clk` at 1,250 ps in the same run (`make signoff-800`). Release
-1.3's column is from rel13, and rel20 rebuilt 1.3 to the same GDS and
-figures. Figures that rest on the SRAMs' typical-only Liberty view
-(clock-to-output, power and drop) are estimates.
+levels with every project check passing (record: Release 2.1). A full disk
+stopped 1.3's level's main run and the derivative's 800 MHz run, and both
+were run again on the same build. Its figures are commit ed631b6
+(`runs/signoff.csv`, the rows of `gunnison_psb_c` and `gunnison_psb`; 1.3's
+and 2.0's rows stand in commit d6b80fe). The 800 MHz columns are the same layouts timed with `clk`
+at 1,250 ps in the same run (`make signoff-800`). The 2.0 columns are
+release 2.0's record (run rel20), for the derivative and for release 1.3,
+which rel20 rebuilt to 1.3's GDS. Figures that rest on the SRAMs'
+typical-only Liberty view (clock-to-output, power and drop) are estimates.
 
-| target | specification | 2.0 at 900 MHz (rel20) | 2.0 at 800 MHz | release 1.3 at 900 MHz (rel13) |
+Function and verification, the same RTL and bench for both blocks:
+
+| target | specification | 2.1 (rel21) | 2.0 (rel20) |
+| --- | --- | --- | --- |
+| release latency | 5 cycles | 5 (`bench_release_latency_cycles`, bench at 1.111 ns) | 5 |
+| same-station release interval | 2 cycles | 2.0 (`bench_release_interval_cycles`) | 2.0 |
+| mixed enqueue and release interval | 2 cycles | 2.0 (`bench_op_interval_cycles`) | 2.0 |
+| register write at an AHB reset | done in full at its own word, or not at all | met: no fault in the crossing check's 14,540 steps, none in the bench's cuts | the window open (94 faults in the crossing check) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.84% lines (1,214 of 1,216), 99.79% branches (466 of 467); 100% and 100%, no survivor; gate-level runs 24 of 24 at 1.111 ns | 99.8%, 99.8%; 100%, 100% |
+| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,481 synthesized | 36,648 |
+| withdrawn 256x128 macro | absent from kit and netlists | absent (project check) | absent |
+
+The compact derivative, `gunnison_psb_c`:
+
+| target | specification | 2.1 at 900 MHz (rel21) | 2.1 at 800 MHz | 2.0 at 900 MHz (rel20) |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +48.3 ps slack | +187.3 ps | +18.6 ps |
-| hold at SS and FF, 10 ps uncertainty | 0 | +44.3 ps (SS), +13.9 ps (FF); port inputs +15.8 ps, macro inputs +15.5 ps at FF | the same | +33.3 ps, +10.8 ps |
-| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.14 ns | the same | +7.14 ns |
-| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 23.2 ps | met, 23.2 ps | 10.2 ps |
-| release latency | 5 cycles | 5 (`bench_release_latency_cycles`, bench at 1.111 ns) | not run | 5 |
-| same-station release interval | 2 cycles | 2.0 (`bench_release_interval_cycles`) | not run | 2.0 |
-| mixed enqueue and release interval | 2 cycles | 2.0 (`bench_op_interval_cycles`) | not run | 2.0 |
-| SLVT share | at most 25% | 0.59% of 48,899 final cells (LVT 14.69%) | the same cells | 0.86% of 48,007 (LVT 11.58%) |
-| outline | 1.3:1; the derivative's own 65% | 174.420 x 134.730 um (23,499.6 um2, the limits' window 23,000 to 23,600) | the same | 191.592 x 147.960 um (28,348 um2) |
-| utilization at placement, spare cells included | 0.65 +- 0.005 (derivative), at most 0.55 (1.3) | 0.6496; 0.6680 counting every placed cell | the same | 0.5333 |
-| pins and M8, M9 straps | each interface on 1.3's edge, in 1.3's order | 505 of 505 pins and 57 of 57 straps at the tables' positions, the pin table extracted from the derivative's abstract | the same | 505, 62 at 1.2's |
-| keep-out 30 x 30 um south-east | no cells or routing | none, by the floorplan check and the keep-out checks of the abstract and of the GDS on every layer | the same | none |
-| signal layers | M1 to M7, M8 and M9 power | M1 to M7 used, M8 and M9 supply only | the same | the same |
-| static IR drop per rail | 3%, of which the block takes 1% | 0.82% (VDD) and 0.92% (VSS) fed as the integration notes state, 0.61% and 0.73% over all M9 pins, with 1.6875 and 1.125 mW a macro | not run | 0.72%, 0.59%; 0.54%, 0.45% |
-| clock slew | 60 ps on every tree pin, every corner and mode | 58.7 ps at SS, 44.3 ps at TT, 37.9 ps at FF, in both modes | the same tree | 52.9, 37.6, 29.6 ps |
-| spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 (0.93%) in 24 islands, all unused, 26.6 um at worst | the same | 456, 27.4 um |
-| withdrawn 256x128 macro | absent from kit and netlists | absent (project check) | the same | absent |
-| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,648 synthesized (1.3's netlist byte for byte), 48,899 in the layout | the same | 36,648, 48,007 |
-| power, workload at TT | | 61.24 mW, of which 1.566 mW leakage | 54.61 mW, 1.566 mW | 61.37 mW, 1.565 mW |
-| wire | | 409,331 um, 542,851 vias | the same | 426,542 um, 534,743 vias |
+| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +23.1 ps | +162.1 ps | +48.3 ps |
+| hold at SS and FF, 10 ps uncertainty | 0 | +42.0 ps (SS), +11.1 ps (FF); port inputs +21.8 ps, macro inputs +16.6 ps at FF | the same | +44.3 ps (SS), +13.9 ps (FF); port inputs +15.8 ps, macro inputs +15.5 ps at FF |
+| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.15 ns | the same | +7.14 ns |
+| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 24.3 ps | met | 23.2 ps |
+| SLVT share | at most 25% | 0.71% of 49,862 final cells (LVT 14.59%) | the same cells | 0.59% of 48,899 (LVT 14.69%) |
+| outline, utilization at placement | 174.420 x 134.730 um; 0.65 +- 0.005, spare cells included | the outline held; 0.6491 (0.6648 counting every placed cell) | the same | 0.6496 |
+| pins and M8, M9 straps | the level's tables | 505 of 505 pins, 57 of 57 straps, feed points on the table's crossings | the same | 505, 57 |
+| keep-out 30 x 30 um south-east | no cells or routing | none (floorplan check, keep-out checks of the abstract and of the GDS) | the same | none |
+| static IR drop per rail | 3%, of which the block takes 1% | 0.88% (VDD) and 0.82% (VSS) fed as the integration notes state; 0.72% and 0.69% over all M9 pins | not run | 0.82%, 0.92%; 0.61%, 0.73% |
+| clock slew | 55 ps on every tree pin, every corner and mode (60 ps in 2.0) | 48.7 ps at SS, 40.2 ps at TT, 37.1 ps at FF, in both modes | the same tree | 58.7, 44.3, 37.9 ps |
+| spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 in 24 islands, all unused, 26.6 um at worst | the same | 456, 26.6 um |
+| power, workload at TT | | 61.63 mW, of which 1.566 mW leakage | 54.95 mW, 1.566 mW | 61.24 mW, 1.566 mW |
+| cells, wire | | 49,862; 428,313 um, 567,209 vias | the same | 48,899; 409,331 um, 542,851 vias |
 | DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same layout | the same |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.8% branches; 100% and 100%, no survivor; gate-level runs 24 of 24 at 1.111 ns | not run | the same |
+
+`gunnison_psb` in release 1.3's outline:
+
+| target | specification | 2.1 at 900 MHz (rel21) | 2.1 at 800 MHz | 1.3 at 900 MHz (rel20-1.3) |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +44.5 ps | +183.5 ps | +18.6 ps (+157.6 ps at 800 MHz) |
+| hold at SS and FF, 10 ps uncertainty | 0 | +44.0 ps (SS), +13.1 ps (FF); port inputs +23.1 ps, macro inputs +20.8 ps at FF | the same | +33.3 ps, +10.8 ps |
+| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.10 ns | the same | +7.14 ns |
+| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 15.0 ps | met | 10.2 ps |
+| SLVT share | at most 25% | 1.39% of 47,958 final cells (LVT 14.40%) | the same cells | 0.86% of 48,007 (LVT 11.58%) |
+| outline, utilization at placement | 191.592 x 147.960 um; at most 0.55, spare cells included | the outline held; 0.5329 (0.5460 counting every placed cell) | the same | 0.5333 |
+| pins and M8, M9 straps | 1.2's positions | 505 of 505 pins, 62 of 62 straps, feed points on the table's crossings | the same | 505, 62 |
+| keep-out 30 x 30 um south-east | no cells or routing | none (floorplan check, keep-out checks of the abstract and of the GDS) | the same | none |
+| static IR drop per rail | 3%, of which the block takes 1% | 0.76% (VDD), 0.68% (VSS) fed as the integration notes state; 0.69% and 0.58% over all M9 pins | not run | 0.72%, 0.59%; 0.54%, 0.45% |
+| clock slew | 55 ps on every tree pin, every corner and mode (60 ps in 2.0) | 47.2 ps at SS, 39.9 ps at TT, 37.6 ps at FF, in both modes | the same tree | 52.9, 37.6, 29.6 ps |
+| spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 in 24 islands, all unused, 27.4 um at worst | the same | 456, 27.4 um |
+| power, workload at TT | | 61.21 mW, of which 1.570 mW leakage | 54.58 mW, 1.570 mW | 61.37 mW, 1.565 mW |
+| cells, wire | | 47,958; 412,113 um, 526,042 vias | the same | 48,007; 426,542 um, 534,743 vias |
+| DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same layout | the same |
 
 ## What is closed and what is open
 
-Closed in release 2.0, with its record in `runs/` (The compact derivative):
+Closed in release 2.1, with its records in `runs/` (Release 2.1, The
+crossing check on releases 2.0 and 2.1, Clock slew with margin in both
+levels):
 
-- Both levels are built by the same stages from a description per level,
-  and 1.3 built from that tree gives its released GDS. CI builds 1.3 to GDS
-  at every landing and compares it with 1.3's manifest; the comparison was
-  seen failing on a change of a shared stage that moved 1.3's layout.
-- The derivative's outline is computed from 1.3's cells at 0.65 and
-  snapped, and the floorplan check holds it exactly, with utilization at
-  placement in 0.645 to 0.655, seen failing on a case under the band with a
-  missing and a moved pin.
-- Its arrangement keeps 1.3's facing pairs and street and lets the street
-  run on to the east pins; the placed data-flow paths are compared with the
-  planned ones in the specification.
-- The drop was run before closure and its split by layer decided the grid.
-- The derivative meets 900 MHz by 48.3 ps and 800 MHz by 187.3 ps with no
-  RTL change, with 1.3's threshold-voltage plan, and every project check
-  passes on its layout: scan, four-state, clock slew, spares, the metal-only
-  stage's refusals and planted faults, the manifest of its views.
+- An AHB reset drops only the request; the address, direction and write
+  data stay until the next access loads them, and an address phase kept
+  across the slave's release waits in registers of its own. The register
+  block asserts at every capture that the payload has not moved within the
+  crossing bound, and release 2.0's slave fails that assertion in the
+  bench. The interface states the reset rules with no exception.
+- The crossing check joins the slave and the register block through a
+  delay on each bit within the bound, sweeps `hclk`'s phase and the reset's
+  first edge over every cycle of a write's life and around `init_done`, and
+  finds 94 wrong writes on release 2.0's slave and none on 2.1's. The bench
+  cuts writes and reads at every `hclk` cycle of their life and writes left
+  waiting through the initialization pass, and checks the bit-subset words.
+- Both levels are closed on all layers at 900 MHz with the 800 MHz record,
+  each in its outline with its pin and strap tables, and their views and
+  manifests are committed.
+- Every clock-tree pin is at most 55 ps at every corner and mode in both
+  levels, and the constraints state 55 ps.
+- The floorplan check holds each level's feed points to its strap table.
 
 Open: nothing in `signoff/pending`. The final netlists are not committed in
 `views/`: the requirements rule out committed netlists, GDS and SPEF, so
@@ -171,10 +216,12 @@ An item that names no level holds for both.
   obstructions, since the kit's technology LEF has no OVERLAP layer. The top
   places the monitor with `-allow_overlap` and cannot legalize standard cells
   into the corner.
-- `make signoff` takes 92 minutes at 8 threads for both levels (rel20). Each
+- `make signoff` takes about two hours at 8 threads for both levels (124
+  minutes in rel21a). Each
   level's second drop measurement and standard grade's record repeat the
-  main sign-off's workload runs, and the long calendar run, which depends on
-  the RTL alone, runs once for each level.
+  main sign-off's workload runs, and the long calendar run, the AHB reset
+  run at 800 MHz and the crossing check, which depend on the RTL alone, run
+  once for each level.
 - The spare flip-flops are clocked from `clk` only. A fix that needs a
   register on `hclk` must move a spare's clock pin onto an `hclk` leaf in
   metal, where the tree has not balanced it.
@@ -188,12 +235,24 @@ An item that names no level holds for both.
   the cells' centres from points 1 um apart along the rows. It reads the
   description as the stage resolved it, so it checks the named pins' nets
   against the stage's own resolution.
-- An `hresetn` that clears the AHB side's request, address and data at one
-  edge while the core may still capture the request can turn a write in
-  flight into a write to another word with part of its data, for example a
-  `STA_REQ` write into a `STATUS` write that clears `LATE_ARM`. Every
-  release has this window, and the folded tree keeps it (the interface's
-  resets section states it).
+- Releases up to 2.0 carry the AHB reset window, in which a write in flight
+  at an `hresetn` can land on another word with part of its data. Release
+  2.1 closes it in both levels: the crossing check finds no such write in
+  14,540 steps on 2.1's RTL and finds 94 on 2.0's slave, and the capture
+  assertion holds in every bench run (run records: The crossing check on
+  releases 2.0 and 2.1, Release 2.1). The crossing check joins the RTL with
+  delays drawn per bit, not the netlist with extracted delays; it delays
+  only the direction into `clk`, sweeps four accesses, and draws each bit's
+  delay at random below the bound rather than all combinations. Its bad
+  input in `make test-checks` is a short sweep whose few faults depend on
+  the simulator's seeded draws.
+- The bench keeps `hclk` at one phase against `clk` at 1.25 ns, so moving
+  `hresetn`'s fall within an `hclk` cycle gives the same first reset edge;
+  only the crossing check reaches the other phases. The bench's cuts run
+  with the TSF held and no traffic.
+- One branch, the register block's `default` decode, is not reached by any
+  bench run (branch coverage 466 of 467, 99.79%), because the AHB slave
+  answers an unmapped address with ERROR itself.
 - Only the flag is kept, so a late arm between a software read of `STATUS`
   and its write of 1 is cleared with the one that was read.
 - The islands' TIEHI cells have no connection, and sign-off's frozen check
@@ -246,11 +305,23 @@ An item that names no level holds for both.
 
 - Release 2.0's derivative reads 58.7 ps of clock slew at SS, on the input
   of the pool's root buffer in the street, 1.3 ps inside that release's
-  60 ps limit. The clock-tree stage now enters each SRAM branch through a
-  buffer of its own, and the constraints hold every tree pin to 55 ps. With
-  release 2.1's RTL the worst tree pin is 48.2 ps at SS in the derivative
-  and 47.2 ps in 1.3 (run slew4, record: Clock slew with margin in both
-  levels). The targets table above still gives release 2.0's figures.
+  60 ps limit. Release 2.1's tree enters each SRAM branch through a buffer
+  of its own and gives each macro its own BUFx24. The tap levels lie 19 to
+  43 ps apart, so the macros arrive from 45 ps ahead to 1 ps behind the
+  registers' mean rather than 20 ps ahead, nothing bounds the wire from a
+  branch's entry buffer to its root (38.7 um in the derivative), and the
+  register tree's own pins reach 48 ps at SS, held under 55 ps only by the
+  slew check.
+- The derivative's setup slack at 900 MHz fell from +48.3 ps (2.0) to
+  +23.1 ps, on the calendar's difference register from its parameter
+  staging. Changing only the constraints' clock-slew limit moved the
+  placement, and that trial with 2.0's branches already read +15 ps in the
+  flow; no path was repaired for it.
+- The derivative's corner pair of clock buffers stands on a row chosen for
+  its grid (just above its last VDD feed row), not by a rule shared with
+  1.3; beside the pins on the north edge it gave 1.04% of VDD drop (run
+  rel21a). The derivative's worst VDD point is now a pool pair buffer in
+  the north row.
 - Sign-off's drop needs routed nets (on the placed derivative it stopped at
   "extraction found no routed net"), so the drop that decided the grid was
   run on the first derivative taken to routing, before closure, not on the
@@ -267,10 +338,10 @@ An item that names no level holds for both.
   longest.
 - The derivative's spare islands keep 1.3's 6 by 4 rule over its core;
   seven islands fall on a macro or the keep-out and move 6.6 to 20.6 um,
-  and the largest distance to a spare is 26.6 um.
+  and the largest distance to a spare is 26.6 um in release 2.1 (26.6 um in 2.0).
 - Counting every placed cell, repair and port buffers included, the
-  derivative is at 0.668 at placement, and sign-off counts its final
-  layout at 67.8%.
+  derivative is at 0.6648 at placement (0.668 in 2.0), and sign-off counts its final
+  layout at 68.1% (67.8% in 2.0).
 - Both levels share the kit's and the synthesis stamps, which record the
   thread count, so a build at any count other than 8 rebuilds both levels.
 
@@ -278,8 +349,8 @@ An item that names no level holds for both.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, mutant and coverage checks once for both levels, release 1.3 built to GDS and compared with its manifest (`make gds-check`), and for the derivative synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the project's own floorplan (outline, utilization band, pins against the pin table, M8 and M9 straps against the strap table, keep-out, chains), withdrawn-macro and SLVT checks, the crossing check on the RTL, then the bad-input checks; it ends with a line `N passed, N failed` |
-| `LEVEL=gunnison_psb_c` | with any target below, works on the derivative in `build/gunnison_psb_c`; the default is release 1.3 in `build/gunnison_psb` |
+| `make ci` | the test command that CI runs: the sign-off command's lock, design, bench, mutant and coverage checks once for both levels, `gunnison_psb` built to GDS and compared with its manifest (`make gds-check`), and for the derivative synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the project's own floorplan (outline, utilization band, pins against the pin table, M8 and M9 straps and feed points against the strap table, keep-out, chains), withdrawn-macro and SLVT checks, the crossing check on the RTL, then the bad-input checks; it ends with a line `N passed, N failed` |
+| `LEVEL=gunnison_psb_c` | with any target below, works on the derivative in `build/gunnison_psb_c`; the default is `gunnison_psb` in `build/gunnison_psb` |
 | `make gds-check` | builds the level to GDS and compares its SHA-256 with the level's manifest |
 | `make path-lengths [PSB_PATHS_STAGE=6_final]` | the worst setup path and its length for each data-flow path of the arrangement, on the placed or the final layout |
 | `make ir-probe LEVEL=gunnison_psb_c` | the derivative's drop with the grid fed along every M8 strap, which leaves what the layers under M8 drop |
@@ -314,4 +385,4 @@ tool runs each step, and their versions, are listed in `tools/README.rst`.
 | `signoff/` | sign-off configurations of each level, locked limits of each level and the list of open items |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | the project's own bad inputs, each failing its check |
-| `views/` | the committed hand-off views of 1.3 and the manifest of those that are not committed; the derivative's in `views/gunnison_psb_c/` |
+| `views/` | the committed hand-off views of `gunnison_psb` and the manifest of those that are not committed; the derivative's in `views/gunnison_psb_c/` |
