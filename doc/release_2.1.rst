@@ -10,10 +10,13 @@ the next base-layer revision of today's chip and the compact derivative
 record. The release is commit ed631b6: commit 6aff36a with the sign-off
 record of its own build. A clean checkout of 6aff36a was built with ``make
 signoff SIGNOFF_FLAGS=--record`` (run rel21), which signed off both levels
-with every project check passing, and the sign-off command's release runs
-on each level's build and that commit (runs rel21-release and
-rel21-1.3-rel) gave REL_RESULT. Releases 1.3 and 2.0 are built from
-commit cfa0d82, as the README says.
+with every project check passing; a full disk stopped two of its runs,
+which were started again on the same build. The sign-off command's release
+runs on each level's build and that commit (runs rel21-release and
+rel21-1.3-rel) each gave SIGNOFF PASS with 30 checks passed, release true,
+nothing not run and the record's 18 figures within their bounds, so 2.1 is
+signed off. Releases 1.3 and 2.0 are built from commit cfa0d82, as the
+README says.
 
 What changed
 ------------
@@ -80,5 +83,6 @@ The README lists the weaknesses. Those of this release: the derivative's
 setup slack fell to +23.1 ps from 2.0's +48.3 ps; its corner clock buffers
 stand on a row chosen for its grid; the crossing check joins the RTL with
 drawn delays, not the netlist with extracted ones, and sweeps four
-accesses; branch coverage stays at 466 of 467; and CI takes about
-CI_MIN minutes.
+accesses; branch coverage stays at 466 of 467; and CI took 21 minutes
+beside a release run (11 steps passed on commit e5f0bfe), its function
+group's bench compile being the longest part.

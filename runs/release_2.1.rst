@@ -247,4 +247,24 @@ their bound of one period in both levels.
 Release runs
 ------------
 
-RELEASE_TEXT
+The record was committed in the clone as ed631b6. The sign-off command's
+release runs on each level's build and that commit gave:
+
+.. code-block:: text
+
+   rel21-release (gunnison_psb_c, 48 minutes)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gunnison_psb_c: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   rel21-1.3-rel (gunnison_psb, 38 minutes)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gunnison_psb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+each with release true and nothing not run. The two were started side by
+side with a CI run beside them, and at 9 minutes the kernel's
+out-of-memory killer stopped the sign-off command of rel21-1.3-rel
+(``Out of memory: Killed process 6080 (python3)``, 5.8 GB resident). The CI
+run was stopped, and rel21-1.3-rel was started again with the derivative's
+release run still going; the figures above are from that second start.
+The Makefile's reason for letting the main sign-off runs take turns, their
+memory, holds for the release runs too.

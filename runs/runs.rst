@@ -145,6 +145,6 @@ rel21           sign-off, PASS       +23.1    0          +11.1   23         0   
 rel21-800       slack and power      +162.1   0          +11.1   23         0     7,362     Release 2.1
 rel21-1.3       sign-off, PASS       +44.5    0          +13.1   5          0     7,184     Release 2.1
 rel21-1.3-800   slack and power      +183.5   0          +13.1   5          0     7,184     Release 2.1
-rel21-release   release, RELC        +23.1    0          +11.1   23         0     7,362     Release 2.1
-rel21-1.3-rel   release, REL13       +44.5    0          +13.1   5          0     7,184     Release 2.1
+rel21-release   release, PASS        +23.1    0          +11.1   23         0     7,362     Release 2.1
+rel21-1.3-rel   release, PASS        +44.5    0          +13.1   5          0     7,184     Release 2.1
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
