@@ -83,6 +83,7 @@ The README lists the weaknesses. Those of this release: the derivative's
 setup slack fell to +23.1 ps from 2.0's +48.3 ps; its corner clock buffers
 stand on a row chosen for its grid; the crossing check joins the RTL with
 drawn delays, not the netlist with extracted ones, and sweeps four
-accesses; branch coverage stays at 466 of 467; and CI took 21 minutes
-beside a release run (11 steps passed on commit e5f0bfe), its function
-group's bench compile being the longest part.
+accesses; and branch coverage stays at 466 of 467. CI passed its 11 steps
+in 18 minutes on commit 998ecbf with nothing else running, and in 21
+minutes on commit e5f0bfe beside a release run; the function group's bench
+compile is its longest part.

@@ -135,7 +135,7 @@ slew2           final                +18.6    0          +13.5   18         0   
 slew2-1.3       final                +20.0    0          +14.4   2          0     7,330     Clock slew with margin in both levels
 slew3           final                +23.3    0          +13.0   24         0     7,480     Clock slew with margin in both levels
 slew3-1.3       final                +26.5    0          +14.0   1          0     7,413     Clock slew with margin in both levels
-slew4           sign-off, slack only +22.0    0          +12.6   9          0     7,485     Clock slew with margin in both levels
+slew4           sign-off, slack only +22.0    0          +12.6   19         0     7,485     Clock slew with margin in both levels
 slew4-1.3       sign-off, slack only +44.5    0          +13.1   5          0     7,323     Clock slew with margin in both levels
 bench21         sign-off, function   n/a      n/a        n/a     n/a        n/a   n/a       Release 2.1
 rel21a          sign-off, FAIL drop  +22.0    0          +12.6   19         0     7,363     Release 2.1
