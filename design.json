@@ -13,6 +13,7 @@
     "rtl/psb_calendar_remainder.sv",
     "rtl/psb_clock_gate.sv",
     "rtl/psb_core_regs.sv",
+    "rtl/psb_macro_gate.sv",
     "rtl/psb_pool.sv",
     "rtl/psb_queue_manager.sv",
     "rtl/psb_queue_table.sv",

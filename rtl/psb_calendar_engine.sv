@@ -175,22 +175,69 @@ module psb_calendar_engine
   logic [31:0] cal_wdata;
   logic [31:0] cal_rdata;
 
+  // Macro clock gates
+  // The sequencer alone accesses the two macros, so each gate opens in the
+  // sequencer states that may access its macro: the initialization pass,
+  // the walk's head and visit reads, the register and event reads, the
+  // unlink, link and position steps and the register reply. Within a state
+  // the chip enable keeps the final say (the unlink step's macro, the
+  // position step's parameter write, a register write's select).
+  logic param_open;
+  logic cal_open;
+
+  assign param_open = state inside {S_INIT, S_VISIT_READ, S_REG_READ, S_EVENT_READ, S_UNLINK_READ,
+                                    S_UNLINK_WRITE, S_LINK_READ, S_LINK_WRITE, S_POS_READ, S_REG_REPLY};
+  assign cal_open = state inside {S_INIT, S_HEAD_READ, S_VISIT_READ, S_REG_READ, S_UNLINK_READ,
+                                  S_UNLINK_WRITE, S_LINK_READ, S_LINK_WRITE, S_POS_READ, S_POS_WRITE};
+
   psb_sram_256x64 u_param (
-    .clk   (clk),
-    .ce    (param_ce),
-    .we    (param_we),
-    .addr  (param_addr),
-    .wdata (param_wdata),
-    .rdata (param_rdata)
+    .clk     (clk),
+    .clk_en  (param_open),
+    .test_en (test_en),
+    .ce      (param_ce),
+    .we      (param_we),
+    .addr    (param_addr),
+    .wdata   (param_wdata),
+    .rdata   (param_rdata)
   );
 
   psb_sram_256x32 u_calendar (
-    .clk   (clk),
-    .ce    (cal_ce),
-    .we    (cal_we),
-    .addr  (cal_addr),
-    .wdata (cal_wdata),
-    .rdata (cal_rdata)
+    .clk     (clk),
+    .clk_en  (cal_open),
+    .test_en (test_en),
+    .ce      (cal_ce),
+    .we      (cal_we),
+    .addr    (cal_addr),
+    .wdata   (cal_wdata),
+    .rdata   (cal_rdata)
+  );
+
+  // The gates in functional operation: open at every edge where the chip
+  // enable is high, closed in the states that access neither macro (the
+  // pick, the captures, the visit's compare steps, the due steps and the
+  // waits) and in those that access only the other one.
+  param_gate_open: assert property (
+    @(posedge clk) disable iff (!rst_n || test_en) param_ce |-> param_open
+  );
+
+  cal_gate_open: assert property (
+    @(posedge clk) disable iff (!rst_n || test_en) cal_ce |-> cal_open
+  );
+
+  param_gate_closed: assert property (
+    @(posedge clk) disable iff (!rst_n || test_en)
+      state inside {S_PICK, S_HEAD_READ, S_HEAD_CAPTURE, S_VISIT_CAPTURE, S_VISIT_LOW, S_VISIT_DIFF,
+                    S_DUE_FLAGS, S_DUE_START, S_DUE_END, S_DUE_REMAINDER, S_SKIP_REMAINDER, S_DUE_NEXT,
+                    S_ADD_WAIT, S_ARM_WAIT, S_PLACE, S_UNLINK_CAPTURE, S_LINK_CAPTURE, S_POS_CAPTURE,
+                    S_POS_WRITE, S_EVENT_CAPTURE, S_EVENT_ADD, S_REG_CAPTURE} |-> !param_open
+  );
+
+  cal_gate_closed: assert property (
+    @(posedge clk) disable iff (!rst_n || test_en)
+      state inside {S_PICK, S_HEAD_CAPTURE, S_VISIT_CAPTURE, S_VISIT_LOW, S_VISIT_DIFF,
+                    S_DUE_FLAGS, S_DUE_START, S_DUE_END, S_DUE_REMAINDER, S_SKIP_REMAINDER, S_DUE_NEXT,
+                    S_ADD_WAIT, S_ARM_WAIT, S_PLACE, S_UNLINK_CAPTURE, S_LINK_CAPTURE, S_POS_CAPTURE,
+                    S_EVENT_READ, S_EVENT_CAPTURE, S_EVENT_ADD, S_REG_CAPTURE, S_REG_REPLY} |-> !cal_open
   );
 
   // sequencer registers

@@ -247,6 +247,8 @@ module psb_queue_manager
 
   // queue table
   logic             table_write;
+  logic             table_ce;
+  logic             table_open;
   record_t          table_read;
   record_t          table_data;
   logic [LEN_W-1:0] table_read_pending;
@@ -254,8 +256,10 @@ module psb_queue_manager
 
   psb_queue_table u_table (
     .clk            (clk),
+    .test_en        (test_en),
     .init           (init_active),
-    .ce             (issue_release | issue_enqueue | issue_host | table_write),
+    .open           (table_open),
+    .ce             (table_ce),
     .we             (write_cycle),
     .write_addr     (e3_sta),
     .read_addr      (issue_sta),
@@ -489,11 +493,34 @@ module psb_queue_manager
   logic [63:0] pool_low;
   logic [63:0] pool_high;
 
+  // Macro clock gates
+  // A pool macro's gate opens for the read that E2 plans (its bank, its
+  // halves) and for the write that E3 plans, the table's gates for the read
+  // at issue and the write at E3 of every operation. Only the admission term
+  // (rel_e3_open, rel_e3_fits) stays out of the gates, so a refused release
+  // opens the hi half and the table for one edge that writes nothing. Every
+  // term comes from registers of the cycle before the edge, none from read
+  // data of that cycle.
+  logic [3:0] pool_ce_low;
+  logic [3:0] pool_ce_high;
+  logic [3:0] pool_open_low;
+  logic [3:0] pool_open_high;
+
+  assign pool_ce_low = read_low | e3_pool_low;
+  assign pool_ce_high = read_high | e3_pool_high | (e3_pool_release & {4{rel_e3_open & rel_e3_fits}});
+  assign pool_open_low = read_low | e3_pool_low;
+  assign pool_open_high = read_high | e3_pool_high | e3_pool_release;
+  assign table_ce = issue_release | issue_enqueue | issue_host | table_write;
+  assign table_open = issue_release | issue_enqueue | issue_host | e3_pop | (e3_release & e3_nonempty);
+
   psb_pool u_pool (
     .clk        (clk),
+    .test_en    (test_en),
     .init       (init_active),
-    .ce_low     (read_low | e3_pool_low),
-    .ce_high    (read_high | e3_pool_high | (e3_pool_release & {4{rel_e3_open & rel_e3_fits}})),
+    .open_low   (pool_open_low),
+    .open_high  (pool_open_high),
+    .ce_low     (pool_ce_low),
+    .ce_high    (pool_ce_high),
     .we         (write_cycle),
     .write_addr (e3_node[7:0]),
     .read_addr  (read_node[7:0]),
@@ -638,5 +665,38 @@ module psb_queue_manager
   end
 
   assign rel_desc = {{(DESC_W - HOST_W){1'b0}}, rel_host_desc};
+
+  // The macro gates in functional operation: open at every edge where a chip
+  // enable is high, closed where no operation may access the macro. The pool
+  // may be read by an operation in E2 at its read node's bank and written by
+  // a release or a pop in E3 at its write node's bank. The table may be read
+  // by an operation at issue and written by one in E3. Shift opens every gate
+  // and the initialization pass opens them all besides these terms.
+  logic [3:0] pool_may;
+  logic       table_may;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_pool_may
+    assign pool_may[bank] = ((e2_release | e2_enqueue | e2_flush) & read_bank_hit[bank])
+                          | ((e3_release | e3_pop) & (e3_node[NODE_W-1:8] == 2'(bank)));
+  end
+  assign table_may = east_valid | (slot & (west_valid | host_request)) | e3_release | e3_pop;
+
+  pool_gate_open: assert property (
+    @(posedge clk) disable iff (!rst_n || test_en)
+      (pool_ce_low & ~pool_open_low) == '0 && (pool_ce_high & ~pool_open_high) == '0
+  );
+
+  pool_gate_closed: assert property (
+    @(posedge clk) disable iff (!rst_n || test_en)
+      ((pool_open_low | pool_open_high) & ~pool_may) == '0
+  );
+
+  table_gate_open: assert property (
+    @(posedge clk) disable iff (!rst_n || test_en) table_ce |-> table_open
+  );
+
+  table_gate_closed: assert property (
+    @(posedge clk) disable iff (!rst_n || test_en) table_open |-> table_may
+  );
 
 endmodule

@@ -3,7 +3,9 @@ module psb_queue_table
   import psb_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    test_en,
   input  logic                    init,
+  input  logic                    open,
   input  logic                    ce,
   input  logic                    we,
   input  logic [STA_W-1:0]        write_addr,
@@ -48,22 +50,29 @@ module psb_queue_table
     end
   end
 
+  // Both macros' clock gates open at the edges that the pipeline plans for
+  // the table (open, without the admission term) and for the whole
+  // initialization pass. The chip enable is a subset of these.
   psb_sram_256x64 u_low (
-    .clk   (clk),
-    .ce    (ce | init),
-    .we    (we),
-    .addr  (addr),
-    .wdata (write_low),
-    .rdata (read_low)
+    .clk     (clk),
+    .clk_en  (open | init),
+    .test_en (test_en),
+    .ce      (ce | init),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (write_low),
+    .rdata   (read_low)
   );
 
   psb_sram_256x64 u_high (
-    .clk   (clk),
-    .ce    (ce | init),
-    .we    (we),
-    .addr  (addr),
-    .wdata (write_high),
-    .rdata (read_high)
+    .clk     (clk),
+    .clk_en  (open | init),
+    .test_en (test_en),
+    .ce      (ce | init),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (write_high),
+    .rdata   (read_high)
   );
 
   assign read_head = read_low[NODE_W-1:0];
