@@ -18,10 +18,10 @@ read_lef -library [lsort [glob $kit/lef/fakeram*.lef]]
 source $kit/setRC.tcl
 
 # design rules
-# The only kit cells that the RTL may name are the wrapped clock gate, the
+# The only kit cells that the RTL may name are the two wrapped clock gates, the
 # reset bypass and the two macros, so any other macro in the sources stops
 # the run.
-set_design_rules -same_polarity -no_loops -no_library_cells {ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R fakeram_256x64 fakeram7_256x32}
+set_design_rules -same_polarity -no_loops -no_library_cells {ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R fakeram_256x64 fakeram7_256x32}
 set_register_policy keep
 set_keep_registers
 
