@@ -61,7 +61,7 @@ EQ_LIBS = $(sort $(wildcard $(KIT)/lib/SS/*.lib)) $(sort $(wildcard $(KIT)/lib/m
 
 .PHONY: all kit synth floorplan place cts route eco final check-withdrawn test-checks vt-share equivalence \
     early floorplan-check gds picture views handoff views-update manifest-check signoff signoff-function \
-    bench-long bench-ahb-reset-800 model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks \
+    bench-long bench-ahb-reset-800 macro-power model ci clean FORCE scan-check four-state clock-slew test-clock-slew checks \
     ir-pins spare-check metal-eco test-metal-eco test-spare-eco signoff-800 gds-check signoff-level path-lengths \
     ir-probe crossing-check
 .DELETE_ON_ERROR:
@@ -360,12 +360,22 @@ test-checks: | $(KIT)/kit.tcl
 	@! $(PYTHON) scripts/scan_shift_check.py --netlist tests/cases/scan_bad/gunnison_psb.v \
 	    --chains tests/cases/scan_bad/scan_chains.txt --sim '$(SIM_CHECK)' --out $(BUILD)/test_scan > $(BUILD)/test_scan.log
 	@grep -q "chain 5: .* like a non-inverting chain of 3 cells" $(BUILD)/test_scan.log
-	@! $(PYTHON) scripts/four_state_check.py --rtl tests/cases/four_state_x/gunnison_psb.sv \
+	@! $(PYTHON) scripts/four_state_check.py --rtl tests/cases/four_state_x/gunnison_psb.sv --ports-only \
 	    --sim '$(SIM_CHECK)' --out $(BUILD)/test_four_state > $(BUILD)/test_four_state.log
 	@grep -q "unknown: mac_rel_last" $(BUILD)/test_four_state.log
-	@! $(PYTHON) scripts/four_state_check.py --rtl tests/cases/four_state_late_ready/gunnison_psb.sv \
+	@! $(PYTHON) scripts/four_state_check.py --rtl tests/cases/four_state_late_ready/gunnison_psb.sv --ports-only \
 	    --sim '$(SIM_CHECK)' --out $(BUILD)/test_four_state_late > $(BUILD)/test_four_state_late.log
 	@grep -q "unknown: ahb_hreadyout from hclk edge 1 (reset)" $(BUILD)/test_four_state_late.log
+	@$(PYTHON) tests/cases/table_gate_unknown.py $(RTL_DIR)/psb_queue_manager.sv \
+	    $(BUILD)/test_four_state_gate/rtl/psb_queue_manager.sv
+	@! $(PYTHON) scripts/four_state_check.py --sim '$(SIM_CHECK)' --out $(BUILD)/test_four_state_gate \
+	    $(addprefix --rtl ,$(patsubst $(RTL_DIR)/psb_queue_manager.sv,$(BUILD)/test_four_state_gate/rtl/psb_queue_manager.sv,$(RTL))) \
+	    > $(BUILD)/test_four_state_gate.log
+	@grep -qE "unknown: u_queue.u_table.u_low enable from clk edge [0-9]+ \(high, init\)" $(BUILD)/test_four_state_gate.log
+	@grep -qE "unknown: u_queue.u_table.u_low clock from clk edge [0-9]+ \(high, init\)" $(BUILD)/test_four_state_gate.log
+	@! $(PYTHON) scripts/four_state_check.py --netlist tests/cases/four_state_x/gunnison_psb.sv \
+	    --sim '$(SIM_CHECK)' --out $(BUILD)/test_four_state_names > $(BUILD)/test_four_state_names.log
+	@grep -qF "has no instance \u_queue.u_pool.g_bank[0].u_low.u_gate.u_icg  and 23 more" $(BUILD)/test_four_state_names.log
 	@! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/3_place.def --kit $(KIT) > $(BUILD)/test_floorplan.log
 	@grep -q "FAIL die 56.160 x 56.160 um is not the frozen outline" $(BUILD)/test_floorplan.log
 	@grep -q "FAIL keep-out holds cell stray" $(BUILD)/test_floorplan.log
@@ -506,8 +516,11 @@ scan-check: $(FINAL)/6_final.v
 	$(PYTHON) scripts/scan_shift_check.py --netlist $(FINAL)/6_final.v --chains $(BUILD)/scan_chains.txt \
 	    --sim '$(SIM_CHECK)' --out $(CHECKS)/scan
 
-four-state: $(FINAL)/6_final.v
-	$(PYTHON) scripts/four_state_check.py --netlist $(FINAL)/6_final.v --sim '$(SIM_CHECK)' --out $(CHECKS)/four_state
+# the RTL, the synthesized netlist and the final netlist, each with the SRAM
+# clock gate monitor
+four-state: $(BUILD)/synth.v $(FINAL)/6_final.v
+	$(PYTHON) scripts/four_state_check.py --netlist $(BUILD)/synth.v --netlist $(FINAL)/6_final.v \
+	    --sim '$(SIM_CHECK)' --out $(CHECKS)/four_state
 
 # Register writes met by an AHB reset, with the request and its payload delayed
 # bit by bit into the register block
@@ -697,6 +710,14 @@ signoff-level: handoff picture $(BUILD)/synth.v
 	$(PYTHON) scripts/vt_share.py $(FINAL)/6_final.v
 	flock build/.signoff.lock $(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(FINAL)/signoff
 	$(if $(MAIN_FIRST),$(MAKE) --no-print-directory $(SIGNOFF_EXTRAS))
+	$(MAKE) --no-print-directory macro-power
+
+# Each macro's open-gate share and power on the workload, at both grades, from
+# the main and the 800 MHz sign-off runs
+macro-power:
+	$(PYTHON) scripts/macro_power.py $(FINAL)/signoff $(FINAL)/signoff-800 --labels 900MHz 800MHz \
+	    > $(FINAL)/macro_power.txt
+	cat $(FINAL)/macro_power.txt
 
 # Both levels: gunnison_psb's synthesis first, which both take, then each
 # level's build, checks and sign-off side by side
