@@ -68,24 +68,35 @@ proc location_of {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# SRAM clock pins off the tree
-# The tree builder gives macros a tree of their own that arrives well ahead
-# of the registers, which costs hold buffers at every macro input. The pins
-# are hung on the register tree after it is built.
+# SRAM clock gates off the tree
+# Each macro is clocked through a clock gate of its own. The tree builder
+# gives the macros a tree of their own that arrives well ahead of the
+# registers, which costs hold buffers at every macro input, so the gates'
+# clock pins are hung on the register tree after it is built.
 set clock_net [$block findNet clk]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
+  set gated [[$inst findITerm clk] getNet]
+  set driver [expr {$gated eq "NULL" ? "NULL" : [$gated getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: [plain_name $inst] is not clocked from a clock gate"
+  }
+  if {[llength [$gated getITerms]] != 2} {
+    error "cts: the clock gate of [plain_name $inst] drives more than the macro"
+  }
+  set gate [$driver getInst]
+  set pin [$gate findITerm CLK]
   if {[$pin getNet] ne $clock_net} {
-    error "cts: [plain_name $inst] is not clocked from clk"
+    error "cts: [plain_name $gate] is not clocked from clk"
   }
   $pin disconnect
+  set gate_of([$inst getName]) $gate
   lappend macros $inst
 }
-puts "cts: [llength $macros] SRAM clock pins taken off clk"
+puts "cts: [llength $macros] SRAM clock gates taken off clk"
 
 # Register tree
 # Sinks per cluster and their span keep the leaf nets short enough for a
@@ -166,21 +177,31 @@ proc add_buffer {name master x y input} {
 }
 
 # Each macro of a facing pair gets a BUFx24 of its own beside its clock pin,
-# in the pair's channel. A macro clock pin carries 25 fF. One BUFx24 between
-# the two pins of a pair left 52 to 53.4 ps of slew at SS on its output, and
-# a BUFx12f near 78 ps.
+# in the pair's channel, and its clock gate stands before the buffer, where
+# the branch reaches the pin. A macro clock pin carries 25 fF. One BUFx24
+# between the two pins of a pair left 52 to 53.4 ps of slew at SS on its
+# output, and a BUFx12f near 78 ps. No clock gate of the kit drives the pin
+# within the slew limit, so the buffer stays after the gate.
 proc pair_branch {name lo hi input {row_y {}}} {
+  global gate_of
   lassign [location_of [$lo findITerm clk]] lo_x lo_y
   lassign [location_of [$hi findITerm clk]] hi_x hi_y
   set middle [expr {($lo_x + $hi_x) / 2}]
   set step [dbu 2.0]
   foreach side {west east} inst [list $lo $hi] x [list $lo_x $hi_x] y [list $lo_y $hi_y] {
-    set x [expr {$x < $middle ? $x + $step : $x - $step}]
+    set inward [expr {$x < $middle ? 1 : -1}]
     if {$row_y ne {}} {
       set y $row_y
     }
-    set output [add_buffer ${name}_$side BUFx24_ASAP7_75t_R $x $y $input]
-    [$inst findITerm clk] connect $output
+    set pin [$inst findITerm clk]
+    set gated [$pin getNet]
+    $pin disconnect
+    set output [add_buffer ${name}_$side BUFx24_ASAP7_75t_R [expr {$x + $inward * $step}] $y $gated]
+    $pin connect $output
+    set gate $gate_of([$inst getName])
+    $gate setLocation [expr {round($x + $inward * 3 * $step)}] [expr {round($y)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $input
   }
 }
 
@@ -303,7 +324,8 @@ pair_branch psb_cts_corner_pair $params $wheel $corner_entry $corner_row
 # Tap level of each branch
 # A branch taps the tree some levels above the leaf of the nearest register,
 # never the clk port's own net, whose load would delay the whole tree. The
-# entry buffer costs one buffer delay, so the search goes up to eight levels.
+# entry buffer and the clock gate in front of each macro cost about a buffer
+# delay each, so the search goes up to eight levels.
 # The level is chosen so that the macros' clock comes about 20 ps ahead of
 # the registers' mean at the slow corner. That early edge helps both the
 # macro read paths, which carry 240 ps of clock-to-output, and the 50 ps
@@ -365,7 +387,7 @@ foreach name {psb_cts_pool_entry psb_cts_corner_entry} {
 detailed_placement
 
 foreach inst $macros {
-  if {[[$inst findITerm clk] getNet] eq "NULL"} {
+  if {[[$inst findITerm clk] getNet] eq "NULL" || [[$gate_of([$inst getName]) findITerm CLK] getNet] eq "NULL"} {
     error "cts: [plain_name $inst] has no clock"
   }
 }
