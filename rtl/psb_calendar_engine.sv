@@ -217,15 +217,15 @@ module psb_calendar_engine
   // pick, the captures, the visit's compare steps, the due steps and the
   // waits) and in those that access only the other one.
   param_gate_open: assert property (
-    @(posedge clk) disable iff (!rst_n || test_en) param_ce |-> param_open
+    @(posedge clk) disable iff (rst_n !== 1'b1 || test_en !== 1'b0) param_ce |-> param_open
   );
 
   cal_gate_open: assert property (
-    @(posedge clk) disable iff (!rst_n || test_en) cal_ce |-> cal_open
+    @(posedge clk) disable iff (rst_n !== 1'b1 || test_en !== 1'b0) cal_ce |-> cal_open
   );
 
   param_gate_closed: assert property (
-    @(posedge clk) disable iff (!rst_n || test_en)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || test_en !== 1'b0)
       state inside {S_PICK, S_HEAD_READ, S_HEAD_CAPTURE, S_VISIT_CAPTURE, S_VISIT_LOW, S_VISIT_DIFF,
                     S_DUE_FLAGS, S_DUE_START, S_DUE_END, S_DUE_REMAINDER, S_SKIP_REMAINDER, S_DUE_NEXT,
                     S_ADD_WAIT, S_ARM_WAIT, S_PLACE, S_UNLINK_CAPTURE, S_LINK_CAPTURE, S_POS_CAPTURE,
@@ -233,7 +233,7 @@ module psb_calendar_engine
   );
 
   cal_gate_closed: assert property (
-    @(posedge clk) disable iff (!rst_n || test_en)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || test_en !== 1'b0)
       state inside {S_PICK, S_HEAD_CAPTURE, S_VISIT_CAPTURE, S_VISIT_LOW, S_VISIT_DIFF,
                     S_DUE_FLAGS, S_DUE_START, S_DUE_END, S_DUE_REMAINDER, S_SKIP_REMAINDER, S_DUE_NEXT,
                     S_ADD_WAIT, S_ARM_WAIT, S_PLACE, S_UNLINK_CAPTURE, S_LINK_CAPTURE, S_POS_CAPTURE,

@@ -682,21 +682,21 @@ module psb_queue_manager
   assign table_may = east_valid | (slot & (west_valid | host_request)) | e3_release | e3_pop;
 
   pool_gate_open: assert property (
-    @(posedge clk) disable iff (!rst_n || test_en)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || test_en !== 1'b0)
       (pool_ce_low & ~pool_open_low) == '0 && (pool_ce_high & ~pool_open_high) == '0
   );
 
   pool_gate_closed: assert property (
-    @(posedge clk) disable iff (!rst_n || test_en)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || test_en !== 1'b0)
       ((pool_open_low | pool_open_high) & ~pool_may) == '0
   );
 
   table_gate_open: assert property (
-    @(posedge clk) disable iff (!rst_n || test_en) table_ce |-> table_open
+    @(posedge clk) disable iff (rst_n !== 1'b1 || test_en !== 1'b0) table_ce |-> table_open
   );
 
   table_gate_closed: assert property (
-    @(posedge clk) disable iff (!rst_n || test_en) table_open |-> table_may
+    @(posedge clk) disable iff (rst_n !== 1'b1 || test_en !== 1'b0) table_open |-> table_may
   );
 
 endmodule
