@@ -115,6 +115,42 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   {*}[tool_options clock_tree_synthesis]
 
+# Long tree nets
+# The builder sizes a buffer for its load, and a small one that it leaves
+# driving leaves spread wider than its buffer distance reads over 55 ps at
+# SS after routing. In the derivative a BUFx8 behind an entry's clock gate
+# drove three leaves over 84 um and left 55.4 ps on the far one. Such
+# drivers are raised to BUFx12f.
+set raised 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match clkbuf_* [$inst getName]]
+      || [[$inst getMaster] getName] ni {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > [dbu 60]} {
+    $inst swapMaster [$db findMaster BUFx12f_ASAP7_75t_R]
+    incr raised
+  }
+}
+puts "cts: $raised tree buffers driving nets wider than 60 um raised to BUFx12f"
+
 # Clock nets from a register's leaf up to the clk port, or nothing when a
 # clock gate or an inverter lies on the way
 proc buffer_chain {pin} {
