@@ -834,9 +834,9 @@ set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists cells_before($name)]} {
-    lappend added $name
+    lappend added [plain_name $inst]
   } elseif {$cells_before($name) ne [cell_state $inst]} {
-    lappend moved $name
+    lappend moved [plain_name $inst]
   }
 }
 set removed [expr {[array size cells_before] + [llength $added] - [llength [$block getInsts]]}]
