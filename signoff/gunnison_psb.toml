@@ -175,6 +175,12 @@ max = 1.111
 figure = "ir_drop_pct"
 max = 1.0
 
+# Workload power at TT and 900 MHz, the per-macro figures below included.
+# The SRAM clock gates of release 2.2 bring it under this bound.
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
 # Liberty's figure for the SRAMs follows the workload's accesses. The
 # per-macro figures above, accessed every cycle, are added on top, so the
 # drop covers any access pattern.
