@@ -259,6 +259,46 @@ R7    minor    A capture that waits for ``init_done`` meets    Fixed. The bench 
                                                                around it.
 ===== ======== =============================================== ================================================ ===============================================
 
+Release 2.2
+-----------
+
+Release 2.2 clocks each of the twelve SRAM macros of both blocks through a
+clock gate of its own, which opens only for the edges at which its macro
+may be accessed, to bring the workload's power down. Function, ports and
+latency do not change. Its plan had its own review, in which nothing was
+run, and whose findings are numbered P1 to P4 within it. Each is covered
+by run rel22, the clean build of release 2.2 that signed off both levels
+with every project check passing, and by the function runs before it (sf1,
+sf2).
+
+===== ======== =============================================== ================================================ ============================================================
+id    severity failing case                                    outcome                                          covered by
+===== ======== =============================================== ================================================ ============================================================
+P1    serious  The workload turns the calendar on, and the     Fixed. The parameter and calendar gates are      the locked bench's ``workload``, ``wake`` and ``calendar``
+               walk reads and writes the parameter and         decoded from the calendar engine's sequencer     runs, which pass with the gates (bench group, 16 of 16
+               calendar macros outside any operation, pass,    state (``param_open``, ``cal_open``), since the  items, in runs sf1, sf2 and rel22 and at gate level, 24 of
+               AHB access or station event. Gates built from   sequencer alone accesses those macros. The       24, in rel22); ``u_calendar.param_gate_open`` and
+               that list stay closed, the head read takes a    pipeline's plan drives the pool and queue-table  ``u_calendar.cal_gate_open`` in every RTL bench run
+               stale word and no scheduled SP opens.           gates.
+P2    serious  The locked scan run raises ``scan_en`` for 40   Fixed. Both assertions of each gate are disabled the locked bench's ``scan`` run, which passes (the same
+               cycles with nothing due. Every gate opens in    in reset and while ``scan_en`` is high. The      runs); the scan shift check on both final netlists in rel22
+               shift, so an unconditional closed-gate          macro gates open in shift like every other gate,
+               assertion fails the run.                        and the initialization pass after the next core
+                                                               reset rewrites the macros.
+P3    serious  No gate of the kit drives a 25 fF macro clock   Fixed. Each gate stands before its macro's       the project's clock-slew check on both final layouts of
+               pin within the slew limit at SS (ICGx4 about    BUFx24 in the pair's channel, the branch ends at rel22 (worst 43.4 ps in ``gunnison_psb``, 52.3 ps in the
+               106 ps, ICGx8DC about 55 ps, BUFx24 32 ps). A   the gates' clock pins, and the clock-tree stage  derivative, every pin, corner and mode); sign-off's setup
+               gate in front of the buffer adds 30 to 45 ps at takes those pins off ``clk``. The tap search     and hold at every gate enable in both modes at SS and FF
+               SS against +16.6 and +20.8 ps of hold at FF at  keeps its aim and picks the level with the       (worst +115.8 ps setup at SS, +88.0 ps hold at FF); the
+               the macro inputs, and the clock-tree stage      gate's delay included.                           specification's insertion table
+               stopped on any macro pin not on ``clk``.
+P4    serious  A gate enable left unknown after a reset from   Fixed. The project's four-state check gains a    the four-state check on the RTL and both netlists of each
+               an unknown start gives an unknown macro clock,  monitor, outside the locked bench, of every gate level in rel22, all clean, and its two bad inputs in ``make
+               which the locked SRAM model takes for an open   enable and macro clock pin by name, which fails  test-checks``, which fail it (the run record of Release 2.2)
+               gate, and the locked four-state bench judges    on an unknown value after the stated reset edge.
+               only the ports.
+===== ======== =============================================== ================================================ ============================================================
+
 Mutants
 -------
 

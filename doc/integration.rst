@@ -96,24 +96,26 @@ pin          period      edge         note
 ============ =========== ============ ===========================================
 
 The top's clock tree must allow for the block's own insertion delay, from the
-clock pin to the registers. The timing models of release 2.1 (run rel21)
+clock pin to the registers. The timing models of release 2.2 (run rel22)
 give it as the minimum and maximum clock tree path for a rising edge with no
-input slew (``clock_insertion.txt``), beside release 1.3's. The tree does
-not depend on the period, so the figures hold for both grades.
+input slew (``clock_insertion.txt``), beside release 2.1's. The tree does
+not depend on the period, so the figures hold for both grades. Release
+2.2's SRAM clock gates stand inside the block's tree and change nothing at
+the pins.
 
 ============ =================== =================== ===================
 clock        SS                  TT                  FF
 ============ =================== =================== ===================
-``clk``      275 to 362 ps       199 to 254 ps       154 to 194 ps
-``hclk``     165 to 175 ps       119 to 126 ps       93 to 99 ps
-1.3 ``clk``  282 to 357 ps       203 to 252 ps       158 to 193 ps
-1.3 ``hclk`` 185 to 196 ps       132 to 141 ps       102 to 109 ps
+``clk``      308 to 371 ps       222 to 261 ps       172 to 201 ps
+``hclk``     165 to 174 ps       120 to 126 ps       93 to 99 ps
+2.1 ``clk``  275 to 362 ps       199 to 254 ps       154 to 194 ps
+2.1 ``hclk`` 165 to 175 ps       119 to 126 ps       93 to 99 ps
 ============ =================== =================== ===================
 
 Sign-off of the same run measured the mean arrival at the port registers,
-which the port budgets count from, at 352 ps (``clk``) and 183 ps
-(``hclk``) at SS, with every port register within 15.0 ps of it (1.3: 352
-and 201 ps, within 10.2 ps).
+which the port budgets count from, at 371 ps (``clk``) and 183 ps
+(``hclk``) at SS, with every port register within 9.8 ps of it (2.1: 352
+and 183 ps, within 15.0 ps).
 
 =========== ============================ ============================ ==========================================
 reset       minimum length               at 800 / 900 MHz ``clk``     what it must clear
@@ -230,12 +232,12 @@ to 3.4 um wide. Each Pad strap needs a V9 array onto every M9 strap of its own
 net that it crosses. The rows lie over the block's M8 straps of the same net,
 so the current goes straight down a via stack. The lowest pair stops at
 x = 159 um, short of the keep-out, where the block has no M9 strap. At
-61.2 mW (run rel21, 900 MHz) each pair carries about 22 mA per rail and
-each crossing about 1.3 mA.
+38.1 mW (run rel22, 900 MHz) each pair carries about 14 mA per rail and
+each crossing about 0.8 mA.
 
-Fed this way the block drops 0.76% on VDD and 0.68% on VSS in run rel21
-(1.3: 0.72% and 0.59%), and fed over all its M9 pins 0.69% and 0.58% (the
-same run, with the second sign-off configuration; 1.3: 0.54% and 0.45%),
+Fed this way the block drops 0.56% on VDD and 0.52% on VSS in run rel22
+(2.1: 0.76% and 0.68%), and fed over all its M9 pins 0.46% and 0.42% (the
+same run, with the second sign-off configuration; 2.1: 0.69% and 0.58%),
 with each 256x64 macro at 1.6875 mW and the 256x32
 at 1.125 mW, one access a cycle at 900 MHz. A feed at the block's edges alone, or with rows more
 than 49 um apart, goes past the block's 1% by the estimate in the
@@ -243,18 +245,49 @@ specification (Power grid). These drops rest on the SRAMs' typical-only
 power and the specification's macro figures, so they are estimates.
 
 The sign-off workload, which releases at the specified rate, draws the
-following at TT (run rel21, and rel13 for release 1.3; the standard grade
-runs the same workload with ``clk`` at 1.25 ns and 1.2's macro figures).
+following at TT (runs rel22, rel21, and rel13 for release 1.3; the standard
+grade runs the same workload with ``clk`` at 1.25 ns and 1.2's macro
+figures). The macros' column holds the specification's per-macro figures
+(19.69 mW at 900 MHz, 17.50 mW at 800 MHz), which sign-off adds so that the
+drop covers any access pattern, and what the SRAMs' Liberty view charges
+on the workload.
 
 ========================= ============ ============ ============== ==========
 grade                     total        leakage      clock network  macros
 ========================= ============ ============ ============== ==========
+2.2, 900 MHz              38.14 mW     1.571 mW     3.19 mW        28.21 mW
+2.2, 800 MHz (standard)   34.16 mW     1.572 mW     2.85 mW        25.31 mW
 2.1, 900 MHz              61.21 mW     1.570 mW     2.99 mW        50.93 mW
 2.1, 800 MHz (standard)   54.58 mW     1.570 mW     2.66 mW        45.44 mW
 1.3, 900 MHz              61.37 mW     1.565 mW     3.06 mW        50.96 mW
 1.3, 800 MHz (standard)   54.72 mW     1.565 mW     2.72 mW        45.46 mW
 release 1.2, 800 MHz      54.55 mW     1.564 mW
 ========================= ============ ============ ============== ==========
+
+From release 2.2 each macro is clocked only at the edges at which it may be
+accessed, and the Liberty view charges its clock pin 1.345 pJ on every
+clocked edge whatever the chip enable, so most of the saving is there. The
+macros' share of edges with the gate open and their Liberty power on the
+workload at 900 MHz, in both levels alike (run rel22, ``make
+macro-power``; every macro was clocked on every edge in 2.1, 2.42 to
+2.44 mW on its clock pin):
+
+=============================== ============ ============ ============
+macros                          gate open    clock pins   all Liberty
+=============================== ============ ============ ============
+queue table, each half          70.2%        1.72 mW      1.85 mW
+calendar                        32.9%        0.80 mW      0.94 mW
+TWT parameters                  6.3%         0.15 mW      0.28 mW
+pool, eight macros              3.9 to 27.9% 2.52 mW      3.59 mW
+all twelve                                   6.91 mW      8.52 mW
+=============================== ============ ============ ============
+
+The saving rests on that view, which is typical only and charges the clock
+pin on every edge whatever the chip enable. A vendor view that charges a
+deselected edge less would show a smaller saving. The calendar walk's reads
+still cost the parameter and calendar macros 0.96 mW on their clock pins at
+900 MHz on this workload, which enables stations 16 to 23 and runs the
+walk throughout.
 
 Scan
 ----
@@ -265,7 +298,7 @@ shift and opens every clock gate; ``scan_mode`` makes each internal reset
 follow its reset pin. Both must be 0 in functional mode. ASAP7's scan
 flip-flop has only an inverting output, so a chain with an odd number of
 cells inverts. ``scan_out`` is defined only while shifting. The chains of
-release 2.1, the same in both levels (run rel21, from
+release 2.2, the same in both levels (run rel22, from
 ``gunnison_psb.scan_chains.txt``):
 
 ======== ========== ======= ================ =====================================
@@ -293,7 +326,12 @@ chain    clock      length  polarity         ports
 Release 2.1 adds 13 ``hclk`` flip-flops to the AHB slave, which hold an
 address phase kept across the slave's reset release, so chain 16 grew from
 94 cells (non-inverting, releases 1.3 and 2.0) to 107 and now inverts. The
-``clk`` chains are as in 1.3 and 2.0.
+``clk`` chains are as in 1.3 and 2.0. Release 2.2 adds no flip-flop, so the
+lengths and polarities are 2.1's; the cell order follows each layout. In
+shift every SRAM clock gate is open, so the macros are clocked with their
+chip enables and addresses driven by the shifted registers, and their
+contents are undefined after shift. The initialization pass after the next
+core reset rewrites them.
 
 
 Spare cells
@@ -435,44 +473,47 @@ The top feeds the derivative as it feeds 1.3, from Pad strap pairs every
 and VDD three: VSS centred at y = 2.43 + 43.2 j um (j = 0 to 3) and VDD at
 y = 7.83 + 43.2 j um (j = 0 to 2), each with a V9 array onto every M9 strap
 of its net. The lowest pair stops short of the keep-out, at x = 133 um for
-VSS and 138.4 um for VDD. Fed this way release 2.1's derivative drops
-0.88% on VDD and 0.82% on VSS (run rel21; 2.0: 0.82% and 0.92%), under the block's 1% share,
-and fed over all its M9 pins 0.72% and 0.69% (2.0: 0.61% and 0.73%), with 1.3's
-macro figures. At 61.6 mW each VSS row carries about 22 mA and each VDD
-row about 29 mA, about 1.4 and 1.9 mA a crossing. VDD's three rows leave
+VSS and 138.4 um for VDD. Fed this way release 2.2's derivative drops
+0.68% on VDD and 0.60% on VSS (run rel22; 2.1: 0.88% and 0.82%), under the
+block's 1% share, and fed over all its M9 pins 0.61% and 0.54% (2.1: 0.72%
+and 0.69%), with 1.3's macro figures. At 37.8 mW each VSS row carries about
+13 mA and each VDD row about 18 mA, about 0.9 and 1.2 mA a crossing. VDD's three rows leave
 its straps north of y = 94.2 um fed from below only. The worst points lie
 near there, so the clock buffers of the TWT parameter and calendar macros
 stand just above VDD's last row and not beside those macros' clock pins on
 the north edge, where they gave 1.04% (run rel21a).
 
-The sign-off workload draws, at TT (run rel21; the standard grade as in
-Power):
+The sign-off workload draws, at TT (runs rel22 and rel21; the standard
+grade as in Power, and the macros' shares and Liberty power as there to
+within 0.02 mW a macro):
 
 ========================= ============ ============ ============== ==========
 grade                     total        leakage      clock network  macros
 ========================= ============ ============ ============== ==========
+2.2, 900 MHz              37.78 mW     1.563 mW     2.79 mW        28.22 mW
+2.2, 800 MHz (standard)   33.84 mW     1.563 mW     2.49 mW        25.33 mW
 2.1, 900 MHz              61.63 mW     1.566 mW     3.20 mW        51.03 mW
 2.1, 800 MHz (standard)   54.95 mW     1.566 mW     2.85 mW        45.53 mW
 2.0, 900 MHz              61.24 mW     1.566 mW     2.89 mW        51.03 mW
 2.0, 800 MHz (standard)   54.61 mW     1.566 mW     2.57 mW        45.53 mW
 ========================= ============ ============ ============== ==========
 
-Clock insertion at the clock pins from the timing models of release 2.1
-(run rel21, ``clock_insertion.txt``), beside release 2.0's derivative:
+Clock insertion at the clock pins from the timing models of release 2.2
+(run rel22, ``clock_insertion.txt``), beside releases 2.1 and 2.0:
 
-=========== =================== ===================
-clock, SS   release 2.1         release 2.0
-=========== =================== ===================
-``clk``     304.0 to 387.7 ps   282.3 to 344.9 ps
-``hclk``    170.8 to 180.0 ps   153.9 to 163.5 ps
-=========== =================== ===================
+=========== =================== =================== ===================
+clock, SS   release 2.2         release 2.1         release 2.0
+=========== =================== =================== ===================
+``clk``     238.2 to 312.6 ps   304.0 to 387.7 ps   282.3 to 344.9 ps
+``hclk``    154.2 to 163.5 ps   170.8 to 180.0 ps   153.9 to 163.5 ps
+=========== =================== =================== ===================
 
-At TT the derivative's ``clk`` insertion is 222.0 to 274.2 ps and at FF
-175.6 to 211.6 ps; ``hclk``'s is 123.0 to 130.1 and 95.9 to 101.6 ps
-(2.0: 201.1 to 242.3, 153.1 to 184.4, 111.4 to 118.2 and 87.2 to 92.4 ps).
-The clock tree of release 2.1 is about 40 ps later on ``clk`` at SS,
-mostly from the register tree, which the tree builder made one to two
-levels deeper on the new placement. The
+At TT the derivative's ``clk`` insertion is 174.3 to 219.6 ps and at FF
+135.7 to 168.9 ps; ``hclk``'s is 111.9 to 119.1 and 87.8 to 93.8 ps
+(2.1: 222.0 to 274.2, 175.6 to 211.6, 123.0 to 130.1 and 95.9 to
+101.6 ps). The clock tree of release 2.2 is about 70 ps earlier on ``clk``
+at SS than 2.1's, from the register tree that the tree builder made on the
+new placement. The
 scan chains have the same lengths, clocks and polarities as 1.3's (the
 table in Scan), stitched by location in the derivative's own layout, so
 their cell order differs; ``views/gunnison_psb_c/gunnison_psb.scan_chains.txt``

@@ -32,6 +32,7 @@ core registers               ``psb_core_regs``           ``clk`` side registers 
 wrappers                     ``psb_sram_256x64``,        the only files that name kit cells and macros
                              ``psb_sram_256x32``,
                              ``psb_clock_gate``,
+                             ``psb_macro_gate``,
                              ``psb_sync``,
                              ``psb_reset_sync``
 ============================ =========================== ==================================================
@@ -350,6 +351,9 @@ request register. The AHB reset need not cover the core's longest access
 an access abandoned by an AHB reset without acknowledging it, so a stale
 acknowledge never reaches the next transfer.
 
+Clock tree and scan
+^^^^^^^^^^^^^^^^^^^
+
 Every pin of both clock trees, from the port to the register and macro
 clock pins, is held to 55 ps of slew at every corner in both modes. Sign-off
 applies 60 ps to ASAP7 clock pins at the typical corner. We hold 55 ps at
@@ -360,10 +364,11 @@ The constraints of both modes state the limit (``set_max_transition
 -clock_path``), and the project's clock-slew check reads every tree pin on
 the final layout at each corner and mode against it.
 
-The register tree is built by the tree builder with the SRAM clock pins taken
-off it. The SRAMs hang on two branches of their own, one for the pool and the
-queue table and one for the TWT parameter and calendar pair. The pool and the
-queue table share a branch because the E3 pool read drives the E4
+The register tree is built by the tree builder with the clock pins of the
+SRAM clock gates taken off it. The SRAMs hang, each through its own gate
+(SRAM clock gates), on two branches of their own, one for the pool and the
+queue table and one for the TWT parameter and calendar pair. The pool and
+the queue table share a branch because the E3 pool read drives the E4
 queue-table write directly, and the spread of their ten clock pins is held
 under 50 ps by the clock-tree stage.
 
@@ -372,8 +377,10 @@ register-tree net that it taps, so the tapped net carries only a short stub
 and the wire out to the branch has a driver of its own. The tap is chosen
 one to eight levels above the leaf of the register nearest the branch, where
 the macros come closest to 20 ps ahead of the registers' mean arrival at SS.
-The driver of each tapped net is raised to BUFx12f where it is smaller,
-since the builder did not size it for the entry's input.
+The macros' arrival is read at their own clock pins, so it includes the gate
+and the macro buffer in front of each. The driver of each tapped net is
+raised to BUFx12f where it is smaller, since the builder did not size it for
+the entry's input.
 
 =================== ======== ============================================= ================================
 buffer              cell     placed                                        drives
@@ -381,13 +388,15 @@ buffer              cell     placed                                        drive
 pool entry          BUFx16f  beside the tapped net's driver                pool root
 pool root           BUFx16f  in the street, at the mean x of the five      north and south buffers
                              pairs' clock pins
-north, south        BUFx24   one row above the north row's pins (north),   the macro buffers of that side
+north, south        BUFx24   one row above the north row's pins (north),   the clock gates of that side
                              in the street (south)
+macro clock gate    ICGx3    in the pair's channel, 6 um from the clock    its macro's buffer
+                             pin, on the macro buffer's row
 macro buffer        BUFx24   in the pair's channel, 2 um from the clock    one macro clock pin (25 fF)
                              pin; the derivative's corner pair on a row
                              just above its last VDD feed row
-corner entry        BUFx16f  beside the tapped net's driver                the corner pair's two macro
-                                                                           buffers
+corner entry        BUFx16f  beside the tapped net's driver                the corner pair's two clock
+                                                                           gates
 =================== ======== ============================================= ================================
 
 A pair goes with the north or the south buffer by the side of the street on
@@ -398,13 +407,199 @@ its own because one BUFx24 on the two pins of a pair (50 fF) reads 52 to
 53.4 ps on its output at SS, whatever the placement. The derivative's corner
 pair has its clock pins on the north edge, 39 um above its last VDD feed
 row, and two BUFx24 beside them raised the drop of that row to 1.04%, so
-its level stands them 37 um lower in the channel (die y 96.08).
+its level stands them and their clock gates 37 um lower in the channel
+(die y 96.08).
 
 Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
 stitched by location after the first global placement: 16 chains on ``clk``
 and one on ``hclk``. Clock gates sit on register groups that load rarely
-(active-table entries, parameter staging, configuration) with their test
-enable on ``scan_en``.
+(active-table entries, parameter staging, configuration) and in front of
+every SRAM macro. Every gate takes its test enable from ``scan_en``.
+
+SRAM clock gates
+^^^^^^^^^^^^^^^^
+
+The SRAMs' Liberty view charges 1.345 pJ to a macro's clock pin on every
+rising and every falling edge, whether the macro is enabled or not. In
+release 2.1 that was about 29 mW of the 61.2 to 61.6 mW that the two levels
+drew on the sign-off workload at TT and 900 MHz, although an operation uses
+at most 3 of the 16 edges that its two cycles give the eight pool macros.
+From release 2.2 each of the twelve macros is clocked through a clock gate
+of its own (``psb_macro_gate``, one ICGx3), which opens for an edge only
+when the macro may be accessed at that edge. The gate stands inside the SRAM
+wrapper as ``u_gate``, in front of ``u_macro``, so every macro keeps its
+instance path.
+
+A gate's enable is a superset of its macro's chip enable, and the chip
+enable keeps the final say. The enable is formed in the cycle before the
+edge, from registers through a little logic, and never from the admission
+decision or from read data of that cycle. A gate can then open for an edge
+at which nothing happens, but it cannot miss an access.
+
+For the pool and the queue table the enables come from the operation
+pipeline. The edges below are those of the table in Operation pipeline,
+counted for each operation from the edge at which it enters the pipeline.
+
+====== ========================== ======================================== ==================================
+edge   macro                      opened for                               enable terms and their registers
+====== ========================== ======================================== ==================================
+E1     queue table, both halves   the record read of every operation       ``east_valid``, ``west_valid``,
+                                                                           the host request and ``phase``
+E3     pool lo half, bank *b*     a release's read of its head node        ``read_low``, from ``e2_release``
+                                                                           and the record's count and head
+E3     pool hi half, bank *b*     a release's or flush's read of the head  ``read_high``, from ``e2_release``,
+                                  node, an enqueue's read of the free      ``e2_flush``, ``e2_enqueue``, the
+                                  head                                     record's count and head and
+                                                                           ``free_head``
+E4     pool lo half, bank *b*     an enqueue's write into the reserved     ``e3_pool_low``
+                                  node
+E4     pool hi half, bank *b*     an enqueue's or flush's write into the   ``e3_pool_high``,
+                                  reserved node, a release's freeing       ``e3_pool_release``
+                                  write of its head, admitted or not
+E4     queue table, both halves   the record write of an enqueue, or of a  ``e3_pop``, ``e3_release``,
+                                  release or flush that found a non-empty  ``e3_nonempty``
+                                  list, admitted or not
+every  all ten                    the initialization pass                  ``init_active``
+====== ========================== ======================================== ==================================
+
+A pool gate opens only in the bank of the node that is read or written.
+The E3 terms are decoded between E2 and E3 from the operation's E2
+registers, the record captured at E2 (or the record of the operation ahead,
+forwarded from its E4 registers) and the free-head register. In the
+same-station release loop the head is therefore the link that the
+operation ahead registered at its E4. The E4 terms are registered at E3.
+
+The chip enables of a release's E4 writes also need the admission decision
+(``rel_e3_open`` and ``rel_e3_fits``), which is formed from the pool's read
+data between E3 and E4 and stays out of the gates. A release that is refused
+for no open SP or for its budget therefore opens its head's hi half and both
+queue-table macros for one E4 edge at which nothing is written. A release or
+flush that finds an empty list, and a station queue-register read, open only
+the queue table at E1.
+
+Example: a release of station 5 whose head is node 300 (bank 1) opens both
+queue-table macros at E1, both halves of bank 1 at E3, and bank 1's hi half
+and both queue-table macros at E4, whether it is granted or not. The other
+seven pool macros stay closed at its E3 and E4.
+
+The TWT parameter and calendar macros are accessed by the calendar engine's
+sequencer alone, so their gates are decoded from its state register
+(``param_open``, ``cal_open``). The sequencer accesses a macro at the edge
+that ends a cycle spent in an access state, so a gate is open at every edge
+that ends a cycle in one of the states below. Within a state the chip enable
+still decides, as the table shows.
+
+===================================== ====================================== ======================================
+sequencer state                       parameter macro                        calendar macro
+                                      (``u_calendar.u_param``)               (``u_calendar.u_calendar``)
+===================================== ====================================== ======================================
+``S_INIT``                            written by the initialization pass     written by the initialization pass
+``S_HEAD_READ``                       closed                                 read of the walked slot's word
+``S_VISIT_READ``, ``S_REG_READ``      read                                   read
+``S_EVENT_READ``                      read                                   closed
+``S_UNLINK_READ``, ``S_UNLINK_WRITE`` open, accessed when the station has a  open, accessed when the station heads
+                                      predecessor in its chain               its slot's chain
+``S_LINK_READ``, ``S_LINK_WRITE``     read, then written                     read, then written
+``S_POS_READ``                        open, written when a walked station    read
+                                      stays in its slot
+``S_POS_WRITE``                       closed                                 written
+``S_REG_REPLY``                       open, written for an ``AGREE`` or      closed
+                                      ``RATE`` write
+every other state                     closed                                 closed
+===================================== ====================================== ======================================
+
+The enable is timed against the gate's own clock pin, which the gate and the
+macro buffer put an estimated 80 to 95 ps ahead of the macro's pin at SS.
+The enables come from registers with little logic between, so this costs
+slack and not a pipeline stage. Sign-off's timing check holds every
+enable's setup and hold at the gate in both modes at SS and FF. A late pool
+enable must be fixed on its path. Opening more banks than the operation
+addresses would give up the saving and fail ``u_queue.pool_gate_closed``.
+
+In shift every macro gate is open, like every other clock gate of the
+block, because each takes ``scan_en`` as its test enable. We keep the
+macro gates to the rule of every other gate, which the testbench's scan run
+expects. A gate held closed in shift would need a test control of its own
+and would set the macros apart from the rest of the tree in shift. The
+shifted registers then drive the macros' chip enables and addresses, so
+their contents are undefined after shift. The initialization pass after the
+core reset that follows shift rewrites them, as it did before release 2.2,
+when the macros were clocked in shift anyway.
+
+Eight assertions, built with the gates, state the rules above. Each is
+disabled unless the synchronized core reset is 1 and ``scan_en`` is 0, so
+they hold in functional operation only and not while either is unknown. In shift every gate is open with
+nothing due, and in reset the registers that form the enables are still
+being cleared. They are checked in every testbench run on the RTL.
+
+================================= ================================================================
+assertion                         rule at every ``clk`` edge in functional operation
+================================= ================================================================
+``u_queue.pool_gate_open``        a pool macro whose chip enable is high has its gate open
+``u_queue.pool_gate_closed``      a pool gate is open, the initialization pass aside, only in the
+                                  bank of the read node of an operation in E2 or of the write
+                                  node of a release, enqueue or non-empty flush in E3
+``u_queue.table_gate_open``       the queue table's gates are open whenever its chip enable is high
+``u_queue.table_gate_closed``     the queue table's gates are open, the initialization pass aside,
+                                  only for a release registered at E0, an enqueue or host
+                                  operation waiting in a slot cycle, or a release, enqueue or
+                                  non-empty flush in E3
+``u_calendar.param_gate_open``    ``param_ce`` high means ``param_open`` high
+``u_calendar.cal_gate_open``      ``cal_ce`` high means ``cal_open`` high
+``u_calendar.param_gate_closed``  the parameter gate is closed in every state that accesses
+                                  neither macro or only the calendar macro
+``u_calendar.cal_gate_closed``    the calendar gate is closed in every state that accesses
+                                  neither macro or only the parameter macro
+================================= ================================================================
+
+In the layout each gate stands in its pair's channel in front of the macro's
+own BUFx24, and the branch that drove the macro buffers up to release 2.1
+now ends at the gates' clock pins (Clock tree and scan). The buffer stays
+because no gate of the kit drives a macro clock pin within the 55 ps limit.
+Into the pin's 25 fF and its stub at SS, ICGx4 gives about 106 ps of slew,
+ICGx6p67DC about 65 ps and ICGx8DC about 55 ps with no room for its input
+slew, against 32 ps for the BUFx24. The clock-tree stage takes the gates'
+clock pins off ``clk`` for the tree builder, where it took the macro pins
+before, and stops when a macro is not clocked by a gate that drives it
+alone. The entry buffers, the rows and the single branch of the pool and the
+queue table are kept.
+
+The gate adds an estimated 30 to 45 ps at SS and 15 to 25 ps at FF in front
+of each macro. The tap search keeps its aim, the macros about 20 ps ahead of
+the registers' mean at SS, and reads the macros' arrival through the gate,
+so the level that it picks has the gate's delay included. The paths that
+show the change are the macro inputs' hold at FF and the pool read into the
+E4 registers. Each branch's tap moved one level up the register tree in
+``gunnison_psb`` (pool 6 to 7, corner 3 to 4). In the derivative both taps
+kept their levels (pool 6, corner 4), because the new tree reaches the
+registers 48 ps earlier. The tap levels are steps of about 30 ps, so the
+macro pins keep 2.1's arrival only to within about 12 ps against the
+registers' mean. Figures at SS from the
+clock-tree stage and sign-off of run rel22 (release 2.2) and rel21 (2.1):
+
+================================== ===================== ===================== ===================== =====================
+figure                             ``gunnison_psb`` 2.1  ``gunnison_psb`` 2.2  derivative 2.1        derivative 2.2
+================================== ===================== ===================== ===================== =====================
+``clk`` insertion, SS (model)      275.4 to 361.9 ps     307.6 to 370.6 ps     304.0 to 387.7 ps     238.2 to 312.6 ps
+``clk`` insertion, FF (model)      154.2 to 194.0 ps     171.8 to 200.7 ps     175.6 to 211.6 ps     135.7 to 168.9 ps
+registers' mean arrival, SS        356.1 ps              378.7 ps              361.1 ps              313.5 ps
+pool and table pins, SS            311.1 to 320.1 ps     345.3 to 355.1 ps     353.0 to 361.7 ps     295.5 to 304.5 ps
+pool and table against the mean    -45 to -36 ps         -33 to -24 ps         -8 to +1 ps           -18 to -9 ps
+corner pair against the mean       -17, -16 ps           -11, -8 ps            -28, -26 ps           -24, -20 ps
+macro inputs' hold, FF             +20.8 ps              +18.0 ps              +16.6 ps              +16.9 ps
+pool read into the E4 registers    +63.2 ps              +23.1 ps              +33.4 ps              +45.2 ps
+gate enables, setup at SS          (no gates)            +225.4 ps             (no gates)            +115.8 ps
+gate enables, hold at FF           (no gates)            +92.3 ps              (no gates)            +88.0 ps
+================================== ===================== ===================== ===================== =====================
+
+The pool read into the E4 registers is the worst path of ``gunnison_psb``
+at 900 MHz (pool bank 1's hi half to ``u_active.held_owed[24]``), since its
+pool pins now arrive 12 ps later against the registers than in 2.1. Sign-off
+times each gate's enable at the gate's ``ENA`` pin against its ``CLK`` pin,
+by the setup and hold arcs of the cell's Liberty view. The worst enable at
+SS is the calendar gate's from the sequencer state in the derivative and a
+pool bank's from ``e2_forward`` in ``gunnison_psb``, and the worst at FF a
+pool hi half's from ``e3_pool_release``.
 
 Floorplan
 ---------
@@ -473,7 +668,10 @@ rel2), the layers below M8 and the macros already dropped 3.7 mV on VDD and
 is unchanged and the macros are taken at 1.6875 and 1.125 mW (the same
 energy an access, one access a cycle). The workload then draws 61.4 mW,
 about 88 mA a rail, and the block drops 0.72% on VDD and 0.59% on VSS fed as
-the integration notes state (run rel13), still under its 1%.
+the integration notes state (run rel13), still under its 1%. With release
+2.2's SRAM clock gates the workload draws 38.14 mW, about 54 mA a rail,
+and the block drops 0.56% and 0.52% (run rel22). The macros' figures added
+for the drop are unchanged, so the drop still covers any access pattern.
 
 A strap of width W at pitch p carries J p per unit of its length, and over a
 span L fed at both ends it drops J p rho L^2 / (8 W) at mid-span. Sign-off
@@ -842,6 +1040,14 @@ corner pair's clock buffers on a row just above VDD's last feed row
 (Clocks, resets and test). Its port registers' clocks lie within 24.3 ps
 of their mean at SS, its ``clk`` insertion at SS is 304 to 388 ps,
 and the spare islands reach every row within 26.6 um.
+
+Release 2.2's derivative (run rel22) meets 900 MHz by 21.9 ps at SS, on the
+calendar's ``next_diff``, and hold by 37.5 ps at SS and 13.6 ps at FF; at FF
+the port inputs meet hold by 23.7 ps and the macro inputs by 16.9 ps. With
+its SRAM clocks gated it draws 37.78 mW on the workload at 900 MHz and
+drops 0.68% (VDD) and 0.60% (VSS) fed from the top. Its port registers'
+clocks lie within 18.8 ps of their mean at SS, and its ``clk`` insertion at
+SS is 238 to 313 ps.
 
 Spare cells
 ^^^^^^^^^^^
