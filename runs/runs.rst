@@ -57,6 +57,14 @@ the working tree and ran sign-off's power, drop and slack checks alone.
 rel21 is a clean clone of commit 6aff36a, with rel21-800 and rel21-1.3-800
 its layouts at 1,250 ps; its 1.3-level main run and the derivative's
 800 MHz run were run again on the same build after the disk filled.
+sf1 and sf2 ran sign-off's design and bench groups and its function group
+alone on release 2.2's RTL in the working tree. dev22a built both levels of
+release 2.2 in the working tree from commit 30e8a81: dev22a-1.3 is release
+1.3's level with every sign-off check, which failed only the record check
+(its figures were 2.1's), and dev22a the derivative with the slack, clocks,
+power, electrical and sdc checks alone. dev22b rebuilt both levels from
+commit dd9fc2c and ran the project's checks alone. rel22 is a clean clone of
+commit a24a381, with rel22-800 and rel22-1.3-800 its layouts at 1,250 ps.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -147,4 +155,14 @@ rel21-1.3       sign-off, PASS       +44.5    0          +13.1   5          0   
 rel21-1.3-800   slack and power      +183.5   0          +13.1   5          0     7,184     Release 2.1
 rel21-release   release, PASS        +23.1    0          +11.1   23         0     7,362     Release 2.1
 rel21-1.3-rel   release, PASS        +44.5    0          +13.1   5          0     7,184     Release 2.1
+sf1             sign-off, function   n/a      n/a        n/a     n/a        n/a   n/a       Release 2.2
+sf2             sign-off, function   n/a      n/a        n/a     n/a        n/a   n/a       Release 2.2
+dev22a          sign-off, partial    +28.8    0          +12.5   1          n/a   n/a       Release 2.2
+dev22a-1.3      sign-off, FAIL       +32.6    0          +13.1   1          0     7,295     Release 2.2
+dev22b          project checks       n/a      n/a        n/a     3          n/a   n/a       Release 2.2
+dev22b-1.3      project checks       n/a      n/a        n/a     1          n/a   n/a       Release 2.2
+rel22           sign-off, PASS       +21.9    0          +13.6   3          0     7,262     Release 2.2
+rel22-800       slack and power      +160.9   0          +13.6   3          0     7,262     Release 2.2
+rel22-1.3       sign-off, PASS       +23.1    0          +12.8   1          0     7,285     Release 2.2
+rel22-1.3-800   slack and power      +162.1   0          +12.8   1          0     7,285     Release 2.2
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================

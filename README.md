@@ -13,20 +13,22 @@ Parts that meet only 800 MHz ship as the standard grade from the same masks.
 
 It comes as two blocks built from one tree. `gunnison_psb` has the outline
 that the requirements' 53% starting utilization gave, the block of today's
-chip (release 1.3) and of its next base-layer revision (release 2.1). The
-compact derivative `gunnison_psb_c` (release 2.0, and 2.1) has the same
+chip (release 1.3) and of its next base-layer revisions (releases 2.1 and
+2.2). The compact derivative `gunnison_psb_c` (release 2.0, 2.1 and 2.2) has the same
 RTL, synthesized netlist, ports, clocks, grades and constraints in an
 outline sized for 65%, 17% less die area, for a chip that carries three
 copies. The 65% is the derivative's own target, tighter than the
 requirements' 53%, and every other target holds for it unchanged. Both
 abstracts name the cell `gunnison_psb`. Release 2.1 changes the RTL of
 both: an AHB reset no longer lets a register write in flight land on
-another word.
+another word. Release 2.2 clocks each SRAM macro of both through a clock
+gate of its own, opened only for the edges at which the macro may be
+accessed, which takes the workload's power from about 61 to about 38 mW.
 
 ![floorplan of the compact derivative](doc/layout_c.png)
 
 The picture is drawn by `make picture LEVEL=gunnison_psb_c` from the final
-layout of run rel21 (release 2.1). The pool's four banks stand as facing pairs in two
+layout of run rel22 (release 2.2). The pool's four banks stand as facing pairs in two
 rows either side of a street, 12 um in from the west edge. The queue table
 hangs below the street's east end, just clear of the process monitor's
 keep-out (the hatched south-east corner), and the TWT parameter and
@@ -39,14 +41,15 @@ same run, is `doc/layout.png`.
 
 ## Releases and the tree
 
-The latest release is 2.1, both blocks with the AHB reset window closed,
-each signed off at 900 MHz and timed at 800 MHz as the standard grade's
-record. Its layouts replace 1.3's and 2.0's in the tree, and CI holds
-`gunnison_psb` to 2.1's GDS. Releases 1.3 and 2.0 are built from commit
-cfa0d82: a clean clone of it, checked out at that commit beside the lock
-folder as it stood at that release, gives both with `make signoff` (1.3 in
-`build/gunnison_psb`, 2.0 in `build/gunnison_psb_c`), and `make gds-check
-LEVEL=...` there holds each to the manifest in that commit's `views/`.
+The latest release is 2.2, both blocks with their SRAM clocks gated, each
+signed off at 900 MHz and timed at 800 MHz as the standard grade's record.
+Its layouts replace 2.1's in the tree, and CI holds `gunnison_psb` to
+2.2's GDS. Release 2.1 is built from commit 6aff36a, and releases 1.3 and
+2.0 from commit cfa0d82: a clean clone, checked out at that commit beside
+the lock folder as it stood at that release, gives both levels with `make
+signoff` (1.3 or 2.1's `gunnison_psb` in `build/gunnison_psb`, 2.0 or 2.1's
+derivative in `build/gunnison_psb_c`), and `make gds-check LEVEL=...` there
+holds each to the manifest in that commit's `views/`.
 
 | release | level | what it is | commit | how it is built | record |
 | --- | --- | --- | --- | --- | --- |
@@ -56,6 +59,7 @@ LEVEL=...` there holds each to the manifest in that commit's `views/`.
 | 1.3 | `gunnison_psb` | 900 MHz grade on all layers, 800 MHz standard grade from the same layout | 9662931 (record c30e3b9) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone | run rel13, rel13-release |
 | 2.0 | `gunnison_psb_c`, with 1.3 | compact derivative: 1.3's netlist in a 65% outline, at both grades | cfa0d82 (record d6b80fe) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels and holds 1.3's GDS to its manifest | run rel20, rel20-release |
 | 2.1 | `gunnison_psb` and `gunnison_psb_c` | both blocks on all layers with the AHB reset window closed, clock branches with slew margin, feed points held to the strap tables | 6aff36a (record ed631b6) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels | run rel21, rel21-release, rel21-1.3-rel |
+| 2.2 | `gunnison_psb` and `gunnison_psb_c` | both blocks on all layers with each SRAM's clock gated by its planned accesses, at most 48 mW on the workload at 900 MHz | a24a381 (record 34d97f5) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels | run rel22, rel22-release, rel22-1.3-rel |
 
 Each release has its release note in `doc/`. The level is chosen with
 `LEVEL=gunnison_psb` (the default) or `LEVEL=gunnison_psb_c`; each has its
@@ -68,101 +72,103 @@ builds both levels side by side from synthesis to GDS, makes their hand-off
 views, runs every project check on each final layout, times each at
 800 MHz, and runs the sign-off command on each in turn, the derivative's
 main run first and beside the other level's drop and 800 MHz runs. `make
-signoff-level LEVEL=...` does the same for one level. `make signoff` took
-124 minutes at 8 threads for both levels in run rel21a, with the two main
-runs one after the other and a CI run beside it for 21 minutes. Run rel21,
-with the derivative's main run first, was stopped by a full disk after 66
-minutes, while 1.3's level's main run and the derivative's 800 MHz run were
-still going (record: Release 2.1).
+signoff-level LEVEL=...` does the same for one level, and ends with `make
+macro-power`, each macro's open-gate share and power at both grades. `make
+signoff` took 59 minutes at 8 threads for both levels in run rel22, with
+nothing else running (record: Release 2.2).
 
 ## Targets and results
 
-The figures are from run rel21: a clean clone of commit 6aff36a built with
+The figures are from run rel22: a clean clone of commit a24a381 built with
 `make signoff SIGNOFF_FLAGS=--record`, which gave SIGNOFF PASS for both
-levels with every project check passing (record: Release 2.1). A full disk
-stopped 1.3's level's main run and the derivative's 800 MHz run, and both
-were run again on the same build. Its figures are commit ed631b6
-(`runs/signoff.csv`, the rows of `gunnison_psb_c` and `gunnison_psb`; 1.3's
-and 2.0's rows stand in commit d6b80fe). The 800 MHz columns are the same layouts timed with `clk`
-at 1,250 ps in the same run (`make signoff-800`). The 2.0 columns are
-release 2.0's record (run rel20), for the derivative and for release 1.3,
-which rel20 rebuilt to 1.3's GDS. Figures that rest on the SRAMs'
-typical-only Liberty view (clock-to-output, power and drop) are estimates.
+levels with every project check passing (record: Release 2.2). Its figures
+are commit 34d97f5 (`runs/signoff.csv`, the rows of `gunnison_psb_c` and
+`gunnison_psb`; 2.1's rows stand in commit ed631b6). The 800 MHz columns are
+the same layouts timed with `clk` at 1,250 ps in the same run (`make
+signoff-800`). The 2.1 columns are release 2.1's record (run rel21).
+Figures that rest on the SRAMs' typical-only Liberty view (clock-to-output,
+power and drop) are estimates.
 
 Function and verification, the same RTL and bench for both blocks:
 
-| target | specification | 2.1 (rel21) | 2.0 (rel20) |
+| target | specification | 2.2 (rel22) | 2.1 (rel21) |
 | --- | --- | --- | --- |
 | release latency | 5 cycles | 5 (`bench_release_latency_cycles`, bench at 1.111 ns) | 5 |
 | same-station release interval | 2 cycles | 2.0 (`bench_release_interval_cycles`) | 2.0 |
 | mixed enqueue and release interval | 2 cycles | 2.0 (`bench_op_interval_cycles`) | 2.0 |
-| register write at an AHB reset | done in full at its own word, or not at all | met: no fault in the crossing check's 14,540 steps, none in the bench's cuts | the window open (94 faults in the crossing check) |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.84% lines (1,214 of 1,216), 99.79% branches (466 of 467); 100% and 100%, no survivor; gate-level runs 24 of 24 at 1.111 ns | 99.8%, 99.8%; 100%, 100% |
-| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,481 synthesized | 36,648 |
+| register write at an AHB reset | done in full at its own word, or not at all | met: no fault in the crossing check's 14,540 steps | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.84% lines (1,214 of 1,216), 99.79% branches (466 of 467), every line of the gates' logic covered; 96.67% and 95%, two survivors that hold a gate open; gate-level runs 24 of 24 at 1.111 ns | 99.84%, 99.79%; 100%, 100% |
+| SRAM gate enables known after reset | no unknown enable or macro clock after `clk` edge 1 of a core reset | met on the RTL and both netlists of each level (four-state check) | no gates |
+| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,733 synthesized | 36,481 |
 | withdrawn 256x128 macro | absent from kit and netlists | absent (project check) | absent |
 
 The compact derivative, `gunnison_psb_c`:
 
-| target | specification | 2.1 at 900 MHz (rel21) | 2.1 at 800 MHz | 2.0 at 900 MHz (rel20) |
+| target | specification | 2.2 at 900 MHz (rel22) | 2.2 at 800 MHz | 2.1 at 900 MHz (rel21) |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +23.1 ps | +162.1 ps | +48.3 ps |
-| hold at SS and FF, 10 ps uncertainty | 0 | +42.0 ps (SS), +11.1 ps (FF); port inputs +21.8 ps, macro inputs +16.6 ps at FF | the same | +44.3 ps (SS), +13.9 ps (FF); port inputs +15.8 ps, macro inputs +15.5 ps at FF |
-| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.15 ns | the same | +7.14 ns |
-| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 24.3 ps | met | 23.2 ps |
-| SLVT share | at most 25% | 0.71% of 49,862 final cells (LVT 14.59%) | the same cells | 0.59% of 48,899 (LVT 14.69%) |
-| outline, utilization at placement | 174.420 x 134.730 um; 0.65 +- 0.005, spare cells included | the outline held; 0.6491 (0.6648 counting every placed cell) | the same | 0.6496 |
+| power, workload at TT | at most 48 mW at 900 MHz (release 2.2) | 37.78 mW, of which 1.563 mW leakage and 28.22 mW macros | 33.84 mW, 1.563 mW | 61.63 mW, 1.566 mW |
+| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +21.9 ps | +160.9 ps | +23.1 ps |
+| hold at SS and FF, 10 ps uncertainty | 0 | +37.5 ps (SS), +13.6 ps (FF); port inputs +23.7 ps, macro inputs +16.9 ps at FF | the same | +42.0 ps (SS), +11.1 ps (FF); port inputs +21.8 ps, macro inputs +16.6 ps at FF |
+| SRAM gate enables | setup and hold at every corner and mode | +115.8 ps setup at SS, +88.0 ps hold at FF | +254.8 ps, +88.0 ps | no gates |
+| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.16 ns | the same | +7.15 ns |
+| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 18.8 ps | met | 24.3 ps |
+| SLVT share | at most 25% | 0.60% of 48,539 final cells (LVT 9.64%) | the same cells | 0.71% of 49,862 (LVT 14.59%) |
+| outline, utilization at placement | 174.420 x 134.730 um; 0.65 +- 0.005, spare cells included | the outline held; 0.6503 (0.6669 counting every placed cell) | the same | 0.6491 |
 | pins and M8, M9 straps | the level's tables | 505 of 505 pins, 57 of 57 straps, feed points on the table's crossings | the same | 505, 57 |
 | keep-out 30 x 30 um south-east | no cells or routing | none (floorplan check, keep-out checks of the abstract and of the GDS) | the same | none |
-| static IR drop per rail | 3%, of which the block takes 1% | 0.88% (VDD) and 0.82% (VSS) fed as the integration notes state; 0.72% and 0.69% over all M9 pins | not run | 0.82%, 0.92%; 0.61%, 0.73% |
-| clock slew | 55 ps on every tree pin, every corner and mode (60 ps in 2.0) | 48.7 ps at SS, 40.2 ps at TT, 37.1 ps at FF, in both modes | the same tree | 58.7, 44.3, 37.9 ps |
+| static IR drop per rail | 3%, of which the block takes 1% | 0.68% (VDD) and 0.60% (VSS) fed as the integration notes state; 0.61% and 0.54% over all M9 pins | not run | 0.88%, 0.82%; 0.72%, 0.69% |
+| clock slew | 55 ps on every tree pin, every corner and mode | 52.3 ps at SS, 40.9 ps at TT, 36.2 ps at FF, in both modes | the same tree | 48.7, 40.2, 37.1 ps |
 | spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 in 24 islands, all unused, 26.6 um at worst | the same | 456, 26.6 um |
-| power, workload at TT | | 61.63 mW, of which 1.566 mW leakage | 54.95 mW, 1.566 mW | 61.24 mW, 1.566 mW |
-| cells, wire | | 49,862; 428,313 um, 567,209 vias | the same | 48,899; 409,331 um, 542,851 vias |
+| cells, wire | | 48,539; 417,042 um, 565,846 vias | the same | 49,862; 428,313 um, 567,209 vias |
 | DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same layout | the same |
 
 `gunnison_psb` in release 1.3's outline:
 
-| target | specification | 2.1 at 900 MHz (rel21) | 2.1 at 800 MHz | 1.3 at 900 MHz (rel20-1.3) |
+| target | specification | 2.2 at 900 MHz (rel22) | 2.2 at 800 MHz | 2.1 at 900 MHz (rel21) |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +44.5 ps | +183.5 ps | +18.6 ps (+157.6 ps at 800 MHz) |
-| hold at SS and FF, 10 ps uncertainty | 0 | +44.0 ps (SS), +13.1 ps (FF); port inputs +23.1 ps, macro inputs +20.8 ps at FF | the same | +33.3 ps, +10.8 ps |
-| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.10 ns | the same | +7.14 ns |
-| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 15.0 ps | met | 10.2 ps |
-| SLVT share | at most 25% | 1.39% of 47,958 final cells (LVT 14.40%) | the same cells | 0.86% of 48,007 (LVT 11.58%) |
-| outline, utilization at placement | 191.592 x 147.960 um; at most 0.55, spare cells included | the outline held; 0.5329 (0.5460 counting every placed cell) | the same | 0.5333 |
+| power, workload at TT | at most 48 mW at 900 MHz (release 2.2) | 38.14 mW, of which 1.571 mW leakage and 28.21 mW macros | 34.16 mW, 1.572 mW | 61.21 mW, 1.570 mW |
+| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +23.1 ps | +162.1 ps | +44.5 ps |
+| hold at SS and FF, 10 ps uncertainty | 0 | +38.8 ps (SS), +12.8 ps (FF); port inputs +20.2 ps, macro inputs +18.0 ps at FF | the same | +44.0 ps (SS), +13.1 ps (FF); port inputs +23.1 ps, macro inputs +20.8 ps at FF |
+| SRAM gate enables | setup and hold at every corner and mode | +225.4 ps setup at SS, +92.3 ps hold at FF | +364.4 ps, +92.3 ps | no gates |
+| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.13 ns | the same | +7.10 ns |
+| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 9.8 ps | met | 15.0 ps |
+| SLVT share | at most 25% | 1.37% of 48,803 final cells (LVT 17.68%) | the same cells | 1.39% of 47,958 (LVT 14.40%) |
+| outline, utilization at placement | 191.592 x 147.960 um; at most 0.55, spare cells included | the outline held; 0.5339 (0.5476 counting every placed cell) | the same | 0.5329 |
 | pins and M8, M9 straps | 1.2's positions | 505 of 505 pins, 62 of 62 straps, feed points on the table's crossings | the same | 505, 62 |
 | keep-out 30 x 30 um south-east | no cells or routing | none (floorplan check, keep-out checks of the abstract and of the GDS) | the same | none |
-| static IR drop per rail | 3%, of which the block takes 1% | 0.76% (VDD), 0.68% (VSS) fed as the integration notes state; 0.69% and 0.58% over all M9 pins | not run | 0.72%, 0.59%; 0.54%, 0.45% |
-| clock slew | 55 ps on every tree pin, every corner and mode (60 ps in 2.0) | 47.2 ps at SS, 39.9 ps at TT, 37.6 ps at FF, in both modes | the same tree | 52.9, 37.6, 29.6 ps |
+| static IR drop per rail | 3%, of which the block takes 1% | 0.56% (VDD), 0.52% (VSS) fed as the integration notes state; 0.46% and 0.42% over all M9 pins | not run | 0.76%, 0.68%; 0.69%, 0.58% |
+| clock slew | 55 ps on every tree pin, every corner and mode | 43.4 ps at SS, 36.1 ps at TT, 33.5 ps at FF, in both modes | the same tree | 47.2, 39.9, 37.6 ps |
 | spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 in 24 islands, all unused, 27.4 um at worst | the same | 456, 27.4 um |
-| power, workload at TT | | 61.21 mW, of which 1.570 mW leakage | 54.58 mW, 1.570 mW | 61.37 mW, 1.565 mW |
-| cells, wire | | 47,958; 412,113 um, 526,042 vias | the same | 48,007; 426,542 um, 534,743 vias |
+| cells, wire | | 48,803; 417,825 um, 525,012 vias | the same | 47,958; 412,113 um, 526,042 vias |
 | DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same layout | the same |
 
 ## What is closed and what is open
 
-Closed in release 2.1, with its records in `runs/` (Release 2.1, The
-crossing check on releases 2.0 and 2.1, Clock slew with margin in both
-levels):
+Closed in release 2.2, with its records in `runs/` (Release 2.2):
 
-- An AHB reset drops only the request; the address, direction and write
-  data stay until the next access loads them, and an address phase kept
-  across the slave's release waits in registers of its own. The register
-  block asserts at every capture that the payload has not moved within the
-  crossing bound, and release 2.0's slave fails that assertion in the
-  bench. The interface states the reset rules with no exception.
-- The crossing check joins the slave and the register block through a
-  delay on each bit within the bound, sweeps `hclk`'s phase and the reset's
-  first edge over every cycle of a write's life and around `init_done`, and
-  finds 94 wrong writes on release 2.0's slave and none on 2.1's. The bench
-  cuts writes and reads at every `hclk` cycle of their life and writes left
-  waiting through the initialization pass, and checks the bit-subset words.
-- Both levels are closed on all layers at 900 MHz with the 800 MHz record,
-  each in its outline with its pin and strap tables, and their views and
-  manifests are committed.
-- Every clock-tree pin is at most 55 ps at every corner and mode in both
-  levels, and the constraints state 55 ps.
-- The floorplan check holds each level's feed points to its strap table.
+- Each of the twelve SRAM macros of both blocks is clocked through a clock
+  gate of its own, opened for the edges at which the macro may be
+  accessed: the pool's and the queue table's by the pipeline's plan with
+  the admission decision left out, the parameter and calendar macros' by
+  the calendar sequencer's state. The chip enables keep the final say, and
+  eight assertions hold each gate open at every access and closed where
+  nothing may access its macro, in functional operation only.
+- The locked bench of release 2.1 passes unchanged at RTL and gate level,
+  and coverage and mutants pass their bars.
+- The project's four-state check watches every gate enable and macro clock
+  pin on the RTL and both netlists from clk edge 1 of a core reset, and
+  fails on its bad inputs.
+- Each gate stands before its macro's BUFx24, every tree pin is at most
+  55 ps at every corner and mode in both levels, and the gate enables meet
+  setup and hold at every corner and mode.
+- The workload draws 38.14 mW (`gunnison_psb`) and 37.78 mW (derivative)
+  at 900 MHz, under the 48 mW that both sign-off configurations now hold,
+  with every target of 2.1 met in both levels.
+
+Closed in release 2.1 (Release 2.1, The crossing check on releases 2.0 and
+2.1, Clock slew with margin in both levels): the AHB reset window, the
+crossing check, both levels on all layers, 55 ps on every clock pin and
+the feed points held to the strap tables.
 
 Open: nothing in `signoff/pending`. The final netlists are not committed in
 `views/`: the requirements rule out committed netlists, GDS and SPEF, so
@@ -216,8 +222,8 @@ An item that names no level holds for both.
   obstructions, since the kit's technology LEF has no OVERLAP layer. The top
   places the monitor with `-allow_overlap` and cannot legalize standard cells
   into the corner.
-- `make signoff` takes about two hours at 8 threads for both levels (124
-  minutes in rel21a). Each
+- `make signoff` took 59 minutes at 8 threads for both levels in rel22
+  with nothing else running (124 minutes in rel21a beside a CI run). Each
   level's second drop measurement and standard grade's record repeat the
   main sign-off's workload runs, and the long calendar run, the AHB reset
   run at 800 MHz and the crossing check, which depend on the RTL alone, run
@@ -235,6 +241,35 @@ An item that names no level holds for both.
   the cells' centres from points 1 um apart along the rows. It reads the
   description as the stage resolved it, so it checks the named pins' nets
   against the stage's own resolution.
+- The saving of release 2.2 rests on the SRAMs' typical-only Liberty view,
+  which charges 1.345 pJ to the clock pin on every clocked edge whatever
+  the chip enable. A vendor view that charges a deselected edge less would
+  show a smaller saving. The calendar walk's reads still cost the parameter
+  and calendar macros 0.96 mW on their clock pins at 900 MHz on the
+  workload, and the queue table's gates are open on 70% of the edges.
+- `gunnison_psb`'s setup slack at 900 MHz fell from +44.5 ps (2.1) to
+  +23.1 ps, on the pool read into the active table's held deduction. The
+  tap levels are steps of about 30 ps, so the pool's pins arrive 12 ps
+  later against the registers than in 2.1, and the macro pins keep 2.1's
+  arrival only to within about 12 ps in both levels. No finer tap trim
+  exists.
+- Two mutants of the gates' logic survive the locked bench (an inverted
+  test enable at one pool gate, and the table gate's enable stuck open),
+  because a gate held open changes no function and the closed-gate
+  assertions judge the enables, not the gate's pin. The mutant checks pass
+  over their bars (96.67% and 95%), so no pending row can hold them.
+- The locked SRAM model scrambles its output only on clocked edges, so with
+  gated clocks the bench's check that read data are sampled only in the
+  cycle after the read sees fewer edges. The design samples read data only
+  in that cycle.
+- `table_gate_closed` takes the table's enable as its condition and passes
+  on an unknown one; the four-state monitor covers that case from reset.
+  The monitor samples each level of `clk` 0.2 ns after its edge, a fixed
+  delay against the locked four-state bench's 0.625 ns half period.
+- The derivative's worst clock pin reads 52.3 ps at SS against 55 ps, a
+  leaf buffer behind active-table entry 17's clock gate. The clock-tree
+  stage raises small tree buffers that drive nets wider than 60 um, which
+  the tree builder leaves behind some register gates.
 - Releases up to 2.0 carry the AHB reset window, in which a write in flight
   at an `hresetn` can land on another word with part of its data. Release
   2.1 closes it in both levels: the crossing check finds no such write in
@@ -359,6 +394,8 @@ An item that names no level holds for both.
 | `make views-update` | builds the hand-off views and copies the text views into the level's views folder with the manifest of the GDS, SPEF and netlist; run after any change that reaches the layout, and commit `views/` with it |
 | `make signoff-800` | the standard grade's record: the final layout's setup, hold, clocks and power with `clk` at 800 MHz (`signoff/gunnison_psb_800.toml`) |
 | `make bench-long` | the long-interval calendar case, with both clock periods from `design.json` |
+| `make macro-power` | each SRAM macro's share of workload edges with its clock gate open and its Liberty power, from the level's main and 800 MHz sign-off runs (`build/LEVEL/macro_power.txt`) |
+| `make four-state` | the four-state run from a wholly unknown start on the RTL, the synthesized and the final netlist: no control output unknown after reset, and no SRAM gate enable or macro clock pin unknown from `clk` edge 1 of the core reset |
 | `make crossing-check` | register writes to `STA_REQ`, `STATUS` and station 11's `AGREE`, and a `STATUS` read, each met by an AHB reset at every `hclk` edge of its life, and writes to `STA_REQ` and `STATUS` issued during the initialization pass after a core reset, whose capture waits for `init_done`, met by an AHB reset in each `clk` cycle from three before `init_done` rises to two after; `hclk`'s phase is swept across a `clk` period at 1,111 and 1,250 ps and the request and payload are delayed bit by bit into the register block within the crossing bound; each write must be done in full or not at all and no other word may change (about 20 s; run record: The crossing check on releases 2.0 and 2.1) |
 | `make bench-ahb-reset-800` | the bench's AHB reset run with `clk` at the standard grade's 1.25 ns, since the sign-off bench runs only at 1.111 ns |
 | `make model` | the Murphi protocol models (outside CI) |
