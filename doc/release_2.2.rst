@@ -14,9 +14,11 @@ a24a381 with the sign-off record of its own build. A clean checkout of
 a24a381 was built with ``make signoff SIGNOFF_FLAGS=--record`` (run rel22,
 59 minutes at 8 threads), which signed off both levels with every project
 check passing. The sign-off command's release runs on each level's build
-and that commit are runs rel22-release (derivative) and rel22-1.3-rel
-(``gunnison_psb``). Release 2.1 is built from commit 6aff36a, as the README
-says.
+and that commit (runs rel22-release and rel22-1.3-rel, run one beside the
+other with nothing else running) each gave SIGNOFF PASS with 30 checks
+passed, release true, nothing not run and the record's 18 figures within
+their bounds, so 2.2 is signed off. Release 2.1 is built from commit
+6aff36a, as the README says.
 
 What changed
 ------------

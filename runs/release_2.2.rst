@@ -264,3 +264,38 @@ from any row point. SLVT is 1.37% of 48,803 cells and 0.60% of 48,539.
 The pictures are drawn by ``make picture`` from run rel22's final layouts,
 ``gunnison_psb`` first. The clock gates stand in the pairs' channels beside
 their macro buffers and are too small to show at this scale.
+
+Record and release runs (rel22, rel22-release, rel22-1.3-rel)
+-------------------------------------------------------------
+
+Commit a24a381 carries both levels' views from dev22b's layouts. A clean
+clone of it beside the lock folder was built with ``make signoff
+SIGNOFF_FLAGS=--record`` at 8 threads (run rel22, 59 minutes, nothing else
+running). Every project check passed on both levels, both manifests
+matched the rebuilt views, and the sign-off command gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS gunnison_psb_c: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS gunnison_psb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The record was committed in the clone as 34d97f5. The release runs on each
+level's build and that commit ran side by side, about 25 minutes each:
+
+.. code-block:: text
+
+   SIGNOFF PASS gunnison_psb_c: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS gunnison_psb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Both gave release true, nothing not run, and the record's 18 figures within
+their bounds. Nothing stands in ``signoff/pending``.
+
+Not run or left open
+--------------------
+
+- The locked bench cannot kill the two surviving mutants, which hold a
+  gate open; no pending row holds them, since both mutant checks pass.
+- The tap levels leave the macro pins within about 12 ps of 2.1's arrival,
+  not at it, and ``gunnison_psb``'s setup slack fell to +23.1 ps.
+- The power saving is measured on the SRAMs' typical-only Liberty view
+  only.

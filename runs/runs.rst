@@ -64,7 +64,8 @@ release 2.2 in the working tree from commit 30e8a81: dev22a-1.3 is release
 (its figures were 2.1's), and dev22a the derivative with the slack, clocks,
 power, electrical and sdc checks alone. dev22b rebuilt both levels from
 commit dd9fc2c and ran the project's checks alone. rel22 is a clean clone of
-commit a24a381, with rel22-800 and rel22-1.3-800 its layouts at 1,250 ps.
+commit a24a381, with rel22-800 and rel22-1.3-800 its layouts at 1,250 ps;
+rel22-release and rel22-1.3-rel are the release runs on its builds.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -165,4 +166,6 @@ rel22           sign-off, PASS       +21.9    0          +13.6   3          0   
 rel22-800       slack and power      +160.9   0          +13.6   3          0     7,262     Release 2.2
 rel22-1.3       sign-off, PASS       +23.1    0          +12.8   1          0     7,285     Release 2.2
 rel22-1.3-800   slack and power      +162.1   0          +12.8   1          0     7,285     Release 2.2
+rel22-release   release, PASS        +21.9    0          +13.6   3          0     7,262     Release 2.2
+rel22-1.3-rel   release, PASS        +23.1    0          +12.8   1          0     7,285     Release 2.2
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
