@@ -115,7 +115,7 @@ first with the clock-tree stage's gates. Global routing left an overflow of
 check, since its figures were no longer 2.1's (38.13 mW against 61.21 mW
 recorded). The derivative's slack, clocks, power, electrical and sdc checks
 (dev22a) passed, with +28.8 ps of setup and 37.79 mW. The project's checks
-then failed three times on dev22a's layouts, and each cause was fixed:
+on the derivative's layout then failed twice, and each cause was fixed:
 
 - The crossing check failed every sweep on ``u_queue.pool_gate_open`` and
   ``pool_gate_closed`` in its setup, where the synchronized reset is still
@@ -131,13 +131,14 @@ then failed three times on dev22a's layouts, and each cause was fixed:
   that drives a net wider than 60 um, its buffer distance, to BUFx12f
   (commit dd9fc2c: 11 buffers in the derivative, 5 in ``gunnison_psb``), and
   the worst pin reads 52.3 ps.
-- The metal-only stage's planted-fault test looked for the moved cell
-  ``u_regs.addr[11]$_SDFF_PP0_`` by its plain name, while the stage printed
-  it escaped. The stage now prints plain names.
 
-Run dev22b rebuilt both levels from commit dd9fc2c, and every project check
-passed on them. Its layouts are the ones that run rel22 built again from the
-clean clone, to the same GDS.
+Run dev22b rebuilt both levels from commit dd9fc2c and ran the project's
+checks. On ``gunnison_psb`` the metal-only stage's planted-fault test looked
+for the moved cell ``u_regs.addr[11]$_SDFF_PP0_`` by its plain name, while
+the stage printed it escaped; the stage now prints plain names (commit
+577e7c0), and the test passed on the same layout. Every other check passed
+on both levels. dev22b's layouts are the ones that run rel22 built again
+from the clean clone, to the same GDS.
 
 The clock tree
 --------------
