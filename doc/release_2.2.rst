@@ -100,4 +100,5 @@ are steps of about 30 ps; two mutants of the new logic that hold a gate open
 survive, as no function changes; the locked SRAM model scrambles its output
 only on clocked edges, so with gated clocks the bench's late-sampling check
 sees fewer edges; and the derivative's worst clock pin reads 52.3 ps
-against 55 ps.
+against 55 ps. CI passed its 11 steps in 11 minutes on commit ace1f45 with
+nothing else running.
