@@ -146,8 +146,12 @@ ports         clock     input delay  output delay edge
 ``ahb_*``     ``hclk``  1,125 ps     1,125 ps     north
 ============= ========= ============ ============ ======================
 
-Every port has its own register near its edge. The release bus
-(``mac_rel_desc``) leaves from one register bank against the east edge.
+The ports' registers stand where timing-driven placement put them, not at
+the edges: in both layouts the release's output registers, which drive
+``mac_rel_desc``, stand beside the capture registers in the pool street,
+about 107 um from the east pins, and the enqueue staging registers about
+100 um from the west pins. The specification's path table (Compact
+derivative, Arrangement) gives those paths' lengths and slack at placement.
 
 Constraints by mode
 -------------------

@@ -213,7 +213,7 @@ Releases have priority over enqueues and flushes, except after a release that
 is not granted. Once such a release has its outcome decided, the next slot
 goes to an enqueue that was accepted and is waiting, or else to a waiting
 flush or station queue-register read; ``mac_rel_req_ready`` is low for that
-slot. For a release accepted at E0 that slot is the one whose accepting edge
+slot when such an operation waits. For a release accepted at E0 that slot is the one whose accepting edge
 is E6. Granted releases therefore
 keep their back-to-back rate, and a MAC that keeps asking for an empty list
 cannot hold an enqueue off for more than three slots, or a flush or station
@@ -275,8 +275,9 @@ open entry closes. Notifications are given one per cycle, in ascending entry
 order, each within ``ACTIVE_DEPTH`` + 2 cycles of its event, or within
 2 x ``ACTIVE_DEPTH`` + 2 cycles when several SPs of wake duration 0 open at one
 TSF (each of those opens and closes, so there are twice as many notifications
-as entries). An SP takes the lowest free entry, and the close of a replaced SP
-is announced before the open of the SP that replaces it. An armed SP whose end
+as entries). An SP takes the lowest free entry, and an SP that replaces one of
+its station takes that SP's entry; the close of the replaced SP is announced
+before the open of the SP that replaces it. An armed SP whose end
 is not after its start admits for one cycle and is announced open and then
 closed. A doze on an entry that is armed but not open frees it without a
 notification.
@@ -301,10 +302,12 @@ Each microsecond that the entry is open, the owed bytes drop by the rate
 bytes did not use (not below zero). A release is admitted when the entry is
 open, the head frame's ``len`` is at most the slack and at most the TXOP
 budget. Its ``len`` is then taken from the slack and the TXOP budget and
-added to the owed bytes. Slack and TXOP budget saturate at 2^28 - 1. When a
-granted release and a TSF tick fall on one edge, the release is deducted
-first and the tick applied to the result. The microsecond in which an SP
-opens is not counted, so an idle SP of D microseconds uses D times the rate.
+added to the owed bytes. Slack and TXOP budget saturate at 2^28 - 1. A
+change of the registered TSF, a TSF tick, reaches the budgets at the edge
+after the one that registers it. When a granted release and a TSF tick fall
+on one edge, the release is deducted first and the tick applied to the
+result. The microsecond in which an SP opens is not counted, so an idle SP of
+D microseconds uses D times the rate.
 
 Calendar
 ^^^^^^^^
@@ -327,7 +330,8 @@ on, and the station is unlinked from its chain when the engine next walks
 its slot. To move a station's wake time, software disables it and enables it
 again with the new time. An enable of a station that is still linked is
 held until the unlink is done. Up to four held enables wait in order; a
-further ``STA_REQ`` write waits for a place (``ahb_hreadyout`` stays low).
+further ``STA_REQ`` write that must be held waits for a place
+(``ahb_hreadyout`` stays low).
 ``STATUS.REQ_BUSY`` is 1 while any enable is held or any disabled station is
 still linked.
 
@@ -337,17 +341,19 @@ intervals to its first SP that has not ended, and that SP is armed at once if
 its start is at most ``ARM_LEAD`` away, even if it has already started.
 
 An enable of a station that is already enabled is a change of wake time: the
-station's further SPs stop at once and the enable is held until the station
-is unlinked. A disable cancels any enable of the same station that is still
+station's further SPs stop at once, an SP already armed or open runs on, and
+the enable is held until the station is unlinked. A disable cancels any enable of the same station that is still
 held. Disabled stations are unlinked whether ``CAL_EN`` is 1 or 0. A wake
 interval of zero (mantissa 0) gives a single SP: once it is armed or skipped,
-the station is disabled and unlinked. ``SLOT_SHIFT`` must not change while any
+the station is disabled and unlinked. An interval (mantissa x 2^exponent)
+that is not zero but shorter than ``ARM_LEAD`` must not be used. ``SLOT_SHIFT`` must not change while any
 station is linked. A first wake time must lie within 2^48 microseconds of the
 TSF, and at least 8 microseconds after it for its first SP to be armed on
 time.
 
-If an SP is due while every entry is armed or open, it is not armed,
-``SP_DROPPED`` counts it, and the station's next wake time advances as usual.
+If an SP is due while every entry is armed or open, it is not armed, unless
+its station has an entry, which it replaces; ``SP_DROPPED`` counts an SP that
+is not armed, and the station's next wake time advances as usual.
 
 Late arming
 ^^^^^^^^^^^
@@ -400,7 +406,9 @@ A trigger event on ``mac_evt_*`` arms and opens an SP for the station,
 starting at the registered TSF of the edge that takes the event and
 ending one wake duration later, with the slack and TXOP budget computed as
 above, for a station enabled or not. A doze event closes the station's entry if
-it has one. Each event replaces any entry of the same station. The calendar engine
+it has one. Each event replaces any entry of the same station. A trigger for
+a station without an entry while every entry is armed or open is not armed,
+and ``SP_DROPPED`` counts it. The calendar engine
 serves an event between the steps of its walk, so the entry changes within
 512 cycles of the edge that takes the event (``EVENT_CYCLES``), and its
 notification follows as for any other entry. A release decided in that window
@@ -439,7 +447,7 @@ address  name           access fields (reset value)
 0x0010   ``FLUSH``      WO     [7:0] station to flush; reads 0
 0x0014   ``SP_DROPPED`` RO     [15:0] SPs not armed for want of an entry, saturating; cleared by reset
 0x0018   ``ACTIVE``     RO     [``ACTIVE_DEPTH``-1:0] 1 for each open entry
-0x001C   ``STA_REQ``    WO     [7:0] station; [9:8] 1 enable, 2 disable; 0 and 3 do nothing
+0x001C   ``STA_REQ``    WO     [7:0] station; [9:8] 1 enable, 2 disable; 0 and 3 do nothing; reads 0
 0x0020   ``WAKE_LO``    RW     [31:0] staged wake time, bits [31:0] (0)
 0x0024   ``WAKE_HI``    RW     [31:0] staged wake time, bits [63:32] (0)
 ======== ============== ====== ====================================================================
@@ -453,14 +461,15 @@ Station *s* has eight words at 0x2000 + 32 x *s*.
 offset name         access fields
 ====== ============ ====== ======================================================================
 0x00   ``AGREE``    RW     [15:0] interval mantissa; [20:16] interval exponent; [28:21] wake
-                           duration in units of 256 us
+                           duration in units of 256 us; Calendar gives the intervals that must
+                           not be used
 0x04   ``RATE``     RW     [7:0] rate code
 0x08   ``SCHED``    RO     [7:0] next station in the same slot; [8] last in its slot chain;
                            [9] linked into a slot chain; [10] enabled; [11] request pending
 0x0C   ``WAKEPOS``  RO     [31:0] the stored position of the next wake time within the wheel,
                            as the specification's calendar section packs it
 0x10   ``QCOUNT``   RO     [9:0] frames queued
-0x14   ``QBYTES``   RO     [23:0] bytes queued
+0x14   ``QBYTES``   RO     [23:0] bytes queued, modulo 2^24
 0x18   ``QAC01``    RO     [9:0] frames of AC 0; [25:16] frames of AC 1
 0x1C   ``QAC23``    RO     [9:0] frames of AC 2; [25:16] frames of AC 3
 ====== ============ ====== ======================================================================
@@ -475,15 +484,17 @@ AHB timing
 An access holds ``ahb_hreadyout`` low until the core side answers. A register
 access takes at most 40 ``hclk`` cycles when the core is idle; a station
 register or ``FLUSH`` may wait further for its memory or slot. During the
-initialization pass accesses wait until it ends. A global register access
-takes 9 to 11 ``hclk`` cycles from its address phase to the end of its data
-phase when the core is idle. Release 2.1 closed the AHB reset window without
-changing these lengths.
+initialization pass accesses wait until it ends. When the core is idle, a
+global register access has its data phase end 9 to 11 ``hclk`` edges after
+the edge that samples its address phase. Release 2.1 closed the AHB reset
+window without changing these lengths.
 
 An access ends with ERROR when ``rst_n`` is low at any ``hclk`` edge from two
 cycles before its address phase to three cycles before its data phase would
 end. An access whose answer was taken earlier ends OKAY, and what it wrote is
-cleared by the core reset.
+cleared by the core reset. After ``hresetn`` rises, the slave sees ``rst_n``
+from the third ``hclk`` edge on. An access for which ``rst_n`` was low only at
+earlier edges is served after the initialization pass.
 
 Resets
 ------
@@ -504,8 +515,10 @@ event                what is seen
                      ``STATUS.LATE_ARM`` reads 0 once the core is out of reset; the
                      AHB side answers ERROR to any access in flight or started while the core is
                      in reset
-``rst_n`` released   the initialization pass runs for 256 cycles after the synchronizer; the ports
-                     open in the first accepting slot after it (``STATUS.INIT_DONE`` then reads 1)
+``rst_n`` released   the initialization pass runs for 256 cycles after the synchronizer;
+                     ``dma_ready``, ``mac_rel_req_ready`` and ``mac_evt_ready`` are first high in
+                     the cycle before the 259th ``clk`` edge after the first edge that samples
+                     ``rst_n`` high (``STATUS.INIT_DONE`` then reads 1)
 ``hresetn`` low      a master sampling at the second ``hclk`` edge of the reset and later sees
                      ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0; this holds from the third edge
                      where the slave's state is arbitrary (at power-up, or after a scan shift)
@@ -518,7 +531,8 @@ event                what is seen
 ``hresetn`` released the slave takes a transfer once its synchronized acknowledge reads 0, and holds
                      ``ahb_hreadyout`` low for a transfer until then; a transfer whose address
                      phase comes in the first two ``hclk`` cycles after ``hresetn`` rises is held
-                     with ``ahb_hreadyout`` low and served once the synchronizer has released
+                     with ``ahb_hreadyout`` low and served once the synchronizer has released;
+                     the slave sees ``rst_n`` from the third ``hclk`` edge on (AHB timing)
 ==================== =================================================================================
 
 Releases up to 2.0 had one exception to these rules. Their AHB side cleared

@@ -1139,11 +1139,12 @@ write enables and data of the pool hi half and the queue table at E4. That is
 why the queue table sits at the end of the pool street.
 
 Input and output delays are 500 ps on ``mac_*`` and 625 ps on ``dma_*``
-against ``clk``, and 1,125 ps on ``ahb_*`` against ``hclk``, so every port has
-its own register near its edge. The budgets stay in ps at 900 MHz, which
-leaves the block 611 ps on the east ports and 486 ps on the west ones. The
-east output register is the only place the 128-bit release bus is buffered
-after the pool, and it has the whole E4 to E5 cycle to cross the die.
+against ``clk``, and 1,125 ps on ``ahb_*`` against ``hclk``. The budgets stay
+in ps at 900 MHz, which leaves the block 611 ps on the east ports and 486 ps
+on the west ones, enough for a port's register to stand away from its edge,
+as it does in both layouts (Compact derivative, Arrangement). The 128-bit
+release bus is captured at E4 and leaves from its output registers at E5, so
+the wire from those registers to the east pins has the output budget alone.
 
 Threshold voltages
 ------------------
