@@ -307,7 +307,8 @@ change of the registered TSF, a TSF tick, reaches the budgets at the edge
 after the one that registers it. When a granted release and a TSF tick fall
 on one edge, the release is deducted first and the tick applied to the
 result. The microsecond in which an SP opens is not counted, so an idle SP of
-D microseconds uses D times the rate.
+D microseconds uses D times the rate; an entry written open at the edge that
+registers a change therefore does not take that tick.
 
 Calendar
 ^^^^^^^^

@@ -162,7 +162,10 @@ slack drops by whatever part of the rate the owed bytes did not use, so an
 idle medium uses up the SP but not the TXOP budget. A release is admitted when
 the SP is open and the frame's length is at most the slack and at most the
 TXOP budget. Its length then moves from slack to owed and comes off the TXOP
-budget.
+budget. The TSF register's change reaches the budgets one edge later, as a
+tick. An entry loaded at the edge that registers the change does not take
+its tick, since a trigger's SP loaded there opens in the new microsecond; the
+entry, the active table's copy and the held deduction all mask it so.
 
 Example: a wake duration of 8,192 us, a TXOP limit of 2,048 us and a rate of
 100 bytes/us give a slack of 819,200 bytes and a TXOP budget of 204,800 bytes.

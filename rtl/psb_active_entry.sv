@@ -38,6 +38,7 @@ module psb_active_entry
   // state now
   output logic                live,
   output logic                open,
+  output logic                charged,
   output logic [STA_W-1:0]    sta,
   output logic [11:0]         rate,
   output logic                reached,
@@ -174,6 +175,22 @@ module psb_active_entry
     end
   end
 
+  // An entry takes the TSF tick of an edge only if it was not loaded at the
+  // edge before. A tick stands for the change that the edge before registered,
+  // and an entry loaded open at that edge opens in the new microsecond, which
+  // is not counted. An entry loaded armed is not open at the next edge anyway.
+  logic fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= load;
+    end
+  end
+
+  assign charged = open & !fresh;
+
   // byte budget
   psb_admission u_budget (
     .clk          (clk),
@@ -182,7 +199,7 @@ module psb_active_entry
     .load_slack   (load_slack),
     .load_txop    (load_txop),
     .rate         (rate),
-    .tick         (tsf_tick & open),
+    .tick         (tsf_tick & charged),
     .deduct       (deduct),
     .deduct_slack (deduct_slack),
     .deduct_txop  (deduct_txop),

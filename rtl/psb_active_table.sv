@@ -48,6 +48,7 @@ module psb_active_table
   // entry state
   logic [ACTIVE_DEPTH-1:0] live;
   logic [ACTIVE_DEPTH-1:0] open;
+  logic [ACTIVE_DEPTH-1:0] charged;
   logic [ACTIVE_DEPTH-1:0] reached;
   logic [ACTIVE_DEPTH-1:0] open_now;
   logic [ACTIVE_DEPTH-1:0] note;
@@ -167,8 +168,9 @@ module psb_active_table
   assign grant = rel_e3_valid & rel_e3_open & rel_e3_nonempty & rel_e3_fits;
 
   // Deduction at E4, computed from the copy. The release is deducted before the
-  // tick of the same edge, and the terms are arranged so that the length, which
-  // arrives late from the pool, passes one adder only.
+  // tick of the same edge, which counts only for an entry that is charged (open
+  // and not loaded at the edge before, see the entry). The terms are arranged
+  // so that the length, which arrives late from the pool, passes one adder only.
   logic [BUDGET_W-1:0] length;
   logic                tick_now;
   logic                owed_covers;
@@ -183,7 +185,7 @@ module psb_active_table
   logic [BUDGET_W-1:0] granted_owed;
 
   assign length = BUDGET_W'(rel_e3_len);
-  assign tick_now = tsf_tick & (|(copy_select & open));
+  assign tick_now = tsf_tick & (|(copy_select & charged));
   assign owed_covers = copy_owed >= BUDGET_W'(copy_rate);
   assign gap = copy_rate - copy_owed[11:0];
   assign owed_less_rate = copy_owed - BUDGET_W'(copy_rate);
@@ -243,7 +245,7 @@ module psb_active_table
   logic [BUDGET_W-1:0] deduct_txop;
   logic [BUDGET_W-1:0] deduct_owed;
 
-  assign held_tick = tsf_tick & (|(held & open));
+  assign held_tick = tsf_tick & (|(held & charged));
   assign held_gap = held_rate - held_owed[11:0];
   assign deduct_txop = held_txop;
 
@@ -344,6 +346,7 @@ module psb_active_table
       .note_sta     (note_sta[i]),
       .live         (live[i]),
       .open         (open[i]),
+      .charged      (charged[i]),
       .sta          (sta[i]),
       .rate         (rate[i]),
       .reached      (reached[i]),
