@@ -458,6 +458,11 @@ module psb_tb;
   bit               sp_open_seen [STATIONS];
   int               open_notices [STATIONS];
 
+  // notifications and taking edges of events, for directed checks of one station
+  bit               notices_watched [STATIONS];
+  seen_notice_t     watched_notices [STATIONS][$];
+  int unsigned      event_taken_at [STATIONS];
+
   // calendar model and station configuration as written
   bit               sched_on [STATIONS];
   longint unsigned  sched_wake [STATIONS];
@@ -964,6 +969,7 @@ module psb_tb;
   function automatic void station_event(int unsigned now, int s, bit kind);
     int id = newest_record(s);
     longint unsigned tsf = tsf_at[now % HISTORY];
+    event_taken_at[s] = now;
     if (id >= 0 && !records[id].closed) begin
       if (records[id].opened && tsf < records[id].finish) begin
         expect_notice(s, 1'b0, now, now + EVENT_CYCLES + NOTICE_CYCLES);
@@ -1004,6 +1010,9 @@ module psb_tb;
     end
     if (trace) begin
       $display("TRACE notice edge=%0d sta=%0d open=%0d", at, s, mac_sp_open);
+    end
+    if (notices_watched[s]) begin
+      watched_notices[s].push_back('{open: mac_sp_open, at: at, tsf: tsf_at[at % HISTORY]});
     end
     if (loose[s]) begin
       sp_open_seen[s] = mac_sp_open;
@@ -2933,6 +2942,202 @@ module psb_tb;
     expect_free(POOL_CAPACITY, POOL_CAPACITY);
   endtask
 
+  // triggers aimed at a TSF step
+  int unsigned trigger_latency = 0;
+
+  task automatic wait_notices(int s, int count);
+    int waited = 0;
+    while (watched_notices[s].size() < count && waited < EVENT_CYCLES + NOTICE_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // The open notification follows the entry by one cycle, so it gives the edge that wrote it.
+  task automatic measure_trigger_latency(int s);
+    int unsigned take;
+    tsf_running = 1'b0;
+    clocks(2);
+    take = next_accepting_edge(edge_now + 4);
+    watched_notices[s].delete();
+    notices_watched[s] = 1'b1;
+    station_request(s, 1'b0, take);
+    wait_notices(s, 1);
+    notices_watched[s] = 1'b0;
+    if (event_taken_at[s] != take || watched_notices[s].size() == 0 || !watched_notices[s][0].open) begin
+      fail($sformatf("bench: the trigger of station %0d meant for edge %0d was taken at edge %0d with %0d notifications seen",
+                     s, take, event_taken_at[s], watched_notices[s].size()));
+    end else begin
+      trigger_latency = watched_notices[s][0].at - 1 - take;
+      $display("RESULT run budget: a trigger taken at edge %0d with the walk idle has its entry written at edge %0d, %0d edges later",
+               take, take + trigger_latency, trigger_latency);
+    end
+    station_request(s, 1'b1);
+    wait_quiet();
+    tsf_count = 0;
+    cycles_per_us = FAST_TSF_CYCLES;
+    tsf_running = 1'b1;
+  endtask
+
+  // A trigger of station s whose entry is written `written_after` edges after the edge that
+  // registers the TSF step from T to T + 1 (-1 is the edge before it), with the TSF held still
+  // otherwise. With `asking` the MAC asks for releases in the slots around the load, so that the
+  // first release after it is deducted through the table's copy. With `replace` the trigger
+  // replaces an open SP of s that has spent part of its budget. With `held` its entry is written
+  // one edge late, behind the close notification of another station's SP that ends at the step
+  // before, which puts the load on an edge at which a release is decided.
+  task automatic aimed_trigger(int s, int written_after, bit asking, bit replace, bit held);
+    int              blocker = s + 1;
+    string           what;
+    longint unsigned blocker_end;
+    longint unsigned stepped;
+    longint          rate;
+    longint          slack;
+    int unsigned     take;
+    int unsigned     load;
+    int unsigned     first;
+    int unsigned     second;
+    int unsigned     granted_before;
+    int unsigned     no_sp_before;
+    int unsigned     refused_before;
+
+    if (written_after == 0) begin
+      what = "at the edge of the TSF step";
+    end else if (written_after < 0) begin
+      what = "one edge before the TSF step";
+    end else if (written_after == 1) begin
+      what = "one edge after the TSF step";
+    end else begin
+      what = $sformatf("%0d edges after the TSF step", written_after);
+    end
+    what = $sformatf("trigger of station %0d written %s", s, what);
+    if (!asking) begin
+      what = {what, ", no release around it"};
+    end
+    if (replace) begin
+      what = {what, ", replacing its open SP"};
+    end
+    if (held) begin
+      what = {what, ", held behind a close notification"};
+    end
+    tsf_running = 1'b0;
+    clocks(2);
+
+    // another station's SP ending one microsecond before T + 1
+    if (held) begin
+      open_sp(blocker);
+      blocker_end = tsf_now() + duration_of(blocker);
+      cycles_per_us = 2;
+      tsf_running = 1'b1;
+      wait_tsf(blocker_end - 4);
+      tsf_running = 1'b0;
+      clocks(2);
+      while (tsf_now() + 1 < blocker_end) begin
+        step_tsf_at(edge_now + 2);
+        clocks(2);
+      end
+    end
+
+    // open SP of s with 4,000 bytes taken
+    if (replace) begin
+      enqueue(s, 4000);
+      wait_quiet();
+      open_sp(s);
+      request_release(s);
+      wait_quiet();
+    end
+
+    // zero-length frames, granted without touching the budget
+    if (asking) begin
+      enqueue(s, 0);
+      enqueue(s, 0);
+      wait_quiet();
+    end
+
+    // trigger, TSF step, and the last release decided before the load and the first after it
+    take = next_accepting_edge(edge_now + 16);
+    load = take + trigger_latency + (held ? 1 : 0);
+    second = next_accepting_edge(load - 4);
+    first = second - 2;
+    stepped = tsf_now() + (held ? 2 : 1);
+    granted_before = status_count[REL_GRANTED];
+    no_sp_before = status_count[REL_NO_SP];
+    watched_notices[s].delete();
+    notices_watched[s] = 1'b1;
+    station_request(s, 1'b0, take);
+    if (asking) begin
+      request_release(s, first);
+      request_release(s, second);
+    end
+    if (held) begin
+      step_tsf_at(load - 3);
+    end
+    step_tsf_at(load - written_after);
+    while (edge_now < load + 2) begin
+      @(negedge clk);
+    end
+    if (event_taken_at[s] != take) begin
+      fail($sformatf("bench: %s: the trigger meant for edge %0d was taken at edge %0d", what, take, event_taken_at[s]));
+    end
+    if (asking && (!rel_taken_at[first % HISTORY] || !rel_taken_at[second % HISTORY])) begin
+      fail($sformatf("bench: %s: the releases meant for edges %0d and %0d were not taken there", what, first, second));
+    end
+    if (asking && held && second + 3 != load) begin
+      fail($sformatf("bench: %s: no release is decided in the cycle after edge %0d", what, load));
+    end
+
+    // A replaced SP is announced closed first.
+    wait_notices(s, 1);
+    notices_watched[s] = 1'b0;
+    if (watched_notices[s].size() == 0) begin
+      fail($sformatf("bench: %s: no notification after the trigger", what));
+    end else if (watched_notices[s][0].at != load + 1 || watched_notices[s][0].open == replace) begin
+      fail($sformatf("bench: %s: the entry was aimed at edge %0d, but the first notification was registered at edge %0d",
+                     what, load, watched_notices[s][0].at));
+    end
+    if (tsf_now() != stepped) begin
+      fail($sformatf("bench: %s: TSF %0d after the step, expected %0d", what, tsf_now(), stepped));
+    end
+    wait_quiet();
+    if (asking && (status_count[REL_GRANTED] - granted_before != (replace ? 2 : 1) ||
+                   status_count[REL_NO_SP] - no_sp_before != (replace ? 0 : 1))) begin
+      fail($sformatf("%s: releases decided in the cycles before and after the load gave %0d granted and %0d NO_SP, expected %0d and %0d",
+                     what, status_count[REL_GRANTED] - granted_before, status_count[REL_NO_SP] - no_sp_before,
+                     replace ? 2 : 1, replace ? 0 : 1));
+    end
+
+    // idle through T + 2 and T + 3
+    flush_station(s);
+    step_tsf_at(edge_now + 2);
+    clocks(8);
+    step_tsf_at(edge_now + 2);
+    clocks(8);
+
+    // The opening microsecond is T + 1, or T when the entry is written before the step.
+    rate = rate_of(rate_reg[s]);
+    slack = longint'(duration_of(s)) * rate - (written_after < 0 ? 3 : 2) * rate;
+    enqueue(s, int'(slack));
+    enqueue(s, 1);
+    wait_quiet();
+    granted_before = status_count[REL_GRANTED];
+    refused_before = status_count[REL_OVER_BUDGET];
+    request_release(s);
+    request_release(s);
+    wait_quiet();
+    if (status_count[REL_GRANTED] - granted_before != 1 || status_count[REL_OVER_BUDGET] - refused_before != 1) begin
+      fail($sformatf("%s: frames of %0d and then 1 byte at TSF %0d gave %0d granted and %0d over budget, expected the first granted and the second over budget",
+                     what, slack, tsf_now(), status_count[REL_GRANTED] - granted_before,
+                     status_count[REL_OVER_BUDGET] - refused_before));
+    end
+
+    flush_station(s);
+    station_request(s, 1'b1);
+    wait_quiet();
+    tsf_count = 0;
+    cycles_per_us = FAST_TSF_CYCLES;
+    tsf_running = 1'b1;
+  endtask
+
   // Admission: late first request, slack against the TXOP budget, owed bytes
   task automatic run_budget();
     int unsigned granted_before;
@@ -3121,6 +3326,24 @@ module psb_tb;
       flush_station(9);
       expect_free(free_model, free_model);
     end
+
+    // A trigger at 32 bytes/us for 256 us has 8,192 bytes of slack at arming. Its entry is written
+    // at the edge that registers the TSF step to T + 1, 1 to 7 edges after it, and at the edge
+    // before it, as a new SP, as one replacing an open SP, and behind a close notification.
+    configure_station(10, 0, 0, 1, {5'd16, 3'd1});
+    configure_station(11, 0, 0, 1, {5'd16, 3'd1});
+    measure_trigger_latency(10);
+    for (int after = 0; after <= 7; after++) begin
+      aimed_trigger(10, after, 1'b1, 1'b0, 1'b0);
+    end
+    aimed_trigger(10, -1, 1'b1, 1'b0, 1'b0);
+    aimed_trigger(10, 0, 1'b0, 1'b0, 1'b0);
+    aimed_trigger(10, -1, 1'b0, 1'b0, 1'b0);
+    aimed_trigger(10, 0, 1'b1, 1'b1, 1'b0);
+    aimed_trigger(10, 0, 1'b1, 1'b0, 1'b1);
+    aimed_trigger(10, 0, 1'b1, 1'b1, 1'b1);
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
+    expect_free(free_model, free_model);
   endtask
 
   // Flush: a long list mid-traffic, an empty list, against enqueues, behind a polling MAC
