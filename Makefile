@@ -480,6 +480,14 @@ test-checks: | $(KIT)/kit.tcl
 	@! $(subst {top},psb_tb,$(subst {files},$(BUILD)/test_set_wins.f,$(SIM_CHECK))) +test=order,late_arm \
 	    > $(BUILD)/test_set_wins.log 2>&1
 	@grep -q "u_regs.late_arm_set_wins" $(BUILD)/test_set_wins.log
+	@$(PYTHON) tests/cases/tick_unmasked.py $(RTL_DIR)/psb_active_entry.sv $(BUILD)/test_tick/psb_active_entry.sv
+	@printf '%s\n' $(patsubst $(RTL_DIR)/psb_active_entry.sv,$(BUILD)/test_tick/psb_active_entry.sv,$(BENCH_FILES)) \
+	    > $(BUILD)/test_tick.f
+	@$(subst {top},psb_tb,$(subst {files},$(BUILD)/test_tick.f,$(SIM_CHECK))) +test=budget \
+	    > $(BUILD)/test_tick.log 2>&1 || true
+	@test "$$(tail -n 1 $(BUILD)/test_tick.log)" = "BENCH FAIL"
+	@grep -q "written at the edge of the TSF step: frames of 8128 and then 1 byte at TSF [0-9]* gave 0 granted and 2 over budget" \
+	    $(BUILD)/test_tick.log
 	@$(PYTHON) tests/cases/crossing_payload_moves.py $(RTL_DIR)/psb_ahb_slave.sv $(BUILD)/test_payload/psb_ahb_slave.sv
 	@printf '%s\n' $(patsubst $(RTL_DIR)/psb_ahb_slave.sv,$(BUILD)/test_payload/psb_ahb_slave.sv,$(BENCH_FILES)) \
 	    > $(BUILD)/test_payload.f
