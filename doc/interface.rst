@@ -411,8 +411,8 @@ it has one. Each event replaces any entry of the same station. A trigger for
 a station without an entry while every entry is armed or open is not armed,
 and ``SP_DROPPED`` counts it. The calendar engine
 serves an event between the steps of its walk, so the entry changes within
-512 cycles of the edge that takes the event (``EVENT_CYCLES``), and its
-notification follows as for any other entry. A release decided in that window
+512 cycles of the edge that takes the event (``EVENT_CYCLES``). A trigger's
+entry is written open, and its notification follows as for any other entry. A release decided in that window
 may see the entry before or after the change. The bound covers a due step of
 the walk, two serial remainders and three other requests ahead of the event;
 in the usual case the change follows within 30 cycles. Events are
