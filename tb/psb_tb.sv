@@ -3138,6 +3138,135 @@ module psb_tb;
     tsf_running = 1'b1;
   endtask
 
+  // A full table of triggered SPs, each entry written at the edge that registers a TSF step, which
+  // it must not take. Entry k then takes the ACTIVE_ENTRIES - 1 - k steps of the later fills and
+  // IDLE_US more. Stations go in descending order and every entry has its own rate, to avoid a
+  // station, entry and slack that match by accident.
+  task automatic idle_charge_full_table();
+    localparam int   IDLE_US = 6;
+    int              stations [ACTIVE_ENTRIES];
+    int              entry_of [ACTIVE_ENTRIES];
+    longint unsigned opened_tsf [ACTIVE_ENTRIES];
+    logic [31:0]     active_before;
+    logic [31:0]     active;
+    logic [31:0]     added;
+    string           placement;
+    int              s;
+    int unsigned     take;
+    int unsigned     load;
+    longint unsigned stepped;
+    longint          slack;
+    int unsigned     granted_before;
+    int unsigned     refused_before;
+    int              exact = 0;
+
+    tsf_running = 1'b0;
+    clocks(2);
+    ahb_read(REG_ACTIVE, active_before);
+    if (active_before !== 32'd0) begin
+      fail($sformatf("bench: full table: ACTIVE reads %h before the first trigger, expected 0", active_before));
+    end
+
+    for (int k = 0; k < ACTIVE_ENTRIES; k++) begin
+      stations[k] = 245 - 12 * k;
+      configure_station(stations[k], 0, 0, 1, {5'(8 + k), 3'd1});
+    end
+
+    // fill, one trigger aimed at each TSF step
+    for (int k = 0; k < ACTIVE_ENTRIES; k++) begin
+      s = stations[k];
+      take = next_accepting_edge(edge_now + 16);
+      load = take + trigger_latency;
+      stepped = tsf_now() + 1;
+      watched_notices[s].delete();
+      notices_watched[s] = 1'b1;
+      station_request(s, 1'b0, take);
+      step_tsf_at(load);
+      while (edge_now < load + 2) begin
+        @(negedge clk);
+      end
+      opened_tsf[k] = tsf_at[load % HISTORY];
+      wait_notices(s, 1);
+      notices_watched[s] = 1'b0;
+      if (event_taken_at[s] != take) begin
+        fail($sformatf("bench: full table: the trigger of station %0d meant for edge %0d was taken at edge %0d",
+                       s, take, event_taken_at[s]));
+      end
+      if (watched_notices[s].size() == 0 || !watched_notices[s][0].open || watched_notices[s][0].at != load + 1) begin
+        fail($sformatf("bench: full table: the entry of station %0d was aimed at edge %0d, but no open notification was registered at edge %0d",
+                       s, load, load + 1));
+      end
+      if (opened_tsf[k] != stepped) begin
+        fail($sformatf("bench: full table: TSF %0d registered at the load of station %0d, expected %0d",
+                       opened_tsf[k], s, stepped));
+      end
+
+      // The new ACTIVE bit names the entry, which must be the lowest one free.
+      ahb_read(REG_ACTIVE, active);
+      added = active & ~active_before;
+      entry_of[k] = -1;
+      for (int i = 0; i < 32; i++) begin
+        if (added[i]) begin
+          entry_of[k] = i;
+        end
+      end
+      if ($countones(added) != 1 || (active_before & ~active) != 0 || entry_of[k] != k) begin
+        fail($sformatf("full table: ACTIVE went from %h to %h with the trigger of station %0d, expected entry %0d alone added",
+                       active_before, active, s, k));
+      end
+      active_before = active;
+    end
+    if (active !== 32'((64'd1 << ACTIVE_ENTRIES) - 1)) begin
+      fail($sformatf("full table: ACTIVE reads %h with %0d SPs triggered", active, ACTIVE_ENTRIES));
+    end
+    placement = "";
+    for (int k = 0; k < ACTIVE_ENTRIES; k++) begin
+      placement = {placement, $sformatf("%s%0d:%0d", k == 0 ? "" : " ", stations[k], entry_of[k])};
+    end
+    $display("RESULT run budget: full table, station:entry %s", placement);
+
+    // idle
+    for (int step = 0; step < IDLE_US; step++) begin
+      step_tsf_at(edge_now + 2);
+      clocks(8);
+    end
+
+    // exact slack, with the TSF still
+    for (int k = 0; k < ACTIVE_ENTRIES; k++) begin
+      s = stations[k];
+      slack = (longint'(duration_of(s)) - longint'(tsf_now() - opened_tsf[k])) * rate_of(rate_reg[s]);
+      enqueue(s, int'(slack));
+      enqueue(s, 1);
+      wait_quiet();
+      granted_before = status_count[REL_GRANTED];
+      refused_before = status_count[REL_OVER_BUDGET];
+      request_release(s);
+      request_release(s);
+      wait_quiet();
+      if (status_count[REL_GRANTED] - granted_before == 1 && status_count[REL_OVER_BUDGET] - refused_before == 1) begin
+        exact++;
+      end else begin
+        fail($sformatf("full table, entry %0d (station %0d, %0d bytes/us, %0d us idle): frames of %0d and then 1 byte at TSF %0d gave %0d granted and %0d over budget, expected the first granted and the second over budget",
+                       entry_of[k], s, rate_of(rate_reg[s]), tsf_now() - opened_tsf[k], slack, tsf_now(),
+                       status_count[REL_GRANTED] - granted_before, status_count[REL_OVER_BUDGET] - refused_before));
+      end
+      flush_station(s);
+    end
+    $display("RESULT run budget: full table, %0d of %0d entries held exactly their slack after %0d to %0d idle microseconds",
+             exact, ACTIVE_ENTRIES, IDLE_US, IDLE_US + ACTIVE_ENTRIES - 1);
+
+    // close every entry
+    for (int k = 0; k < ACTIVE_ENTRIES; k++) begin
+      station_request(stations[k], 1'b1);
+    end
+    wait_quiet();
+    clocks(2 * ACTIVE_ENTRIES + 20);
+    ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
+    tsf_count = 0;
+    cycles_per_us = FAST_TSF_CYCLES;
+    tsf_running = 1'b1;
+  endtask
+
   // Admission: late first request, slack against the TXOP budget, owed bytes
   task automatic run_budget();
     int unsigned granted_before;
@@ -3343,6 +3472,10 @@ module psb_tb;
     aimed_trigger(10, 0, 1'b1, 1'b0, 1'b1);
     aimed_trigger(10, 0, 1'b1, 1'b1, 1'b1);
     ahb_expect(REG_ACTIVE, 32'hFFFF_FFFF, 32'd0);
+    expect_free(free_model, free_model);
+
+    // every entry of a full table charged exactly
+    idle_charge_full_table();
     expect_free(free_model, free_model);
   endtask
 
