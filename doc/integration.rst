@@ -96,26 +96,25 @@ pin          period      edge         note
 ============ =========== ============ ===========================================
 
 The top's clock tree must allow for the block's own insertion delay, from the
-clock pin to the registers. The timing models of release 2.2 (run rel22)
+clock pin to the registers. The timing models of release 2.3 (run rel23)
 give it as the minimum and maximum clock tree path for a rising edge with no
-input slew (``clock_insertion.txt``), beside release 2.1's. The tree does
-not depend on the period, so the figures hold for both grades. Release
-2.2's SRAM clock gates stand inside the block's tree and change nothing at
-the pins.
+input slew (``clock_insertion.txt``), beside release 2.2's. The tree does
+not depend on the period, so the figures hold for both grades. The SRAM
+clock gates stand inside the block's tree and change nothing at the pins.
 
 ============ =================== =================== ===================
 clock        SS                  TT                  FF
 ============ =================== =================== ===================
-``clk``      308 to 371 ps       222 to 261 ps       172 to 201 ps
-``hclk``     165 to 174 ps       120 to 126 ps       93 to 99 ps
-2.1 ``clk``  275 to 362 ps       199 to 254 ps       154 to 194 ps
-2.1 ``hclk`` 165 to 175 ps       119 to 126 ps       93 to 99 ps
+``clk``      272 to 338 ps       196 to 238 ps       152 to 183 ps
+``hclk``     179 to 191 ps       130 to 138 ps       101 to 108 ps
+2.2 ``clk``  308 to 371 ps       222 to 261 ps       172 to 201 ps
+2.2 ``hclk`` 165 to 174 ps       120 to 126 ps       93 to 99 ps
 ============ =================== =================== ===================
 
 Sign-off of the same run measured the mean arrival at the port registers,
-which the port budgets count from, at 371 ps (``clk``) and 183 ps
-(``hclk``) at SS, with every port register within 9.8 ps of it (2.1: 352
-and 183 ps, within 15.0 ps).
+which the port budgets count from, at 332 ps (``clk``) and 197 ps
+(``hclk``) at SS, with every port register within 18.0 ps of it (2.2: 371
+and 183 ps, within 9.8 ps).
 
 =========== ============================ ============================ ==========================================
 reset       minimum length               at 800 / 900 MHz ``clk``     what it must clear
@@ -236,12 +235,12 @@ to 3.4 um wide. Each Pad strap needs a V9 array onto every M9 strap of its own
 net that it crosses. The rows lie over the block's M8 straps of the same net,
 so the current goes straight down a via stack. The lowest pair stops at
 x = 159 um, short of the keep-out, where the block has no M9 strap. At
-38.1 mW (run rel22, 900 MHz) each pair carries about 14 mA per rail and
+37.9 mW (run rel23, 900 MHz) each pair carries about 14 mA per rail and
 each crossing about 0.8 mA.
 
-Fed this way the block drops 0.56% on VDD and 0.52% on VSS in run rel22
-(2.1: 0.76% and 0.68%), and fed over all its M9 pins 0.46% and 0.42% (the
-same run, with the second sign-off configuration; 2.1: 0.69% and 0.58%),
+Fed this way the block drops 0.49% on VDD and 0.49% on VSS in run rel23
+(2.2: 0.56% and 0.52%), and fed over all its M9 pins 0.39% and 0.40% (the
+same run, with the second sign-off configuration; 2.2: 0.46% and 0.42%),
 with each 256x64 macro at 1.6875 mW and the 256x32
 at 1.125 mW, one access a cycle at 900 MHz. A feed at the block's edges alone, or with rows more
 than 49 um apart, goes past the block's 1% by the estimate in the
@@ -249,7 +248,7 @@ specification (Power grid). These drops rest on the SRAMs' typical-only
 power and the specification's macro figures, so they are estimates.
 
 The sign-off workload, which releases at the specified rate, draws the
-following at TT (runs rel22, rel21, and rel13 for release 1.3; the standard
+following at TT (runs rel23, rel22, rel21, and rel13 for release 1.3; the standard
 grade runs the same workload with ``clk`` at 1.25 ns and 1.2's macro
 figures). The macros' column holds the specification's per-macro figures
 (19.69 mW at 900 MHz, 17.50 mW at 800 MHz), which sign-off adds so that the
@@ -259,6 +258,8 @@ on the workload.
 ========================= ============ ============ ============== ==========
 grade                     total        leakage      clock network  macros
 ========================= ============ ============ ============== ==========
+2.3, 900 MHz              37.93 mW     1.570 mW     2.88 mW        28.21 mW
+2.3, 800 MHz (standard)   33.97 mW     1.570 mW     2.57 mW        25.32 mW
 2.2, 900 MHz              38.14 mW     1.571 mW     3.19 mW        28.21 mW
 2.2, 800 MHz (standard)   34.16 mW     1.572 mW     2.85 mW        25.31 mW
 2.1, 900 MHz              61.21 mW     1.570 mW     2.99 mW        50.93 mW
@@ -272,9 +273,9 @@ From release 2.2 each macro is clocked only at the edges at which it may be
 accessed, and the Liberty view charges its clock pin 1.345 pJ on every
 clocked edge whatever the chip enable, so most of the saving is there. The
 macros' share of edges with the gate open and their Liberty power on the
-workload at 900 MHz, in both levels alike (run rel22, ``make
-macro-power``; every macro was clocked on every edge in 2.1, 2.42 to
-2.44 mW on its clock pin):
+workload at 900 MHz, in both levels alike (run rel23, ``make
+macro-power``, the same as in 2.2; every macro was clocked on every edge in
+2.1, 2.42 to 2.44 mW on its clock pin):
 
 =============================== ============ ============ ============
 macros                          gate open    clock pins   all Liberty
@@ -302,36 +303,38 @@ shift and opens every clock gate; ``scan_mode`` makes each internal reset
 follow its reset pin. Both must be 0 in functional mode. ASAP7's scan
 flip-flop has only an inverting output, so a chain with an odd number of
 cells inverts. ``scan_out`` is defined only while shifting. The chains of
-release 2.2, the same in both levels (run rel22, from
+release 2.3, the same in both levels (run rel23, from
 ``gunnison_psb.scan_chains.txt``):
 
 ======== ========== ======= ================ =====================================
 chain    clock      length  polarity         ports
 ======== ========== ======= ================ =====================================
-0        ``clk``    524     non-inverting    ``scan_in[0]`` to ``scan_out[0]``
-1        ``clk``    525     inverting        ``scan_in[1]`` to ``scan_out[1]``
-2        ``clk``    525     inverting        ``scan_in[2]`` to ``scan_out[2]``
-3        ``clk``    525     inverting        ``scan_in[3]`` to ``scan_out[3]``
-4        ``clk``    524     non-inverting    ``scan_in[4]`` to ``scan_out[4]``
-5        ``clk``    525     inverting        ``scan_in[5]`` to ``scan_out[5]``
-6        ``clk``    525     inverting        ``scan_in[6]`` to ``scan_out[6]``
-7        ``clk``    525     inverting        ``scan_in[7]`` to ``scan_out[7]``
-8        ``clk``    524     non-inverting    ``scan_in[8]`` to ``scan_out[8]``
-9        ``clk``    525     inverting        ``scan_in[9]`` to ``scan_out[9]``
-10       ``clk``    525     inverting        ``scan_in[10]`` to ``scan_out[10]``
-11       ``clk``    525     inverting        ``scan_in[11]`` to ``scan_out[11]``
-12       ``clk``    524     non-inverting    ``scan_in[12]`` to ``scan_out[12]``
-13       ``clk``    525     inverting        ``scan_in[13]`` to ``scan_out[13]``
-14       ``clk``    525     inverting        ``scan_in[14]`` to ``scan_out[14]``
-15       ``clk``    525     inverting        ``scan_in[15]`` to ``scan_out[15]``
+0        ``clk``    526     non-inverting    ``scan_in[0]`` to ``scan_out[0]``
+1        ``clk``    526     non-inverting    ``scan_in[1]`` to ``scan_out[1]``
+2        ``clk``    526     non-inverting    ``scan_in[2]`` to ``scan_out[2]``
+3        ``clk``    526     non-inverting    ``scan_in[3]`` to ``scan_out[3]``
+4        ``clk``    526     non-inverting    ``scan_in[4]`` to ``scan_out[4]``
+5        ``clk``    526     non-inverting    ``scan_in[5]`` to ``scan_out[5]``
+6        ``clk``    526     non-inverting    ``scan_in[6]`` to ``scan_out[6]``
+7        ``clk``    526     non-inverting    ``scan_in[7]`` to ``scan_out[7]``
+8        ``clk``    526     non-inverting    ``scan_in[8]`` to ``scan_out[8]``
+9        ``clk``    526     non-inverting    ``scan_in[9]`` to ``scan_out[9]``
+10       ``clk``    526     non-inverting    ``scan_in[10]`` to ``scan_out[10]``
+11       ``clk``    526     non-inverting    ``scan_in[11]`` to ``scan_out[11]``
+12       ``clk``    526     non-inverting    ``scan_in[12]`` to ``scan_out[12]``
+13       ``clk``    526     non-inverting    ``scan_in[13]`` to ``scan_out[13]``
+14       ``clk``    526     non-inverting    ``scan_in[14]`` to ``scan_out[14]``
+15       ``clk``    526     non-inverting    ``scan_in[15]`` to ``scan_out[15]``
 16       ``hclk``   107     inverting        ``scan_in[16]`` to ``scan_out[16]``
 ======== ========== ======= ================ =====================================
 
 Release 2.1 adds 13 ``hclk`` flip-flops to the AHB slave, which hold an
 address phase kept across the slave's reset release, so chain 16 grew from
 94 cells (non-inverting, releases 1.3 and 2.0) to 107 and now inverts. The
-``clk`` chains are as in 1.3 and 2.0. Release 2.2 adds no flip-flop, so the
-lengths and polarities are 2.1's; the cell order follows each layout. In
+``clk`` chains were as in 1.3 and 2.0 up to release 2.2. Release 2.3 adds
+one flip-flop to each of the 20 active-table entries, so each ``clk`` chain
+grew from 524 or 525 cells to 526 and none inverts; the cell order follows
+each layout. In
 shift every SRAM clock gate is open, so the macros are clocked with their
 chip enables and addresses driven by the shifted registers, and their
 contents are undefined after shift. The initialization pass after the next
@@ -477,23 +480,25 @@ The top feeds the derivative as it feeds 1.3, from Pad strap pairs every
 and VDD three: VSS centred at y = 2.43 + 43.2 j um (j = 0 to 3) and VDD at
 y = 7.83 + 43.2 j um (j = 0 to 2), each with a V9 array onto every M9 strap
 of its net. The lowest pair stops short of the keep-out, at x = 133 um for
-VSS and 138.4 um for VDD. Fed this way release 2.2's derivative drops
-0.68% on VDD and 0.60% on VSS (run rel22; 2.1: 0.88% and 0.82%), under the
-block's 1% share, and fed over all its M9 pins 0.61% and 0.54% (2.1: 0.72%
-and 0.69%), with 1.3's macro figures. At 37.8 mW each VSS row carries about
+VSS and 138.4 um for VDD. Fed this way release 2.3's derivative drops
+0.62% on VDD and 0.67% on VSS (run rel23; 2.2: 0.68% and 0.60%), under the
+block's 1% share, and fed over all its M9 pins 0.53% and 0.63% (2.2: 0.61%
+and 0.54%), with 1.3's macro figures. At 37.9 mW each VSS row carries about
 13 mA and each VDD row about 18 mA, about 0.9 and 1.2 mA a crossing. VDD's three rows leave
 its straps north of y = 94.2 um fed from below only. The worst points lie
 near there, so the clock buffers of the TWT parameter and calendar macros
 stand just above VDD's last row and not beside those macros' clock pins on
 the north edge, where they gave 1.04% (run rel21a).
 
-The sign-off workload draws, at TT (runs rel22 and rel21; the standard
+The sign-off workload draws, at TT (runs rel23, rel22 and rel21; the standard
 grade as in Power, and the macros' shares and Liberty power as there to
 within 0.02 mW a macro):
 
 ========================= ============ ============ ============== ==========
 grade                     total        leakage      clock network  macros
 ========================= ============ ============ ============== ==========
+2.3, 900 MHz              37.88 mW     1.572 mW     2.86 mW        28.22 mW
+2.3, 800 MHz (standard)   33.93 mW     1.572 mW     2.55 mW        25.33 mW
 2.2, 900 MHz              37.78 mW     1.563 mW     2.79 mW        28.22 mW
 2.2, 800 MHz (standard)   33.84 mW     1.563 mW     2.49 mW        25.33 mW
 2.1, 900 MHz              61.63 mW     1.566 mW     3.20 mW        51.03 mW
@@ -502,22 +507,21 @@ grade                     total        leakage      clock network  macros
 2.0, 800 MHz (standard)   54.61 mW     1.566 mW     2.57 mW        45.53 mW
 ========================= ============ ============ ============== ==========
 
-Clock insertion at the clock pins from the timing models of release 2.2
-(run rel22, ``clock_insertion.txt``), beside releases 2.1 and 2.0:
+Clock insertion at the clock pins from the timing models of release 2.3
+(run rel23, ``clock_insertion.txt``), beside releases 2.2, 2.1 and 2.0:
 
-=========== =================== =================== ===================
-clock, SS   release 2.2         release 2.1         release 2.0
-=========== =================== =================== ===================
-``clk``     238.2 to 312.6 ps   304.0 to 387.7 ps   282.3 to 344.9 ps
-``hclk``    154.2 to 163.5 ps   170.8 to 180.0 ps   153.9 to 163.5 ps
-=========== =================== =================== ===================
+=========== =================== =================== =================== ===================
+clock, SS   release 2.3         release 2.2         release 2.1         release 2.0
+=========== =================== =================== =================== ===================
+``clk``     271.2 to 345.5 ps   238.2 to 312.6 ps   304.0 to 387.7 ps   282.3 to 344.9 ps
+``hclk``    154.1 to 163.7 ps   154.2 to 163.5 ps   170.8 to 180.0 ps   153.9 to 163.5 ps
+=========== =================== =================== =================== ===================
 
-At TT the derivative's ``clk`` insertion is 174.3 to 219.6 ps and at FF
-135.7 to 168.9 ps; ``hclk``'s is 111.9 to 119.1 and 87.8 to 93.8 ps
-(2.1: 222.0 to 274.2, 175.6 to 211.6, 123.0 to 130.1 and 95.9 to
-101.6 ps). The clock tree of release 2.2 is about 70 ps earlier on ``clk``
-at SS than 2.1's, from the register tree that the tree builder made on the
-new placement. The
+At TT the derivative's ``clk`` insertion is 196.1 to 243.7 ps and at FF
+152.4 to 187.2 ps; ``hclk``'s is 111.6 to 118.8 and 87.4 to 93.2 ps
+(2.2: 174.3 to 219.6, 135.7 to 168.9, 111.9 to 119.1 and 87.8 to
+93.8 ps). The ``clk`` tree follows each placement's register tree, about
+33 ps later at SS than 2.2's and 70 ps earlier than 2.1's. The
 scan chains have the same lengths, clocks and polarities as 1.3's (the
 table in Scan), stitched by location in the derivative's own layout, so
 their cell order differs; ``views/gunnison_psb_c/gunnison_psb.scan_chains.txt``

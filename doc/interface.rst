@@ -5,13 +5,15 @@ This page gives what is seen at the ports and registers of ``gunnison_psb``.
 It is written to be verified from: every rule that a testbench needs is stated
 here once, and the ordering between requests that meet on one station, one
 memory or one register is given with its outcome. The two blocks of releases
-2.1 and 2.2, ``gunnison_psb`` in release 1.3's outline and the compact
+2.1 to 2.3, ``gunnison_psb`` in release 1.3's outline and the compact
 derivative ``gunnison_psb_c``, have the same ports, registers and behaviour;
 only their pin positions differ (integration notes, The compact derivative).
-Release 2.2 gates the clocks of the SRAM macros inside the block and changes
-nothing that this page describes. Its ports and their timing budgets, the
-register map, the release latency and the operation intervals are those of
-release 2.1.
+Their ports and timing budgets, the register map, the release latency and
+the operation intervals are those of release 2.1. Release 2.2 gates the
+clocks of the SRAM macros inside the block and changes nothing that this
+page describes. Release 2.3 makes the admission of a triggered SP follow
+Admission below when its entry is written at the edge that registers a TSF
+change; releases up to 2.2 charged such an SP one rate too many.
 
 Conventions
 -----------

@@ -596,13 +596,14 @@ gate enables, hold at FF           (no gates)            +92.3 ps              (
 ================================== ===================== ===================== ===================== =====================
 
 The pool read into the E4 registers is the worst path of ``gunnison_psb``
-at 900 MHz (pool bank 1's hi half to ``u_active.held_owed[24]``), since its
-pool pins now arrive 12 ps later against the registers than in 2.1. Sign-off
+at 900 MHz, since its pool pins arrive about 12 ps later against the
+registers than in 2.1: in release 2.3 from pool bank 3's hi half to
+``u_active.held_owed[26]`` at +21.9 ps (run rel23). Sign-off
 times each gate's enable at the gate's ``ENA`` pin against its ``CLK`` pin,
-by the setup and hold arcs of the cell's Liberty view. The worst enable at
-SS is the calendar gate's from the sequencer state in the derivative and a
-pool bank's from ``e2_forward`` in ``gunnison_psb``, and the worst at FF a
-pool hi half's from ``e3_pool_release``.
+by the setup and hold arcs of the cell's Liberty view. In release 2.3 the
+worst enable at SS is pool bank 0's hi half's from ``e2_forward`` in both
+levels (in 2.2 the derivative's was the calendar gate's from the sequencer
+state), and the worst at FF a pool hi half's from ``e3_pool_release``.
 
 Floorplan
 ---------
@@ -673,7 +674,8 @@ energy an access, one access a cycle). The workload then draws 61.4 mW,
 about 88 mA a rail, and the block drops 0.72% on VDD and 0.59% on VSS fed as
 the integration notes state (run rel13), still under its 1%. With release
 2.2's SRAM clock gates the workload draws 38.14 mW, about 54 mA a rail,
-and the block drops 0.56% and 0.52% (run rel22). The macros' figures added
+and the block drops 0.56% and 0.52% (run rel22); release 2.3's layout draws
+37.93 mW and drops 0.49% and 0.49% (run rel23). The macros' figures added
 for the drop are unchanged, so the drop still covers any access pattern.
 
 A strap of width W at pitch p carries J p per unit of its length, and over a
@@ -1051,6 +1053,14 @@ its SRAM clocks gated it draws 37.78 mW on the workload at 900 MHz and
 drops 0.68% (VDD) and 0.60% (VSS) fed from the top. Its port registers'
 clocks lie within 18.8 ps of their mean at SS, and its ``clk`` insertion at
 SS is 238 to 313 ps.
+
+Release 2.3's derivative (run rel23) meets 900 MHz by 46.0 ps at SS, on the
+``dma_valid`` port into an enqueue buffer's clock gate, and hold by 43.9 ps
+at SS and 12.9 ps at FF; at FF the port inputs meet hold by 24.1 ps and the
+macro inputs by 18.7 ps. It draws 37.88 mW on the workload at 900 MHz and
+drops 0.62% (VDD) and 0.67% (VSS) fed from the top. Its port registers'
+clocks lie within 13.7 ps of their mean at SS, and its ``clk`` insertion at
+SS is 271 to 346 ps.
 
 Spare cells
 ^^^^^^^^^^^
