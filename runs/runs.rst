@@ -66,6 +66,15 @@ power, electrical and sdc checks alone. dev22b rebuilt both levels from
 commit dd9fc2c and ran the project's checks alone. rel22 is a clean clone of
 commit a24a381, with rel22-800 and rel22-1.3-800 its layouts at 1,250 ps;
 rel22-release and rel22-1.3-rel are the release runs on its builds.
+adm1 and adm2 ran the bench's budget run alone in the simulator, adm1 on
+release 2.2's RTL and adm2 on scratch copies with wrong admission repairs.
+dev23 built both levels of release 2.3 in the working tree and ran ``make
+signoff`` without a record; both main runs failed only the record check.
+rel23a is a clean clone of commit 6563dbf, and rel23 a clean clone of commit
+02a4e24, with rel23-800 and rel23-1.3-800 its layouts at 1,250 ps;
+rel23-release and rel23-1.3-rel are the release runs on rel23's builds;
+rel23-1.3-oom is the first release run of rel23's ``gunnison_psb``, killed
+for want of memory.
 
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================
 run             stage reached        WNS      TNS        hold    overflow   DRC   area      record
@@ -168,4 +177,17 @@ rel22-1.3       sign-off, PASS       +23.1    0          +12.8   1          0   
 rel22-1.3-800   slack and power      +162.1   0          +12.8   1          0     7,285     Release 2.2
 rel22-release   release, PASS        +21.9    0          +13.6   3          0     7,262     Release 2.2
 rel22-1.3-rel   release, PASS        +23.1    0          +12.8   1          0     7,285     Release 2.2
+adm1            simulator, FAIL      n/a      n/a        n/a     n/a        n/a   n/a       Release 2.3
+adm2            simulator, FAIL      n/a      n/a        n/a     n/a        n/a   n/a       Release 2.3
+dev23           sign-off, FAIL rec.  +46.0    0          +12.9   28         0     7,200     Release 2.3
+dev23-1.3       sign-off, FAIL rec.  +21.9    0          +11.7   9          0     7,136     Release 2.3
+rel23a          sign-off, PASS       +46.0    0          +12.9   28         0     7,200     Release 2.3
+rel23a-1.3      sign-off, PASS       +21.9    0          +11.7   9          0     7,136     Release 2.3
+rel23           sign-off, PASS       +46.0    0          +12.9   28         0     7,200     Release 2.3
+rel23-800       slack and power      +185.0   0          +12.9   28         0     7,200     Release 2.3
+rel23-1.3       sign-off, PASS       +21.9    0          +11.7   9          0     7,136     Release 2.3
+rel23-1.3-800   slack and power      +160.9   0          +11.7   9          0     7,136     Release 2.3
+rel23-release   release, PASS        +46.0    0          +12.9   28         0     7,200     Release 2.3
+rel23-1.3-oom   release, killed      n/a      n/a        n/a     9          n/a   7,136     Release 2.3
+rel23-1.3-rel   release, PASS        +21.9    0          +11.7   9          0     7,136     Release 2.3
 =============== ==================== ======== ========== ======= ========== ===== ========= ====================================

@@ -13,8 +13,8 @@ Parts that meet only 800 MHz ship as the standard grade from the same masks.
 
 It comes as two blocks built from one tree. `gunnison_psb` has the outline
 that the requirements' 53% starting utilization gave, the block of today's
-chip (release 1.3) and of its next base-layer revisions (releases 2.1 and
-2.2). The compact derivative `gunnison_psb_c` (release 2.0, 2.1 and 2.2) has the same
+chip (release 1.3) and of its next base-layer revisions (releases 2.1 to
+2.3). The compact derivative `gunnison_psb_c` (releases 2.0 to 2.3) has the same
 RTL, synthesized netlist, ports, clocks, grades and constraints in an
 outline sized for 65%, 17% less die area, for a chip that carries three
 copies. The 65% is the derivative's own target, tighter than the
@@ -24,11 +24,14 @@ both: an AHB reset no longer lets a register write in flight land on
 another word. Release 2.2 clocks each SRAM macro of both through a clock
 gate of its own, opened only for the edges at which the macro may be
 accessed, which takes the workload's power from about 61 to about 38 mW.
+Release 2.3 repairs the admission of a triggered SP whose entry is written
+at the edge that changes the registered TSF, which every release up to 2.2
+charged for the microsecond in which it opens.
 
 ![floorplan of the compact derivative](doc/layout_c.png)
 
 The picture is drawn by `make picture LEVEL=gunnison_psb_c` from the final
-layout of run rel22 (release 2.2). The pool's four banks stand as facing pairs in two
+layout of run rel23 (release 2.3). The pool's four banks stand as facing pairs in two
 rows either side of a street, 12 um in from the west edge. The queue table
 hangs below the street's east end, just clear of the process monitor's
 keep-out (the hatched south-east corner), and the TWT parameter and
@@ -41,14 +44,14 @@ same run, is `doc/layout.png`.
 
 ## Releases and the tree
 
-The latest release is 2.2, both blocks with their SRAM clocks gated, each
+The latest release is 2.3, both blocks with the admission repair, each
 signed off at 900 MHz and timed at 800 MHz as the standard grade's record.
-Its layouts replace 2.1's in the tree, and CI holds `gunnison_psb` to
-2.2's GDS. Release 2.1 is built from commit 6aff36a, and releases 1.3 and
-2.0 from commit cfa0d82: a clean clone, checked out at that commit beside
+Its layouts replace 2.2's in the tree, and CI holds `gunnison_psb` to
+2.3's GDS. Release 2.2 is built from commit a24a381, release 2.1 from
+commit 6aff36a, and releases 1.3 and 2.0 from commit cfa0d82: a clean clone, checked out at that commit beside
 the lock folder as it stood at that release, gives both levels with `make
-signoff` (1.3 or 2.1's `gunnison_psb` in `build/gunnison_psb`, 2.0 or 2.1's
-derivative in `build/gunnison_psb_c`), and `make gds-check LEVEL=...` there
+signoff` (1.3, 2.1 or 2.2's `gunnison_psb` in `build/gunnison_psb`, 2.0,
+2.1 or 2.2's derivative in `build/gunnison_psb_c`), and `make gds-check LEVEL=...` there
 holds each to the manifest in that commit's `views/`.
 
 | release | level | what it is | commit | how it is built | record |
@@ -60,6 +63,7 @@ holds each to the manifest in that commit's `views/`.
 | 2.0 | `gunnison_psb_c`, with 1.3 | compact derivative: 1.3's netlist in a 65% outline, at both grades | cfa0d82 (record d6b80fe) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels and holds 1.3's GDS to its manifest | run rel20, rel20-release |
 | 2.1 | `gunnison_psb` and `gunnison_psb_c` | both blocks on all layers with the AHB reset window closed, clock branches with slew margin, feed points held to the strap tables | 6aff36a (record ed631b6) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels | run rel21, rel21-release, rel21-1.3-rel |
 | 2.2 | `gunnison_psb` and `gunnison_psb_c` | both blocks on all layers with each SRAM's clock gated by its planned accesses, at most 48 mW on the workload at 900 MHz | a24a381 (record 34d97f5) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels | run rel22, rel22-release, rel22-1.3-rel |
+| 2.3 | `gunnison_psb` and `gunnison_psb_c` | both blocks on all layers with a triggered SP no longer charged for the microsecond it opens in when its entry is written at a TSF change | 02a4e24 (record fd5a6b1) | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: it signs off both levels | run rel23, rel23-release, rel23-1.3-rel |
 
 Each release has its release note in `doc/`. The level is chosen with
 `LEVEL=gunnison_psb` (the default) or `LEVEL=gunnison_psb_c`; each has its
@@ -74,75 +78,90 @@ views, runs every project check on each final layout, times each at
 main run first and beside the other level's drop and 800 MHz runs. `make
 signoff-level LEVEL=...` does the same for one level, and ends with `make
 macro-power`, each macro's open-gate share and power at both grades. `make
-signoff` took 59 minutes at 8 threads for both levels in run rel22, with
-nothing else running (record: Release 2.2).
+signoff` took 74 minutes at 8 threads for both levels in run rel23
+(record: Release 2.3).
 
 ## Targets and results
 
-The figures are from run rel22: a clean clone of commit a24a381 built with
+The figures are from run rel23: a clean clone of commit 02a4e24 built with
 `make signoff SIGNOFF_FLAGS=--record`, which gave SIGNOFF PASS for both
-levels with every project check passing (record: Release 2.2). Its figures
-are commit 34d97f5 (`runs/signoff.csv`, the rows of `gunnison_psb_c` and
-`gunnison_psb`; 2.1's rows stand in commit ed631b6). The 800 MHz columns are
+levels with every project check passing (record: Release 2.3). Its figures
+are commit fd5a6b1 (`runs/signoff.csv`, the rows of `gunnison_psb_c` and
+`gunnison_psb`; 2.2's rows stand in commit 34d97f5). The 800 MHz columns are
 the same layouts timed with `clk` at 1,250 ps in the same run (`make
-signoff-800`). The 2.1 columns are release 2.1's record (run rel21).
+signoff-800`). The 2.2 columns are release 2.2's record (run rel22).
 Figures that rest on the SRAMs' typical-only Liberty view (clock-to-output,
 power and drop) are estimates.
 
 Function and verification, the same RTL and bench for both blocks:
 
-| target | specification | 2.2 (rel22) | 2.1 (rel21) |
+| target | specification | 2.3 (rel23) | 2.2 (rel22) |
 | --- | --- | --- | --- |
 | release latency | 5 cycles | 5 (`bench_release_latency_cycles`, bench at 1.111 ns) | 5 |
 | same-station release interval | 2 cycles | 2.0 (`bench_release_interval_cycles`) | 2.0 |
 | mixed enqueue and release interval | 2 cycles | 2.0 (`bench_op_interval_cycles`) | 2.0 |
+| admission of a triggered SP | the microsecond in which an SP opens is not counted | met whatever edge writes its entry: the budget run's 13 aimed triggers and every entry of a full table held to its exact slack | one rate too many when the entry is written at the edge of a TSF change |
 | register write at an AHB reset | done in full at its own word, or not at all | met: no fault in the crossing check's 14,540 steps | met |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.84% lines (1,214 of 1,216), 99.79% branches (466 of 467), every line of the gates' logic covered; 96.67% and 95%, two survivors that hold a gate open; gate-level runs 24 of 24 at 1.111 ns | 99.84%, 99.79%; 100%, 100% |
-| SRAM gate enables known after reset | no unknown enable or macro clock after `clk` edge 1 of a core reset | met on the RTL and both netlists of each level (four-state check) | no gates |
-| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,733 synthesized | 36,481 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.84% lines (1,219 of 1,221), 99.79% branches (468 of 469), every line of the repair covered; 96.67% and 95%, the two survivors of 2.2 that hold a gate open; gate-level runs 24 of 24 at 1.111 ns | 99.84%, 99.79%; 96.67%, 95% |
+| SRAM gate enables known after reset | no unknown enable or macro clock after `clk` edge 1 of a core reset | met on the RTL and both netlists of each level (four-state check) | met |
+| cells | planned about 37,300 synthesized (the limits' ceiling 75,000) | 36,061 synthesized | 36,733 |
 | withdrawn 256x128 macro | absent from kit and netlists | absent (project check) | absent |
 
 The compact derivative, `gunnison_psb_c`:
 
-| target | specification | 2.2 at 900 MHz (rel22) | 2.2 at 800 MHz | 2.1 at 900 MHz (rel21) |
+| target | specification | 2.3 at 900 MHz (rel23) | 2.3 at 800 MHz | 2.2 at 900 MHz (rel22) |
 | --- | --- | --- | --- | --- |
-| power, workload at TT | at most 48 mW at 900 MHz (release 2.2) | 37.78 mW, of which 1.563 mW leakage and 28.22 mW macros | 33.84 mW, 1.563 mW | 61.63 mW, 1.566 mW |
-| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +21.9 ps | +160.9 ps | +23.1 ps |
-| hold at SS and FF, 10 ps uncertainty | 0 | +37.5 ps (SS), +13.6 ps (FF); port inputs +23.7 ps, macro inputs +16.9 ps at FF | the same | +42.0 ps (SS), +11.1 ps (FF); port inputs +21.8 ps, macro inputs +16.6 ps at FF |
-| SRAM gate enables | setup and hold at every corner and mode | +115.8 ps setup at SS, +88.0 ps hold at FF | +254.8 ps, +88.0 ps | no gates |
-| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.16 ns | the same | +7.15 ns |
-| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 18.8 ps | met | 24.3 ps |
-| SLVT share | at most 25% | 0.60% of 48,539 final cells (LVT 9.64%) | the same cells | 0.71% of 49,862 (LVT 14.59%) |
-| outline, utilization at placement | 174.420 x 134.730 um; 0.65 +- 0.005, spare cells included | the outline held; 0.6503 (0.6669 counting every placed cell) | the same | 0.6491 |
+| power, workload at TT | at most 48 mW at 900 MHz (release 2.2) | 37.88 mW, of which 1.572 mW leakage and 28.22 mW macros | 33.93 mW, 1.572 mW | 37.78 mW, 1.563 mW |
+| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +46.0 ps | +185.0 ps | +21.9 ps |
+| hold at SS and FF, 10 ps uncertainty | 0 | +43.9 ps (SS), +12.9 ps (FF); port inputs +24.1 ps, macro inputs +18.7 ps at FF | the same | +37.5 ps (SS), +13.6 ps (FF); port inputs +23.7 ps, macro inputs +16.9 ps at FF |
+| SRAM gate enables | setup and hold at every corner and mode | +161.7 ps setup at SS, +86.8 ps hold at FF | +300.7 ps, +86.8 ps | +115.8 ps, +88.0 ps |
+| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.14 ns | the same | +7.16 ns |
+| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 13.7 ps | met | 18.8 ps |
+| SLVT share | at most 25% | 1.23% of 47,914 final cells (LVT 20.61%) | the same cells | 0.60% of 48,539 (LVT 9.64%) |
+| outline, utilization at placement | 174.420 x 134.730 um; 0.65 +- 0.005, spare cells included | the outline held; 0.6485 (0.6667 counting every placed cell) | the same | 0.6503 |
 | pins and M8, M9 straps | the level's tables | 505 of 505 pins, 57 of 57 straps, feed points on the table's crossings | the same | 505, 57 |
 | keep-out 30 x 30 um south-east | no cells or routing | none (floorplan check, keep-out checks of the abstract and of the GDS) | the same | none |
-| static IR drop per rail | 3%, of which the block takes 1% | 0.68% (VDD) and 0.60% (VSS) fed as the integration notes state; 0.61% and 0.54% over all M9 pins | not run | 0.88%, 0.82%; 0.72%, 0.69% |
-| clock slew | 55 ps on every tree pin, every corner and mode | 52.3 ps at SS, 40.9 ps at TT, 36.2 ps at FF, in both modes | the same tree | 48.7, 40.2, 37.1 ps |
+| static IR drop per rail | 3%, of which the block takes 1% | 0.62% (VDD) and 0.67% (VSS) fed as the integration notes state; 0.53% and 0.63% over all M9 pins | not run | 0.68%, 0.60%; 0.61%, 0.54% |
+| clock slew | 55 ps on every tree pin, every corner and mode | 48.3 ps at SS, 38.5 ps at TT, 35.9 ps at FF, in both modes | the same tree | 52.3, 40.9, 36.2 ps |
 | spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 in 24 islands, all unused, 26.6 um at worst | the same | 456, 26.6 um |
-| cells, wire | | 48,539; 417,042 um, 565,846 vias | the same | 49,862; 428,313 um, 567,209 vias |
+| cells, wire | | 47,914; 402,754 um, 534,665 vias | the same | 48,539; 417,042 um, 565,846 vias |
 | DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same layout | the same |
 
 `gunnison_psb` in release 1.3's outline:
 
-| target | specification | 2.2 at 900 MHz (rel22) | 2.2 at 800 MHz | 2.1 at 900 MHz (rel21) |
+| target | specification | 2.3 at 900 MHz (rel23) | 2.3 at 800 MHz | 2.2 at 900 MHz (rel22) |
 | --- | --- | --- | --- | --- |
-| power, workload at TT | at most 48 mW at 900 MHz (release 2.2) | 38.14 mW, of which 1.571 mW leakage and 28.21 mW macros | 34.16 mW, 1.572 mW | 61.21 mW, 1.570 mW |
-| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +23.1 ps | +162.1 ps | +44.5 ps |
-| hold at SS and FF, 10 ps uncertainty | 0 | +38.8 ps (SS), +12.8 ps (FF); port inputs +20.2 ps, macro inputs +18.0 ps at FF | the same | +44.0 ps (SS), +13.1 ps (FF); port inputs +23.1 ps, macro inputs +20.8 ps at FF |
-| SRAM gate enables | setup and hold at every corner and mode | +225.4 ps setup at SS, +92.3 ps hold at FF | +364.4 ps, +92.3 ps | no gates |
-| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.13 ns | the same | +7.10 ns |
-| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 9.8 ps | met | 15.0 ps |
-| SLVT share | at most 25% | 1.37% of 48,803 final cells (LVT 17.68%) | the same cells | 1.39% of 47,958 (LVT 14.40%) |
-| outline, utilization at placement | 191.592 x 147.960 um; at most 0.55, spare cells included | the outline held; 0.5339 (0.5476 counting every placed cell) | the same | 0.5329 |
+| power, workload at TT | at most 48 mW at 900 MHz (release 2.2) | 37.93 mW, of which 1.570 mW leakage and 28.21 mW macros | 33.97 mW, 1.570 mW | 38.14 mW, 1.571 mW |
+| core clock, setup at SS with 5% OCV and 37.5 ps uncertainty | 1,111 ps (1,250 ps standard grade) | +21.9 ps | +160.9 ps | +23.1 ps |
+| hold at SS and FF, 10 ps uncertainty | 0 | +31.2 ps (SS), +11.7 ps (FF); port inputs +23.7 ps, macro inputs +16.8 ps at FF | the same | +38.8 ps (SS), +12.8 ps (FF); port inputs +20.2 ps, macro inputs +18.0 ps at FF |
+| SRAM gate enables | setup and hold at every corner and mode | +123.7 ps setup at SS, +107.8 ps hold at FF | +262.7 ps, +107.8 ps | +225.4 ps, +92.3 ps |
+| AHB clock 400 MHz, scan shift 100 MHz | 2,500 ps, 10,000 ps | met in both modes, shift setup +7.14 ns | the same | +7.13 ns |
+| port budgets (east 500, west 625, north 1,125 ps) | met | met; port-register skew 18.0 ps | met | 9.8 ps |
+| SLVT share | at most 25% | 1.24% of 46,912 final cells (LVT 15.83%) | the same cells | 1.37% of 48,803 (LVT 17.68%) |
+| outline, utilization at placement | 191.592 x 147.960 um; at most 0.55, spare cells included | the outline held; 0.5324 (0.5454 counting every placed cell) | the same | 0.5339 |
 | pins and M8, M9 straps | 1.2's positions | 505 of 505 pins, 62 of 62 straps, feed points on the table's crossings | the same | 505, 62 |
 | keep-out 30 x 30 um south-east | no cells or routing | none (floorplan check, keep-out checks of the abstract and of the GDS) | the same | none |
-| static IR drop per rail | 3%, of which the block takes 1% | 0.56% (VDD), 0.52% (VSS) fed as the integration notes state; 0.46% and 0.42% over all M9 pins | not run | 0.76%, 0.68%; 0.69%, 0.58% |
-| clock slew | 55 ps on every tree pin, every corner and mode | 43.4 ps at SS, 36.1 ps at TT, 33.5 ps at FF, in both modes | the same tree | 47.2, 39.9, 37.6 ps |
+| static IR drop per rail | 3%, of which the block takes 1% | 0.49% (VDD), 0.49% (VSS) fed as the integration notes state; 0.39% and 0.40% over all M9 pins | not run | 0.56%, 0.52%; 0.46%, 0.42% |
+| clock slew | 55 ps on every tree pin, every corner and mode | 45.1 ps at SS, 36.7 ps at TT, 34.2 ps at FF, in both modes | the same tree | 43.4, 36.1, 33.5 ps |
 | spare cells | about 1% of the final cells, on a grid, no row over 30 um from each kind | 456 in 24 islands, all unused, 27.4 um at worst | the same | 456, 27.4 um |
-| cells, wire | | 48,803; 417,825 um, 525,012 vias | the same | 47,958; 412,113 um, 526,042 vias |
+| cells, wire | | 46,912; 420,879 um, 524,173 vias | the same | 48,803; 417,825 um, 525,012 vias |
 | DRC, LVS, antennas | clean | 0 markers beyond stock classes; LVS 7 of 7; the kit has no antenna rules | the same layout | the same |
 
 ## What is closed and what is open
+
+Closed in release 2.3, with its records in `runs/` (Release 2.3):
+
+- An active-table entry takes a TSF tick only if it is open and was not
+  loaded at the edge before, in its own budget, the table's copy and the
+  held deduction, so a triggered SP is never charged for the microsecond in
+  which it opens, whatever edge writes its entry and whether it replaces
+  its station's SP.
+- The bench's budget run aims triggers at the edge of a TSF change and
+  holds every entry of a full table to its exact slack. Five of its cases
+  fail on 2.2's RTL, and `make test-checks` keeps an entry charged
+  whenever it is open as a bad input. Coverage and mutants pass their bars.
+- Both levels are rebuilt on all layers and signed off at every target of
+  2.2, with views and manifests rebuilt.
 
 Closed in release 2.2, with its records in `runs/` (Release 2.2):
 
@@ -193,8 +212,8 @@ of it at placement.
 An item that names no level holds for both.
 
 - The plan's 50,000 cells were an estimate. One active-table entry costs
-  about 1,070 cells, twice the plan's figure, so the block is 36,648
-  synthesized cells at the largest accepted table depth of 20. Nothing was
+  about 1,070 cells, twice the plan's figure, so the block is 36,061
+  synthesized cells in 2.3 at the largest accepted table depth of 20. Nothing was
   added to reach a size.
 - The long-interval case (an interval above 2^24 us) needs 16.8 million
   cycles, so it runs in `make signoff` (`make bench-long`) and not in the
@@ -222,8 +241,9 @@ An item that names no level holds for both.
   obstructions, since the kit's technology LEF has no OVERLAP layer. The top
   places the monitor with `-allow_overlap` and cannot legalize standard cells
   into the corner.
-- `make signoff` took 59 minutes at 8 threads for both levels in rel22
-  with nothing else running (124 minutes in rel21a beside a CI run). Each
+- `make signoff` took 74 minutes at 8 threads for both levels in rel23
+  (59 minutes in rel22 with nothing else running, 124 minutes in rel21a
+  beside a CI run). Each
   level's second drop measurement and standard grade's record repeat the
   main sign-off's workload runs, and the long calendar run, the AHB reset
   run at 800 MHz and the crossing check, which depend on the RTL alone, run
@@ -247,17 +267,25 @@ An item that names no level holds for both.
   show a smaller saving. The calendar walk's reads still cost the parameter
   and calendar macros 0.96 mW on their clock pins at 900 MHz on the
   workload, and the queue table's gates are open on 70% of the edges.
-- `gunnison_psb`'s setup slack at 900 MHz fell from +44.5 ps (2.1) to
-  +23.1 ps, on the pool read into the active table's held deduction. The
-  tap levels are steps of about 30 ps, so the pool's pins arrive 12 ps
-  later against the registers than in 2.1, and the macro pins keep 2.1's
-  arrival only to within about 12 ps in both levels. No finer tap trim
-  exists.
-- Two mutants of the gates' logic survive the locked bench (an inverted
-  test enable at one pool gate, and the table gate's enable stuck open),
+- `gunnison_psb`'s setup slack at 900 MHz is +21.9 ps (2.2: +23.1 ps,
+  2.1: +44.5 ps), on the pool read into the active table's held deduction.
+  The tap levels are steps of about 30 ps, so the pool's pins arrive about
+  12 ps later against the registers than in 2.1, and the macro pins keep
+  2.1's arrival only to within about 12 ps in both levels. No finer tap
+  trim exists.
+- Two mutants of the gates' logic survive the bench (an inverted test
+  enable at one pool gate, and the table gate's enable stuck open),
   because a gate held open changes no function and the closed-gate
-  assertions judge the enables, not the gate's pin. The mutant checks pass
-  over their bars (96.67% and 95%), so no pending row can hold them.
+  assertions judge the enables, not the gate's pin; the bench judges only
+  the ports. The mutant checks pass over their bars (96.67% and 95%), so no
+  pending row can hold them.
+- The bench's held admission cases (a trigger's load kept one edge behind
+  another station's close notification) rely on arms waiting while any
+  notification is pending, which the interface does not state. If that
+  wait goes, those cases fail with a `bench:` message rather than pass.
+- The derivative's global route leaves 28 tracks over the 20% reserve
+  (3 in 2.2, 9 in `gunnison_psb`), with no edge beyond its tracks and no
+  violation after detailed routing.
 - The locked SRAM model scrambles its output only on clocked edges, so with
   gated clocks the bench's check that read data are sampled only in the
   cycle after the read sees fewer edges. The design samples read data only
@@ -266,8 +294,8 @@ An item that names no level holds for both.
   on an unknown one; the four-state monitor covers that case from reset.
   The monitor samples each level of `clk` 0.2 ns after its edge, a fixed
   delay against the locked four-state bench's 0.625 ns half period.
-- The derivative's worst clock pin reads 52.3 ps at SS against 55 ps, a
-  leaf buffer behind active-table entry 17's clock gate. The clock-tree
+- The derivative's worst clock pin reads 48.3 ps at SS against 55 ps (2.2:
+  52.3 ps), a leaf buffer behind a register clock gate. The clock-tree
   stage raises small tree buffers that drive nets wider than 60 um, which
   the tree builder leaves behind some register gates.
 - Releases up to 2.0 carry the AHB reset window, in which a write in flight
@@ -286,7 +314,7 @@ An item that names no level holds for both.
   only the crossing check reaches the other phases. The bench's cuts run
   with the TSF held and no traffic.
 - One branch, the register block's `default` decode, is not reached by any
-  bench run (branch coverage 466 of 467, 99.79%), because the AHB slave
+  bench run (branch coverage 468 of 469, 99.79%), because the AHB slave
   answers an unmapped address with ERROR itself.
 - Only the flag is kept, so a late arm between a software read of `STATUS`
   and its write of 1 is cleared with the one that was read.
@@ -348,15 +376,15 @@ An item that names no level holds for both.
   register tree's own pins reach 48 ps at SS, held under 55 ps only by the
   slew check.
 - The derivative's setup slack at 900 MHz fell from +48.3 ps (2.0) to
-  +23.1 ps, on the calendar's difference register from its parameter
-  staging. Changing only the constraints' clock-slew limit moved the
-  placement, and that trial with 2.0's branches already read +15 ps in the
-  flow; no path was repaired for it.
+  +23.1 ps (2.1) and +21.9 ps (2.2), on the calendar's difference register
+  from its parameter staging; no path was repaired for it. Release 2.3's
+  placement gives +46.0 ps, on the `dma_valid` port into an enqueue
+  buffer's clock gate.
 - The derivative's corner pair of clock buffers stands on a row chosen for
   its grid (just above its last VDD feed row), not by a rule shared with
   1.3; beside the pins on the north edge it gave 1.04% of VDD drop (run
-  rel21a). The derivative's worst VDD point is now a pool pair buffer in
-  the north row.
+  rel21a). In 2.3 the derivative's worst VDD point is a pool pair buffer
+  in the north row and its worst VSS point lies at (91.4, 91.3) um.
 - Sign-off's drop needs routed nets (on the placed derivative it stopped at
   "extraction found no routed net"), so the drop that decided the grid was
   run on the first derivative taken to routing, before closure, not on the
@@ -375,8 +403,8 @@ An item that names no level holds for both.
   seven islands fall on a macro or the keep-out and move 6.6 to 20.6 um,
   and the largest distance to a spare is 26.6 um in release 2.1 (26.6 um in 2.0).
 - Counting every placed cell, repair and port buffers included, the
-  derivative is at 0.6648 at placement (0.668 in 2.0), and sign-off counts its final
-  layout at 68.1% (67.8% in 2.0).
+  derivative is at 0.6667 at placement in 2.3 (0.668 in 2.0), and sign-off
+  counts its final layout at 67.4% (67.8% in 2.0).
 - Both levels share the kit's and the synthesis stamps, which record the
   thread count, so a build at any count other than 8 rebuilds both levels.
 
