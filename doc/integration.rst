@@ -128,7 +128,8 @@ reset       minimum length               at 800 / 900 MHz ``clk``     what it mu
 
 Both resets may be asserted alone or together, at any time. A core reset runs
 a 256-cycle initialization pass before the ports open; the AHB side answers
-ERROR while the core is in reset.
+ERROR to an access that the core reset meets, as the interface document gives
+(AHB timing).
 
 Port timing
 -----------

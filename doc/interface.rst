@@ -427,9 +427,10 @@ Registers
 
 Every register lives in the ``clk`` domain and is reached over a
 request/acknowledge crossing. Only word accesses (``ahb_hsize`` = 2) to
-mapped addresses are legal; any other access, and any access while the core is
-in reset, is answered with a two-cycle ERROR and has no effect. Reserved bits
-read 0 and ignore writes. Reset values hold after every core reset.
+mapped addresses are legal; any other access, and any access that a core reset
+ends (AHB timing), is answered with a two-cycle ERROR and has no effect.
+Reserved bits read 0 and ignore writes. Reset values hold after every core
+reset.
 
 Global registers
 ^^^^^^^^^^^^^^^^
@@ -516,8 +517,8 @@ event                what is seen
                      ``mac_evt_ready`` are low; at the next ``clk`` edge every ``mac_*`` output is 0;
                      queued frames, open SPs, the calendar and all core registers are lost, and
                      ``STATUS.LATE_ARM`` reads 0 once the core is out of reset; the
-                     AHB side answers ERROR to any access in flight or started while the core is
-                     in reset
+                     AHB side answers ERROR to an access in flight or started while the core is
+                     in reset, as AHB timing gives
 ``rst_n`` released   the initialization pass runs for 256 cycles after the synchronizer;
                      ``dma_ready``, ``mac_rel_req_ready`` and ``mac_evt_ready`` are first high in
                      the cycle before the 259th ``clk`` edge after the first edge that samples

@@ -264,7 +264,8 @@ a reset arrives.
 
 A reset of one domain alone leaves the other running. The AHB side learns of a
 core reset through its own synchronizer of the ``rst_n`` pin and answers ERROR
-while the core is in reset. After its own reset it takes no transfer until its
+to an access that the core reset meets, as the interface document gives (AHB
+timing). After its own reset it takes no transfer until its
 synchronized acknowledge reads zero, so a stale acknowledge from before the
 reset is never taken for a new one.
 
