@@ -283,6 +283,11 @@ An item that names no level holds for both.
   another station's close notification) rely on arms waiting while any
   notification is pending, which the interface does not state. If that
   wait goes, those cases fail with a `bench:` message rather than pass.
+- The bench releases the two resets together or alone, never apart with an
+  address phase in the first two `hclk` cycles after `hresetn` rises. The
+  interface's AHB timing rule for that case (served if `rst_n` is high at
+  the third `hclk` edge, ERROR otherwise) was seen only in a one-off run of
+  a copy of the bench outside the repository (commit c5d70d8's message).
 - The derivative's global route leaves 28 tracks over the 20% reserve
   (3 in 2.2, 9 in `gunnison_psb`), with no edge beyond its tracks and no
   violation after detailed routing.
